@@ -1,0 +1,586 @@
+Gaylord-IRL link edge specification
+===================================
+
+The link edge carries seven logical fabric rows of a wafer-scale processor
+across one reticle seam. It is built in ASAP7 as two levels: the hardened
+tile ``irl_tile``, placed eight times along the seam, and the top
+``irl_edge``, which holds row repair, link retry, the ring master, the TAP and
+memory BIST. The block on the far side of the seam is this same layout turned
+by 180 degrees, so your tile ``t`` meets its tile ``7 - t``. Links are
+numbered 0 to 7 from the west end of this block, and the far block numbers
+the same link ``7 - t``.
+
+Ports and registers are specified in :doc:`interface`. The review findings
+are kept in :doc:`design_review`.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Derivation
+   * - ``BODY``
+     - 256 bits
+     - one fabric flit
+   * - ``FRAME``
+     - 272 bits
+     - body and CRC-16
+   * - ``SPARES``
+     - 16 (8 to 24 accepted)
+     - set from the first synthesis count of the tile
+   * - ``TRACKS``
+     - 288
+     - ``FRAME + SPARES``
+   * - rows, links
+     - 7, 8
+     - one spare link
+   * - retry depth
+     - 64 frames a link
+     - four 64x64 memories; at most 63 held
+   * - ``RT_ACK``
+     - 28 cycles
+     - see `Round trip`_
+   * - payload rate
+     - 1971.2 Gb/s each way
+     - 7 rows x 256 bits x 1.1 GHz
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Drives
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.909 ns
+     - datapath, retry, steering, MBIST
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 8 ns
+     - ring master and the tiles' ring nodes
+   * - ``tck``
+     - ``tck``
+     - 40 ns
+     - TAP
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - every domain in shift and capture
+
+The core clock is mesochronous across the seam: both blocks run at the same
+frequency with an unknown but fixed phase. Ring and TCK are asynchronous to it
+and to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+   * - ``func``
+     - ``core_clk``, ``ring_clk``, ``tck``
+     - ``scan_mode = 0``, ``scan_en = 0``
+   * - ``shift``
+     - ``scan_clk`` in every domain
+     - ``scan_mode = 1``, ``scan_en = 1``
+   * - ``capture``
+     - ``scan_clk`` in every domain
+     - ``scan_mode = 1``, ``scan_en = 0``
+   * - ``mbist``
+     - ``core_clk``, ``ring_clk``, ``tck``
+     - ``scan_mode = 0``, BIST instruction loaded
+
+The top switches every domain to ``scan_clk`` through ``irl_clock_mux`` when
+``scan_mode`` is 1. The tile has no clock mux: in shift and capture its
+``core_clk`` and ``ring_clk`` ports both carry ``scan_clk`` from the top. Its
+``mbist`` timing is its ``func`` timing, because the memories are at the top.
+
+Frames
+------
+
+Every core cycle each link carries one 272-bit frame each way. Logical frame
+bit ``b`` is body bit ``b`` for ``b < 256`` and CRC bit ``b - 256`` above.
+Nothing but frames crosses the seam, and the kind of a frame is not sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Body
+     - CRC field
+   * - DATA
+     - one fabric flit
+     - ``R(body) ^ SEED[seq]``
+   * - CONTROL
+     - the fields below
+     - ``R(body) ^ 16'hFFFF``
+
+``R(body)`` is the remainder of ``body(x) * x^16`` modulo
+``P(x) = x^16 + x^15 + x^2 + 1`` (0x8005), with body bit 255 as the highest
+coefficient, no reflection and a zero start value. ``P(x)`` has the factor
+``(x + 1)``, so every column of the check matrix has odd weight and an error of
+odd weight gives a syndrome of odd weight. Every seed and ``16'hFFFF`` have
+even weight, so no odd-weight error turns any frame into a frame of another
+kind or sequence.
+
+The receiver computes the syndrome ``S = R(body) ^ crc``. The frame is a good
+CONTROL frame when ``S == 16'hFFFF`` and a good DATA frame at sequence ``q``
+when ``S == SEED[q]``. It is judged as DATA only at the one sequence that the
+receiver checks next. A frame that passes neither test is bad.
+
+Seed table
+~~~~~~~~~~
+
+``SEED`` has 64 entries, indexed by the DATA sequence number modulo 64. The
+table is chosen by search, and ``scripts/seed_proof.py`` proves these
+properties for every entry over the 272-bit frame:
+
+#. every seed has even weight, is not zero and is not ``16'hFFFF``;
+#. no error of weight 1, 2 or 3 turns a DATA frame at any sequence into a
+   CONTROL frame, or a CONTROL frame into a DATA frame at any sequence;
+#. no error of odd weight turns a DATA frame at one sequence into a DATA frame
+   at any other;
+#. no error of weight 2 turns a DATA frame at sequence ``q`` into one at any
+   sequence from ``q - 4`` to ``q + 4``.
+
+A table with property 4 over all 63 other sequences does not exist for this
+polynomial and frame length: the search finds at most about 20 seeds that are
+pairwise safe against weight-2 errors. The receive rules make the wider
+property unnecessary, since the receiver checks DATA only at the next
+sequence it needs, and a frame can reach it at another sequence only after an
+undetected error. The table is in ``rtl/irl_seed_pkg.sv``, written by
+``scripts/seed_proof.py --emit``.
+
+CONTROL body
+~~~~~~~~~~~~
+
+Every CONTROL frame carries the whole state of the link as its sender sees
+it, so a lost CONTROL frame is repaired by the next one. Unused bits are 0
+and are ignored by the receiver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``type``
+     - 0 IDLE, 1 NAK, 2 REPLAY, 3 MARKER, 4 ECHO
+   * - 9:4
+     - ``seq``
+     - NAK: the sequence the receiver needs next. REPLAY: the first sequence
+       sent again. MARKER: the first sequence of the new row assignment.
+       ECHO: the ``seq`` of the MARKER being echoed.
+   * - 11:10
+     - ``state``
+     - sender's link state: 0 DOWN, 1 SYNC, 2 RUN
+   * - 14:12
+     - ``link``
+     - sender's link number, in the sender's numbering
+   * - 17:15
+     - ``skip``
+     - sender's skip link, in the sender's numbering
+   * - 18
+     - ``skip_valid``
+     - the sender's host has written the skip link
+   * - 21:19
+     - ``tx_row``
+     - row that this link carries from the sender, 7 for none
+   * - 27:22
+     - ``tx_row_seq``
+     - first DATA sequence of that assignment
+   * - 30:28
+     - ``rx_row``
+     - row that the sender's receiver delivers from this link, 7 for none
+   * - 36:31
+     - ``rx_row_seq``
+     - first DATA sequence of the receiver's assignment
+   * - 37
+     - ``dead``
+     - the sender's host has declared this link dead
+
+Track steering
+--------------
+
+Each direction of each tile has its own map of ``TRACKS`` bits, in which a set
+bit is a dead track. At most ``SPARES`` bits may be set. Logical bit ``b`` is
+carried on the ``b``-th live track, counting from track 0, so it moves up by
+``d(b)``, the number of dead tracks at or below its track. ``d`` never
+decreases with ``b`` and is at most ``SPARES``.
+
+The transmit network moves bits up in five levels with steps of 16, 8, 4, 2
+and 1, largest first. The receive network moves them down with steps of 1, 2,
+4, 8 and 16, smallest first. A bit moves at a level when the matching bit of
+its ``d`` is set, and because ``d`` never decreases no two bits meet at any
+level. Each level's selects (one bit a track a level) are derived from the map
+when it is applied and are held in core-domain registers, so no select is
+computed in the datapath. A map with more than ``SPARES`` bits set is refused
+by the apply command, which then sets ``MAP_ERROR`` and leaves the old selects.
+
+Tracks that carry no bit are driven with the track's PRBS-7 sequence, so they
+keep toggling and a later training finds their faults.
+
+Training and deskew
+~~~~~~~~~~~~~~~~~~~
+
+Training is run by the host over the ring while the link is held down.
+
+#. Set ``TRAIN`` on both sides. Every transmit track then sends its own PRBS-7
+   sequence (``x^7 + x^6 + 1``, seeded with track index plus 1 so neighbours
+   differ), whatever the map.
+#. Set ``CHECK``. Each receive checker predicts the next bit from the last
+   seven it saw and sets the track's sticky fault bit on a mismatch. It starts
+   judging eight cycles after ``CHECK`` rises.
+#. Clear ``CHECK``, read the fault bits, and write the maps. A track's fault
+   on one side is a dead track in the far side's transmit map too, since the
+   far transmit track ``i`` meets receive track ``i``.
+#. Write ``MARKER`` on the far side. Its tracks then send 16 cycles of 0, one
+   cycle of 1 and 0 until ``TRAIN`` clears. Each receive checker records the
+   cycle in which its marker arrived, counted from the earliest marker of the
+   tile. The delay of track ``i`` is set to ``latest - arrival(i)``, where the
+   latest is taken over tracks that are live in the receive map. A track whose
+   marker arrives more than two cycles after the earliest sets its fault bit
+   and ``LATE``; you must mark it dead and train again.
+#. Clear ``TRAIN`` and write ``APPLY`` on both sides. The selects are derived
+   within 1,200 core cycles, during which ``APPLY_BUSY`` reads 1 and the link
+   is held down.
+#. Start the link (``LINK_UP``).
+
+A deskew value can also be written by the host, and an override takes effect
+at the next ``APPLY``.
+
+Links
+-----
+
+Link state
+~~~~~~~~~~
+
+Each link has its own state at each end, DOWN, SYNC or RUN, sent in every
+CONTROL frame. After a core reset, a ``LINK_UP`` request from the host, the
+BIST instruction, or a CONTROL frame from the far side in state DOWN, a link
+enters DOWN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Sends
+     - Leaves when
+   * - DOWN
+     - IDLE frames
+     - a good CONTROL frame arrives in state DOWN or SYNC with the right link
+       number: to SYNC
+   * - SYNC
+     - IDLE frames
+     - a good CONTROL frame arrives in state SYNC or RUN: to RUN
+   * - RUN
+     - frames of every type
+     - a CONTROL frame arrives in state DOWN, or a local reason: to DOWN
+
+On entry to DOWN the link's sequences restart at 0, its retry buffer is
+emptied, and its receiver leaves the drop state. In RUN the sender sends DATA
+only after it has seen a frame from the far side in RUN. A CONTROL frame whose
+``link`` is not ``7 - t`` at link ``t`` is ignored and counted in
+``LINK_MISMATCH``, so a swapped seam never leaves DOWN.
+
+Receiver
+~~~~~~~~
+
+The receiver of each link lives in the tile beside its CRC check, so every
+frame is judged in the cycle it arrives. It keeps ``check_seq``, the sequence
+of the next DATA frame in the stream, ``deliver_seq``, the next sequence it has
+not yet delivered, the drop flag, and ``miss``, the number of bad frames since
+the last good one (0 to 3, then lost). A good DATA frame is one whose syndrome
+equals ``SEED[check_seq + k]`` for some ``k`` from 0 to ``miss``; the first
+such ``k`` is taken and ``check_seq`` becomes ``check_seq + k + 1``. The
+receiver so keeps track of the stream while it drops frames, and judges a
+frame bad only when it really fails. After a fourth bad frame in a row it is
+lost, and every frame but a good CONTROL frame is bad until a REPLAY.
+
+In RUN, for each frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Condition
+     - Action
+   * - good CONTROL
+     - any
+     - passed to the top; a REPLAY sets ``check_seq`` to its ``seq`` and
+       clears the drop flag, ``miss`` and lost
+   * - good DATA
+     - dropping
+     - dropped
+   * - good DATA
+     - sequence before ``deliver_seq``
+     - already delivered: discarded without a NAK
+   * - good DATA
+     - sequence is ``deliver_seq``, ready
+     - delivered with its sequence; ``deliver_seq`` advances
+   * - good DATA
+     - sequence is ``deliver_seq``, not ready
+     - dropped; the drop flag is set and a NAK is requested
+   * - bad
+     - not dropping
+     - dropped; the drop flag is set and a NAK is requested
+   * - bad
+     - dropping
+     - dropped
+
+While the drop flag is set the NAK is requested again every 32 cycles. A NAK
+carries ``deliver_seq``. "Before ``deliver_seq``" means from 1 to 63 behind
+it, modulo 64. "Ready" is the top's ``frm_rx_ready``: the row of the link has
+a fabric credit for this frame and is not waiting for a retire (see
+`Retire`_). A link that carries no row is always ready, and its DATA frames
+are accepted and not delivered. The receiver reports every bad frame to the
+top, whether it drops or not, and passes no DATA before RUN.
+
+Sender
+~~~~~~
+
+The sender of each link lives in ``irl_retry`` at the top. Its retry buffer
+holds the frames from ``ack_seq`` up to ``wr_seq``; ``snd_seq`` is the next
+frame to send. A flit accepted from the fabric is written at ``wr_seq``. In
+each slot the sender sends, in this order of priority:
+
+#. in DOWN or SYNC, or before a frame in RUN has come from the far side:
+   IDLE;
+#. a NAK that its own receiver requested, in the slot after the request;
+#. an ECHO of a MARKER that its own receiver took;
+#. a REPLAY, after a NAK or a bad frame (below);
+#. a MARKER that a retire step needs;
+#. DATA ``snd_seq`` when ``snd_seq != wr_seq``, unless a MARKER at that
+   sequence waits for its ECHO;
+#. on a link that carries no row and is not retiring, a filler DATA frame
+   with a PRBS body, written to the retry buffer like a flit;
+#. IDLE.
+
+Acknowledgement is implicit. The far side answers every frame within
+``RT_ACK`` cycles, counted from the cycle in which the frame enters the tile's
+input register to the cycle in which the answer leaves the tile's receive
+register. A frame sent in cycle ``c`` is acknowledged when the frame that
+arrives ``RT_ACK`` cycles later is good and is not a NAK. A NAK at sequence
+``q`` acknowledges everything before ``q`` and sends the sender back to ``q``:
+REPLAY ``q``, then DATA from ``q``. A bad frame counts as a NAK at ``ack_seq``,
+the oldest frame held. A replay discards the pending acknowledgements of the
+frames sent before it, and they are acknowledged again when they are sent
+again. Because a REPLAY may name a sequence the far receiver has already
+delivered, the receiver discards such frames without a NAK, so one
+corrupted frame can start at most one replay each way.
+
+The sender holds at most 63 frames, so a sequence is never held twice.
+
+Round trip
+~~~~~~~~~~
+
+``RT_ACK`` counts the stages that a frame and its answer pass, at their most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - our tile: CRC, shift (two), seam flop
+     - 4
+   * - across the seam (mesochronous phase)
+     - 1
+   * - far tile: seam flop, deskew (up to 3), unshift (two), CRC check
+     - 7
+   * - far top: NAK request register, frame selection into its tile
+     - 2
+   * - far tile to its seam pin
+     - 4
+   * - across the seam
+     - 1
+   * - our tile: seam flop to receive register
+     - 7
+   * - total
+     - 26
+
+``RT_ACK`` is 28, two cycles over the worst case, and below 32, so a NAK
+always arrives while its frame is still held and no sequence is reused within
+a round trip (design review R2).
+
+Rows
+----
+
+Seven logical rows run on eight links. The host writes the skip link ``u``
+on both sides, as ``u`` on this side and ``7 - u`` on the far side, and rows
+stay stopped, with no credit granted and nothing delivered, until it is
+written. Row ``r`` runs on link ``r`` for ``r < u`` and on link ``r + 1``
+otherwise, in both directions. With no dead link one side skips link 7 and the
+other link 0, so both steering positions are in use and timed.
+
+Because the far block is turned, row ``r`` of this block is row ``6 - r`` of
+the far block: a flit sent on ``fab_tx_flit`` row ``r`` here leaves the far
+block on its row ``6 - r``.
+
+Every CONTROL frame carries its sender's link number and skip link. When the
+far ``skip`` is not ``7 - u`` the receiver delivers nothing, grants no credit
+and sets ``SKIP_MISMATCH`` until the host writes both sides again.
+
+Credits
+~~~~~~~
+
+Flow control does not cross the seam. Each row exchanges credits with its own
+fabric only.
+
+* Transmit: the edge grants credits on ``fab_tx_credit`` for free slots of the
+  retry buffer of the row's link. The fabric may send one flit on
+  ``fab_tx_valid`` for each credit it holds. The edge grants at most 15 in a
+  cycle and never more than the free slots less the credits that are granted
+  and not yet spent.
+* Receive: the fabric returns buffer slots on ``fab_rx_credit``. The edge
+  delivers a flit on ``fab_rx_valid`` only against a credit. A frame that
+  arrives when the row has no credit is dropped and sent again by the far
+  side.
+
+A core reset clears the credit state of both the edge and its adjoining
+fabric, which shares ``core_rst_n``: after it the edge grants 63 credits for
+each row and the fabric returns its buffer depth. A link-up without a core
+reset keeps the credits that each side holds, since they name free slots
+that the emptied buffer still has.
+
+Retire
+~~~~~~
+
+Writing a new skip link ``u'`` while the rows run retires a link without
+losing, duplicating or reordering a flit. The rows between the old and the new
+skip link move by one link each, one row at a time, starting next to the old
+skip link. A step moves row ``r`` from link ``A`` to link ``B``, where ``B`` is
+the link that carries no row:
+
+#. ``B`` stops sending filler and waits until its retry buffer is empty.
+#. The row's next flits go to ``B``. ``A`` queues a MARKER with ``tx_row`` 7
+   and ``seq`` its ``wr_seq``; ``B`` queues a MARKER with ``tx_row`` ``r`` and
+   ``seq`` its ``wr_seq``.
+#. Each sender sends no DATA at or after its marker's ``seq`` until the far
+   side's ECHO of that marker arrives, and sends the MARKER again every
+   ``RT_ACK + 4`` cycles until it does.
+#. The far receiver, on a MARKER, records the new assignment to take effect
+   when its ``deliver_seq`` reaches the marker's ``seq``, and sends an ECHO. It
+   delivers row ``r`` from ``B`` only after ``A`` has reached its marker's
+   ``seq``; until then it is not ready for ``B``, so ``B``'s frames are dropped
+   and sent again.
+#. The step ends when both echoes have arrived and ``A``'s buffer is empty.
+   The next step then moves the next row into ``A``.
+
+The row's granted credits carry over, since ``B``'s buffer was empty when the
+row arrived. ``RETIRE_BUSY`` reads 1 until the last step ends.
+
+A link that has failed cannot carry its marker. The host then sets the link's
+``DEAD`` bit on both sides before writing the new skip link. A dead link
+never leaves DOWN; the sender does not wait for its buffer or its echo and
+discards the frames it holds, counting them in ``LOST_FLITS``; the receiver
+takes the dead link's marker as reached. Those flits are lost, and the far
+fabric sees a gap in that row.
+
+Latency
+-------
+
+Latency is counted from the cycle a flit is on one pin to the cycle it is on
+the other, without replay, from the latest track of a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Stages
+     - Cycles
+   * - fabric to seam
+     - fabric flop, steering and retry bypass into the tile's input register,
+       CRC, shift (one or two), seam flop
+     - 5 or 6; one more behind a NAK
+   * - seam to fabric
+     - seam flop, deskew, unshift (one or two), CRC check, steering and fabric
+       flop
+     - 5 or 6
+
+The bound is 7 both ways, set by the fabric's credit loop. No stage may be
+added to absorb timing.
+
+Resets
+------
+
+``core_rst_n``, ``ring_rst_n`` and ``trst_n`` are asynchronous at the pins.
+Each domain synchronises its own reset in two stages and resets its logic
+synchronously, except the TAP, whose controller, instruction register and BIST
+select are reset asynchronously by ``trst_n`` without TCK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Other domains
+   * - ``core_rst_n``
+     - 16 core cycles
+     - links to DOWN, sequences, retry state, credits of both the edge and its
+       fabric, applied selects and deskew to identity, BIST engine
+     - ring registers keep the host's values; write ``APPLY`` again
+   * - ``ring_rst_n``
+     - 8 ring cycles
+     - ring master, ring nodes and every ring register to its reset value
+     - the core domain keeps its applied maps, skip link and link states, so
+       traffic goes on; a host request is refused while it is low
+   * - ``trst_n``
+     - 2 TCK cycles, or 80 ns with TCK stopped
+     - TAP to Test-Logic-Reset, instruction IDCODE, BIST select off
+     - a BIST run stops; links held down by BIST start again
+
+A host request is not accepted (``ring_req_ready`` is 0) while the ring domain
+is in reset. The fabric ports grant no credit and deliver nothing while the
+core domain is in reset. An ``APPLY`` or skip write that is crossing into the
+core domain when either reset asserts is either taken whole or not at all;
+``APPLY_BUSY`` and ``APPLY_COUNT`` show which.
+
+Memory BIST
+-----------
+
+Loading the BIST instruction into the TAP selects every retry memory onto the
+BIST engine and holds every link in DOWN. The host writes ``start`` in the BIST
+data register. March C- then runs on all 32 memories in parallel at
+``core_clk``: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
+down (r0), with all-zero and all-one words. Each memory has its own fail bit,
+and ``done`` rises at the end. Leaving the instruction returns the memories to
+their links, which then link up.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - scan chains
+     - 4 in each tile; 32 at the top, chain ``k`` running through chain
+       ``k mod 4`` of tile ``k / 4`` and then a segment of the top
+   * - lockup latches
+     - at every clock-domain crossing inside a chain and every tile-to-top
+       crossing
+   * - clock gates
+     - ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+   * - TAP
+     - IEEE 1149.1 with BYPASS and IDCODE; no boundary register
+   * - SLVT
+     - at most 25% of cells at each level
+
+Power
+-----
+
+Static IR drop is at most 3% per rail at 1.25 times peak power, so 2.4% at
+the peak workload, because the drop is linear in current. The tile takes 0.4%
+of it and the top 2.0%. The peak workload has every row carrying random flits
+both ways, every retry buffer writing, and the spare link carrying filler.
+Each memory counts 3 mW.
