@@ -142,7 +142,8 @@ Seed table
 table is chosen by search, and ``scripts/seed_proof.py`` proves these
 properties for every entry over the 272-bit frame:
 
-#. every seed has even weight, is not zero and is not ``16'hFFFF``;
+#. every seed has even weight, is not zero, is not ``16'hFFFF`` and differs
+   from every other seed;
 #. no error of weight 1, 2 or 3 turns a DATA frame at any sequence into a
    CONTROL frame, or a CONTROL frame into a DATA frame at any sequence;
 #. no error of odd weight turns a DATA frame at one sequence into a DATA frame
@@ -151,7 +152,7 @@ properties for every entry over the 272-bit frame:
    sequence from ``q - 4`` to ``q + 4``.
 
 A table with property 4 over all 63 other sequences does not exist for this
-polynomial and frame length: the search finds at most about 20 seeds that are
+polynomial and frame length: a randomized search finds no more than 14 seeds that are
 pairwise safe against weight-2 errors. The receive rules make the wider
 property unnecessary, since the receiver checks DATA only at the next
 sequence it needs, and a frame can reach it at another sequence only after an
@@ -234,8 +235,9 @@ Training and deskew
 Training is run by the host over the ring while the link is held down.
 
 #. Set ``TRAIN`` on both sides. Every transmit track then sends its own PRBS-7
-   sequence (``x^7 + x^6 + 1``, seeded with track index plus 1 so neighbours
-   differ), whatever the map.
+   sequence, whatever the map. The generator of track ``i`` starts at
+   ``(i mod 127) + 1``; each cycle it sends ``s[6] ^ s[5]`` and shifts that bit
+   in, so bit ``n`` equals bit ``n - 6`` XOR bit ``n - 7`` (``x^7 + x^6 + 1``).
 #. Set ``CHECK``. Each receive checker predicts the next bit from the last
    seven it saw and sets the track's sticky fault bit on a mismatch. It starts
    judging eight cycles after ``CHECK`` rises.
