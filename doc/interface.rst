@@ -262,9 +262,11 @@ The frame interface is registered on the tile's side in both directions.
      - 48
      - ring packets, on ``ring_clk``
 
-``frm_rx_ready`` is read in the same cycle as the frame is judged, from a
-register of the top. ``frm_rx_*`` outputs come from registers, one cycle
-after the frame is judged. ``frm_rx_data``, ``frm_rx_ctrl`` and ``frm_rx_bad``
+``frm_rx_ready`` is read in the cycle in which the frame is judged, from a
+register of the top. The receive path has five register stages from the seam
+pin to the ``frm_rx_*`` outputs: seam flop, deskew, unshift, syndrome and seed
+match, judgement. Outside RUN the receiver's state is frozen and frames other
+than good CONTROL frames are reported bad. ``frm_rx_data``, ``frm_rx_ctrl`` and ``frm_rx_bad``
 are never 1 together. Outside RUN only ``frm_rx_ctrl`` and ``frm_rx_bad`` can
 be 1.
 
@@ -343,6 +345,13 @@ Registers are 32 bits on ``ring_clk``. Unused bits read 0.
      - 2 bits a track, track ``16*w + k`` in bits ``2k+1:2k`` of word ``w``;
        reads give the trained delay, writes the override used when
        ``DESKEW_OVERRIDE`` is 1
+
+Map, fault and deskew registers have as many words as ``TRACKS`` needs, so
+their last address grows with ``SPARES``. ``FAULT`` reads 0 while ``CHECK`` is
+set, during a command and during an apply, and ``DESKEW`` reads 0 while
+``APPLY_BUSY`` is 1; otherwise ``DESKEW`` reads the delay in use, so after an
+override it returns the override. An override of 3 counts as 2. A command
+written while another is busy is queued. Undecoded addresses read 0.
 
 ``APPLY`` takes both maps and the deskew settings into the core domain. It is
 refused, with ``MAP_ERROR`` set, when either map has more than ``SPARES`` bits

@@ -239,12 +239,15 @@ Training is run by the host over the ring while the link is held down.
    ``(i mod 127) + 1``; each cycle it sends ``s[6] ^ s[5]`` and shifts that bit
    in, so bit ``n`` equals bit ``n - 6`` XOR bit ``n - 7`` (``x^7 + x^6 + 1``).
 #. Set ``CHECK``. Each receive checker predicts the next bit from the last
-   seven it saw and sets the track's sticky fault bit on a mismatch. It starts
+   seven it saw and sets the track's sticky fault bit on a mismatch, or after
+   seven zeros in a row, which a PRBS-7 sequence never sends. It starts
    judging eight cycles after ``CHECK`` rises.
 #. Clear ``CHECK``, read the fault bits, and write the maps. A track's fault
    on one side is a dead track in the far side's transmit map too, since the
    far transmit track ``i`` meets receive track ``i``.
-#. Write ``MARKER`` on the far side. Its tracks then send 16 cycles of 0, one
+#. Write ``MARKER`` on the far side. The receivers are armed for the marker
+   when ``CHECK`` falls while ``TRAIN`` is set, so run ``CHECK`` first. The far
+   tracks then send 16 cycles of 0, one
    cycle of 1 and 0 until ``TRAIN`` clears. Each receive checker records the
    cycle in which its marker arrived, counted from the earliest marker of the
    tile. The delay of track ``i`` is set to ``latest - arrival(i)``, where the
@@ -252,12 +255,15 @@ Training is run by the host over the ring while the link is held down.
    marker arrives more than two cycles after the earliest sets its fault bit
    and ``LATE``; you must mark it dead and train again.
 #. Clear ``TRAIN`` and write ``APPLY`` on both sides. The selects are derived
-   within 1,200 core cycles, during which ``APPLY_BUSY`` reads 1 and the link
-   is held down.
+   by one walk over both maps, a track a cycle (``TRACKS + 1`` cycles), during
+   which ``APPLY_BUSY`` reads 1, every track sends PRBS and every frame is
+   judged bad. A core reset starts the same walk over an empty map, so a link
+   can come up after a core reset with no training at all.
 #. Start the link (``LINK_UP``).
 
 A deskew value can also be written by the host, and an override takes effect
-at the next ``APPLY``.
+at the next ``APPLY``. The trained delays survive a core reset, so an
+``APPLY`` after it restores them; a ring reset clears them.
 
 Links
 -----
@@ -395,7 +401,7 @@ Round trip
      - 4
    * - across the seam (mesochronous phase)
      - 1
-   * - far tile: seam flop, deskew (up to 3), unshift (two), CRC check
+   * - far tile: seam flop, deskew (up to 3), unshift, syndrome, judgement
      - 7
    * - far top: NAK request register, frame selection into its tile
      - 2
@@ -503,9 +509,9 @@ the other, without replay, from the latest track of a frame.
        CRC, shift (one or two), seam flop
      - 5 or 6; one more behind a NAK
    * - seam to fabric
-     - seam flop, deskew, unshift (one or two), CRC check, steering and fabric
-       flop
-     - 5 or 6
+     - seam flop, deskew, unshift, syndrome and seed match, judgement,
+       steering and fabric flop
+     - 6
 
 The bound is 7 both ways, set by the fabric's credit loop. No stage may be
 added to absorb timing.

@@ -1,0 +1,214 @@
+Verification
+============
+
+The top-level testbench ``irl_edge_tb`` places ``irl_edge`` once, as ``dut``,
+between a model of its own fabric and a behavioural model of the far block.
+It was written from the Gaylord-IRL link edge specification and the interface
+description alone. Every run checks itself and ends with ``BENCH PASS`` or
+``BENCH FAIL``, and each stops at a watchdog.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``irl_edge_tb``
+     - clocks, resets, the runs and their checks
+   * - ``irl_far_edge``
+     - the far block: frames, CRC and seeds, maps, deskew, training, link
+       states, receiver and sender, credits and retire
+   * - ``irl_fabric_model``
+     - seven fabric rows, used on both sides: flits against credits, credit
+       return, and the check of every delivered flit
+   * - ``irl_seam_channel``
+     - one direction of the seam: skew of 0 to 2 cycles per track, stuck and
+       noisy tracks, single-track bit errors
+   * - ``irl_ring_host``
+     - host port requests and the rules of its handshake
+   * - ``irl_tap_host``
+     - TAP state sequences, with TDO held to 0 outside the shift states
+   * - ``irl_bench_pkg``
+     - CRC tables, the seed table in use, flit signatures and CONTROL fields
+
+The bench acts on the falling edge of ``core_clk``: it samples the outputs that
+the rising edge set and drives inputs for the next rising edge. ``ring_clk``
+(8 ns), ``tck`` (40 ns) and ``scan_clk`` (10 ns) run in every run, and
+``core_clk`` takes its period from ``+period_ns``.
+
+The far block
+~~~~~~~~~~~~~
+
+The far model is the same design turned by 180 degrees. Its link ``7 - t``
+meets link ``t`` track for track, its row ``6 - r`` is row ``r``, and the host
+writes its skip link as ``7 - u``. It follows the receiver table, the sender
+priority list, the link states and the retire steps of the specification as
+written, and it imports the seed table from ``irl_seed_pkg``. Its CRC is its
+own implementation of the polynomial in the Frames section.
+
+The model judges a frame in the cycle after it reaches its pins and drives a
+frame one cycle after it decides it, so it has none of a real block's stages
+but these two. A real block with the largest stages of the Round trip table
+adds 4 cycles before its pins and 5 after them, so the model's acknowledgement
+window is ``RT_ACK - 7`` cycles (21), counted from its decision to its
+judgement. A NAK that reaches it later than the window allows is reported as
+an acknowledged frame that this block never took.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+Each flit carries its side, its source row and an index, and the rest of its
+256 bits is a hash of those three. The receiving fabric checks every bit, the
+row crossing (row ``r`` here is row ``6 - r`` there), and that indices arrive
+in order with none lost or repeated. Loss is accepted only inside a window
+that a run opens around a reset, a BIST run or a dead link, and such a window
+closes once the links run again. At the end of a run both fabrics stop, and
+every flit sent must arrive within the drain time.
+
+The fabric models also check the credit rules: no credit and no delivery
+during core reset or while the rows are stopped, at most 63 credits held
+against the retry buffer, and no delivery without a returned credit. The far
+model checks every CONTROL frame of this block: unused bits 0, a known type and
+state, the link number, the ``dead`` bit the host wrote, and ``tx_row``
+against the skip link once it has been steady for 16 cycles. The host driver
+checks the handshake of the port (``ring_req_ready`` 0 from the take until the
+cycle after the response, a response within 40 ring cycles, 0 read data for a
+write, ready 0 during ring reset).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Rule or finding
+   * - ``workload``
+     - Every row carries random flits both ways at full rate, every retry
+       buffer writes and the spare link carries filler. Over 2,000 cycles it
+       measures the payload and the pin-to-pin latency, with no skew, and
+       requires no NAK, REPLAY or bad frame on either side. Its activity is
+       the power workload.
+     - Latency, Credits, Sender; R1, R5
+   * - ``training``
+     - Sixteen dead tracks each way on two links (stuck at 1, stuck at 0,
+       noisy, at both ends of the bus), random skew of 0 to 2 cycles on every
+       track of every link. The host trains over the ring on every tile:
+       ``TRAIN``, ``CHECK``, fault bits, maps, ``MARKER``, ``LATE`` and a
+       second round, ``DESKEW``, ``APPLY`` and ``LINK_UP``; then traffic runs
+       over the repaired links without a bad frame. A map with one dead track
+       too many is refused with ``MAP_ERROR``.
+     - Track steering, Training and deskew; R10
+   * - ``errors``
+     - Under full load both ways, random errors of 1 to 3 bits in frames and
+       single-track flips on the wires, half of the NAKs and a fifth of the
+       REPLAYs corrupted, the closest weight-2 alias of each seed, and bursts
+       of five bad frames that drive a receiver into its lost state. No flit is lost, repeated or reordered and no link goes
+       down.
+     - Receiver, Sender, Seed table; R2, R6
+   * - ``credits``
+     - The far fabric keeps its buffer slots, so this block's rows fill their
+       retry buffers and are NAKed; one flit is then sent without a credit and
+       ``FAB_OVERRUN`` must count it. This block's fabric keeps its slots and
+       stops draining some rows, so this block must drop and NAK. Both fabrics
+       then idle some rows while holding credits.
+     - Credits, interface fabric rules; R1
+   * - ``retire``
+     - Skip link 7 to 3 with one moving row idle and the others busy, the first
+       MARKER each way and the frame before it corrupted; then link 6 fails,
+       the host sets ``DEAD`` on both sides and retires it. The loss must be
+       within ``LOST_FLITS``.
+     - Retire; R3, R7
+   * - ``skip_mismatch``
+     - With the far skip link 2 against this side's 7 nothing is delivered and
+       no credit granted, and ``SKIP_MISMATCH`` is set; a wrong link number on
+       link 4 keeps it in DOWN with its ``LINK_MISMATCH`` bit set. Host errors
+       for target 9 and for undecoded addresses. Writing both sides again
+       starts the rows.
+     - Rows, Link state, host port; R4
+   * - ``reset_core``
+     - This block's core reset alone, at 16 cycles, in mid-traffic, with an
+       uncredited flit in the first cycle after it; the far block's core
+       reset alone; then a core reset starting at each core cycle of a
+       ``LINK_UP`` write crossing into the core domain, each followed by a
+       ``LINK_UP`` that must take the spare link down exactly once.
+     - Resets; R8
+   * - ``reset_ring``
+     - Ring reset alone, at 8 ring cycles, in mid-traffic with no loss and no
+       link going down, a host request held off in the first cycle after it,
+       ring registers back to their reset values; ring reset at each ring
+       cycle of a ``LINK_UP`` and of an ``APPLY`` crossing into the core, each
+       followed by one that must act once; TAP reset alone with an IDCODE read
+       in the first TCK cycle after it.
+     - Resets
+   * - ``reset_all``
+     - Starts from random state, then every reset at once in mid-traffic, each
+       at its minimum, with a host request, an uncredited flit and an IDCODE
+       read in the first cycle after each ends.
+     - Resets
+   * - ``tap_bist``
+     - IDCODE, BYPASS and an unknown instruction as BYPASS; March C- through
+       the TAP on all 32 memories, passing; a TAP reset with TCK stopped
+       during a run, after which the links run again; March C- with one
+       stuck bit injected in one memory, which must report exactly one fail
+       bit.
+     - Memory BIST, TAP, Resets; R9
+
+The ``workload`` run prints ``FIGURE payload_gbps``, the smaller of the two
+directions in Gb/s, and ``FIGURE fabric_to_seam_cycles`` and ``FIGURE
+seam_to_fabric_cycles``, each the largest over the window in core cycles, from
+the cycle a flit is on one pin to the cycle it is on the other. It also fails
+when either latency is over 7 cycles.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench with Verilator and runs every entry of
+``bench.plusargs``:
+
+.. code-block:: sh
+
+   signoff run signoff/irl_edge.toml --only design,bench
+
+A run is chosen with ``+test=NAME``. ``reset_all`` adds
+``+verilator+rand+reset+2`` so that it starts from random state. For a trace
+of one far link, add ``+trace=L`` with the link in the far numbering: every
+frame judged and sent on it is printed with the receiver and sender state.
+
+The tile is tested where it stands, as ``dut.g_link[0].u_tile`` in the
+``workload`` run, which also gives its activity for power.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a detail open, the far model and the checks
+take the reading below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Reading
+   * - PRBS-7 recurrence
+     - bit ``n`` is bit ``n-6`` xor bit ``n-7`` (the generator of ITU-T O.150)
+   * - PRBS seed
+     - track index modulo 127, plus 1, so that no track starts at all zeros
+   * - ``miss``
+     - a good CONTROL frame other than REPLAY leaves it unchanged
+   * - marker arrival
+     - the first 1 after at least seven 0s; a live track whose marker never
+       arrives counts as late
+   * - stuck-at-0 tracks
+     - may pass ``CHECK``, and must be caught by ``LATE`` at the marker step
+   * - end of core reset
+     - the fabric returns its buffer slots from the first cycle after
+       ``core_rst_n`` rises, so the edge may miss the first few; only a
+       delivery without a credit is an error
+   * - skip writes
+     - this side is written first, then the far side, so that a retire starts
+       on this side while the rows run
+   * - ``DESKEW`` words
+     - 18 words (0x040 to 0x051) hold the 288 tracks
