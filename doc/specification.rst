@@ -288,14 +288,19 @@ enters DOWN.
        number: to SYNC
    * - SYNC
      - IDLE frames
-     - a good CONTROL frame arrives in state SYNC or RUN: to RUN
+     - a good CONTROL frame arrives in state SYNC or RUN: to RUN; a frame in
+       state DOWN is ignored, so the two ends cannot chase each other
    * - RUN
      - frames of every type
      - a CONTROL frame arrives in state DOWN, or a local reason: to DOWN
 
 On entry to DOWN the link's sequences restart at 0, its retry buffer is
-emptied, and its receiver leaves the drop state. In RUN the sender sends DATA
-only after it has seen a frame from the far side in RUN. A CONTROL frame whose
+emptied, its receiver leaves the drop state and its receive row is none, and
+the receiver is held in restart until the link runs. Every entry to DOWN also
+queues a MARKER with the link's current transmit row at sequence 0, so the far
+receiver learns the assignment before any DATA. In RUN the sender sends DATA
+only after it has seen a frame from the far side in RUN, or a delivered DATA
+frame. A CONTROL frame whose
 ``link`` is not ``7 - t`` at link ``t`` is ignored and counted in
 ``LINK_MISMATCH``, so a swapped seam never leaves DOWN.
 
@@ -360,8 +365,8 @@ holds the frames from ``ack_seq`` up to ``wr_seq``; ``snd_seq`` is the next
 frame to send. A flit accepted from the fabric is written at ``wr_seq``. In
 each slot the sender sends, in this order of priority:
 
-#. in DOWN or SYNC, or before a frame in RUN has come from the far side:
-   IDLE;
+#. in DOWN or SYNC: IDLE; in RUN, no DATA before a frame in RUN or a
+   delivered DATA frame has come from the far side;
 #. a NAK that its own receiver requested, in the slot after the request;
 #. an ECHO of a MARKER that its own receiver took;
 #. a REPLAY, after a NAK or a bad frame (below);
@@ -375,13 +380,16 @@ each slot the sender sends, in this order of priority:
 Acknowledgement is implicit. The far side answers every frame within
 ``RT_ACK`` cycles, counted from the cycle in which the frame enters the tile's
 input register to the cycle in which the answer leaves the tile's receive
-register. A frame sent in cycle ``c`` is acknowledged when the frame that
-arrives ``RT_ACK`` cycles later is good and is not a NAK. A NAK at sequence
+register. A frame sent in cycle ``c`` is acknowledged, with every frame before it, when
+the frame that arrives ``RT_ACK`` cycles later is good and is not a NAK. A NAK at sequence
 ``q`` acknowledges everything before ``q`` and sends the sender back to ``q``:
 REPLAY ``q``, then DATA from ``q``. A bad frame counts as a NAK at ``ack_seq``,
 the oldest frame held. A replay discards the pending acknowledgements of the
 frames sent before it, and they are acknowledged again when they are sent
-again. Because a REPLAY may name a sequence the far receiver has already
+again. Frames sent in the eight slots after a replay decision are not
+recorded for acknowledgement at all, because a REPLAY that is lost is only
+NAKed again 32 cycles later, past ``RT_ACK``; later frames acknowledge them.
+A NAK at a sequence outside the held frames restarts from ``ack_seq``. Because a REPLAY may name a sequence the far receiver has already
 delivered, the receiver discards such frames without a NAK, so one
 corrupted frame can start at most one replay each way.
 
@@ -424,7 +432,8 @@ Rows
 Seven logical rows run on eight links. The host writes the skip link ``u``
 on both sides, as ``u`` on this side and ``7 - u`` on the far side, and rows
 stay stopped, with no credit granted and nothing delivered, until it is
-written. Row ``r`` runs on link ``r`` for ``r < u`` and on link ``r + 1``
+written. A receiver that is told by a marker of a row that cannot run on its
+link takes it as no row. Row ``r`` runs on link ``r`` for ``r < u`` and on link ``r + 1``
 otherwise, in both directions. With no dead link one side skips link 7 and the
 other link 0, so both steering positions are in use and timed.
 
@@ -444,9 +453,9 @@ fabric only.
 
 * Transmit: the edge grants credits on ``fab_tx_credit`` for free slots of the
   retry buffer of the row's link. The fabric may send one flit on
-  ``fab_tx_valid`` for each credit it holds. The edge grants at most 15 in a
-  cycle and never more than the free slots less the credits that are granted
-  and not yet spent.
+  ``fab_tx_valid`` for each credit it holds. The edge grants at most 15, in
+  every other cycle, and never more than the free slots less the credits that
+  are granted and not yet spent.
 * Receive: the fabric returns buffer slots on ``fab_rx_credit``. The edge
   delivers a flit on ``fab_rx_valid`` only against a credit. A frame that
   arrives when the row has no credit is dropped and sent again by the far
@@ -472,8 +481,11 @@ the link that carries no row:
    and ``seq`` its ``wr_seq``; ``B`` queues a MARKER with ``tx_row`` ``r`` and
    ``seq`` its ``wr_seq``.
 #. Each sender sends no DATA at or after its marker's ``seq`` until the far
-   side's ECHO of that marker arrives, and sends the MARKER again every
-   ``RT_ACK + 4`` cycles until it does.
+   side shows the marker, and sends the MARKER again every ``RT_ACK + 4``
+   cycles until it does. The far side shows it when any good CONTROL frame
+   from it, an ECHO or any other, carries ``rx_row`` and ``rx_row_seq`` equal to
+   the marker's row and sequence; ``rx_row`` reports a pending assignment. The
+   ECHO's ``seq`` alone is not enough, since one step can reuse a sequence.
 #. The far receiver, on a MARKER, records the new assignment to take effect
    when its ``deliver_seq`` reaches the marker's ``seq``, and sends an ECHO. It
    delivers row ``r`` from ``B`` only after ``A`` has reached its marker's
@@ -483,7 +495,13 @@ the link that carries no row:
    The next step then moves the next row into ``A``.
 
 The row's granted credits carry over, since ``B``'s buffer was empty when the
-row arrived. ``RETIRE_BUSY`` reads 1 until the last step ends.
+row arrived. ``RETIRE_BUSY`` reads 1 until the last step ends. Filler stops on
+every link while a retire runs. A new skip written during a retire adds steps,
+and the first valid skip after a core reset assigns every link at once, with
+one marker each. A skip written with its valid bit clear stops the rows.
+While a receiver switches rows, ``frm_rx_ready`` is low for a cycle when the
+switch could fall within the two frames already judged, which costs one
+replay at a switch.
 
 A link that has failed cannot carry its marker. The host then sets the link's
 ``DEAD`` bit on both sides before writing the new skip link. A dead link

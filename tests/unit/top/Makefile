@@ -1,0 +1,59 @@
+# Unit tests of the top: retry, steering and the assembly
+ROOT := $(abspath ../../..)
+OUT := $(ROOT)/build/unit_top
+VERILATOR ?= verilator
+VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial unique -I$(ROOT)/rtl
+
+CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+PKG := $(ROOT)/rtl/irl_pkg.sv $(ROOT)/rtl/irl_seed_pkg.sv
+MEM := $(ROOT)/tb/irl_mem_fault_pkg.sv $(ROOT)/models/fakeregfile_64x64.sv $(ROOT)/rtl/top/irl_retry_ram.sv
+RETRY := -Wno-TIMESCALEMOD -Wno-SPECIFYIGN $(PKG) $(MEM) $(ROOT)/rtl/lib/irl_clock_gate.sv -v $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ROOT)/rtl/top/irl_retry.sv tb_tile_model.sv
+CELL_MODELS := -v $(CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+EDGE := $(PKG) $(ROOT)/tb/irl_mem_fault_pkg.sv $(ROOT)/models/fakeregfile_64x64.sv $(wildcard $(ROOT)/rtl/lib/*.sv) $(wildcard $(ROOT)/rtl/tile/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv)
+STEER := $(RETRY) $(ROOT)/rtl/top/irl_fabric_io.sv $(ROOT)/rtl/top/irl_row_steer.sv tb_side.sv tb_fabric.sv
+
+.PHONY: all retry retry-wrong steer steer-wrong edge edge-wrong lint
+
+all: lint retry steer edge
+
+# Build and run one bench; its log must hold the bench's PASS line
+define run_bench
+	$(VERILATOR) $(VFLAGS) --top-module $(1) -Mdir $(OUT)/$(1) $(2)
+	$(OUT)/$(1)/V$(1) $(3) | tee $(OUT)/$(1)$(4).log
+	grep -q "^$(1) PASS" $(OUT)/$(1)$(4).log
+endef
+
+retry:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_retry,$(RETRY) tb_link_end.sv tb_retry.sv,+delay=13,)
+	$(OUT)/tb_retry/Vtb_retry +delay=6 | tee $(OUT)/tb_retry_6.log
+	grep -q "^tb_retry PASS" $(OUT)/tb_retry_6.log
+	$(OUT)/tb_retry/Vtb_retry +delay=9 | tee $(OUT)/tb_retry_9.log
+	grep -q "^tb_retry PASS" $(OUT)/tb_retry_9.log
+
+# Must fail: the sink expects one flit ahead
+retry-wrong:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_retry,$(RETRY) tb_link_end.sv tb_retry.sv,+delay=13 +wrong,_wrong)
+
+steer:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_steer,$(STEER) tb_steer.sv,,)
+
+# Must fail: credits expected before the skip link is written
+steer-wrong:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_steer,$(STEER) tb_steer.sv,+wrong,_wrong)
+
+# Lint the whole edge with the other units and the kit's cell models
+lint:
+	$(VERILATOR) --lint-only -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -I$(ROOT)/rtl --top-module irl_edge $(EDGE) $(CELL_MODELS)
+
+edge:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_edge,-Wno-TIMESCALEMOD -Wno-SPECIFYIGN $(EDGE) $(CELL_MODELS) tb_fabric.sv tb_edge.sv,,)
+
+# Must fail: fabric to seam expected within 4 cycles
+edge-wrong:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_edge,-Wno-TIMESCALEMOD -Wno-SPECIFYIGN $(EDGE) $(CELL_MODELS) tb_fabric.sv tb_edge.sv,+wrong,_wrong)
