@@ -159,8 +159,14 @@ Top ports (``irl_edge``)
      - target 9 to 15, or an address that no register decodes
 
 The host port takes one request at a time: ``ring_req_ready`` stays 0 from
-the cycle a request is taken until the cycle after its response. It is 0
-while the ring domain is in reset. A response comes within 40 ring cycles.
+the cycle after a request is taken through its response cycle, and is 1 again
+in the cycle after the response. It is 0 while the ring domain is in reset. A
+response comes within 40 ring cycles. A write to ``SKIP``, ``DEAD`` or
+``LINK_UP`` is answered once the core domain has taken it; if the core clock
+does not take it within 31 ring cycles the answer is an error, and a write
+already sent to the core is still taken whole when its clock runs. A packet
+that comes back from the ring unserved is answered with an error. Writes to
+read-only registers are ignored without an error.
 
 Fabric rules:
 
@@ -327,19 +333,19 @@ Registers are 32 bits on ``ring_clk``. Unused bits read 0.
      - RO
      - bit 0 ``APPLY_BUSY``, bit 1 ``MAP_ERROR``, bit 2 ``LATE``, bit 3
        ``MARKER_SEEN``, bits 15:8 ``APPLY_COUNT``
-   * - 0x010 to 0x018
+   * - 0x010 onwards
      - ``TX_MAP``
      - RW
      - transmit map, track ``32*w + j`` in bit ``j`` of word ``w``
-   * - 0x020 to 0x028
+   * - 0x020 onwards
      - ``RX_MAP``
      - RW
      - receive map, same layout
-   * - 0x030 to 0x038
+   * - 0x030 onwards
      - ``FAULT``
      - RO
      - sticky fault bits, same layout; valid while ``CHECK`` is 0
-   * - 0x040 to 0x052
+   * - 0x040 onwards
      - ``DESKEW``
      - RW
      - 2 bits a track, track ``16*w + k`` in bits ``2k+1:2k`` of word ``w``;

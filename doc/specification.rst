@@ -553,7 +553,8 @@ select are reset asynchronously by ``trst_n`` without TCK.
      - 16 core cycles
      - links to DOWN, sequences, retry state, credits of both the edge and its
        fabric, applied selects and deskew to identity, BIST engine
-     - ring registers keep the host's values; write ``APPLY`` again
+     - ring registers keep the host's values; write ``APPLY``, ``SKIP`` and
+       ``DEAD`` again
    * - ``ring_rst_n``
      - 8 ring cycles
      - ring master, ring nodes and every ring register to its reset value
