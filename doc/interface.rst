@@ -177,7 +177,10 @@ Fabric rules:
 * Flits of a row leave in the order they came, on both sides of the seam.
   Row ``r`` here is row ``6 - r`` of the far block.
 * During core reset ``fab_tx_credit`` and ``fab_rx_valid`` are 0 and inputs
-  are ignored.
+  are ignored. The edge leaves reset four core cycles after ``core_rst_n``
+  rises, through its synchroniser; ``fab_rx_credit`` and ``fab_tx_valid`` are
+  ignored until then, so the fabric starts returning credits from the fifth
+  cycle.
 
 Tile ports (``irl_tile``)
 -------------------------

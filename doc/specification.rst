@@ -349,7 +349,12 @@ In RUN, for each frame:
      - dropping
      - dropped
 
-While the drop flag is set the NAK is requested again every 32 cycles. A NAK
+While the drop flag is set, every bad frame requests the NAK again, and so
+does every 24th cycle without one. The first rule matters: a REPLAY that is
+corrupted must be answered by a NAK within ``RT_ACK``, or the DATA frames that
+follow it, which the receiver drops while they are good, would acknowledge
+themselves at the sender. A good CONTROL frame other than a REPLAY leaves
+``check_seq`` and ``miss`` as they are. A NAK
 carries ``deliver_seq``. "Before ``deliver_seq``" means from 1 to 63 behind
 it, modulo 64. "Ready" is the top's ``frm_rx_ready``: the row of the link has
 a fabric credit for this frame and is not waiting for a retire (see
@@ -387,10 +392,11 @@ REPLAY ``q``, then DATA from ``q``. A bad frame counts as a NAK at ``ack_seq``,
 the oldest frame held. A replay discards the pending acknowledgements of the
 frames sent before it, and they are acknowledged again when they are sent
 again. Frames sent in the eight slots after a replay decision are not
-recorded for acknowledgement at all, because a REPLAY that is lost is only
-NAKed again 32 cycles later, past ``RT_ACK``; later frames acknowledge them.
-A NAK at a sequence outside the held frames restarts from ``ack_seq``. Because a REPLAY may name a sequence the far receiver has already
-delivered, the receiver discards such frames without a NAK, so one
+recorded for acknowledgement at all; later frames acknowledge them.
+A NAK at a sequence outside the held frames restarts from ``ack_seq``. While its receiver is lost every frame is bad, so the sender restarts its
+replay in each slot until the far REPLAY brings the receiver back; this costs
+about two round trips. Because a REPLAY may name a sequence the far receiver
+has already delivered, the receiver discards such frames without a NAK, so one
 corrupted frame can start at most one replay each way.
 
 The sender holds at most 63 frames, so a sequence is never held twice.

@@ -10,6 +10,10 @@ package irl_pkg;
   localparam int LINKS = 8;
   localparam int CREDIT_W = 4;
 
+  // Spare tracks a tile, from 8 to 24
+  localparam int SPARES = 16;
+  localparam int TRACKS = FRAME_W + SPARES;
+
   // Ring packets
   localparam int RING_W = 48;
   localparam int RING_VALID = 47;

@@ -1,9 +1,7 @@
 // Gaylord-IRL link edge
 module irl_edge
   import irl_pkg::*;
-#(
-  parameter int SPARES = 16
-) (
+(
   // Clocks and resets
   input  logic                              core_clk,
   input  logic                              ring_clk,
@@ -46,8 +44,6 @@ module irl_edge
   output logic [31:0]                       ring_rsp_rdata,
   output logic                              ring_rsp_error
 );
-
-  localparam int TRACKS = FRAME_W + SPARES;
 
   // Clocks and resets
   logic                         core_clock;
@@ -281,9 +277,7 @@ module irl_edge
       .bist_fail(mem_fail[4*t +: 4])
     );
 
-    irl_tile #(
-      .SPARES(SPARES)
-    ) u_tile (
+    irl_tile u_tile (
       .core_clk(core_clock),
       .ring_clk(ring_clock),
       .core_rst_n(core_rst_n),

@@ -1,0 +1,1487 @@
+// Link edge testbench
+module irl_edge_tb;
+
+  import irl_pkg::*;
+  import irl_bench_pkg::*;
+
+  // Register addresses
+  localparam int TOP = 8;
+  localparam int TOP_SKIP = 'h000;
+  localparam int TOP_DEAD = 'h001;
+  localparam int TOP_LINK_UP = 'h002;
+  localparam int TOP_LINK_STATE = 'h003;
+  localparam int TOP_STATUS = 'h004;
+  localparam int TOP_LOST_FLITS = 'h005;
+  localparam int TOP_FAB_OVERRUN = 'h006;
+  localparam int TOP_ID = 'h007;
+  localparam int TILE_CTRL = 'h000;
+  localparam int TILE_STATUS = 'h001;
+  localparam int TILE_TX_MAP = 'h010;
+  localparam int TILE_RX_MAP = 'h020;
+  localparam int TILE_FAULT = 'h030;
+  localparam int TILE_DESKEW = 'h040;
+  localparam int MAP_WORDS = (TRACKS + 31) / 32;
+  localparam int DESKEW_WORDS = (2 * TRACKS + 31) / 32;
+  localparam logic [31:0] CTRL_TRAIN = 32'h01;
+  localparam logic [31:0] CTRL_CHECK = 32'h02;
+  localparam logic [31:0] CTRL_MARKER = 32'h04;
+  localparam logic [31:0] CTRL_APPLY = 32'h08;
+  localparam logic [31:0] CTRL_CLEAR = 32'h10;
+  localparam logic [31:0] CTRL_DESKEW_OVERRIDE = 32'h20;
+  localparam logic [31:0] EDGE_ID = 32'h1E1D_0010;
+  localparam logic [31:0] TAP_IDCODE = 32'h0E1D_0001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int RING_RESET_CYCLES = 8;
+  localparam real TRST_NS = 80.0;
+
+  // Clocks
+  real core_period = 0.909;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic tck = 1'b0;
+  logic scan_clk = 1'b0;
+  bit tck_running = 1'b1;
+  int cycle = 0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+    end
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #4.0 ring_clk = ~ring_clk;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #20.0 tck = tck_running ? ~tck : 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0 scan_clk = ~scan_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Resets and test inputs
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic far_rst_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+  logic tms;
+  logic tdi;
+  logic tdo;
+
+  // Seam, both directions in this block's link numbering
+  logic [LINKS*TRACKS-1:0] seam_tx_track;
+  logic [LINKS*TRACKS-1:0] seam_rx_track;
+  logic [LINKS*TRACKS-1:0] far_rx_track;
+  logic [LINKS*TRACKS-1:0] far_tx_track;
+  logic [LINKS*TRACKS-1:0] far_tx_here;
+
+  // Fabric rows on both sides
+  logic [ROWS*BODY_W-1:0] fab_tx_flit;
+  logic [ROWS-1:0] fab_tx_valid;
+  logic [ROWS*CREDIT_W-1:0] fab_tx_credit;
+  logic [ROWS*BODY_W-1:0] fab_rx_flit;
+  logic [ROWS-1:0] fab_rx_valid;
+  logic [ROWS*CREDIT_W-1:0] fab_rx_credit;
+  logic [ROWS*BODY_W-1:0] far_fab_tx_flit;
+  logic [ROWS-1:0] far_fab_tx_valid;
+  logic [ROWS*CREDIT_W-1:0] far_fab_tx_credit;
+  logic [ROWS*BODY_W-1:0] far_fab_rx_flit;
+  logic [ROWS-1:0] far_fab_rx_valid;
+  logic [ROWS*CREDIT_W-1:0] far_fab_rx_credit;
+
+  // Host port
+  logic ring_req_valid;
+  logic ring_req_ready;
+  logic ring_req_write;
+  logic [13:0] ring_req_addr;
+  logic [31:0] ring_req_wdata;
+  logic ring_rsp_valid;
+  logic [31:0] ring_rsp_rdata;
+  logic ring_rsp_error;
+
+  irl_edge dut (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .tck(tck),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .seam_tx_track(seam_tx_track),
+    .seam_rx_track(seam_rx_track),
+    .fab_tx_flit(fab_tx_flit),
+    .fab_tx_valid(fab_tx_valid),
+    .fab_tx_credit(fab_tx_credit),
+    .fab_rx_flit(fab_rx_flit),
+    .fab_rx_valid(fab_rx_valid),
+    .fab_rx_credit(fab_rx_credit),
+    .ring_req_valid(ring_req_valid),
+    .ring_req_ready(ring_req_ready),
+    .ring_req_write(ring_req_write),
+    .ring_req_addr(ring_req_addr),
+    .ring_req_wdata(ring_req_wdata),
+    .ring_rsp_valid(ring_rsp_valid),
+    .ring_rsp_rdata(ring_rsp_rdata),
+    .ring_rsp_error(ring_rsp_error)
+  );
+
+  irl_fabric_model #(.SIDE(1'b0), .NAME("near fabric")) u_near (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .cycle(cycle),
+    .tx_flit(fab_tx_flit),
+    .tx_valid(fab_tx_valid),
+    .tx_credit(fab_tx_credit),
+    .rx_flit(fab_rx_flit),
+    .rx_valid(fab_rx_valid),
+    .rx_credit(fab_rx_credit)
+  );
+
+  // Our link t meets far link 7 - t
+  irl_seam_channel u_to_far (
+    .clk(core_clk),
+    .wire_in(seam_tx_track),
+    .wire_out(far_rx_track)
+  );
+
+  irl_seam_channel u_from_far (
+    .clk(core_clk),
+    .wire_in(far_tx_here),
+    .wire_out(seam_rx_track)
+  );
+
+  logic [LINKS*TRACKS-1:0] far_rx_turned;
+
+  for (genvar t = 0; t < LINKS; t++) begin : g_turn
+    assign far_rx_turned[TRACKS*(LINKS-1-t) +: TRACKS] = far_rx_track[TRACKS*t +: TRACKS];
+    assign far_tx_here[TRACKS*t +: TRACKS] = far_tx_track[TRACKS*(LINKS-1-t) +: TRACKS];
+  end
+
+  irl_far_edge u_far (
+    .clk(core_clk),
+    .rst_n(far_rst_n),
+    .cycle(cycle),
+    .seam_rx(far_rx_turned),
+    .seam_tx(far_tx_track),
+    .fab_tx_flit(far_fab_tx_flit),
+    .fab_tx_valid(far_fab_tx_valid),
+    .fab_tx_credit(far_fab_tx_credit),
+    .fab_rx_flit(far_fab_rx_flit),
+    .fab_rx_valid(far_fab_rx_valid),
+    .fab_rx_credit(far_fab_rx_credit)
+  );
+
+  irl_fabric_model #(.SIDE(1'b1), .NAME("far fabric")) u_far_fabric (
+    .clk(core_clk),
+    .rst_n(far_rst_n),
+    .cycle(cycle),
+    .tx_flit(far_fab_tx_flit),
+    .tx_valid(far_fab_tx_valid),
+    .tx_credit(far_fab_tx_credit),
+    .rx_flit(far_fab_rx_flit),
+    .rx_valid(far_fab_rx_valid),
+    .rx_credit(far_fab_rx_credit)
+  );
+
+  irl_ring_host u_ring (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .req_valid(ring_req_valid),
+    .req_ready(ring_req_ready),
+    .req_write(ring_req_write),
+    .req_addr(ring_req_addr),
+    .req_wdata(ring_req_wdata),
+    .rsp_valid(ring_rsp_valid),
+    .rsp_rdata(ring_rsp_rdata),
+    .rsp_error(ring_rsp_error)
+  );
+
+  irl_tap_host u_tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo)
+  );
+
+  // Bench results
+  string test = "workload";
+  int errors = 0;
+  real watchdog_ns = 200000.0;
+  int skip_link = 7;
+  bit [7:0] dead_links = '0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 60) begin
+      $display("ERROR: %0d ns cycle %0d: %s", $time, cycle, text);
+    end
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_near.errors + u_far_fabric.errors + u_far.errors + u_ring.errors + u_tap.errors;
+  endfunction
+
+  task automatic finish_run();
+    $display("%0d ns: %s: %0d ring accesses, longest response %0d ring cycles, %0d core cycles",
+             $time, test, u_ring.accesses, u_ring.longest, cycle);
+    $display("%s: errors bench %0d, near fabric %0d, far fabric %0d, far edge %0d, ring %0d, TAP %0d", test, errors,
+             u_near.errors, u_far_fabric.errors, u_far.errors, u_ring.errors, u_tap.errors);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog: %s still running after %0.0f ns", test, watchdog_ns));
+    finish_run();
+  end
+
+  // Waiting
+  task automatic core_cycles(input int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic ring_cycles(input int n);
+    repeat (n) @(negedge ring_clk);
+  endtask
+
+  // Live links run on both ends: the far end is in RUN and has just taken a good frame sent in RUN
+  function automatic bit all_running();
+    for (int t = 0; t < LINKS; t++) begin
+      if (!dead_links[t] && (u_far.link_state[LINKS-1-t] != LINK_RUN || cycle - u_far.last_good[LINKS-1-t] > 8)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_running(input int limit, input string why);
+    int waited;
+    waited = 0;
+    while (!all_running() && waited < limit) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (!all_running()) begin
+      fail($sformatf("%s: links not all in RUN after %0d cycles", why, limit));
+    end
+  endtask
+
+  // Traffic on every row both ways
+  task automatic traffic(input bit on);
+    for (int r = 0; r < ROWS; r++) begin
+      u_near.send_enable[r] = on;
+      u_far_fabric.send_enable[r] = on;
+    end
+  endtask
+
+  task automatic allow_gaps(input bit on);
+    for (int r = 0; r < ROWS; r++) begin
+      u_near.gaps_allowed[r] = on ? 1000 : 0;
+      u_far_fabric.gaps_allowed[r] = on ? 1000 : 0;
+    end
+  endtask
+
+  // Stop sending and wait for every sent flit
+  task automatic drain(input int limit);
+    int waited;
+    bit done;
+    traffic(1'b0);
+    waited = 0;
+    done = 1'b0;
+    while (!done && waited < limit) begin
+      core_cycles(1);
+      waited++;
+      done = 1'b1;
+      for (int r = 0; r < ROWS; r++) begin
+        if (u_far_fabric.expected[r] != u_near.sent[ROWS-1-r] || u_near.expected[r] != u_far_fabric.sent[ROWS-1-r]) begin
+          done = 1'b0;
+        end
+      end
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      if (u_far_fabric.expected[r] != u_near.sent[ROWS-1-r]) begin
+        fail($sformatf("our row %0d: %0d flits sent, far row %0d has %0d after %0d cycles of drain",
+                       ROWS - 1 - r, u_near.sent[ROWS-1-r], r, u_far_fabric.expected[r], limit));
+      end
+      if (u_near.expected[r] != u_far_fabric.sent[ROWS-1-r]) begin
+        fail($sformatf("far row %0d: %0d flits sent, our row %0d has %0d after %0d cycles of drain",
+                       ROWS - 1 - r, u_far_fabric.sent[ROWS-1-r], r, u_near.expected[r], limit));
+      end
+    end
+    $display("%0d ns: drained in %0d cycles; delivered here %0d, there %0d; lost here %0d, there %0d", $time, waited,
+             u_near.delivered_total, u_far_fabric.delivered_total, lost_sum(1'b0), lost_sum(1'b1));
+  endtask
+
+  function automatic int lost_sum(input bit far_side);
+    int sum;
+    sum = 0;
+    for (int r = 0; r < ROWS; r++) begin
+      sum += far_side ? int'(u_far_fabric.lost[r]) : int'(u_near.lost[r]);
+    end
+    return sum;
+  endfunction
+
+  // Ring shorthands
+  task automatic ring_write(input int target, input int address, input logic [31:0] data);
+    u_ring.write(target, address, data);
+  endtask
+
+  task automatic ring_read(input int target, input int address, output logic [31:0] data);
+    u_ring.read(target, address, data);
+  endtask
+
+  task automatic expect_reg(input int target, input int address, input logic [31:0] mask, input logic [31:0] value, input string name);
+    u_ring.expect_read(target, address, mask, value, name);
+  endtask
+
+  function automatic logic [15:0] running_state();
+    logic [15:0] state;
+    for (int t = 0; t < LINKS; t++) begin
+      state[2*t +: 2] = dead_links[t] ? LINK_DOWN : LINK_RUN;
+    end
+    return state;
+  endfunction
+
+  // Power-on: every reset at once, long enough for each
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+    far_rst_n = 1'b0;
+    #100.0;
+    @(posedge ring_clk);
+    #0.1;
+    ring_rst_n = 1'b1;
+    trst_n = 1'b1;
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    far_rst_n = 1'b1;
+    $display("%0d ns: resets released", $time);
+  endtask
+
+  // Take the maps into the core again after a core reset, as the host must
+  task automatic apply_all(input bit wait_done);
+    logic [31:0] status;
+    int polls;
+    for (int t = 0; t < LINKS; t++) begin
+      ring_write(t, TILE_CTRL, CTRL_APPLY);
+    end
+    for (int t = 0; t < LINKS && wait_done; t++) begin
+      polls = 0;
+      do begin
+        ring_read(t, TILE_STATUS, status);
+        polls++;
+      end while (status[0] && polls < 40);
+      if (status[0] || status[1]) begin
+        fail($sformatf("tile %0d: APPLY after core reset leaves STATUS %h", t, status));
+      end
+    end
+  endtask
+
+  // Write the skip link on both sides, this side first, so that a retire starts here while the rows run
+  task automatic write_skip(input int u);
+    skip_link = u;
+    ring_write(TOP, TOP_SKIP, 32'h8 | 32'(u));
+    u_far.write_skip(LINKS - 1 - u);
+  endtask
+
+  // Reset, check the rows stay stopped, then start them
+  task automatic bring_up(input int u);
+    power_on();
+    u_near.expect_stopped = 1'b1;
+    expect_reg(TOP, TOP_ID, '1, EDGE_ID, "ID");
+    u_far.write_skip(LINKS - 1 - u);
+    traffic(1'b1);
+    core_cycles(100);
+    u_near.expect_stopped = 1'b0;
+    skip_link = u;
+    ring_write(TOP, TOP_SKIP, 32'h8 | 32'(u));
+    wait_running(2000, "bring-up");
+    expect_reg(TOP, TOP_LINK_STATE, 32'hFFFF, 32'(running_state()), "LINK_STATE");
+    expect_reg(TOP, TOP_SKIP, 32'hF, 32'h8 | 32'(u), "SKIP");
+    $display("%0d ns: links running with skip link %0d", $time, u);
+  endtask
+
+  // Core reset of this block at its minimum length, with a probe flit in the first cycle after
+  task automatic pulse_core_reset();
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    u_near.probe_request[0] = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset();
+    @(posedge ring_clk);
+    #0.1;
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    #0.1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // A host request in the first cycle after ring reset is held off, then served
+  task automatic first_request_after_ring_reset();
+    logic [31:0] rdata;
+    bit error;
+    @(negedge ring_clk);
+    u_ring.access(1'b0, TOP, TOP_ID, '0, rdata, error, 1'b1);
+    if (error || rdata != EDGE_ID) begin
+      fail($sformatf("first request after ring reset read ID %h error %0d", rdata, error));
+    end
+  endtask
+
+  task automatic read_idcode(input string when);
+    logic [63:0] captured;
+    logic [3:0] ir;
+    u_tap.shift_ir(IR_IDCODE, ir);
+    u_tap.shift_dr('0, 32, captured);
+    if (captured[31:0] != TAP_IDCODE) begin
+      fail($sformatf("IDCODE %s reads %h; expected %h", when, captured[31:0], TAP_IDCODE));
+    end
+  endtask
+
+  // Sums of the far model's counters
+  function automatic int far_bad();
+    int sum;
+    sum = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      sum += u_far.bad_frames[link];
+    end
+    return sum;
+  endfunction
+
+  function automatic int far_downs();
+    int sum;
+    sum = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      sum += u_far.down_events[link];
+    end
+    return sum;
+  endfunction
+
+  // Workload: every row busy both ways and the spare link carrying filler
+  task automatic run_workload();
+    int window;
+    int unsigned near_start;
+    int unsigned far_start;
+    int filler_start;
+    real toward_far;
+    real from_far;
+    real payload;
+    int naks_taken;
+    int replays_taken;
+    int naks_sent;
+    int replays_sent;
+    int bad;
+    bring_up(7);
+    core_cycles(400);
+    naks_taken = u_far.naks_taken;
+    replays_taken = u_far.replays_taken;
+    naks_sent = u_far.naks_sent;
+    replays_sent = u_far.replays_sent;
+    bad = far_bad();
+    near_start = u_near.delivered_total;
+    far_start = u_far_fabric.delivered_total;
+    filler_start = u_far.data_taken[0];
+    window = 2000;
+    latency_window = 1'b1;
+    $display("%0d ns: measuring over %0d cycles", $time, window);
+    core_cycles(window);
+    latency_window = 1'b0;
+    toward_far = real'(u_far_fabric.delivered_total - far_start) * BODY_W / (window * core_period);
+    from_far = real'(u_near.delivered_total - near_start) * BODY_W / (window * core_period);
+    payload = toward_far < from_far ? toward_far : from_far;
+    $display("payload toward the far side %0.1f Gb/s, from it %0.1f Gb/s", toward_far, from_far);
+    $display("latency samples %0d fabric to seam, %0d seam to fabric", u_far.latency_samples, u_near.latency_samples);
+    $display("FIGURE payload_gbps %0.1f", payload);
+    $display("FIGURE fabric_to_seam_cycles %0d", u_far.max_fabric_to_seam);
+    $display("FIGURE seam_to_fabric_cycles %0d", u_near.max_latency);
+    if (u_far.latency_samples == 0 || u_near.latency_samples == 0) begin
+      fail("no latency samples in the window");
+    end
+    if (u_far.max_fabric_to_seam > 7 || u_near.max_latency > 7) begin
+      fail($sformatf("latency over 7 cycles: fabric to seam %0d, seam to fabric %0d", u_far.max_fabric_to_seam, u_near.max_latency));
+    end
+    if (u_far.data_taken[0] - filler_start < window / 2) begin
+      fail($sformatf("spare link carried %0d filler frames in %0d cycles", u_far.data_taken[0] - filler_start, window));
+    end
+    if (u_far.naks_taken != naks_taken || u_far.replays_taken != replays_taken || far_bad() != bad) begin
+      fail($sformatf("without an injected error the far side saw %0d NAKs, %0d REPLAYs, %0d bad frames",
+                     u_far.naks_taken - naks_taken, u_far.replays_taken - replays_taken, far_bad() - bad));
+    end
+    if (u_far.naks_sent != naks_sent || u_far.replays_sent != replays_sent) begin
+      fail($sformatf("without an injected error the far side sent %0d NAKs and %0d REPLAYs",
+                     u_far.naks_sent - naks_sent, u_far.replays_sent - replays_sent));
+    end
+    drain(600);
+  endtask
+
+  // Dead track sets and skew, by direction (0 toward the far side) and link
+  tracks_t stuck_one [2][LINKS];
+  tracks_t stuck_zero [2][LINKS];
+  tracks_t noisy [2][LINKS];
+  int base_dead [SPARES] = '{0, 1, 2, 37, 64, 100, 143, 144, 145, 146, 200, 255, 256, 271, 286, 287};
+
+  function automatic int skew_of(input int direction, input int link, input int track);
+    if (track == 3) begin
+      return 2;
+    end
+    if (track == 4) begin
+      return 0;
+    end
+    return int'(mix(32'(direction * 100000 + link * 1000 + track)) % 3);
+  endfunction
+
+  task automatic set_up_channels();
+    int track;
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        stuck_one[direction][link] = '0;
+        stuck_zero[direction][link] = '0;
+        noisy[direction][link] = '0;
+        if ((direction == 0 && (link == 2 || link == 5)) || (direction == 1 && (link == 1 || link == 6))) begin
+          for (int k = 0; k < SPARES; k++) begin
+            track = (base_dead[k] + 7 * link + 3 * direction) % TRACKS;
+            if (k % 2 == 0) begin
+              stuck_one[direction][link][track] = 1'b1;
+            end else if (k % 4 == 1) begin
+              stuck_zero[direction][link][track] = 1'b1;
+            end else begin
+              noisy[direction][link][track] = 1'b1;
+            end
+          end
+        end
+        for (int i = 0; i < TRACKS; i++) begin
+          if (direction == 0) begin
+            u_to_far.set_delay(link, i, skew_of(direction, link, i));
+          end else begin
+            u_from_far.set_delay(link, i, skew_of(direction, link, i));
+          end
+        end
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      u_to_far.stuck_mask[link] = stuck_one[0][link] | stuck_zero[0][link];
+      u_to_far.stuck_value[link] = stuck_one[0][link];
+      u_to_far.noise_mask[link] = noisy[0][link];
+      u_from_far.stuck_mask[link] = stuck_one[1][link] | stuck_zero[1][link];
+      u_from_far.stuck_value[link] = stuck_one[1][link];
+      u_from_far.noise_mask[link] = noisy[1][link];
+    end
+  endtask
+
+  task automatic read_words(input int target, input int first, input int count, output tracks_t bits);
+    logic [31:0] word;
+    logic [32*MAP_WORDS-1:0] all;
+    all = '0;
+    for (int w = 0; w < count; w++) begin
+      ring_read(target, first + w, word);
+      all[32*w +: 32] = word;
+    end
+    bits = all[TRACKS-1:0];
+  endtask
+
+  task automatic write_words(input int target, input int first, input tracks_t bits);
+    logic [32*MAP_WORDS-1:0] all;
+    all = '0;
+    all[TRACKS-1:0] = bits;
+    for (int w = 0; w < MAP_WORDS; w++) begin
+      ring_write(target, first + w, all[32*w +: 32]);
+    end
+  endtask
+
+  task automatic wait_apply(input int t, input int count, input bit map_error);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      ring_read(t, TILE_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 40);
+    if (status[0]) begin
+      fail($sformatf("tile %0d: APPLY_BUSY still 1", t));
+    end
+    if (status[1] != map_error) begin
+      fail($sformatf("tile %0d: MAP_ERROR %0d, expected %0d", t, status[1], map_error));
+    end
+    if (count >= 0 && int'(status[15:8]) != count) begin
+      fail($sformatf("tile %0d: APPLY_COUNT %0d, expected %0d", t, status[15:8], count));
+    end
+  endtask
+
+  // Compare fault bits with what was injected; stuck-at-0 shows only at the marker
+  function automatic void check_faults(input string who, input tracks_t found, input tracks_t one, input tracks_t zero,
+                                       input tracks_t noise, input bit final_round);
+    tracks_t must;
+    tracks_t may;
+    tracks_t missed;
+    tracks_t extra;
+    string names;
+    must = one | noise | (final_round ? zero : '0);
+    may = must | zero;
+    missed = must & ~found;
+    extra = found & ~may;
+    if (missed != '0) begin
+      names = "";
+      for (int i = 0; i < TRACKS; i++) begin
+        if (missed[i]) begin
+          names = {names, $sformatf(" %0d (%s)", i, one[i] ? "stuck at 1" : (zero[i] ? "stuck at 0" : "noisy"))};
+        end
+      end
+      fail($sformatf("%s: %0d faulty tracks without a fault bit:%s", who, $countones(missed), names));
+    end
+    if (extra != '0) begin
+      names = "";
+      for (int i = 0; i < TRACKS && $countones(extra & ((tracks_t'(1) << i) - 1)) < 8; i++) begin
+        if (extra[i]) begin
+          names = {names, $sformatf(" %0d", i)};
+        end
+      end
+      fail($sformatf("%s: %0d working tracks with a fault bit, first:%s", who, $countones(extra), names));
+    end
+  endfunction
+
+  // Training both sides over the ring, then traffic over the repaired links
+  task automatic run_training();
+    tracks_t found;
+    tracks_t near_rx_map [LINKS];
+    tracks_t near_tx_map [LINKS];
+    tracks_t map_check;
+    tracks_t too_many;
+    logic [31:0] status;
+    logic [31:0] word;
+    int applies [LINKS];
+    bit any_late;
+    int round;
+    int latest;
+    int expected;
+    int wrong;
+    string names;
+    set_up_channels();
+    power_on();
+    expect_reg(TOP, TOP_ID, '1, EDGE_ID, "ID");
+    for (int t = 0; t < LINKS; t++) begin
+      near_rx_map[t] = '0;
+      near_tx_map[t] = '0;
+      applies[t] = 0;
+      expect_reg(t, TILE_CTRL, '1, 32'h0, $sformatf("tile %0d CTRL after reset", t));
+    end
+
+    // A map with one dead track too many is refused
+    too_many = '0;
+    for (int i = 0; i <= SPARES; i++) begin
+      too_many[3 * i] = 1'b1;
+    end
+    write_words(0, TILE_TX_MAP, too_many);
+    read_words(0, TILE_TX_MAP, MAP_WORDS, map_check);
+    if (map_check != too_many) begin
+      fail("tile 0 TX_MAP does not read back what was written");
+    end
+    ring_write(0, TILE_CTRL, CTRL_APPLY);
+    wait_apply(0, -1, 1'b1);
+    write_words(0, TILE_TX_MAP, '0);
+    ring_read(0, TILE_STATUS, status);
+    applies[0] = int'(status[15:8]);
+
+    round = 0;
+    do begin
+      $display("%0d ns: training round %0d", $time, round);
+
+      // Markers hold their tracks at 0 until TRAIN clears, so a new round clears it first
+      for (int t = 0; t < LINKS; t++) begin
+        if (round > 0) begin
+          ring_write(t, TILE_CTRL, 32'h0);
+        end
+        ring_write(t, TILE_CTRL, CTRL_TRAIN | CTRL_CLEAR);
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        u_far.set_train(link, 1'b0);
+        u_far.set_train(link, 1'b1);
+        u_far.fault[link] = '0;
+      end
+      core_cycles(20);
+      for (int t = 0; t < LINKS; t++) begin
+        ring_write(t, TILE_CTRL, CTRL_TRAIN | CTRL_CHECK);
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        u_far.start_check(link);
+      end
+      core_cycles(300);
+      for (int t = 0; t < LINKS; t++) begin
+        ring_write(t, TILE_CTRL, CTRL_TRAIN);
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        u_far.check[link] = 1'b0;
+      end
+      $display("%0d ns: checked the tracks, reading fault bits", $time);
+
+      // Faults become dead tracks on both ends of each direction
+      for (int t = 0; t < LINKS; t++) begin
+        read_words(t, TILE_FAULT, MAP_WORDS, found);
+        check_faults($sformatf("our receive tracks of link %0d after CHECK", t), found, stuck_one[1][t], stuck_zero[1][t], noisy[1][t], 1'b0);
+        near_rx_map[t] = near_rx_map[t] | found;
+        check_faults($sformatf("our transmit tracks of link %0d after CHECK", t), u_far.fault[LINKS-1-t], stuck_one[0][t], stuck_zero[0][t], noisy[0][t], 1'b0);
+        found = u_far.silent[LINKS-1-t] & ~(stuck_one[0][t] | stuck_zero[0][t] | noisy[0][t]);
+        if (found != '0) begin
+          fail($sformatf("link %0d: %0d transmit tracks sent a constant during TRAIN, no PRBS-7", t, $countones(found)));
+        end
+        near_tx_map[t] = near_tx_map[t] | u_far.fault[LINKS-1-t];
+        if (near_rx_map[t] != '0) begin
+          write_words(t, TILE_RX_MAP, near_rx_map[t]);
+        end
+        if (near_tx_map[t] != '0) begin
+          write_words(t, TILE_TX_MAP, near_tx_map[t]);
+        end
+        u_far.host_tx_map[LINKS-1-t] = near_rx_map[t];
+        u_far.host_rx_map[LINKS-1-t] = near_tx_map[t];
+      end
+
+      // Markers both ways
+      for (int link = 0; link < LINKS; link++) begin
+        u_far.clear_arrivals(link);
+        u_far.start_marker(link);
+      end
+      for (int t = 0; t < LINKS; t++) begin
+        ring_write(t, TILE_CTRL, CTRL_TRAIN | CTRL_MARKER);
+      end
+      core_cycles(60);
+      any_late = 1'b0;
+      for (int link = 0; link < LINKS; link++) begin
+        u_far.learn_delays(link);
+        if (u_far.late[link]) begin
+          any_late = 1'b1;
+          near_tx_map[LINKS-1-link] = near_tx_map[LINKS-1-link] | u_far.fault[link];
+        end
+      end
+      for (int t = 0; t < LINKS; t++) begin
+        ring_read(t, TILE_STATUS, status);
+        if (!status[3]) begin
+          fail($sformatf("tile %0d: MARKER_SEEN is 0 after the far markers", t));
+        end
+        if (status[2]) begin
+          any_late = 1'b1;
+          read_words(t, TILE_FAULT, MAP_WORDS, found);
+          $display("%0d ns: tile %0d reports LATE; %0d tracks marked dead", $time, t, $countones(found | near_rx_map[t]));
+          near_rx_map[t] = near_rx_map[t] | found;
+        end
+      end
+      round++;
+    end while (any_late && round < 3);
+
+    // Every injected fault is now dead, and no working track
+    for (int t = 0; t < LINKS; t++) begin
+      check_faults($sformatf("our receive map of link %0d", t), near_rx_map[t], stuck_one[1][t], stuck_zero[1][t], noisy[1][t], 1'b1);
+      check_faults($sformatf("our transmit map of link %0d", t), near_tx_map[t], stuck_one[0][t], stuck_zero[0][t], noisy[0][t], 1'b1);
+    end
+
+    // Trained delays against the skew, over live tracks
+    for (int t = 0; t < LINKS; t++) begin
+      wrong = 0;
+      names = "";
+      latest = 0;
+      for (int i = 0; i < TRACKS; i++) begin
+        if (!near_rx_map[t][i] && u_from_far.delay_of(t, i) > latest) begin
+          latest = u_from_far.delay_of(t, i);
+        end
+      end
+      for (int w = 0; w < DESKEW_WORDS; w++) begin
+        ring_read(t, TILE_DESKEW + w, word);
+        for (int k = 0; k < 16; k++) begin
+          if (16 * w + k < TRACKS && !near_rx_map[t][16*w+k]) begin
+            expected = latest - u_from_far.delay_of(t, 16 * w + k);
+            if (int'(word[2*k +: 2]) != expected) begin
+              wrong++;
+              if (wrong <= 4) begin
+                names = {names, $sformatf(" track %0d reads %0d, needs %0d;", 16 * w + k, word[2*k +: 2], expected)};
+              end
+            end
+          end
+        end
+      end
+      if (wrong > 0) begin
+        fail($sformatf("tile %0d: DESKEW wrong on %0d live tracks:%s", t, wrong, names));
+      end
+      wrong = 0;
+      names = "";
+      latest = 0;
+      for (int i = 0; i < TRACKS; i++) begin
+        if (!near_tx_map[t][i] && u_to_far.delay_of(t, i) > latest) begin
+          latest = u_to_far.delay_of(t, i);
+        end
+      end
+      for (int i = 0; i < TRACKS; i++) begin
+        if (!near_tx_map[t][i] && int'(u_far.trained_delay[LINKS-1-t][i]) != latest - u_to_far.delay_of(t, i)) begin
+          wrong++;
+          if (wrong <= 4) begin
+            names = {names, $sformatf(" track %0d %0d from the latest, skew gives %0d;", i, u_far.trained_delay[LINKS-1-t][i],
+                                      latest - u_to_far.delay_of(t, i))};
+          end
+        end
+      end
+      if (wrong > 0) begin
+        fail($sformatf("link %0d: our markers arrived out of line on %0d live transmit tracks:%s", t, wrong, names));
+      end
+    end
+    $display("%0d ns: deskew checked; applying", $time);
+
+    // Apply, start the links and run traffic over the repaired tracks
+    for (int t = 0; t < LINKS; t++) begin
+      ring_write(t, TILE_CTRL, CTRL_APPLY);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      u_far.set_train(link, 1'b0);
+      u_far.apply(link);
+    end
+    for (int t = 0; t < LINKS; t++) begin
+      wait_apply(t, applies[t] + 1, 1'b0);
+    end
+    ring_write(TOP, TOP_LINK_UP, 32'hFF);
+    for (int link = 0; link < LINKS; link++) begin
+      u_far.link_up(link);
+    end
+    write_skip(7);
+    traffic(1'b1);
+    wait_running(2000, "after training");
+    core_cycles(200);
+    for (int link = 0; link < LINKS; link++) begin
+      u_far.bad_frames[link] = 0;
+    end
+    core_cycles(600);
+    if (far_bad() != 0 || u_far.naks_taken != 0) begin
+      fail($sformatf("after training the far side saw %0d bad frames and %0d NAKs", far_bad(), u_far.naks_taken));
+    end
+    drain(800);
+  endtask
+
+  // Bit errors both ways under full load
+  task automatic run_errors();
+    int downs;
+    bring_up(7);
+    core_cycles(200);
+    downs = far_downs();
+    u_far.rx_error_rate = 160;
+    u_far.tx_error_rate = 160;
+    u_far.rx_nak_hit = 50;
+    u_far.tx_nak_hit = 50;
+    u_far.rx_replay_hit = 20;
+    u_far.tx_replay_hit = 20;
+    u_far.rx_alias_every = 300;
+    u_far.tx_alias_every = 300;
+    u_to_far.error_rate = 40;
+    u_from_far.error_rate = 40;
+    for (int burst = 0; burst < 6; burst++) begin
+      core_cycles(500);
+      u_far.rx_burst[burst % LINKS] = 5;
+      u_far.tx_burst[(burst + 3) % LINKS] = 5;
+      $display("%0d ns: %0d errors injected; far side took %0d NAKs %0d REPLAYs, sent %0d NAKs %0d REPLAYs", $time,
+               u_far.injected, u_far.naks_taken, u_far.replays_taken, u_far.naks_sent, u_far.replays_sent);
+    end
+    u_far.rx_error_rate = 0;
+    u_far.tx_error_rate = 0;
+    u_far.rx_nak_hit = 0;
+    u_far.tx_nak_hit = 0;
+    u_far.rx_replay_hit = 0;
+    u_far.tx_replay_hit = 0;
+    u_far.rx_alias_every = 0;
+    u_far.tx_alias_every = 0;
+    u_to_far.error_rate = 0;
+    u_from_far.error_rate = 0;
+    core_cycles(300);
+    if (u_far.naks_taken == 0 || u_far.replays_taken == 0) begin
+      fail("errors toward the far side started no NAK or REPLAY from this block");
+    end
+    if (far_downs() != downs) begin
+      fail($sformatf("bit errors took links down %0d times", far_downs() - downs));
+    end
+    drain(1500);
+  endtask
+
+  // Credits withheld on each side for a while
+  task automatic run_credits();
+    int waited;
+    int naks;
+    logic [31:0] value;
+    bring_up(7);
+    core_cycles(200);
+
+    // Far fabric keeps its buffer slots; our rows fill their retry buffers
+    $display("%0d ns: far fabric withholds credits", $time);
+    for (int r = 0; r < ROWS; r++) begin
+      u_far_fabric.credit_stall[r] = 1'b1;
+    end
+    waited = 0;
+    while (u_near.held[2] != 0 && waited < 600) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (u_near.held[2] != 0) begin
+      fail("row 2 still holds credits with the far fabric stalled");
+    end
+    u_near.probe_request[2] = 1'b1;
+    core_cycles(300);
+    for (int r = 0; r < ROWS; r++) begin
+      u_far_fabric.credit_stall[r] = 1'b0;
+    end
+    if (u_far.naks_sent == 0) begin
+      fail("the far side dropped nothing while its fabric held no credit");
+    end
+    core_cycles(300);
+
+    // Our fabric keeps its slots and stops draining some rows
+    $display("%0d ns: near fabric withholds credits", $time);
+    naks = u_far.naks_taken;
+    for (int r = 0; r < ROWS; r++) begin
+      u_near.credit_stall[r] = 1'b1;
+      u_near.drain_enable[r] = r % 2 == 0;
+    end
+    core_cycles(400);
+    for (int r = 0; r < ROWS; r++) begin
+      u_near.credit_stall[r] = 1'b0;
+      u_near.drain_enable[r] = 1'b1;
+    end
+    if (u_far.naks_taken == naks) begin
+      fail("this block sent no NAK while its fabric held no credit");
+    end
+    core_cycles(300);
+
+    // Both fabrics stop sending while holding credits
+    for (int r = 0; r < ROWS; r++) begin
+      u_near.send_enable[r] = r % 3 != 0;
+      u_far_fabric.send_enable[r] = r % 3 != 1;
+    end
+    core_cycles(200);
+    traffic(1'b1);
+    core_cycles(200);
+    drain(1500);
+    expect_reg(TOP, TOP_FAB_OVERRUN, 32'hFFFF, 32'd1, "FAB_OVERRUN after one flit without a credit");
+  endtask
+
+  task automatic wait_retire(input string why);
+    logic [31:0] status;
+    int polls;
+    bit seen_busy;
+    polls = 0;
+    seen_busy = 1'b0;
+    do begin
+      ring_read(TOP, TOP_STATUS, status);
+      seen_busy = seen_busy | status[0];
+      polls++;
+    end while ((status[0] || u_far.retire_busy) && polls < 200);
+    if (status[0] || u_far.retire_busy) begin
+      fail($sformatf("%s: retire not finished (RETIRE_BUSY %0d, far %0d)", why, status[0], u_far.retire_busy));
+    end
+    if (!seen_busy) begin
+      fail($sformatf("%s: RETIRE_BUSY never read 1", why));
+    end
+    $display("%0d ns: %s finished after %0d polls", $time, why, polls);
+  endtask
+
+  // Retire a live link, then a dead one
+  task automatic run_retire();
+    logic [31:0] lost_flits;
+    int far_lost;
+    bring_up(7);
+    u_near.send_enable[5] = 1'b0;
+    u_far_fabric.send_enable[1] = 1'b0;
+    core_cycles(300);
+
+    // Skip 7 to 3: rows 3 to 6 move, row 5 idle, first markers corrupted each way
+    $display("%0d ns: retire of link 3", $time);
+    u_far.check_fields = 1'b0;
+    u_far.rx_marker_hit = '1;
+    u_far.tx_marker_hit = '1;
+    write_skip(3);
+    wait_retire("retire of link 3");
+    u_far.rx_marker_hit = '0;
+    u_far.tx_marker_hit = '0;
+    core_cycles(200);
+    u_far.check_fields = 1'b1;
+    u_near.send_enable[5] = 1'b1;
+    u_far_fabric.send_enable[1] = 1'b1;
+    core_cycles(300);
+    expect_reg(TOP, TOP_SKIP, 32'hF, 32'h8 | 32'd3, "SKIP after retire");
+
+    // Link 6 fails; it carries our row 5
+    $display("%0d ns: link 6 fails", $time);
+    u_to_far.stuck_mask[6] = '1;
+    u_from_far.stuck_mask[6] = '1;
+    core_cycles(200);
+    u_near.gaps_allowed[5] = 1;
+    u_far_fabric.gaps_allowed[1] = 1;
+    u_far.check_fields = 1'b0;
+    dead_links = 8'h40;
+    u_far.near_dead = 8'h40;
+    u_far.write_dead(8'h02);
+    ring_write(TOP, TOP_DEAD, 32'h40);
+    far_lost = u_far.lost_frames;
+    write_skip(6);
+    wait_retire("retire of dead link 6");
+    core_cycles(300);
+    u_far.check_fields = 1'b1;
+    expect_reg(TOP, TOP_LINK_STATE, 32'hFFFF, 32'(running_state()), "LINK_STATE with link 6 dead");
+    drain(1500);
+    ring_read(TOP, TOP_LOST_FLITS, lost_flits);
+    $display("LOST_FLITS %0d; far fabric row 1 lost %0d; far model discarded %0d, our row 5 lost %0d",
+             lost_flits, u_far_fabric.lost[1], u_far.lost_frames, u_near.lost[5]);
+    if (lost_flits == 0) begin
+      fail("LOST_FLITS reads 0 after a dead-link retire");
+    end
+    if (u_far_fabric.lost[1] > lost_flits[15:0]) begin
+      fail($sformatf("far fabric lost %0d flits of our row 5, LOST_FLITS counts %0d", u_far_fabric.lost[1], lost_flits));
+    end
+    if (u_near.lost[5] > u_far.lost_frames) begin
+      fail($sformatf("our row 5 lost %0d flits, the far side discarded %0d", u_near.lost[5], u_far.lost_frames));
+    end
+  endtask
+
+  // Mismatched skip links and a wrong link number
+  task automatic run_skip_mismatch();
+    logic [31:0] status;
+    logic [31:0] rdata;
+    bit error;
+    power_on();
+    u_near.expect_stopped = 1'b1;
+    u_far.wrong_link_number[3] = 1'b1;
+    u_far.write_skip(2);
+    traffic(1'b1);
+    ring_write(TOP, TOP_SKIP, 32'h8 | 32'd7);
+    core_cycles(600);
+    ring_read(TOP, TOP_STATUS, status);
+    if (!status[1]) begin
+      fail("SKIP_MISMATCH is 0 with the far skip link 2 against our 7");
+    end
+    if (!status[8 + 4]) begin
+      fail($sformatf("LINK_MISMATCH bit 4 is 0 with a wrong link number on link 4 (STATUS %h)", status));
+    end
+    ring_read(TOP, TOP_LINK_STATE, rdata);
+    if (rdata[9:8] != LINK_DOWN) begin
+      fail($sformatf("link 4 left DOWN with a wrong link number (LINK_STATE %h)", rdata));
+    end
+    if (u_near.delivered_total != 0 || u_far_fabric.delivered_total != 0) begin
+      fail("flits delivered with mismatched skip links");
+    end
+
+    // Target and address errors
+    u_ring.access(1'b0, 9, 0, '0, rdata, error);
+    if (!error) begin
+      fail("read of target 9 answered without an error");
+    end
+    u_ring.access(1'b0, 3, 'h3FF, '0, rdata, error);
+    if (!error) begin
+      fail("read of an undecoded tile address answered without an error");
+    end
+    u_ring.access(1'b1, TOP, 'h3FF, 32'h1, rdata, error);
+    if (!error) begin
+      fail("write to an undecoded top address answered without an error");
+    end
+
+    // Both sides written again
+    $display("%0d ns: skip links written again", $time);
+    u_far.wrong_link_number = '0;
+    u_near.expect_stopped = 1'b0;
+    write_skip(7);
+    wait_running(2000, "after the mismatch");
+    core_cycles(300);
+    ring_read(TOP, TOP_STATUS, status);
+    if (status[1] || status[8 + 4]) begin
+      fail($sformatf("STATUS %h: mismatch bits still set with the links running", status));
+    end
+    drain(800);
+  endtask
+
+  // One LINK_UP of the spare link, with a reset at an offset from the request's take
+  task automatic link_up_across_reset(input bit core, input int offset);
+    fork
+      ring_write(TOP, TOP_LINK_UP, 32'h80);
+      begin
+        do begin
+          @(negedge ring_clk);
+        end while (!(ring_req_valid && ring_req_ready));
+        @(posedge ring_clk);
+        if (core) begin
+          repeat (offset) @(posedge core_clk);
+          #0.1;
+          core_rst_n = 1'b0;
+          repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+          #0.1;
+          core_rst_n = 1'b1;
+        end else begin
+          repeat (offset) @(posedge ring_clk);
+          #0.1;
+          ring_rst_n = 1'b0;
+          repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+          #0.1;
+          ring_rst_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  // A LINK_UP after the crossing must act exactly once, on the spare link alone
+  task automatic link_up_once(input string why);
+    int downs [LINKS];
+    for (int link = 0; link < LINKS; link++) begin
+      downs[link] = u_far.down_events[link];
+    end
+    ring_write(TOP, TOP_LINK_UP, 32'h80);
+    core_cycles(150);
+    wait_running(1000, why);
+    for (int link = 0; link < LINKS; link++) begin
+      if (u_far.down_events[link] - downs[link] != (link == 0 ? 1 : 0)) begin
+        fail($sformatf("%s: LINK_UP of our link 7 took far link %0d down %0d times", why, link, u_far.down_events[link] - downs[link]));
+      end
+    end
+  endtask
+
+  // Core resets: ours and the far one in mid-traffic, then across a LINK_UP crossing
+  task automatic run_reset_core();
+    int start;
+    int span;
+    int downs;
+    bring_up(7);
+    core_cycles(300);
+
+    $display("%0d ns: our core reset in mid-traffic", $time);
+    allow_gaps(1'b1);
+    pulse_core_reset();
+    core_cycles(40);
+    apply_all(1'b1);
+    write_skip(7);
+    wait_running(2000, "after our core reset");
+    core_cycles(300);
+    allow_gaps(1'b0);
+
+    $display("%0d ns: far core reset in mid-traffic", $time);
+    allow_gaps(1'b1);
+    @(posedge core_clk);
+    #0.1;
+    far_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #0.1;
+    far_rst_n = 1'b1;
+    wait_running(2000, "after the far core reset");
+    core_cycles(300);
+    allow_gaps(1'b0);
+    drain(800);
+
+    // Time the crossing of a LINK_UP into the core domain
+    downs = u_far.down_events[0];
+    start = cycle;
+    fork
+      ring_write(TOP, TOP_LINK_UP, 32'h80);
+      begin
+        do begin
+          @(negedge ring_clk);
+        end while (!(ring_req_valid && ring_req_ready));
+        start = cycle;
+        while (u_far.down_events[0] == downs) begin
+          core_cycles(1);
+        end
+      end
+    join
+    span = cycle - start;
+    $display("%0d ns: LINK_UP reaches the far side %0d core cycles after its take", $time, span);
+    wait_running(1000, "after the timed LINK_UP");
+    for (int offset = 0; offset <= span; offset++) begin
+      link_up_across_reset(1'b1, offset);
+      core_cycles(20);
+      apply_all(1'b0);
+      write_skip(7);
+      wait_running(2000, $sformatf("core reset %0d cycles into a LINK_UP", offset));
+      link_up_once($sformatf("after a core reset %0d cycles into a LINK_UP", offset));
+    end
+    for (int t = 0; t < LINKS; t++) begin
+      expect_reg(t, TILE_STATUS, 32'h3, 32'h0, $sformatf("tile %0d APPLY_BUSY and MAP_ERROR after the sweep", t));
+    end
+    traffic(1'b1);
+    core_cycles(300);
+    drain(800);
+  endtask
+
+  // Ring reset and TAP reset alone in mid-traffic
+  task automatic run_reset_ring();
+    int downs;
+    int applies;
+    logic [31:0] status;
+    bring_up(7);
+    core_cycles(200);
+    downs = far_downs();
+
+    $display("%0d ns: ring reset in mid-traffic", $time);
+    ring_write(0, TILE_CTRL, CTRL_DESKEW_OVERRIDE);
+    pulse_ring_reset();
+    first_request_after_ring_reset();
+    expect_reg(0, TILE_CTRL, '1, 32'h0, "tile 0 CTRL after ring reset");
+    expect_reg(TOP, TOP_SKIP, 32'h8, 32'h0, "SKIP valid after ring reset");
+    core_cycles(300);
+    if (far_downs() != downs) begin
+      fail("a ring reset took links down");
+    end
+
+    // Ring reset at each ring cycle of a LINK_UP crossing into the core
+    for (int offset = 0; offset <= 8; offset++) begin
+      link_up_across_reset(1'b0, offset);
+      core_cycles(150);
+      wait_running(1000, $sformatf("ring reset %0d cycles into a LINK_UP", offset));
+      link_up_once($sformatf("after a ring reset %0d cycles into a LINK_UP", offset));
+    end
+    downs = far_downs();
+
+    // Ring reset at each ring cycle of an APPLY on the spare link's tile
+    ring_read(7, TILE_STATUS, status);
+    applies = int'(status[15:8]);
+    for (int offset = 0; offset <= 6; offset++) begin
+      fork
+        ring_write(7, TILE_CTRL, CTRL_APPLY);
+        begin
+          do begin
+            @(negedge ring_clk);
+          end while (!(ring_req_valid && ring_req_ready));
+          @(posedge ring_clk);
+          repeat (offset) @(posedge ring_clk);
+          #0.1;
+          ring_rst_n = 1'b0;
+          repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+          #0.1;
+          ring_rst_n = 1'b1;
+        end
+      join
+      ring_cycles(4);
+      ring_read(7, TILE_STATUS, status);
+      applies = int'(status[15:8]);
+      ring_write(7, TILE_CTRL, CTRL_APPLY);
+      wait_apply(7, applies + 1, 1'b0);
+      wait_running(2000, $sformatf("ring reset %0d cycles into an APPLY", offset));
+    end
+
+    // TAP reset at its minimum with TCK running, IDCODE in the first cycle after
+    $display("%0d ns: TAP reset in mid-traffic", $time);
+    downs = far_downs();
+    @(posedge tck);
+    #0.1;
+    trst_n = 1'b0;
+    #(TRST_NS);
+    trst_n = 1'b1;
+    u_tap.idle(1);
+    u_tap.shift_dr('0, 32, tap_bits);
+    if (tap_bits[31:0] != TAP_IDCODE) begin
+      fail($sformatf("IDCODE after TAP reset reads %h", tap_bits[31:0]));
+    end
+    core_cycles(200);
+    if (far_downs() != downs) begin
+      fail("a TAP reset took links down");
+    end
+    drain(800);
+  endtask
+
+  logic [63:0] tap_bits;
+
+  // Every reset at once, from a random start and again in mid-traffic
+  task automatic run_reset_all();
+    bring_up(7);
+    core_cycles(300);
+    $display("%0d ns: every reset at once in mid-traffic", $time);
+    allow_gaps(1'b1);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+    far_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    far_rst_n = 1'b1;
+    u_near.probe_request[0] = 1'b1;
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    #0.1;
+    ring_rst_n = 1'b1;
+    fork
+      first_request_after_ring_reset();
+      begin
+        #(TRST_NS);
+        @(posedge tck);
+        #0.1;
+        trst_n = 1'b1;
+        u_tap.idle(1);
+        u_tap.shift_dr('0, 32, tap_bits);
+        if (tap_bits[31:0] != TAP_IDCODE) begin
+          fail($sformatf("IDCODE after every reset reads %h", tap_bits[31:0]));
+        end
+      end
+    join
+    apply_all(1'b1);
+    write_skip(7);
+    wait_running(2000, "after every reset");
+    core_cycles(300);
+    allow_gaps(1'b0);
+    expect_reg(TOP, TOP_FAB_OVERRUN, 32'hFFFE, 32'h0, "FAB_OVERRUN after the probe");
+    drain(800);
+  endtask
+
+  // BIST status: done, running, 32 fail bits
+  task automatic bist_status(output logic [33:0] status);
+    logic [3:0] ir;
+    u_tap.shift_ir(IR_BIST_STATUS, ir);
+    u_tap.shift_dr('0, 34, tap_bits);
+    status = tap_bits[33:0];
+  endtask
+
+  task automatic run_march(input string why, input bit faulty, output logic [31:0] fails);
+    logic [33:0] status;
+    logic [3:0] ir;
+    int polls;
+    u_tap.shift_ir(IR_BIST_CTRL, ir);
+    irl_mem_fault_pkg::enable = faulty;
+    u_tap.shift_dr(64'h1, 1, tap_bits);
+    polls = 0;
+    do begin
+      bist_status(status);
+      polls++;
+    end while (!status[0] && polls < 20);
+    if (!status[0] || status[1]) begin
+      fail($sformatf("%s: March C- not done (status %h)", why, status));
+    end
+    fails = status[33:2];
+    irl_mem_fault_pkg::enable = 1'b0;
+    $display("%0d ns: %s: March C- done, fail bits %h", $time, why, fails);
+  endtask
+
+  // TAP instructions and March C- on every retry memory
+  task automatic run_tap_bist();
+    logic [3:0] ir;
+    logic [31:0] fails;
+    logic [33:0] status;
+    bring_up(7);
+    core_cycles(100);
+
+    // IDCODE straight after reset, then BYPASS
+    u_tap.reset_by_tms();
+    u_tap.shift_dr('0, 32, tap_bits);
+    if (tap_bits[31:0] != TAP_IDCODE) begin
+      fail($sformatf("IDCODE after reset reads %h", tap_bits[31:0]));
+    end
+    u_tap.shift_ir(IR_BYPASS, ir);
+    u_tap.shift_dr(64'hB5, 8, tap_bits);
+    if (tap_bits[7:0] != 8'h6A) begin
+      fail($sformatf("BYPASS shifts %h out for B5 in; expected 6A", tap_bits[7:0]));
+    end
+    u_tap.shift_ir(4'b0110, ir);
+    u_tap.shift_dr(64'h3, 4, tap_bits);
+    if (tap_bits[3:0] != 4'h6) begin
+      fail($sformatf("an unknown instruction shifts %h out for 3 in; expected BYPASS", tap_bits[3:0]));
+    end
+    read_idcode("after BYPASS");
+
+    // March C- passes on all 32 memories; the links are held down meanwhile
+    allow_gaps(1'b1);
+    run_march("fault-free", 1'b0, fails);
+    if (fails != '0) begin
+      fail($sformatf("March C- failed memories %h without a fault", fails));
+    end
+    if (all_running()) begin
+      fail("links still in RUN under the BIST instruction");
+    end
+    read_idcode("after BIST");
+    wait_running(2000, "after BIST");
+    core_cycles(300);
+    allow_gaps(1'b0);
+
+    // A TAP reset with TCK stopped ends a BIST run and frees the links
+    allow_gaps(1'b1);
+    u_tap.shift_ir(IR_BIST_CTRL, ir);
+    u_tap.shift_dr(64'h1, 1, tap_bits);
+    core_cycles(200);
+    tck_running = 1'b0;
+    #(50.0);
+    trst_n = 1'b0;
+    #(TRST_NS);
+    trst_n = 1'b1;
+    #(10.0);
+    tck_running = 1'b1;
+    u_tap.idle(1);
+    wait_running(2000, "after a TAP reset during BIST");
+    read_idcode("after a TAP reset during BIST");
+    core_cycles(300);
+    allow_gaps(1'b0);
+
+    // One stuck bit in one memory, present only while the memories are on the BIST engine
+    allow_gaps(1'b1);
+    run_march("one memory fault", 1'b1, fails);
+    if ($countones(fails) != 1) begin
+      fail($sformatf("March C- with one faulty memory reports fail bits %h", fails));
+    end
+    read_idcode("after the faulty BIST");
+    wait_running(2000, "after the faulty BIST");
+    core_cycles(300);
+    allow_gaps(1'b0);
+    drain(800);
+  endtask
+
+  initial begin
+    int trace;
+    build_tables();
+    if ($value$plusargs("trace=%d", trace)) begin
+      u_far.trace_link = trace;
+    end
+    if ($value$plusargs("test=%s", test)) begin
+    end
+    $display("%0d ns: test %s, core period %0.3f ns", $time, test, core_period);
+    case (test)
+      "workload": run_workload();
+      "training": run_training();
+      "errors": run_errors();
+      "credits": run_credits();
+      "retire": run_retire();
+      "skip_mismatch": run_skip_mismatch();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_all": run_reset_all();
+      "tap_bist": run_tap_bist();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
