@@ -1,0 +1,4 @@
+# Link edge, scan capture mode
+
+set scan_enable 0
+source [file join [file dirname [info script]] test.tcl]

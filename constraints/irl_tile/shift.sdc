@@ -1,0 +1,4 @@
+# Link tile, scan shift mode
+
+set scan_enable 1
+source [file join [file dirname [info script]] test.tcl]
