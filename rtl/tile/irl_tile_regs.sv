@@ -87,6 +87,8 @@ module irl_tile_regs
   logic apply_accepted;
   logic [8:0] tx_dead;
   logic [8:0] rx_dead;
+  logic [31:0] map_word;
+  logic [8:0] dead_change;
   logic [31:0] stored_data;
 
   logic [16*32-1:0] tx_words;
@@ -256,16 +258,21 @@ module irl_tile_regs
   end
 
   // Count dead tracks on every map write
+  // The old bits come from the addressed map word, not from the read mux, so
+  // that no core-domain readback reaches the counters.
+  assign map_word = address[5] ? rx_words[32*address[3:0] +: 32] : tx_words[32*address[3:0] +: 32];
+  assign dead_change = 9'(ones(stored_data)) - 9'(ones(map_word));
+
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       tx_dead <= '0;
       rx_dead <= '0;
     end else if (write_strobe) begin
       if (select_tx_map) begin
-        tx_dead <= tx_dead + 9'(ones(stored_data)) - 9'(ones(read_value));
+        tx_dead <= tx_dead + dead_change;
       end
       if (select_rx_map) begin
-        rx_dead <= rx_dead + 9'(ones(stored_data)) - 9'(ones(read_value));
+        rx_dead <= rx_dead + dead_change;
       end
     end
   end
@@ -357,10 +364,8 @@ module irl_tile_regs
       read_value = {26'd0, override, 3'd0, check, train};
     end else if (select_status) begin
       read_value = {16'd0, apply_count, 4'd0, marker_seen, late, map_error, apply_busy};
-    end else if (select_tx_map) begin
-      read_value = tx_words[32*address[3:0] +: 32];
-    end else if (select_rx_map) begin
-      read_value = rx_words[32*address[3:0] +: 32];
+    end else if (select_tx_map || select_rx_map) begin
+      read_value = map_word;
     end else if (select_fault) begin
       read_value = fault_words[32*address[3:0] +: 32] & {32{fault_readable}};
     end else if (select_deskew) begin

@@ -429,6 +429,14 @@ module tb_tile;
     ring_read(STATUS, value);
     expect_value(value & 32'hFF01, 32'h0100, "count and busy after a refused apply");
     write_map(TX_MAP, dead);
+
+    // The receive map is counted on its own
+    write_map(RX_MAP, many);
+    ring_write(CTRL, 32'h8);
+    wait_status(0, 1'b0, "refused receive apply");
+    ring_read(STATUS, value);
+    expect_value(value & 32'hFF03, 32'h0102, "count, error and busy after a refused receive map");
+    write_map(RX_MAP, dead);
     stream(40, "link after a refused map");
 
     // Override with the trained delays
