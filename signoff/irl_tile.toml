@@ -85,7 +85,7 @@ reason = "scan mode bypasses the reset synchronisers, so the tester drives the r
 # Ring and core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.train", "u_regs.check", "u_regs.u_hold_sync.sync_out", "u_control.acknowledge", "u_control.applying", "u_control.u_check_sync.sync_out", "u_prbs_check.marker_seen", "u_prbs_check.late", "u_prbs_check.state"]
+from = ["u_regs.request", "u_regs.train", "u_regs.check", "u_regs.u_hold_sync.sync_out", "u_control.acknowledge", "u_control.applying", "u_control.u_check_sync.sync_out", "u_prbs_check.marker_seen", "u_prbs_check.late", "u_prbs_check.hold"]
 reason = "levels and handshake flags, each into a two-stage synchroniser of the other domain"
 
 [[crossing]]

@@ -158,7 +158,14 @@ module irl_prbs_check #(
   end
 
   assign merge = state == MERGE;
-  assign hold = state == WAIT || state == MERGE || state == SETTLE || state == REPORT;
+  // Register the hold request, since it crosses into the ring domain
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= state == WAIT || state == MERGE || state == SETTLE || state == REPORT;
+    end
+  end
 
   // Store where the marker is three cycles after the earliest one
   irl_clock_gate u_arrival_gate (

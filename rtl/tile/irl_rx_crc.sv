@@ -127,7 +127,8 @@ module irl_rx_crc
   assign refuse = hit[0] & current & ~ready;
   assign frame_bad = ~control_good & ~data_good;
   assign enter_drop = ~drop & (frame_bad | refuse);
-  assign repeat_nak = drop & ~replay & (nak_timer == 5'd31);
+  // Repeat the NAK on every bad frame while dropping, so a corrupted REPLAY is answered within RT_ACK
+  assign repeat_nak = drop & ~replay & (frame_bad | (nak_timer == 5'd23));
 
   // Update the receiver state, held outside RUN
   always_ff @(posedge clk) begin
@@ -146,13 +147,11 @@ module irl_rx_crc
         drop <= 1'b0;
         miss <= '0;
         lost <= 1'b0;
-      end else if (control_good) begin
-        miss <= '0;
       end else if (data_good) begin
         check_seq <= next_check_seq;
         window <= next_window;
         miss <= '0;
-      end else begin
+      end else if (frame_bad) begin
         if (miss == 2'd3) begin
           lost <= 1'b1;
         end else begin
@@ -168,7 +167,7 @@ module irl_rx_crc
         drop <= 1'b1;
       end
 
-      if (enter_drop || !drop) begin
+      if (enter_drop || repeat_nak || !drop) begin
         nak_timer <= '0;
       end else begin
         nak_timer <= nak_timer + 1'b1;

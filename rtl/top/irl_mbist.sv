@@ -144,6 +144,13 @@ module irl_mbist (
     end
   end
 
-  assign bist_running = sweeping | draining;
+  // Register the running flag, since it crosses into the TCK domain
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      bist_running <= 1'b0;
+    end else begin
+      bist_running <= sweeping | draining;
+    end
+  end
 
 endmodule

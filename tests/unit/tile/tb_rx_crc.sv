@@ -185,17 +185,18 @@ module tb_rx_crc;
 
     // A bad frame drops it and what follows; the window keeps track of missed sequences
     send(damaged(data_frame(3)), "bad frame 3", 1'b0, 0, 1'b0, 1'b1, 1'b1, 3);
-    send(damaged(data_frame(4)), "bad frame 4", 1'b0, 0, 1'b0, 1'b1, 1'b0, 0);
+    send(damaged(data_frame(4)), "bad frame 4", 1'b0, 0, 1'b0, 1'b1, 1'b1, 3);
+    control(TYPE_IDLE, 0, "idle keeps the window");
     silent(data_frame(5), "data 5 in window while dropping");
     silent(data_frame(6), "data 6 while dropping");
     $display("tb_rx_crc: bad frame and miss window checked");
 
-    // The NAK repeats every 32 cycles while the drop flag stays set
-    for (int c = 4; c < 32; c++) begin
+    // The NAK repeats on every bad frame, and every 24 cycles without one, while the drop flag stays set
+    for (int c = 4; c < 24; c++) begin
       control(TYPE_IDLE, 0, $sformatf("idle %0d cycles after the NAK", c));
     end
     send(control_frame(TYPE_IDLE, 0), "repeated NAK", 1'b0, 0, 1'b1, 1'b0, 1'b1, 3);
-    for (int c = 1; c < 32; c++) begin
+    for (int c = 1; c < 24; c++) begin
       control(TYPE_IDLE, 0, $sformatf("idle %0d cycles after the repeat", c));
     end
     send(control_frame(TYPE_IDLE, 0), "second repeated NAK", 1'b0, 0, 1'b1, 1'b0, 1'b1, 3);
@@ -229,7 +230,7 @@ module tb_rx_crc;
     // Past the window a frame is bad
     send(damaged(data_frame(10)), "bad frame 10", 1'b0, 0, 1'b0, 1'b1, 1'b1, 10);
     silent(data_frame(11), "data 11 in window");
-    send(data_frame(13), "data 13 past the window", 1'b0, 0, 1'b0, 1'b1, 1'b0, 0);
+    send(data_frame(13), "data 13 past the window", 1'b0, 0, 1'b0, 1'b1, 1'b1, 10);
     silent(data_frame(13), "data 13 in window after a miss");
     control(TYPE_REPLAY, 10, "replay 10");
     deliver(10, "data 10 again");
@@ -237,12 +238,12 @@ module tb_rx_crc;
 
     // Four bad frames in a row lose the stream until a replay
     send(damaged(data_frame(11)), "bad 1 of 4", 1'b0, 0, 1'b0, 1'b1, 1'b1, 11);
-    send(damaged(data_frame(12)), "bad 2 of 4", 1'b0, 0, 1'b0, 1'b1, 1'b0, 0);
-    send(damaged(data_frame(13)), "bad 3 of 4", 1'b0, 0, 1'b0, 1'b1, 1'b0, 0);
-    send(damaged(data_frame(14)), "bad 4 of 4", 1'b0, 0, 1'b0, 1'b1, 1'b0, 0);
-    send(data_frame(15), "good data 15 while lost", 1'b0, 0, 1'b0, 1'b1, 1'b0, 0);
+    send(damaged(data_frame(12)), "bad 2 of 4", 1'b0, 0, 1'b0, 1'b1, 1'b1, 11);
+    send(damaged(data_frame(13)), "bad 3 of 4", 1'b0, 0, 1'b0, 1'b1, 1'b1, 11);
+    send(damaged(data_frame(14)), "bad 4 of 4", 1'b0, 0, 1'b0, 1'b1, 1'b1, 11);
+    send(data_frame(15), "good data 15 while lost", 1'b0, 0, 1'b0, 1'b1, 1'b1, 11);
     control(TYPE_IDLE, 0, "control while lost");
-    send(data_frame(11), "good data 11 while lost", 1'b0, 0, 1'b0, 1'b1, 1'b0, 0);
+    send(data_frame(11), "good data 11 while lost", 1'b0, 0, 1'b0, 1'b1, 1'b1, 11);
     control(TYPE_REPLAY, 11, "replay 11");
     deliver(11, "data 11 after lost");
     $display("tb_rx_crc: lost after four bad frames checked");
