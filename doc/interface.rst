@@ -160,7 +160,8 @@ Top ports (``irl_edge``)
 
 The host port takes one request at a time: ``ring_req_ready`` stays 0 from
 the cycle after a request is taken through its response cycle, and is 1 again
-in the cycle after the response. It is 0 while the ring domain is in reset. A
+in the cycle after the response. It is 0 while the ring domain is in reset, and the host port's outputs are
+not defined in the first three ring cycles of a reset. A
 response comes within 40 ring cycles. A write to ``SKIP``, ``DEAD`` or
 ``LINK_UP`` is answered once the core domain has taken it; if the core clock
 does not take it within 31 ring cycles the answer is an error, and a write
@@ -352,8 +353,8 @@ Registers are 32 bits on ``ring_clk``. Unused bits read 0.
      - ``DESKEW``
      - RW
      - 2 bits a track, track ``16*w + k`` in bits ``2k+1:2k`` of word ``w``;
-       reads give the trained delay, writes the override used when
-       ``DESKEW_OVERRIDE`` is 1
+       reads give the delay applied at the last ``APPLY``, writes the
+       override used when ``DESKEW_OVERRIDE`` is 1
 
 Map, fault and deskew registers have as many words as ``TRACKS`` needs, so
 their last address grows with ``SPARES``. ``FAULT`` reads 0 while ``CHECK`` is

@@ -350,7 +350,7 @@ In RUN, for each frame:
      - dropped
 
 While the drop flag is set, every bad frame requests the NAK again, and so
-does every 24th cycle without one. The first rule matters: a REPLAY that is
+does every 24th cycle after the last request. The first rule matters: a REPLAY that is
 corrupted must be answered by a NAK within ``RT_ACK``, or the DATA frames that
 follow it, which the receiver drops while they are good, would acknowledge
 themselves at the sender. A good CONTROL frame other than a REPLAY leaves
@@ -385,8 +385,9 @@ each slot the sender sends, in this order of priority:
 Acknowledgement is implicit. The far side answers every frame within
 ``RT_ACK`` cycles, counted from the cycle in which the frame enters the tile's
 input register to the cycle in which the answer leaves the tile's receive
-register. A frame sent in cycle ``c`` is acknowledged, with every frame before it, when
-the frame that arrives ``RT_ACK`` cycles later is good and is not a NAK. A NAK at sequence
+register. Every slot counts, whatever its kind: the frame sent in cycle ``c`` is
+acknowledged, with every frame before it, when the frame that arrives
+``RT_ACK`` cycles later is good and is not a NAK. A NAK at sequence
 ``q`` acknowledges everything before ``q`` and sends the sender back to ``q``:
 REPLAY ``q``, then DATA from ``q``. A bad frame counts as a NAK at ``ack_seq``,
 the oldest frame held. A replay discards the pending acknowledgements of the
@@ -457,6 +458,8 @@ Credits
 Flow control does not cross the seam. Each row exchanges credits with its own
 fabric only.
 
+* Transmit: a row gets no credit while its link waits for its MARKER to be
+  shown, so no flits queue behind the marker handshake.
 * Transmit: the edge grants credits on ``fab_tx_credit`` for free slots of the
   retry buffer of the row's link. The fabric may send one flit on
   ``fab_tx_valid`` for each credit it holds. The edge grants at most 15, in
@@ -502,7 +505,8 @@ the link that carries no row:
 
 The row's granted credits carry over, since ``B``'s buffer was empty when the
 row arrived. ``RETIRE_BUSY`` reads 1 until the last step ends. Filler stops on
-every link while a retire runs. A new skip written during a retire adds steps,
+every link while a retire runs. After the first valid skip, every change of skip is a retire, even while a
+mismatch stops the rows. A new skip written during a retire adds steps,
 and the first valid skip after a core reset assigns every link at once, with
 one marker each. A skip written with its valid bit clear stops the rows.
 While a receiver switches rows, ``frm_rx_ready`` is low for a cycle when the

@@ -46,7 +46,10 @@ meets link ``t`` track for track, its row ``6 - r`` is row ``r``, and the host
 writes its skip link as ``7 - u``. It follows the receiver table, the sender
 priority list, the link states and the retire steps of the specification as
 written, and it imports the seed table from ``irl_seed_pkg``. Its CRC is its
-own implementation of the polynomial in the Frames section.
+own implementation of the polynomial in the Frames section. Its receivers
+learn their rows only from this block's MARKER frames, and each of its own
+markers counts as shown once a CONTROL frame of this block carries the marker's
+row and sequence in ``rx_row`` and ``rx_row_seq``.
 
 The model judges a frame in the cycle after it reaches its pins and drives a
 frame one cycle after it decides it, so it has none of a real block's stages
@@ -75,7 +78,9 @@ state, the link number, the ``dead`` bit the host wrote, and ``tx_row``
 against the skip link once it has been steady for 16 cycles. The host driver
 checks the handshake of the port (``ring_req_ready`` 0 from the take until the
 cycle after the response, a response within 40 ring cycles, 0 read data for a
-write, ready 0 during ring reset).
+write, ready 0 and no response during ring reset). Ready and responses are
+not judged in the first three ring cycles of a reset, while the reset passes
+the two-stage synchroniser.
 
 Runs
 ----
@@ -98,8 +103,9 @@ Runs
        noisy, at both ends of the bus), random skew of 0 to 2 cycles on every
        track of every link. The host trains over the ring on every tile:
        ``TRAIN``, ``CHECK``, fault bits, maps, ``MARKER``, ``LATE`` and a
-       second round, ``DESKEW``, ``APPLY`` and ``LINK_UP``; then traffic runs
-       over the repaired links without a bad frame. A map with one dead track
+       second round, ``APPLY``, then ``DESKEW`` against the skew (it reads
+       the delay in use, so only after ``APPLY``) and ``LINK_UP``; then
+       traffic runs over the repaired links without a bad frame or a NAK. A map with one dead track
        too many is refused with ``MAP_ERROR``.
      - Track steering, Training and deskew; R10
    * - ``errors``
@@ -132,7 +138,8 @@ Runs
    * - ``reset_core``
      - This block's core reset alone, at 16 cycles, in mid-traffic, with an
        uncredited flit in the first cycle after it; the far block's core
-       reset alone; then a core reset starting at each core cycle of a
+       reset alone, after which its host writes the skip link again; then a
+       core reset starting at each core cycle of a
        ``LINK_UP`` write crossing into the core domain, each followed by a
        ``LINK_UP`` that must take the spare link down exactly once.
      - Resets; R8
@@ -173,6 +180,17 @@ The sign-off command builds the bench with Verilator and runs every entry of
 
    signoff run signoff/irl_edge.toml --only design,bench
 
+To build the bench and make every run on your own checkout, with
+behavioural models of the three kit cells that the RTL instantiates, use:
+
+.. code-block:: sh
+
+   tests/bench/run_rtl.sh build/bench/rtl/obj
+
+It prints one line for each run with its simulation time and ends with an
+error when any run fails. To make only some runs, name them after the
+directory. The ten runs take about 15 seconds together.
+
 A run is chosen with ``+test=NAME``. ``reset_all`` adds
 ``+verilator+rand+reset+2`` so that it starts from random state. For a trace
 of one far link, add ``+trace=L`` with the link in the far numbering: every
@@ -196,8 +214,20 @@ take the reading below.
      - bit ``n`` is bit ``n-6`` xor bit ``n-7`` (the generator of ITU-T O.150)
    * - PRBS seed
      - track index modulo 127, plus 1, so that no track starts at all zeros
-   * - ``miss``
-     - a good CONTROL frame other than REPLAY leaves it unchanged
+   * - acknowledgement
+     - every slot is recorded, whatever its kind, and a good answer to it
+       acknowledges every DATA frame sent before and in it; the eight slots
+       after a replay decision are not recorded. This block's sender follows
+       the same reading.
+   * - NAK repeat
+     - the 24 cycles count from the last request, by a bad frame or by the
+       count itself
+   * - credits while a marker waits
+     - a row is granted no credit while its link waits for its MARKER to be
+       shown, so no flit waits behind the marker; this block does the same
+   * - later skip writes
+     - the first valid skip after a core reset assigns every link at once;
+       every later change is a retire, also while a mismatch stops the rows
    * - marker arrival
      - the first 1 after at least seven 0s; a live track whose marker never
        arrives counts as late

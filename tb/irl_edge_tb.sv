@@ -697,6 +697,7 @@ module irl_edge_tb;
     int latest;
     int expected;
     int wrong;
+    int naks;
     string names;
     set_up_channels();
     power_on();
@@ -815,7 +816,21 @@ module irl_edge_tb;
       check_faults($sformatf("our transmit map of link %0d", t), near_tx_map[t], stuck_one[0][t], stuck_zero[0][t], noisy[0][t], 1'b1);
     end
 
-    // Trained delays against the skew, over live tracks
+    $display("%0d ns: maps written; applying", $time);
+
+    // Apply, start the links and run traffic over the repaired tracks
+    for (int t = 0; t < LINKS; t++) begin
+      ring_write(t, TILE_CTRL, CTRL_APPLY);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      u_far.set_train(link, 1'b0);
+      u_far.apply(link);
+    end
+    for (int t = 0; t < LINKS; t++) begin
+      wait_apply(t, applies[t] + 1, 1'b0);
+    end
+
+    // Trained delays against the skew, over live tracks; DESKEW reads the delay in use, so only after APPLY
     for (int t = 0; t < LINKS; t++) begin
       wrong = 0;
       names = "";
@@ -863,19 +878,7 @@ module irl_edge_tb;
         fail($sformatf("link %0d: our markers arrived out of line on %0d live transmit tracks:%s", t, wrong, names));
       end
     end
-    $display("%0d ns: deskew checked; applying", $time);
-
-    // Apply, start the links and run traffic over the repaired tracks
-    for (int t = 0; t < LINKS; t++) begin
-      ring_write(t, TILE_CTRL, CTRL_APPLY);
-    end
-    for (int link = 0; link < LINKS; link++) begin
-      u_far.set_train(link, 1'b0);
-      u_far.apply(link);
-    end
-    for (int t = 0; t < LINKS; t++) begin
-      wait_apply(t, applies[t] + 1, 1'b0);
-    end
+    $display("%0d ns: deskew checked", $time);
     ring_write(TOP, TOP_LINK_UP, 32'hFF);
     for (int link = 0; link < LINKS; link++) begin
       u_far.link_up(link);
@@ -887,9 +890,10 @@ module irl_edge_tb;
     for (int link = 0; link < LINKS; link++) begin
       u_far.bad_frames[link] = 0;
     end
+    naks = u_far.naks_taken;
     core_cycles(600);
-    if (far_bad() != 0 || u_far.naks_taken != 0) begin
-      fail($sformatf("after training the far side saw %0d bad frames and %0d NAKs", far_bad(), u_far.naks_taken));
+    if (far_bad() != 0 || u_far.naks_taken != naks) begin
+      fail($sformatf("after training the far side saw %0d bad frames and %0d NAKs", far_bad(), u_far.naks_taken - naks));
     end
     drain(800);
   endtask
@@ -1200,6 +1204,10 @@ module irl_edge_tb;
     repeat (CORE_RESET_CYCLES) @(posedge core_clk);
     #0.1;
     far_rst_n = 1'b1;
+
+    // The far core lost its skip link with the reset, so its host writes it again
+    core_cycles(4);
+    u_far.write_skip(LINKS - 1 - skip_link);
     wait_running(2000, "after the far core reset");
     core_cycles(300);
     allow_gaps(1'b0);

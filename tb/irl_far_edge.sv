@@ -20,7 +20,8 @@ module irl_far_edge
   // so a frame decided in cycle n is answered by the frame judged RT_ACK - 7 cycles later.
   localparam int ACK_WINDOW = RT_ACK - 7;
   localparam int MARKER_REPEAT = RT_ACK + 4;
-  localparam int NAK_REPEAT = 32;
+  localparam int NAK_REPEAT = 24;
+  localparam int HOLDOFF = 8;
 
   // Host registers
   logic [2:0] skip = 3'd0;
@@ -71,7 +72,6 @@ module irl_far_edge
   int latency_samples = 0;
   bit skip_mismatch = 1'b0;
   bit retire_busy = 1'b0;
-  bit rows_running = 1'b0;
   int near_skip_seen [LINKS];
   int near_skip_since [LINKS];
   int trace_link = -1;
@@ -135,11 +135,11 @@ module irl_far_edge
   bit replay_request [LINKS];
   logic [5:0] replay_seq [LINKS];
   bit pipe_valid [LINKS][32];
-  bit pipe_data [LINKS][32];
   logic [5:0] pipe_seq [LINKS][32];
+  int holdoff [LINKS];
   bit marker_active [LINKS];
   bit marker_send [LINKS];
-  bit marker_echoed [LINKS];
+  bit marker_shown [LINKS];
   logic [5:0] marker_seq [LINKS];
   logic [2:0] marker_row [LINKS];
   int marker_timer [LINKS];
@@ -255,8 +255,8 @@ module irl_far_edge
     c.skip_valid = skip_valid;
     c.tx_row = tx_row[link];
     c.tx_row_seq = tx_row_seq[link];
-    c.rx_row = rx_row[link];
-    c.rx_row_seq = rx_row_seq[link];
+    c.rx_row = pending_valid[link] ? pending_row[link] : rx_row[link];
+    c.rx_row_seq = pending_valid[link] ? pending_seq[link] : rx_row_seq[link];
     c.dead = dead[link];
     return c;
   endfunction
@@ -297,16 +297,31 @@ module irl_far_edge
     miss[link] = 0;
     nak_request[link] = 1'b0;
     nak_timer[link] = 0;
+    holdoff[link] = 0;
     echo_request[link] = 1'b0;
     replay_request[link] = 1'b0;
-    tx_row_seq[link] = '0;
+    rx_row[link] = ROW_NONE;
     rx_row_seq[link] = '0;
+    pending_valid[link] = 1'b0;
     for (int k = 0; k < 32; k++) begin
       pipe_valid[link][k] = 1'b0;
     end
     for (int s = 0; s < 64; s++) begin
       sent_once[link][s] = 1'b0;
     end
+    queue_marker(link, tx_row[link], '0);
+  endfunction
+
+  // Queue a MARKER that carries the link's new transmit row from sequence q
+  function automatic void queue_marker(input int link, input logic [2:0] row, input logic [5:0] q);
+    tx_row[link] = row;
+    tx_row_seq[link] = q;
+    marker_active[link] = 1'b1;
+    marker_send[link] = 1'b1;
+    marker_shown[link] = 1'b0;
+    marker_seq[link] = q;
+    marker_row[link] = row;
+    marker_timer[link] = 0;
   endfunction
 
   function automatic void link_up(input int link);
@@ -314,7 +329,9 @@ module irl_far_edge
   endfunction
 
   function automatic void reset_model();
+    skip_valid = 1'b0;
     for (int link = 0; link < LINKS; link++) begin
+      tx_row[link] = ROW_NONE;
       enter_down(link);
       tx_map[link] = '0;
       rx_map[link] = '0;
@@ -325,10 +342,6 @@ module irl_far_edge
       rx_stage_valid[link] = 1'b0;
       tx_stage[link] = '0;
       tx_stage_marker[link] = 1'b0;
-      marker_active[link] = 1'b0;
-      marker_send[link] = 1'b0;
-      marker_echoed[link] = 1'b0;
-      pending_valid[link] = 1'b0;
       retiring[link] = 1'b0;
       filler_state[link] = 32'hACE1_0000 | 32'(link + 1);
       for (int k = 0; k < 3; k++) begin
@@ -352,8 +365,9 @@ module irl_far_edge
     step_phase = 0;
     retire_busy = 1'b0;
     skip_mismatch = 1'b1;
-    rows_running = 1'b0;
-    assign_rows();
+    for (int r = 0; r < ROWS; r++) begin
+      tx_link_of_row[r] = r;
+    end
   endfunction
 
   initial begin
@@ -403,25 +417,23 @@ module irl_far_edge
   endfunction
 
   function automatic void assign_rows();
+    logic [2:0] row [LINKS];
     for (int link = 0; link < LINKS; link++) begin
-      tx_row[link] = ROW_NONE;
-      rx_row[link] = ROW_NONE;
-      rx_row_order[link] = 0;
-    end
-    if (!skip_valid) begin
-      return;
+      row[link] = ROW_NONE;
     end
     for (int r = 0; r < ROWS; r++) begin
       tx_link_of_row[r] = link_of_row(r, int'(skip));
-      tx_row[tx_link_of_row[r]] = 3'(r);
-      rx_row[tx_link_of_row[r]] = 3'(r);
+      row[tx_link_of_row[r]] = 3'(r);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      queue_marker(link, row[link], wr_seq[link]);
     end
   endfunction
 
-  // Host writes the skip link; a change while the rows run is a retire
+  // Host writes the skip link; the first after a core reset assigns every link at once, a later change is a retire
   function automatic void write_skip(input int new_skip);
     int old_skip;
-    if (!skip_valid || !rows_running) begin
+    if (!skip_valid) begin
       skip = 3'(new_skip);
       skip_valid = 1'b1;
       assign_rows();
@@ -451,6 +463,7 @@ module irl_far_edge
     step_index = 0;
     step_phase = 0;
     retire_busy = 1'b1;
+    $display("%0d ns: far edge: retire from skip link %0d to %0d in %0d steps", $time, old_skip, new_skip, step_count);
   endfunction
 
   function automatic void write_dead(input bit [7:0] mask);
@@ -484,32 +497,20 @@ module irl_far_edge
       end
       1: begin
         tx_link_of_row[r] = b;
-        tx_row[b] = 3'(r);
-        tx_row_seq[b] = wr_seq[b];
-        tx_row[a] = ROW_NONE;
-        tx_row_seq[a] = wr_seq[a];
-        marker_active[b] = 1'b1;
-        marker_send[b] = 1'b1;
-        marker_echoed[b] = 1'b0;
-        marker_seq[b] = wr_seq[b];
-        marker_row[b] = 3'(r);
+        queue_marker(b, 3'(r), wr_seq[b]);
         if (dead[a]) begin
           lost_frames += held(a);
           ack_seq[a] = wr_seq[a];
           snd_seq[a] = wr_seq[a];
+          tx_row[a] = ROW_NONE;
+          tx_row_seq[a] = wr_seq[a];
         end else begin
-          marker_active[a] = 1'b1;
-          marker_send[a] = 1'b1;
-          marker_echoed[a] = 1'b0;
-          marker_seq[a] = wr_seq[a];
-          marker_row[a] = ROW_NONE;
+          queue_marker(a, ROW_NONE, wr_seq[a]);
         end
         step_phase = 2;
       end
       default: begin
-        if (marker_echoed[b] && (dead[a] || (marker_echoed[a] && held(a) == 0))) begin
-          marker_active[a] = 1'b0;
-          marker_active[b] = 1'b0;
+        if (marker_shown[b] && (dead[a] || (marker_shown[a] && held(a) == 0))) begin
           step_index++;
           step_phase = 0;
           if (step_index == step_count) begin
@@ -542,9 +543,34 @@ module irl_far_edge
     return rx_credits[r] > 0;
   endfunction
 
+  // A dropping receiver asks again on every bad frame and after NAK_REPEAT cycles without a request
   function automatic void request_nak(input int link);
     nak_request[link] = 1'b1;
     nak_timer[link] = NAK_REPEAT;
+  endfunction
+
+  // Rows of the other block are turned: far row r is near row 6 - r
+  function automatic logic [2:0] near_row(input logic [2:0] row);
+    return row == ROW_NONE ? ROW_NONE : 3'(ROWS - 1 - int'(row));
+  endfunction
+
+  // Record a near MARKER as a pending receive assignment; a row that cannot run on this link is no row
+  function automatic void take_marker(input int link, input ctrl_t c);
+    logic [2:0] row;
+    logic [2:0] latest_row;
+    logic [5:0] latest_seq;
+    row = near_row(c.tx_row);
+    if (row != ROW_NONE && int'(row) != link && int'(row) != link - 1) begin
+      row = ROW_NONE;
+    end
+    latest_row = pending_valid[link] ? pending_row[link] : rx_row[link];
+    latest_seq = pending_valid[link] ? pending_seq[link] : rx_row_seq[link];
+    if (dead[link] || (row == latest_row && c.seq == latest_seq)) begin
+      return;
+    end
+    pending_valid[link] = 1'b1;
+    pending_row[link] = row;
+    pending_seq[link] = c.seq;
   endfunction
 
   // Sender answers to the near receiver
@@ -560,13 +586,21 @@ module irl_far_edge
       freed_at[link][ack_seq[link]] = cycle;
       ack_seq[link] = ack_seq[link] + 6'd1;
     end
-    replay_request[link] = 1'b1;
-    replay_seq[link] = q;
+    replay_decision(link, q);
   endfunction
 
   function automatic void take_bad(input int link);
+    replay_decision(link, ack_seq[link]);
+  endfunction
+
+  // A replay decision discards the pending acknowledgements; the next HOLDOFF slots are not recorded
+  function automatic void replay_decision(input int link, input logic [5:0] q);
     replay_request[link] = 1'b1;
-    replay_seq[link] = ack_seq[link];
+    replay_seq[link] = q;
+    holdoff[link] = HOLDOFF;
+    for (int k = 0; k < 32; k++) begin
+      pipe_valid[link][k] = 1'b0;
+    end
   endfunction
 
   // Check the fields of a near CONTROL frame
@@ -637,7 +671,6 @@ module irl_far_edge
       end
       if (skip_valid) begin
         skip_mismatch = !c.skip_valid || int'(c.skip) != LINKS - 1 - int'(skip);
-        rows_running = rows_running || !skip_mismatch;
       end
       case (link_state[link])
         LINK_DOWN: begin
@@ -675,21 +708,21 @@ module irl_far_edge
           end
           TYPE_MARKER: begin
             markers_taken++;
-            pending_valid[link] = !dead[link];
-            pending_row[link] = c.tx_row == ROW_NONE ? ROW_NONE : 3'(ROWS - 1 - int'(c.tx_row));
-            pending_seq[link] = c.seq;
+            take_marker(link, c);
             echo_request[link] = 1'b1;
             echo_seq[link] = c.seq;
           end
           TYPE_ECHO: begin
             echoes_taken++;
-            if (marker_active[link] && c.seq == marker_seq[link]) begin
-              marker_echoed[link] = 1'b1;
-            end
           end
           default: begin
           end
         endcase
+
+        // The near receiver shows our marker in any CONTROL frame
+        if (marker_active[link] && !marker_shown[link] && c.rx_row == near_row(marker_row[link]) && c.rx_row_seq == marker_seq[link]) begin
+          marker_shown[link] = 1'b1;
+        end
       end
     end else if (link_state[link] == LINK_RUN) begin
       if (!lost[link]) begin
@@ -721,10 +754,8 @@ module irl_far_edge
         end
       end else begin
         bad_frames[link]++;
-        if (!dropping[link]) begin
-          dropping[link] = 1'b1;
-          request_nak(link);
-        end
+        dropping[link] = 1'b1;
+        request_nak(link);
         if (miss[link] == 3) begin
           lost[link] = 1'b1;
         end else begin
@@ -734,26 +765,40 @@ module irl_far_edge
       end
     end
 
-    // Implicit acknowledgement of the frame decided ACK_WINDOW cycles ago
+    // Implicit acknowledgement of every frame sent up to the slot decided ACK_WINDOW cycles ago
     slot = (cycle - ACK_WINDOW) & 31;
     if (pipe_valid[link][slot]) begin
       pipe_valid[link][slot] = 1'b0;
-      if (link_state[link] == LINK_RUN && (good_data || (good_control && !nak)) && !replay_request[link] && pipe_data[link][slot]) begin
-        if (pipe_seq[link][slot] == ack_seq[link]) begin
-          freed_at[link][ack_seq[link]] = cycle;
-          ack_seq[link] = ack_seq[link] + 6'd1;
-        end else if (distance(pipe_seq[link][slot], ack_seq[link]) < held(link)) begin
-          fail($sformatf("link %0d: acknowledgement of %0d out of order (oldest held %0d)", link, pipe_seq[link][slot], ack_seq[link]));
+      if (link_state[link] == LINK_RUN && (good_data || (good_control && !nak)) && !replay_request[link]) begin
+        if (distance(pipe_seq[link][slot], ack_seq[link]) > held(link)) begin
+          fail($sformatf("link %0d: acknowledgement up to %0d beyond the frames held (%0d to %0d)", link, pipe_seq[link][slot], ack_seq[link], wr_seq[link]));
+        end else begin
+          while (ack_seq[link] != pipe_seq[link][slot]) begin
+            freed_at[link][ack_seq[link]] = cycle;
+            ack_seq[link] = ack_seq[link] + 6'd1;
+          end
         end
       end
     end
   endfunction
 
-  // Pick the frame for one slot
+  // Pick the frame for one slot and record it for acknowledgement, whatever its kind
   function automatic frame_t choose(input int link, output bit is_marker);
+    frame_t frame;
+    int slot;
+    slot = cycle & 31;
+    frame = pick(link, is_marker);
+    pipe_valid[link][slot] = link_state[link] == LINK_RUN && holdoff[link] == 0;
+    pipe_seq[link][slot] = snd_seq[link];
+    if (holdoff[link] > 0) begin
+      holdoff[link]--;
+    end
+    return frame;
+  endfunction
+
+  function automatic frame_t pick(input int link, output bit is_marker);
     ctrl_t c;
     body_t body;
-    int slot;
     bit blocked;
     frame_t frame;
     int r;
@@ -762,10 +807,8 @@ module irl_far_edge
     int source_row;
     is_marker = 1'b0;
     c = idle_control(link);
-    slot = cycle & 31;
-    pipe_valid[link][slot] = 1'b0;
-    blocked = marker_active[link] && !marker_echoed[link] && distance(snd_seq[link], marker_seq[link]) < distance(wr_seq[link], marker_seq[link]);
-    if (link_state[link] != LINK_RUN || !seen_run[link]) begin
+    blocked = marker_active[link] && !marker_shown[link] && distance(snd_seq[link], marker_seq[link]) < distance(wr_seq[link], marker_seq[link]);
+    if (link_state[link] != LINK_RUN) begin
       return control_frame(pack_control(c));
     end
     if (nak_request[link]) begin
@@ -785,9 +828,6 @@ module irl_far_edge
       replay_request[link] = 1'b0;
       replays_sent++;
       snd_seq[link] = replay_seq[link];
-      for (int k = 0; k < 32; k++) begin
-        pipe_valid[link][k] = 1'b0;
-      end
       c.kind = TYPE_REPLAY;
       c.seq = replay_seq[link];
       return control_frame(pack_control(c));
@@ -800,6 +840,9 @@ module irl_far_edge
       c.seq = marker_seq[link];
       c.tx_row = marker_row[link];
       c.tx_row_seq = marker_seq[link];
+      return control_frame(pack_control(c));
+    end
+    if (!seen_run[link]) begin
       return control_frame(pack_control(c));
     end
     if (skip_valid && !skip_mismatch && snd_seq[link] == wr_seq[link] && tx_row[link] == ROW_NONE && !retiring[link] && held(link) < HELD_MAX) begin
@@ -817,9 +860,6 @@ module irl_far_edge
     if (snd_seq[link] != wr_seq[link] && !blocked) begin
       body = retry[link][snd_seq[link]];
       frame = data_frame(body, int'(snd_seq[link]));
-      pipe_valid[link][slot] = 1'b1;
-      pipe_data[link][slot] = 1'b1;
-      pipe_seq[link][slot] = snd_seq[link];
       if (flit_index(body, index, side, source_row)) begin
         r = source_row;
         if (sent_once[link][snd_seq[link]]) begin
@@ -1014,7 +1054,7 @@ module irl_far_edge
           rx_row_seq[link] = pending_seq[link];
           pending_valid[link] = 1'b0;
         end
-        if (marker_active[link] && !marker_echoed[link] && !marker_send[link]) begin
+        if (marker_active[link] && !marker_shown[link] && !marker_send[link]) begin
           marker_timer[link]--;
           if (marker_timer[link] <= 0) begin
             marker_send[link] = 1'b1;
@@ -1039,7 +1079,7 @@ module irl_far_edge
           end
         end
         grant = 0;
-        if (skip_valid && !skip_mismatch) begin
+        if (skip_valid && !skip_mismatch && (!marker_active[link_of] || marker_shown[link_of])) begin
           free = HELD_MAX - held(link_of) - granted[r];
           grant = free > 15 ? 15 : (free < 0 ? 0 : free);
         end

@@ -35,7 +35,9 @@ module irl_ring_host (
     end
   endfunction
 
-  // No request is taken while the ring domain is in reset
+  // No request is taken while the ring domain is in reset. The port's outputs hold their
+  // old or random values until the reset has passed the two-stage synchroniser, so neither
+  // ready nor a response is judged in the first three cycles of a reset.
   always @(negedge clk) begin
     if (!rst_n) begin
       reset_age++;
@@ -45,7 +47,7 @@ module irl_ring_host (
     end else begin
       reset_age = 0;
     end
-    if (rsp_valid) begin
+    if (rsp_valid && (rst_n || reset_age > 3)) begin
       answered++;
       if (answered > taken) begin
         fail("response without a request");

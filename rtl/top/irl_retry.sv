@@ -179,6 +179,7 @@ module irl_retry
   logic              replay_event;
   logic              nak_in_range;
   logic [SEQ_W-1:0]  restart_seq;
+  logic [SEQ_W-1:0]  ack_target;
   logic              ack_advance;
 
   // Receive rows
@@ -364,19 +365,21 @@ module irl_retry
   assign replay_event = run && (rx_bad_q || nak_frame);
   assign restart_seq = nak_frame && nak_in_range ? rx_seq : ack_seq;
 
-  // Record what each slot sent; frames are consecutive between replays, so one sequence suffices
+  // Record what each slot sent; frames are consecutive between replays, so one sequence suffices.
+  // Every slot is recorded, CONTROL frames too, so that an idle tail after a replay is still acknowledged.
   always_ff @(posedge clk) begin
     if (!rst_n || replay_event || clear) begin
       record_data <= '0;
       record_keep <= '0;
     end else begin
       record_data <= {record_data[RECORD_DEPTH-2:0], send_data};
-      record_keep <= {record_keep[RECORD_DEPTH-2:0], send_data && holdoff == 4'd0};
+      record_keep <= {record_keep[RECORD_DEPTH-2:0], run && holdoff == 4'd0};
     end
   end
 
-  // Acknowledge the frame that the answer belongs to
-  assign ack_advance = run && !replay_event && record_keep[RECORD_DEPTH-1] && (record_seq - ack_seq) < (snd_seq - ack_seq);
+  // Acknowledge every frame sent up to the slot that the answer belongs to
+  assign ack_target = record_seq + SEQ_W'(record_data[RECORD_DEPTH-1]);
+  assign ack_advance = run && !replay_event && record_keep[RECORD_DEPTH-1] && ack_target != ack_seq && (ack_target - ack_seq) <= (snd_seq - ack_seq);
 
   // Read ahead of the slot; the macro keeps its output until the next read, so it is the first stage
   assign macro_to_read = macro_valid && (send_read || !read_valid);
@@ -397,7 +400,7 @@ module irl_retry
     end else if (replay_event && nak_frame && nak_in_range) begin
       ack_next = rx_seq;
     end else if (ack_advance) begin
-      ack_next = record_seq + 6'd1;
+      ack_next = ack_target;
     end
   end
 

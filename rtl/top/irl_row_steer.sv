@@ -295,13 +295,17 @@ module irl_row_steer
     assign overrun[r] = tx_valid[r] && !credit_held[r];
   end
 
-  // Work out the free slots of each row's link on even cycles, grant on odd ones
+  // Work out the free slots of each row's link on even cycles, grant on odd ones.
+  // Grant nothing while the link waits for its MARKER to be shown, because a flit taken
+  // then would queue in the buffer and every later flit at full rate would leave late.
   for (genvar r = 0; r < ROWS; r++) begin : g_grant
     logic [5:0] held;
     logic [6:0] spare;
+    logic       waiting;
     assign held = take_same[r] ? wr_seq[SEQ_W*r +: SEQ_W] - ack_seq[SEQ_W*r +: SEQ_W] : wr_seq[SEQ_W*(r+1) +: SEQ_W] - ack_seq[SEQ_W*(r+1) +: SEQ_W];
+    assign waiting = take_same[r] ? marker_wait[r] : marker_wait[r+1];
     assign spare = 7'd63 - {1'b0, held} - {1'b0, granted[r]};
-    assign room[r] = spare[6] ? 6'd0 : spare[5:0];
+    assign room[r] = spare[6] || waiting ? 6'd0 : spare[5:0];
     assign grant[r] = grant_phase && run_rows ? (room_q[r] > 6'd15 ? 4'd15 : room_q[r][3:0]) : 4'd0;
     assign tx_grant[CREDIT_W*r +: CREDIT_W] = grant[r];
 

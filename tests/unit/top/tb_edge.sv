@@ -2,9 +2,6 @@
 module tb_edge;
   import irl_pkg::*;
 
-  localparam int SPARES = 16;
-  localparam int TRACKS = FRAME_W + SPARES;
-
   // Core 2 units, ring 16, TCK 80
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -57,7 +54,7 @@ module tb_edge;
   for (genvar s = 0; s < 2; s++) begin : g_side
     logic [31:0] scan_out;
 
-    irl_edge #(.SPARES(SPARES)) u_edge (
+    irl_edge u_edge (
       .core_clk(core_clk),
       .ring_clk(ring_clk),
       .tck(tck),
