@@ -102,13 +102,14 @@
   "spec": "doc/specification.rst",
   "model": "model/irl_ref.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "irl_tile"
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/irl_edge/config.mk",
     "sdc": [
-      "constraints/irl_edge/func.sdc"
+      "constraints/irl_edge/flow.sdc"
     ]
   },
   "goal": {

@@ -11,12 +11,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "irl_edge_tb",
@@ -34,15 +50,40 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 5,
+    "seconds": 40,
     "instance": "dut.g_link[0].u_tile",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=training",
+      "+test=errors",
+      "+test=credits",
+      "+test=retire",
+      "+test=skip_mismatch",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=tap_bist"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/irl_ref.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/irl_tile/config.mk", "sdc": ["constraints/irl_tile/func.sdc"]},
-  "goal": {"figure": "bench_payload_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Gaylord-IRL link edge requirements", "Gaylord-IRL link edge architecture"]}
+  "flow": {
+    "config": "flow/irl_tile/config.mk",
+    "sdc": [
+      "constraints/irl_tile/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Gaylord-IRL link edge requirements",
+      "Gaylord-IRL link edge architecture"
+    ]
+  }
 }

@@ -30,7 +30,7 @@ Sizes
      - body and CRC-16
    * - ``SPARES``
      - 16 (8 to 24 accepted)
-     - set from the first synthesis count of the tile
+     - see `Cell counts`_
    * - ``TRACKS``
      - 288
      - ``FRAME + SPARES``
@@ -46,6 +46,42 @@ Sizes
    * - payload rate
      - 1971.2 Gb/s each way
      - 7 rows x 256 bits x 1.1 GHz
+
+Cell counts
+~~~~~~~~~~~
+
+The plan sized the tile at 25,000 cells and the top at 18,000 of its own, about
+218,000 in all. The first syntheses counted far more, because the per-track
+PRBS checkers (about 7,500 cells), the two shift networks (about 5,800 each)
+and the deskew stage (about 4,300) are larger than the plan assumed, and
+ASAP7's RVT library has no 2:1 mux cell, so each mux costs two cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``SPARES``
+     - Cells
+     - Source
+   * - ``irl_tile``
+     - 8 / 16 / 24
+     - 33,065 / 33,842 / 34,674
+     - quick synthesis, RVT, flat
+   * - ``irl_tile``
+     - 16
+     - 40,450
+     - the flow's synthesis at the slow corner, run ``tilefix/fix2``
+   * - ``irl_edge``
+     - 16
+     - 46,728 of its own
+     - the flow's first synthesis
+
+A spare costs about 100 cells, so no value of ``SPARES`` brings the tile near
+25,000. The planned sizes are therefore corrected to about 40,000 cells a
+tile and 47,000 for the top, about 370,000 in all. ``SPARES`` is 16 in this
+release; the rule of taking the value nearest the planned size would give 8,
+which saves about 2% of the tile and halves its repair margin, and that
+change is open.
 
 Clocks and modes
 ----------------
