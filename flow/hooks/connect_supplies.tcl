@@ -1,0 +1,3 @@
+# Supplies of the cells added since the grid
+
+global_connect

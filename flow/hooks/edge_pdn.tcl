@@ -1,0 +1,50 @@
+# Top power grid
+
+source $::env(FLOORPLAN_DIR)/pdn.tcl
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and lower straps of the top's own cells
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::pdn_m5_width -spacing $::pdn_m5_spacing \
+  -pitch $::pdn_pitch -offset $::pdn_m5_offset
+add_pdn_stripe -grid core -layer M6 -width $::pdn_m6_width -spacing $::pdn_m6_spacing \
+  -pitch $::pdn_pitch -offset $::pdn_m6_offset
+
+# M7 down to the tiles' M6 pins and the lower straps
+add_pdn_stripe -grid core -layer M7 -width $::pdn_m7_width -spacing 0.5 \
+  -pitch $::pdn_m7_pitch -offset 2.0 -extend_to_boundary
+
+# Mesh under the bumps
+add_pdn_stripe -grid core -layer M8 -width $::pdn_upper_width -spacing $::pdn_upper_spacing \
+  -pitch $::pdn_upper_pitch -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $::pdn_upper_width -spacing $::pdn_upper_spacing \
+  -pitch $::pdn_upper_pitch -offset 1.0 -extend_to_boundary
+
+# Vias, spread where the kit's deck wants wider cut spacing than pdngen's default
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles, fed at their M6 pins
+define_pdn_grid -name tiles -macro -cells irl_tile -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# Retry memories, fed at their M4 pins by straps of their own
+#
+# The core straps land on a memory wherever their pitch falls, and one that
+# only grazes its edge gets no via, so each memory has its own denser M5.
+define_pdn_grid -name memories -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

@@ -1,0 +1,21 @@
+# Tile power grid
+
+source $::env(FLOORPLAN_DIR)/pdn.tcl
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails, straps on M5 and M6, block pins on M6
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::pdn_m5_width -spacing $::pdn_m5_spacing \
+  -pitch $::pdn_pitch -offset $::pdn_m5_offset
+add_pdn_stripe -grid core -layer M6 -width $::pdn_m6_width -spacing $::pdn_m6_spacing \
+  -pitch $::pdn_pitch -offset $::pdn_m6_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}

@@ -1,0 +1,70 @@
+# irl_edge flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+
+export PLATFORM = asap7
+export DESIGN_NAME = irl_edge
+export DESIGN_NICKNAME = irl_edge
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/irl_pkg.sv \
+                       $(PROJECT_ROOT)/rtl/irl_seed_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+# The flow copies its SDC into the results folder, where the relative sources
+# of constraints/irl_edge/flow.sdc would not resolve, so it reads a one-line
+# loader of that file that flow.mk writes.
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+
+# The placed tile and the retry memories, as macros
+TILE_VIEWS = $(abspath $(WORK_HOME)/../irl_tile/results/asap7/irl_tile/base)
+MEMORY_VIEWS = $(PLATFORM_DIR)
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/irl_tile.lef $(MEMORY_VIEWS)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/irl_tile_slow.lib $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# The tile and the memories are bound to their Liberty views, which the
+# front end takes as modules already loaded, so the tile's RTL is not read.
+export SYNTH_SLANG_ARGS = --extern-modules
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_HIERARCHICAL = 0
+
+# Corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/irl_tile_slow.lib \
+                        $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_64x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/irl_tile_fast.lib \
+                        $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_64x64.lib
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan
+# Die, core, pins, macros and strap sizes come from scripts/floorplan/edge.py.
+-include $(FLOORPLAN_DIR)/outline.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+# Every macro is placed by the generated script. The macro placer still runs,
+# so its halos stay small and the tile band loses its rows only after it.
+export MACRO_PLACE_HALO = 1 1
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/edge_keepouts.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(PROJECT_ROOT)/flow/hooks/edge_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/edge_seam_nets.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/hooks/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/connect_supplies.tcl

@@ -1,0 +1,59 @@
+# irl_tile flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+
+export PLATFORM = asap7
+export DESIGN_NAME = irl_tile
+export DESIGN_NICKNAME = irl_tile
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/irl_pkg.sv \
+                       $(PROJECT_ROOT)/rtl/irl_seed_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/tile/*.sv))
+# The flow copies its SDC into the results folder, where the relative sources
+# of constraints/irl_tile/flow.sdc would not resolve, so it reads a one-line
+# loader of that file that flow.mk writes.
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+
+# Synthesis
+# The slow corner sets the mapping. The adder map is off and ABC maps once,
+# after the flops; the first Vt named gives the flops and tie cells.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_HIERARCHICAL = 0
+
+# Corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# Typical view for the top's sign-off, written in a session of its own
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan
+# Die and core come from the first synthesis by scripts/floorplan/tile.py.
+-include $(FLOORPLAN_DIR)/outline.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/hooks/tile_pdn.tcl
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/hooks/tile_place_seam.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/tile_release_seam.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/hooks/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/connect_supplies.tcl
+
+# Abstract for the top
+export ABSTRACT_SOURCE = 3_place
