@@ -155,3 +155,18 @@ from a second review of the plan.
        are lost and counted in ``LOST_FLITS``; they are not sent again on the
        new link.
      - ``test=retire``; the loss stays open as a limitation
+   * - R15
+     - After a core reset, a link took a SYNC frame that the far side sent
+       before it saw this side's DOWN, and ran while the far side never
+       restarted (message model, ``cex_stale_sync``).
+     - high
+     - Open. Proposed: on entry to DOWN a link ignores received frames for
+       ``RT_ACK`` cycles.
+     - message model counterexample; not yet in the RTL
+   * - R16
+     - With ``DEAD`` set on the far side first, the near link went DOWN and
+       emptied its buffer without counting the flits in ``LOST_FLITS``
+       (message model, ``cex_dead_far_first``).
+     - medium
+     - Open. Proposed: count every flit discarded on entry to DOWN.
+     - message model counterexample; not yet in the RTL

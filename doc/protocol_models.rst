@@ -12,10 +12,10 @@ models are kept in ``model/murphi``:
 
 Both are run by ``scripts/run_models.sh``, which is described at the end of
 this page together with its figures. The rules they check are those of the
-specification's sections Frames, Links, Rows, Credits and Retire. Where a
-model found that a rule as written fails, the model carries a constant for
-the rule as written and one for the proposed rule. The run script checks the
-proposed rule and shows the counterexample to the old one.
+specification's sections Frames, Links, Rows, Credits and Retire. Every rule
+that a run has called into question is a constant in the models, so the run
+script checks the proposed rule and shows the counterexample to the others
+(see `Findings`_).
 
 Message model
 -------------
@@ -116,8 +116,8 @@ What the model leaves out
 * CRC aliasing. A frame is either good or bad. The seed table's proof covers
   errors that turn one frame into another.
 * Link numbers, skip mismatch, training and track steering.
-* Timing. The 32-cycle NAK repeat and the ``RT_ACK + 4`` MARKER repeat are
-  counted in frames received (``LOOP + 3``). The retry memory's read latency
+* Timing. The NAK repeat and the ``RT_ACK + 4`` MARKER repeat are counted
+  in frames received (``LOOP + 3``). The retry memory's read latency
   is not modelled.
 * The ``tx_row`` and ``rx_row`` fields of CONTROL frames other than MARKER
   and ECHO. A receiver that took them from IDLE frames would only learn the
@@ -126,6 +126,7 @@ What the model leaves out
   and a link failing after the new skip link is written.
 * Filler is limited to one frame a link (``FILLS``), which is enough to leave
   the new link's buffer busy when a retire starts.
+* The rules listed under `Rules that the models do not hold`_.
 
 Pipeline model
 --------------
@@ -167,11 +168,22 @@ return 12 cycles, which is 26, and two cycles of margin. The record of what
 was sent is a shift register ``RT_ACK`` deep in both.
 
 Only the stalls and bypasses that the specification states are modelled:
-the bypass of a new flit from the fabric flop, no DATA while our own receiver
-drops, and REPLAY ahead of DATA. The reverse direction's data is abstracted.
-A corrupted answer starts a window of ``RT_ACK`` cycles in which our sender
-sends no DATA, which stands for our own receiver's drop until the far side's
-REPLAY arrives.
+the bypass of a new flit from the fabric flop, REPLAY ahead of DATA, and the
+slots that our own NAKs take. The reverse direction's data is abstracted.
+With ``NAK_EVERY_SLOT`` (the pipeline's name for ``NAK_IN_CONTROL``) the far
+side's answer carries its drop state in every cycle, and a corrupted answer
+starts a window of ``RT_ACK`` cycles in which our sender sends no DATA, which
+stands for our own receiver's drop until the far REPLAY arrives. Without it
+the far side NAKs when the drop begins, on each bad frame (``NAK_ON_BAD``)
+and every ``NAK_REPEAT`` cycles, and a corrupted answer costs our sender one
+slot for its own NAK.
+
+A 6-cycle round trip cannot keep every ratio of the specification's
+numbers, so the repeat is set for each question. The default,
+``RT_ACK - 1`` (5), is the current 24 cycles as a share of 28 and keeps the
+repeat far longer than the margin of ``RT_ACK`` over the real round trip.
+``RT_ACK + 4`` (10) is the first written 32 cycles as an offset from 28.
+``RT_ACK - 4`` (2) is the current 24 as an offset from 28, and is run too.
 
 The pipeline model checks the same delivery properties as the message model,
 that no acknowledgement frees a slot whose frame the receiver did not take,
@@ -181,10 +193,51 @@ drop starts at most one replay.
 Findings
 --------
 
-The runs found six counterexamples to the rules as first written. Each is
-kept as a short trace in ``tests/cases`` and is found again by the run script
-with the old rule switched back in. The fixes are proposed for the
-specification.
+The specification's NAK rules changed while the models were written, so the
+models carry each rule as a constant and are run with three sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - As first written
+     - Current specification
+     - Model default
+   * - ``DOWN_HOLD``
+     - false
+     - false
+     - true
+   * - ``EARLY_NAK`` (NAK before a frame in RUN has come)
+     - false
+     - true
+     - true
+   * - ``NAK_ON_BAD`` (NAK again on each bad frame while dropping)
+     - false
+     - true
+     - true
+   * - ``MISS_ON_DATA_ONLY``
+     - false
+     - true
+     - true
+   * - ``NAK_IN_CONTROL``
+     - false
+     - false
+     - true
+   * - ``IGNORE_STALE_NAK``
+     - false
+     - false
+     - true
+   * - ``COUNT_DOWN_LOSS``
+     - false
+     - false
+     - true
+
+The default set passes every check in both models. The current
+specification keeps every flit in both models, but one corruption can start
+more than one replay the same way, which its text says cannot happen.
+
+Each counterexample is kept as a short trace in ``tests/cases`` and is found
+again by the run script.
 
 .. list-table::
    :header-rows: 1
@@ -199,50 +252,91 @@ specification.
        takes A's IDLE answer as an acknowledgement of DATA that A ignored.
      - On entry to DOWN a link ignores every frame it receives for
        ``RT_ACK`` cycles, so every frame it takes after that answers one of
-       its own DOWN frames (``DOWN_HOLD``).
+       its own DOWN frames (``DOWN_HOLD``). Open in the current
+       specification.
    * - ``murphi_silent_drop.txt``
      - A frame to B is corrupted, so B drops and sends one NAK at 6. A
        answers with REPLAY 6 and DATA 6, but the REPLAY is corrupted. B keeps
        dropping and drops DATA 6 without a NAK. Its answer is a good frame
-       that is no NAK, so A frees flit 0, which B never delivered. The
-       32-cycle repeat comes too late.
-     - While its receiver drops, a sender sends no DATA, and every CONTROL
-       frame it sends carries the drop flag and ``deliver_seq`` and acts as a
-       NAK (``NAK_IN_CONTROL``).
+       that is no NAK, so A frees flit 0, which B never delivered.
+     - Fixed in the current specification by ``NAK_ON_BAD`` with a repeat
+       shorter than the round trip, and by ``NAK_IN_CONTROL``.
+   * - ``murphi_pipe_first_written.txt``
+     - The same loss cycle by cycle. The repeated NAK comes
+       ``RT_ACK + 4`` cycles after the first, after the slot that
+       acknowledges the dropped frame.
+     - As above.
    * - ``murphi_replay_chain.txt``
      - A drops DATA 7 for want of a credit and NAKs it, so B replays from 7.
        B's REPLAY is corrupted, and A's sender replays once for it. A, still
        dropping, judges the replayed DATA 7 bad because its check window
        moved on with the first copy. Its sender takes that frame as a NAK and
        replays a second time for the one corruption.
-     - A NAK, or a bad frame taken as a NAK, at sequence ``q`` starts no
-       replay while a REPLAY from ``q`` is decided and less than ``RT_ACK``
-       cycles old (part of ``NAK_IN_CONTROL``).
+     - ``IGNORE_STALE_NAK``: a NAK, or a bad frame taken as a NAK, at
+       sequence ``q`` starts no replay while a REPLAY from ``q`` is decided
+       and less than ``RT_ACK`` cycles old.
    * - ``murphi_miss_cleared.txt``
      - DATA 6 is corrupted, so the receiver drops with ``miss`` 1. A good
        IDLE clears ``miss``, so DATA 7 falls outside the check window, is
        judged bad, and starts a second replay.
-     - ``miss`` counts the bad frames since the last good DATA frame
-       (``MISS_ON_DATA_ONLY``). With ``NAK_IN_CONTROL`` the extra bad frame is
-       harmless, but the count has meaning only for DATA.
+     - ``MISS_ON_DATA_ONLY``, now in the specification.
    * - ``murphi_nak_before_far_run.txt``
      - A has entered RUN but has not yet seen a RUN frame from B. B's first
        RUN frame is DATA 0 and is corrupted. A's NAK waits behind "IDLE
        before a frame in RUN has come", so its IDLE answer acknowledges
        DATA 0.
-     - Covered by ``NAK_IN_CONTROL``: the drop flag is carried by the IDLE
-       frames sent before the far side is seen in RUN too.
+     - ``EARLY_NAK``, now in the specification, and ``NAK_IN_CONTROL``.
+   * - ``murphi_current_replays.txt``
+     - Current rules. A drops at 6 and NAKs while B's DATA 6 and 7 are on
+       the way, so A's check window moves past 6. B's REPLAY 6 is corrupted
+       too. A judges the replayed DATA 6 and 7 bad and asks for a NAK on
+       each, and B replays for every NAK, so two corruptions start three
+       replays. No flit is lost.
+     - ``NAK_IN_CONTROL`` with ``IGNORE_STALE_NAK``, or drop the claim of
+       one replay for each corruption from the specification.
+   * - ``murphi_pipe_stale_window.txt``
+     - Current rules with ``IGNORE_STALE_NAK`` added alone. The NAK that
+       B sends for a corrupted REPLAY comes back one cycle inside the
+       ``RT_ACK`` window, because the real round trip is shorter than
+       ``RT_ACK``, and is ignored as stale. B drops the next DATA silently
+       and its answer frees the flit.
+     - Ignore stale NAKs only when the far side repeats its NAK in every
+       slot while it drops, that is with ``NAK_IN_CONTROL``.
    * - ``murphi_dead_far_first.txt``
      - The host sets ``DEAD`` for link 0 on B first while the link still
        works. B's DOWN frames send A's link 0 to DOWN, which empties its
        retry buffer, so a row flit is lost without being counted in
        ``LOST_FLITS``.
      - Every flit discarded from a retry buffer on entry to DOWN is counted
-       in ``LOST_FLITS`` (``COUNT_DOWN_LOSS``).
+       in ``LOST_FLITS`` (``COUNT_DOWN_LOSS``). Open in the current
+       specification.
+
+``NAK_IN_CONTROL`` means: while its receiver drops, a sender sends no DATA,
+and every CONTROL frame it sends, IDLE included, carries the drop flag and
+``deliver_seq`` and acts as a NAK at that sequence. It replaces the NAK frame
+and its repeat, and needs seven more bits in the CONTROL body.
 
 The remaining cases of the retire and credit rules hold as the specification
 states them. The broken-rule runs below show that the model would catch each
 of them if the rule were dropped.
+
+Rules that the models do not hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These rules of the current specification came after the models and are not
+in them, so they are not checked:
+
+* the MARKER queued on every entry to DOWN, and the receive row set to none
+* a MARKER shown by the ``rx_row`` fields of any CONTROL frame rather than by
+  the ECHO's ``seq``
+* acknowledgement of every frame before an answered slot, and the eight
+  unrecorded slots after a replay decision
+* a NAK outside the held frames restarting from ``ack_seq`` (the models stop
+  with an error there, and no run reached it)
+* ``frm_rx_ready`` held low for a cycle at a row switch, no credit while a
+  MARKER waits, and credits granted every other cycle
+* filler stopped on every link during a retire, and skip writes during a
+  retire
 
 Decisions
 ---------
@@ -268,6 +362,16 @@ follow them.
 * An epoch bit in CONTROL frames was tried before ``DOWN_HOLD``. Two DOWN
   entries in quick succession bring the bit back to a stale value, so the
   hold on received frames was chosen instead.
+* The flit stream is bounded (``FLITS`` a direction) so that the system
+  drains and the liveness property can ask for every flit. An endless stream
+  made every rotation of the sequence numbers a separate state. The runs
+  that start in RUN start at sequence 6, so the sequences still wrap.
+* The model default is ``NAK_IN_CONTROL`` with ``IGNORE_STALE_NAK``, the only
+  set found that keeps one replay for each corruption in both models. The
+  stale-NAK window alone is not safe in the pipeline, because the message
+  model pairs a frame with its answer exactly and the pipeline does not.
+* The replay count allows one replay each way for each corruption and for
+  each drop for want of a credit, up to three pending at a time.
 
 Broken rules
 ------------
@@ -283,6 +387,7 @@ fail with the error shown.
      - Error seen
    * - ``break_stale_nak``
      - a NAK from before a replay starts another replay
+       (``IGNORE_STALE_NAK`` off)
      - ``replay without a corruption or drop to start it``
    * - ``break_nak_delivered``
      - the receiver NAKs DATA it has already delivered (replays that keep
@@ -312,7 +417,7 @@ fail with the error shown.
      - a retire waits until the fabric holds no credit (design review R3)
      - liveness ``every flit can still be delivered``
    * - ``break_pipe_stale_nak``
-     - pipeline: a stale NAK starts a replay
+     - pipeline: a stale NAK starts a replay (``IGNORE_STALE_NAK`` off)
      - ``replay without a corruption or drop to start it``
    * - ``break_pipe_ready``
      - pipeline: ``frm_rx_ready`` ignores the delivery in flight
@@ -321,9 +426,6 @@ fail with the error shown.
      - pipeline: the expected sequence advances one cycle late (design
        review R5)
      - ``good DATA frame judged bad``
-   * - ``break_pipe_single_nak``
-     - pipeline: the far side NAKs only in the slot after the drop begins
-     - ``acknowledgement frees a flit that the receiver did not take``
    * - ``break_pipe_round_trip``
      - pipeline: the round trip is one cycle longer than ``RT_ACK`` (design
        review R2)
@@ -362,29 +464,46 @@ retry buffer of 3 frames, 2 or 3 flits each way and one fabric slot.
    * - ``msg_errors``
      - one link, both ways, start in RUN at sequence 6, 3 flits, loop 3,
        2 corruptions
-     - MSG_ERRORS_STATES
-     - MSG_ERRORS_TIME
+     - 1,523,017
+     - 91
    * - ``msg_restart``
      - one link, start in DOWN, 2 flits, loop 3, 1 corruption, 1 core reset,
        1 link-up request
-     - MSG_RESTART_STATES
-     - MSG_RESTART_TIME
+     - 3,843,218
+     - 197
    * - ``msg_retire``
      - two links, one row, 3 flits, loop 2, 1 corruption, one filler a link
-     - MSG_RETIRE_STATES
-     - MSG_RETIRE_TIME
+     - 1,014,743
+     - 82
    * - ``msg_dead``
      - two links, link 0 may fail and be declared dead, 3 flits, loop 2,
        no corruption
-     - MSG_DEAD_STATES
-     - MSG_DEAD_TIME
+     - 1,867,827
+     - 133
    * - ``pipe``
      - one direction, ``RT_ACK`` 6, forward delay 1 or 2, 4 flits,
        2 fabric slots, 3 corruptions
-     - PIPE_STATES
-     - PIPE_TIME
+     - 229,266
+     - 21
+   * - ``msg_current``
+     - as ``msg_errors`` with the current NAK rule, ``miss`` up to 3 and the
+       replay count off
+     - 1,985,160
+     - 107
+   * - ``pipe_current``
+     - as ``pipe`` with the current NAK rule, repeat 5, replay count off
+     - 330,901
+     - 29
+   * - ``pipe_current_short``
+     - as ``pipe_current`` with repeat 2
+     - 300,988
+     - 28
 
-The times include the liveness pass. A single model with both resets and
+The times were measured with two checker threads and include rumur's
+liveness pass, which takes about half of each. Every expected failure stops
+within 25 s, and the whole script takes about 23 minutes with compilation.
+
+A single model with both resets and
 two corruptions, or the retire variant with a loop of 3 and a link failure
 together, ran past 300 s, so these runs are split as the table shows. The
 split leaves out a corruption during a restart that also sees a second

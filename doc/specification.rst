@@ -433,8 +433,10 @@ recorded for acknowledgement at all; later frames acknowledge them.
 A NAK at a sequence outside the held frames restarts from ``ack_seq``. While its receiver is lost every frame is bad, so the sender restarts its
 replay in each slot until the far REPLAY brings the receiver back; this costs
 about two round trips. Because a REPLAY may name a sequence the far receiver
-has already delivered, the receiver discards such frames without a NAK, so one
-corrupted frame can start at most one replay each way.
+has already delivered, the receiver discards such frames without a NAK, so replays
+do not keep causing each other. Two corruptions can still start three replays
+from one sender; no flit is lost or repeated by it (message and pipeline
+models).
 
 The sender holds at most 63 frames, so a sequence is never held twice.
 
