@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # Thread count is pinned so that runs repeat
 FLOW_CORES := 8
 
+# ORFS runs serially, since its side-effect targets race under -j.
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on make's
 # command line. DFFHQx4 has no scan twin, so flops map to DFFHQN. SDF and ICG
 # cells enter only by instance (clock gates) or by the scan swap.
@@ -14,7 +15,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 FLOW_PYTHON := openroad -python -exit -no_splash
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES) \
 	'DONT_USE_CELLS=$(FLOW_DONT_USE)'
