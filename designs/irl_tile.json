@@ -55,6 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=training",
+      "+test=repair",
       "+test=errors",
       "+test=credits",
       "+test=retire",

@@ -528,8 +528,8 @@ the link that carries no row:
    and ``seq`` its ``wr_seq``; ``B`` queues a MARKER with ``tx_row`` ``r`` and
    ``seq`` its ``wr_seq``.
 #. Each sender sends no DATA at or after its marker's ``seq`` until the far
-   side shows the marker, and sends the MARKER again every ``RT_ACK + 4``
-   cycles until it does. The far side shows it when any good CONTROL frame
+   side shows the marker, and sends the MARKER again every ``RT_ACK + 5``
+   cycles (33) until it does. The far side shows it when any good CONTROL frame
    from it, an ECHO or any other, carries ``rx_row`` and ``rx_row_seq`` equal to
    the marker's row and sequence; ``rx_row`` reports a pending assignment. The
    ECHO's ``seq`` alone is not enough, since one step can reuse a sequence.

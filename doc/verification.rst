@@ -25,7 +25,8 @@ Bench structure
        return, and the check of every delivered flit
    * - ``irl_seam_channel``
      - one direction of the seam: skew of 0 to 2 cycles per track, stuck and
-       noisy tracks, single-track bit errors
+       noisy tracks, single-track bit errors, one-cycle glitches on chosen
+       tracks
    * - ``irl_ring_host``
      - host port requests and the rules of its handshake
    * - ``irl_tap_host``
@@ -106,8 +107,26 @@ Runs
        second round, ``APPLY``, then ``DESKEW`` against the skew (it reads
        the delay in use, so only after ``APPLY``) and ``LINK_UP``; then
        traffic runs over the repaired links without a bad frame or a NAK. A map with one dead track
-       too many is refused with ``MAP_ERROR``.
+       too many is refused with ``MAP_ERROR``. The far model checks the shape
+       of every marker of this block: at least 16 zeros before its 1, and no
+       second 1 while ``TRAIN`` holds.
      - Track steering, Training and deskew; R10
+   * - ``repair``
+     - Four rounds of training from power-on on every tile, with no injected
+       fault. Every word of both maps of every tile is written and read back.
+       One glitch before ``CHECK`` rises must leave no fault bit, and glitches
+       on 16 tracks in 16 cycles once the checkers judge must each leave one.
+       The first three rounds and ``training`` shift the skew, so each track
+       meets every skew of 0 to 2 with a latest arrival of 2. The last round
+       puts the dead tracks latest, so the latest over live tracks is 1 on
+       even tiles and 0 on odd ones. The third round has 16 dead tracks each
+       way on every tile, in pairs low on the bus so that frame bits move at
+       every level, and the last has 0 to 15 on the 16 tile directions, at both
+       ends, in the last frame positions and above bit 271. ``DESKEW`` and the
+       far side's delays are checked after each ``APPLY``, and in the two
+       rounds with dead tracks traffic runs over the new maps on every link
+       without a bad frame or a NAK.
+     - Track steering, Training and deskew, tile registers; R10
    * - ``errors``
      - Under full load both ways, random errors of 1 to 3 bits in frames and
        single-track flips on the wires, half of the NAKs and a fifth of the
@@ -123,10 +142,13 @@ Runs
        then idle some rows while holding credits.
      - Credits, interface fabric rules; R1
    * - ``retire``
-     - Skip link 7 to 3 with one moving row idle and the others busy, the first
-       MARKER each way and the frame before it corrupted; then link 6 fails,
-       the host sets ``DEAD`` on both sides and retires it. The loss must be
-       within ``LOST_FLITS``.
+     - Skip link 7 to 3 with one moving row idle and the others busy. The far
+       model corrupts the first three copies of each of this block's markers,
+       which must come again every ``RT_ACK + 4`` cycles on each of the five
+       links that move, then the next MARKER each way and the frame before it.
+       Once the retire ends, the spare link 3 must carry filler DATA at more
+       than one frame in two cycles. Then link 6 fails, the host sets ``DEAD``
+       on both sides and retires it. The loss must be within ``LOST_FLITS``.
      - Retire; R3, R7
    * - ``skip_mismatch``
      - With the far skip link 2 against this side's 7 nothing is delivered and
@@ -189,7 +211,8 @@ behavioural models of the three kit cells that the RTL instantiates, use:
 
 It prints one line for each run with its simulation time and ends with an
 error when any run fails. To make only some runs, name them after the
-directory. The ten runs take about 15 seconds together.
+directory. The eleven runs take about 20 seconds together, of which
+``repair`` takes 9.
 
 A run is chosen with ``+test=NAME``. ``reset_all`` adds
 ``+verilator+rand+reset+2`` so that it starts from random state. For a trace
@@ -233,6 +256,17 @@ take the reading below.
        arrives counts as late
    * - stuck-at-0 tracks
      - may pass ``CHECK``, and must be caught by ``LATE`` at the marker step
+   * - marker shape
+     - the far receiver sees at least 16 zeros before the 1, since the PRBS
+       before the marker can end in up to six more
+   * - MARKER repeat
+     - copies of a marker that the far side has not shown are 32 or 33 cycles
+       apart; this block's registered timer gives 33, one cycle over
+       ``RT_ACK + 4``, which still leaves the far side its full round trip
+   * - start of judging
+     - the host cannot see the cycle in which ``CHECK`` reaches the core, so
+       the glitch that must not count is placed just before the write, and the
+       ones that must count 40 cycles after it
    * - end of core reset
      - the fabric returns its buffer slots from the first cycle after
        ``core_rst_n`` rises, so the edge may miss the first few; only a

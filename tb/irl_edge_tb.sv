@@ -631,6 +631,18 @@ module irl_edge_tb;
     end
   endtask
 
+  // After a ring reset the maps read 0, so only the words with a dead track are written
+  task automatic write_nonzero_words(input int target, input int first, input tracks_t bits);
+    logic [32*MAP_WORDS-1:0] all;
+    all = '0;
+    all[TRACKS-1:0] = bits;
+    for (int w = 0; w < MAP_WORDS; w++) begin
+      if (all[32*w +: 32] != '0) begin
+        ring_write(target, first + w, all[32*w +: 32]);
+      end
+    end
+  endtask
+
   task automatic wait_apply(input int t, input int count, input bit map_error);
     logic [31:0] status;
     int polls;
@@ -682,6 +694,73 @@ module irl_edge_tb;
     end
   endfunction
 
+  // Our marker as the far receiver sees it: 16 zeros or more, one 1, then zeros while TRAIN holds
+  function automatic void check_marker_shape(input int t, input tracks_t faulty);
+    tracks_t wrong;
+    wrong = u_far.marker_short[LINKS-1-t] & ~faulty;
+    if (wrong != '0) begin
+      fail($sformatf("link %0d: %0d transmit tracks sent their marker 1 after fewer than 16 zeros", t, $countones(wrong)));
+    end
+    wrong = u_far.marker_extra[LINKS-1-t] & ~faulty;
+    if (wrong != '0) begin
+      fail($sformatf("link %0d: %0d transmit tracks sent a second marker 1 while TRAIN was set", t, $countones(wrong)));
+    end
+  endfunction
+
+  // DESKEW of every live receive track, and the far side's trained delays of our transmit tracks
+  task automatic check_deskew(input int t, input tracks_t rx_map, input tracks_t tx_map);
+    logic [31:0] word;
+    int wrong;
+    int latest;
+    int expected;
+    string names;
+    wrong = 0;
+    names = "";
+    latest = 0;
+    for (int i = 0; i < TRACKS; i++) begin
+      if (!rx_map[i] && u_from_far.delay_of(t, i) > latest) begin
+        latest = u_from_far.delay_of(t, i);
+      end
+    end
+    for (int w = 0; w < DESKEW_WORDS; w++) begin
+      ring_read(t, TILE_DESKEW + w, word);
+      for (int k = 0; k < 16; k++) begin
+        if (16 * w + k < TRACKS && !rx_map[16*w+k]) begin
+          expected = latest - u_from_far.delay_of(t, 16 * w + k);
+          if (int'(word[2*k +: 2]) != expected) begin
+            wrong++;
+            if (wrong <= 4) begin
+              names = {names, $sformatf(" track %0d reads %0d, needs %0d;", 16 * w + k, word[2*k +: 2], expected)};
+            end
+          end
+        end
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("tile %0d: DESKEW wrong on %0d live tracks:%s", t, wrong, names));
+    end
+    wrong = 0;
+    names = "";
+    latest = 0;
+    for (int i = 0; i < TRACKS; i++) begin
+      if (!tx_map[i] && u_to_far.delay_of(t, i) > latest) begin
+        latest = u_to_far.delay_of(t, i);
+      end
+    end
+    for (int i = 0; i < TRACKS; i++) begin
+      if (!tx_map[i] && int'(u_far.trained_delay[LINKS-1-t][i]) != latest - u_to_far.delay_of(t, i)) begin
+        wrong++;
+        if (wrong <= 4) begin
+          names = {names, $sformatf(" track %0d %0d from the latest, skew gives %0d;", i, u_far.trained_delay[LINKS-1-t][i],
+                                    latest - u_to_far.delay_of(t, i))};
+        end
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("link %0d: our markers arrived out of line on %0d live transmit tracks:%s", t, wrong, names));
+    end
+  endtask
+
   // Training both sides over the ring, then traffic over the repaired links
   task automatic run_training();
     tracks_t found;
@@ -690,15 +769,10 @@ module irl_edge_tb;
     tracks_t map_check;
     tracks_t too_many;
     logic [31:0] status;
-    logic [31:0] word;
     int applies [LINKS];
     bit any_late;
     int round;
-    int latest;
-    int expected;
-    int wrong;
     int naks;
-    string names;
     set_up_channels();
     power_on();
     expect_reg(TOP, TOP_ID, '1, EDGE_ID, "ID");
@@ -790,6 +864,7 @@ module irl_edge_tb;
       any_late = 1'b0;
       for (int link = 0; link < LINKS; link++) begin
         u_far.learn_delays(link);
+        check_marker_shape(LINKS - 1 - link, stuck_one[0][LINKS-1-link] | stuck_zero[0][LINKS-1-link] | noisy[0][LINKS-1-link]);
         if (u_far.late[link]) begin
           any_late = 1'b1;
           near_tx_map[LINKS-1-link] = near_tx_map[LINKS-1-link] | u_far.fault[link];
@@ -832,51 +907,7 @@ module irl_edge_tb;
 
     // Trained delays against the skew, over live tracks; DESKEW reads the delay in use, so only after APPLY
     for (int t = 0; t < LINKS; t++) begin
-      wrong = 0;
-      names = "";
-      latest = 0;
-      for (int i = 0; i < TRACKS; i++) begin
-        if (!near_rx_map[t][i] && u_from_far.delay_of(t, i) > latest) begin
-          latest = u_from_far.delay_of(t, i);
-        end
-      end
-      for (int w = 0; w < DESKEW_WORDS; w++) begin
-        ring_read(t, TILE_DESKEW + w, word);
-        for (int k = 0; k < 16; k++) begin
-          if (16 * w + k < TRACKS && !near_rx_map[t][16*w+k]) begin
-            expected = latest - u_from_far.delay_of(t, 16 * w + k);
-            if (int'(word[2*k +: 2]) != expected) begin
-              wrong++;
-              if (wrong <= 4) begin
-                names = {names, $sformatf(" track %0d reads %0d, needs %0d;", 16 * w + k, word[2*k +: 2], expected)};
-              end
-            end
-          end
-        end
-      end
-      if (wrong > 0) begin
-        fail($sformatf("tile %0d: DESKEW wrong on %0d live tracks:%s", t, wrong, names));
-      end
-      wrong = 0;
-      names = "";
-      latest = 0;
-      for (int i = 0; i < TRACKS; i++) begin
-        if (!near_tx_map[t][i] && u_to_far.delay_of(t, i) > latest) begin
-          latest = u_to_far.delay_of(t, i);
-        end
-      end
-      for (int i = 0; i < TRACKS; i++) begin
-        if (!near_tx_map[t][i] && int'(u_far.trained_delay[LINKS-1-t][i]) != latest - u_to_far.delay_of(t, i)) begin
-          wrong++;
-          if (wrong <= 4) begin
-            names = {names, $sformatf(" track %0d %0d from the latest, skew gives %0d;", i, u_far.trained_delay[LINKS-1-t][i],
-                                      latest - u_to_far.delay_of(t, i))};
-          end
-        end
-      end
-      if (wrong > 0) begin
-        fail($sformatf("link %0d: our markers arrived out of line on %0d live transmit tracks:%s", t, wrong, names));
-      end
+      check_deskew(t, near_rx_map[t], near_tx_map[t]);
     end
     $display("%0d ns: deskew checked", $time);
     ring_write(TOP, TOP_LINK_UP, 32'hFF);
@@ -896,6 +927,220 @@ module irl_edge_tb;
       fail($sformatf("after training the far side saw %0d bad frames and %0d NAKs", far_bad(), u_far.naks_taken - naks));
     end
     drain(800);
+  endtask
+
+  // Dead track places for the repair rounds: both ends, the last frame positions, above bit 271 and in pairs
+  int repair_places [SPARES+1] = '{0, 287, 271, 272, 237, 1, 286, 270, 143, 144, 213, 255, 256, 2, 100, 285, 64};
+  localparam int REPAIR_ROUNDS = 4;
+
+  // Dead tracks of one direction of one tile: none in the first two rounds, SPARES in the third, 0 to 15 in the last.
+  // The third round keeps its dead tracks in pairs below track 70, so most frame bits move at every level.
+  function automatic tracks_t repair_map(input int round, input int direction, input int t);
+    tracks_t map;
+    int count;
+    int first;
+    map = '0;
+    if (round == 2) begin
+      for (int k = 0; k < SPARES; k++) begin
+        map[3 * t + direction + 6 * (k / 2) + k % 2] = 1'b1;
+      end
+      return map;
+    end
+    count = round < 2 ? 0 : (round == 2 ? SPARES : t + 8 * direction);
+    first = (3 * t + 5 * direction + 7 * round) % (SPARES + 1);
+    for (int k = 0; k < count; k++) begin
+      map[repair_places[(first + k) % (SPARES + 1)]] = 1'b1;
+    end
+    return map;
+  endfunction
+
+  // The first three rounds and training give each track every skew with a latest arrival of 2; in the last the
+  // dead tracks arrive latest, so the latest over live tracks is 1 on even tiles and 0 on odd ones
+  function automatic int repair_skew(input int round, input int direction, input int link, input int track, input bit dead);
+    if (round < 3) begin
+      return (skew_of(direction, link, track) + 1 + round) % 3;
+    end
+    if (dead) begin
+      return 2;
+    end
+    return link % 2 == 0 ? skew_of(direction, link, track) % 2 : 0;
+  endfunction
+
+  // Map words on both sides of every tile read back what was written
+  task automatic check_map_words();
+    logic [31:0] word;
+    for (int t = 0; t < LINKS; t++) begin
+      for (int w = 0; w < MAP_WORDS; w++) begin
+        ring_write(t, TILE_TX_MAP + w, mix(32'(t * 64 + w)));
+        ring_write(t, TILE_RX_MAP + w, mix(32'(t * 64 + w + 32)));
+      end
+    end
+    for (int t = 0; t < LINKS; t++) begin
+      for (int w = 0; w < MAP_WORDS; w++) begin
+        ring_read(t, TILE_TX_MAP + w, word);
+        if (word != mix(32'(t * 64 + w))) begin
+          fail($sformatf("tile %0d TX_MAP word %0d reads %h, written %h", t, w, word, mix(32'(t * 64 + w))));
+        end
+        ring_read(t, TILE_RX_MAP + w, word);
+        if (word != mix(32'(t * 64 + w + 32))) begin
+          fail($sformatf("tile %0d RX_MAP word %0d reads %h, written %h", t, w, word, mix(32'(t * 64 + w + 32))));
+        end
+      end
+    end
+  endtask
+
+  // Glitches before CHECK rises are not judged; every glitch once the checkers judge sets its fault bit
+  localparam int EARLY_TRACK = 5;
+  localparam int JUDGED_FIRST = 10;
+
+  task automatic check_judge_start();
+    tracks_t found;
+    tracks_t judged;
+    for (int t = 0; t < LINKS; t++) begin
+      u_from_far.glitch[t][EARLY_TRACK] = 1'b1;
+      ring_write(t, TILE_CTRL, CTRL_TRAIN | CTRL_CHECK);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      u_far.start_check(link);
+    end
+    core_cycles(40);
+    judged = '0;
+    for (int k = 0; k < 16; k++) begin
+      for (int t = 0; t < LINKS; t++) begin
+        u_from_far.glitch[t][JUDGED_FIRST + k] = 1'b1;
+      end
+      judged[JUDGED_FIRST + k] = 1'b1;
+      core_cycles(1);
+    end
+    core_cycles(20);
+    for (int t = 0; t < LINKS; t++) begin
+      ring_write(t, TILE_CTRL, CTRL_TRAIN);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      u_far.check[link] = 1'b0;
+    end
+    for (int t = 0; t < LINKS; t++) begin
+      read_words(t, TILE_FAULT, MAP_WORDS, found);
+      if (found != judged) begin
+        fail($sformatf("tile %0d: fault bits on %0d tracks after 16 glitches while judging and one before CHECK (track %0d %0d, first %0d)",
+                       t, $countones(found), EARLY_TRACK, found[EARLY_TRACK], JUDGED_FIRST));
+      end
+      if (u_far.fault[LINKS-1-t] != '0) begin
+        fail($sformatf("link %0d: the far checkers found %0d faulty transmit tracks on a clean seam", t, $countones(u_far.fault[LINKS-1-t])));
+      end
+      ring_write(t, TILE_CTRL, CTRL_TRAIN | CTRL_CLEAR);
+    end
+  endtask
+
+  // Repair rounds: maps of every size, skews, markers, APPLY, DESKEW and frames over the maps
+  task automatic run_repair();
+    tracks_t tx_dead [LINKS];
+    tracks_t rx_dead [LINKS];
+    logic [31:0] status;
+    int naks;
+    for (int round = 0; round < REPAIR_ROUNDS; round++) begin
+      $display("%0d ns: repair round %0d", $time, round);
+      power_on();
+      dead_links = '0;
+      for (int t = 0; t < LINKS; t++) begin
+        tx_dead[t] = repair_map(round, 0, t);
+        rx_dead[t] = repair_map(round, 1, t);
+        for (int i = 0; i < TRACKS; i++) begin
+          u_to_far.set_delay(t, i, repair_skew(round, 0, t, i, tx_dead[t][i]));
+          u_from_far.set_delay(t, i, repair_skew(round, 1, t, i, rx_dead[t][i]));
+        end
+      end
+      if (round == 0) begin
+        check_map_words();
+      end
+      for (int t = 0; t < LINKS; t++) begin
+        if (round == 0) begin
+          write_words(t, TILE_TX_MAP, tx_dead[t]);
+          write_words(t, TILE_RX_MAP, rx_dead[t]);
+        end else begin
+          write_nonzero_words(t, TILE_TX_MAP, tx_dead[t]);
+          write_nonzero_words(t, TILE_RX_MAP, rx_dead[t]);
+        end
+        u_far.host_tx_map[LINKS-1-t] = rx_dead[t];
+        u_far.host_rx_map[LINKS-1-t] = tx_dead[t];
+      end
+
+      // Train and arm the markers with a check
+      for (int t = 0; t < LINKS; t++) begin
+        ring_write(t, TILE_CTRL, CTRL_TRAIN | CTRL_CLEAR);
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        u_far.set_train(link, 1'b0);
+        u_far.set_train(link, 1'b1);
+        u_far.fault[link] = '0;
+      end
+      core_cycles(20);
+      if (round == 0) begin
+        check_judge_start();
+      end else begin
+        for (int t = 0; t < LINKS; t++) begin
+          ring_write(t, TILE_CTRL, CTRL_TRAIN | CTRL_CHECK);
+        end
+        core_cycles(30);
+        for (int t = 0; t < LINKS; t++) begin
+          ring_write(t, TILE_CTRL, CTRL_TRAIN);
+        end
+      end
+
+      // Markers both ways
+      for (int link = 0; link < LINKS; link++) begin
+        u_far.clear_arrivals(link);
+        u_far.start_marker(link);
+      end
+      for (int t = 0; t < LINKS; t++) begin
+        ring_write(t, TILE_CTRL, CTRL_TRAIN | CTRL_MARKER);
+      end
+      core_cycles(80);
+      for (int link = 0; link < LINKS; link++) begin
+        u_far.learn_delays(link);
+        check_marker_shape(LINKS - 1 - link, '0);
+        if (u_far.late[link]) begin
+          fail($sformatf("far link %0d: a marker of ours arrived late with at most two cycles of skew", link));
+        end
+      end
+      for (int t = 0; t < LINKS; t++) begin
+        expect_reg(t, TILE_STATUS, 32'hC, 32'h8, $sformatf("tile %0d MARKER_SEEN and LATE in repair round %0d", t, round));
+      end
+
+      // Apply both sides and check the delays in use
+      for (int t = 0; t < LINKS; t++) begin
+        ring_write(t, TILE_CTRL, CTRL_APPLY);
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        u_far.set_train(link, 1'b0);
+        u_far.apply(link);
+      end
+      for (int t = 0; t < LINKS; t++) begin
+        wait_apply(t, 1, 1'b0);
+        check_deskew(t, rx_dead[t], tx_dead[t]);
+      end
+
+      // Frames over the new maps on every link both ways
+      if (tx_dead[0] == '0 && rx_dead[0] == '0) begin
+        continue;
+      end
+      ring_write(TOP, TOP_LINK_UP, 32'hFF);
+      for (int link = 0; link < LINKS; link++) begin
+        u_far.link_up(link);
+      end
+      write_skip(7);
+      traffic(1'b1);
+      wait_running(2000, $sformatf("repair round %0d", round));
+      for (int link = 0; link < LINKS; link++) begin
+        u_far.bad_frames[link] = 0;
+      end
+      naks = u_far.naks_taken;
+      core_cycles(200);
+      if (far_bad() != 0 || u_far.naks_taken != naks) begin
+        fail($sformatf("repair round %0d: the far side saw %0d bad frames and %0d NAKs", round, far_bad(), u_far.naks_taken - naks));
+      end
+      drain(800);
+    end
   endtask
 
   // Bit errors both ways under full load
@@ -1022,9 +1267,29 @@ module irl_edge_tb;
   endtask
 
   // Retire a live link, then a dead one
+  // While every copy of a marker is corrupted, it is sent again every RT_ACK + 4 cycles. The edge's registered
+  // timer adds one cycle to the gap, which is allowed, since a later copy still waits for the far side to answer.
+  function automatic void check_marker_repeat();
+    int timed;
+    timed = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (u_far.blocked_gap_max[link] > 0) begin
+        timed++;
+        if (u_far.blocked_gap_min[link] < RT_ACK + 4 || u_far.blocked_gap_max[link] > RT_ACK + 5) begin
+          fail($sformatf("link %0d: copies of a corrupted MARKER %0d to %0d cycles apart, not %0d", LINKS - 1 - link,
+                         u_far.blocked_gap_min[link], u_far.blocked_gap_max[link], RT_ACK + 4));
+        end
+      end
+    end
+    if (timed < 5) begin
+      fail($sformatf("markers sent again on %0d links while their copies were corrupted; the retire moves 5", timed));
+    end
+  endfunction
+
   task automatic run_retire();
     logic [31:0] lost_flits;
     int far_lost;
+    int filler_start;
     bring_up(7);
     u_near.send_enable[5] = 1'b0;
     u_far_fabric.send_enable[1] = 1'b0;
@@ -1035,15 +1300,25 @@ module irl_edge_tb;
     u_far.check_fields = 1'b0;
     u_far.rx_marker_hit = '1;
     u_far.tx_marker_hit = '1;
+    for (int link = 0; link < LINKS; link++) begin
+      u_far.clear_blocked(link);
+    end
+    u_far.rx_marker_block = '1;
     write_skip(3);
     wait_retire("retire of link 3");
+    u_far.rx_marker_block = '0;
+    check_marker_repeat();
     u_far.rx_marker_hit = '0;
     u_far.tx_marker_hit = '0;
     core_cycles(200);
     u_far.check_fields = 1'b1;
     u_near.send_enable[5] = 1'b1;
     u_far_fabric.send_enable[1] = 1'b1;
+    filler_start = u_far.data_taken[LINKS-1-3];
     core_cycles(300);
+    if (u_far.data_taken[LINKS-1-3] - filler_start < 150) begin
+      fail($sformatf("spare link 3 carried %0d filler frames in 300 cycles after the retire", u_far.data_taken[LINKS-1-3] - filler_start));
+    end
     expect_reg(TOP, TOP_SKIP, 32'hF, 32'h8 | 32'd3, "SKIP after retire");
 
     // Link 6 fails; it carries our row 5
@@ -1479,6 +1754,7 @@ module irl_edge_tb;
     case (test)
       "workload": run_workload();
       "training": run_training();
+      "repair": run_repair();
       "errors": run_errors();
       "credits": run_credits();
       "retire": run_retire();

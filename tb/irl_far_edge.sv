@@ -49,6 +49,7 @@ module irl_far_edge
   int tx_alias_every = 0;
   bit [7:0] rx_marker_hit = '0;
   bit [7:0] tx_marker_hit = '0;
+  bit [7:0] rx_marker_block = '0;
   int rx_burst [LINKS];
   int tx_burst [LINKS];
   int unsigned random_state = 32'h2545_F491;
@@ -99,6 +100,8 @@ module irl_far_edge
   int marker_count [LINKS];
   int zero_run [LINKS][TRACKS];
   int arrival [LINKS][TRACKS];
+  tracks_t marker_short [LINKS];
+  tracks_t marker_extra [LINKS];
   logic [1:0] trained_delay [LINKS][TRACKS];
 
   // Link and receiver state
@@ -143,6 +146,12 @@ module irl_far_edge
   logic [5:0] marker_seq [LINKS];
   logic [2:0] marker_row [LINKS];
   int marker_timer [LINKS];
+  int blocked_copies [LINKS];
+  int blocked_last [LINKS];
+  int blocked_run [LINKS];
+  ctrl_t blocked_marker [LINKS];
+  int blocked_gap_min [LINKS];
+  int blocked_gap_max [LINKS];
   logic [2:0] tx_row [LINKS];
   logic [5:0] tx_row_seq [LINKS];
   bit retiring [LINKS];
@@ -378,6 +387,9 @@ module irl_far_edge
       late[link] = 1'b0;
       check_age[link] = 0;
       marker_count[link] = -1;
+      marker_short[link] = '0;
+      marker_extra[link] = '0;
+      clear_blocked(link);
       rx_burst[link] = 0;
       tx_burst[link] = 0;
       bad_frames[link] = 0;
@@ -906,6 +918,9 @@ module irl_far_edge
         if (raw[i]) begin
           if (zero_run[link][i] >= 7 && arrival[link][i] < 0) begin
             arrival[link][i] = cycle;
+            marker_short[link][i] = zero_run[link][i] < 16;
+          end else if (zero_run[link][i] >= 7) begin
+            marker_extra[link][i] = 1'b1;
           end
           zero_run[link][i] = 0;
         end else begin
@@ -949,12 +964,47 @@ module irl_far_edge
     heard_zero[link] = '0;
   endfunction
 
+  // Corrupt every copy of a near MARKER and time the copies of one marker
+  function automatic void block_marker(input int link, input ctrl_t c);
+    int gap;
+    if (blocked_copies[link] > 0 && c.seq == blocked_marker[link].seq && c.tx_row == blocked_marker[link].tx_row) begin
+      gap = cycle - blocked_last[link];
+      blocked_gap_min[link] = gap < blocked_gap_min[link] ? gap : blocked_gap_min[link];
+      blocked_gap_max[link] = gap > blocked_gap_max[link] ? gap : blocked_gap_max[link];
+    end
+    if (blocked_copies[link] > 0 && c.seq == blocked_marker[link].seq && c.tx_row == blocked_marker[link].tx_row) begin
+      blocked_run[link]++;
+    end else begin
+      blocked_run[link] = 1;
+    end
+    blocked_copies[link]++;
+    blocked_last[link] = cycle;
+    blocked_marker[link] = c;
+
+    // Let the marker through after three copies, so the retire goes on
+    if (blocked_run[link] >= 3) begin
+      rx_marker_block[link] = 1'b0;
+    end
+    $display("%0d ns: far edge link %0d: corrupted near MARKER seq %0d row %0d, copy %0d", $time, link, c.seq, c.tx_row,
+             blocked_copies[link]);
+  endfunction
+
+  function automatic void clear_blocked(input int link);
+    blocked_copies[link] = 0;
+    blocked_run[link] = 0;
+    blocked_last[link] = 0;
+    blocked_gap_min[link] = 1 << 30;
+    blocked_gap_max[link] = 0;
+  endfunction
+
   function automatic void start_marker(input int link);
     marker_count[link] = 0;
   endfunction
 
   function automatic void clear_arrivals(input int link);
     late[link] = 1'b0;
+    marker_short[link] = '0;
+    marker_extra[link] = '0;
     for (int i = 0; i < TRACKS; i++) begin
       arrival[link][i] = -1;
       zero_run[link][i] = 0;
@@ -1009,7 +1059,10 @@ module irl_far_edge
         frame = unmap_tracks(link, aligned);
         s = syndrome(frame);
         if (rx_stage_valid[link]) begin
-          if (rx_marker_hit[link] && s == CTRL_MASK && unpack_control(frame[BODY_W-1:0]).kind == TYPE_MARKER) begin
+          if (rx_marker_block[link] && s == CTRL_MASK && unpack_control(frame[BODY_W-1:0]).kind == TYPE_MARKER) begin
+            block_marker(link, unpack_control(frame[BODY_W-1:0]));
+            frame = flip_bits(frame, 1);
+          end else if (rx_marker_hit[link] && s == CTRL_MASK && unpack_control(frame[BODY_W-1:0]).kind == TYPE_MARKER) begin
             rx_marker_hit[link] = 1'b0;
             frame = flip_bits(frame, 1);
             rx_stage[link] = flip_bits(rx_stage[link], 1);

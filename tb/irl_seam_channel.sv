@@ -14,6 +14,7 @@ module irl_seam_channel
   tracks_t stuck_mask [LINKS];
   tracks_t stuck_value [LINKS];
   tracks_t noise_mask [LINKS];
+  tracks_t glitch [LINKS];
   int error_rate = 0;
   int flips = 0;
   int unsigned random_state = 32'h9E37_79B9;
@@ -30,6 +31,7 @@ module irl_seam_channel
       stuck_mask[link] = '0;
       stuck_value[link] = '0;
       noise_mask[link] = '0;
+      glitch[link] = '0;
       history_one[link] = '0;
       history_two[link] = '0;
       noise[link] = '0;
@@ -71,7 +73,9 @@ module irl_seam_channel
         word[next_random() % TRACKS] = 1'b1;
         flips++;
       end
-      flip[link] <= word;
+      // Invert the tracks of a glitch for one cycle
+      flip[link] <= word | glitch[link];
+      glitch[link] = '0;
     end
   end
 

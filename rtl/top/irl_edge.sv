@@ -67,7 +67,7 @@ module irl_edge
   logic [LINKS*3-1:0]           link_tx_row;
   logic [LINKS-1:0]             marker_request;
   logic [LINKS-1:0]             discard_request;
-  logic                         retiring;
+  logic [LINKS-1:0]             filler_stop;
   logic [LINKS*32-1:0]          filler_word;
   logic [LINKS*SEQ_W-1:0]       wr_seq;
   logic [LINKS*SEQ_W-1:0]       ack_seq;
@@ -199,7 +199,8 @@ module irl_edge
     .link_tx_row(link_tx_row),
     .marker_request(marker_request),
     .discard_request(discard_request),
-    .retiring(retiring),
+    .retiring(),
+    .filler_stop(filler_stop),
     .filler_word(filler_word),
     .wr_seq(wr_seq),
     .ack_seq(ack_seq),
@@ -221,7 +222,8 @@ module irl_edge
     .fab_overrun(fab_overrun)
   );
 
-  // One sender and one tile a link
+  // One sender and one tile a link. Each sender stops its filler on its own copy of the retire
+  // flag, which also covers a link that carries a row.
   for (genvar t = 0; t < LINKS; t++) begin : g_link
     irl_retry #(
       .LINK(t)
@@ -240,7 +242,7 @@ module irl_edge
       .tx_row_in(link_tx_row[3*t +: 3]),
       .marker_request(marker_request[t]),
       .discard_request(discard_request[t]),
-      .retiring(retiring),
+      .retiring(filler_stop[t]),
       .filler_word(filler_word[32*t +: 32]),
       .frm_tx_body(frm_tx_body[BODY_W*t +: BODY_W]),
       .frm_tx_data(frm_tx_data[t]),

@@ -73,7 +73,9 @@ module irl_mbist (
   assign last_op = last_address && (write_op || !element_writes);
   assign first_address = element >= 3'd2 ? 6'd63 : 6'd0;
 
-  // Step through the elements, one access a cycle
+  // Step through the elements, one access a cycle.
+  // Drain for three cycles after the last read leaves the engine, because the read passes the
+  // broadcast copy beside the memories before the wrapper compares it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !bist_active) begin
       sweeping <= 1'b0;
@@ -94,7 +96,7 @@ module irl_mbist (
       if (last_op && element == LAST_ELEMENT) begin
         sweeping <= 1'b0;
         draining <= 1'b1;
-        drain_count <= 2'd2;
+        drain_count <= 2'd3;
       end else if (last_op) begin
         element <= element + 3'd1;
         address <= first_address;

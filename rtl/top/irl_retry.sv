@@ -125,6 +125,19 @@ module irl_retry
   logic              unsent_none;
   logic              unsent_one;
 
+  // Memory write stage
+  logic              store;
+  logic [SEQ_W-1:0]  store_seq;
+
+  // BIST broadcast beside the memories
+  logic              bist_selected;
+  logic              ram_bist_we;
+  logic              ram_bist_re;
+  logic [5:0]        ram_bist_addr;
+  logic              ram_bist_data;
+  logic              ram_bist_check;
+  logic              ram_bist_clear;
+
   // Slot selection
   logic              nak_due;
   logic              echo_due;
@@ -239,8 +252,8 @@ module irl_retry
 
   // Decide the link state
   assign run = state == LINK_RUN;
-  assign hold_down = bist_active || cfg_dead;
-  assign enter_down = link_up || bist_active || (cfg_dead && state != LINK_DOWN) || (run && ctrl_good && rx_state == LINK_DOWN);
+  assign hold_down = bist_selected || cfg_dead;
+  assign enter_down = link_up || bist_selected || (cfg_dead && state != LINK_DOWN) || (run && ctrl_good && rx_state == LINK_DOWN);
   assign clear = enter_down || discard_request;
 
   always_comb begin
@@ -381,11 +394,12 @@ module irl_retry
   assign ack_target = record_seq + SEQ_W'(record_data[RECORD_DEPTH-1]);
   assign ack_advance = run && !replay_event && record_keep[RECORD_DEPTH-1] && ack_target != ack_seq && (ack_target - ack_seq) <= (snd_seq - ack_seq);
 
-  // Read ahead of the slot; the macro keeps its output until the next read, so it is the first stage
+  // Read ahead of the slot; the macro keeps its output until the next read, so it is the first stage.
+  // A frame written in the last cycle reaches the memory only at the next edge, so its read waits a cycle.
   assign macro_to_read = macro_valid && (send_read || !read_valid);
   assign macro_free = !macro_valid || macro_to_read;
-  assign fetch_ready = !fetch_at_wr && !(pipe_empty && fetch_at_last);
-  assign issue = macro_free && fetch_ready && !bist_active;
+  assign fetch_ready = !fetch_at_wr && !(fetch_at_last && (pipe_empty || store));
+  assign issue = macro_free && fetch_ready && !bist_selected;
 
   // Advance the sequences
   assign wr_next = clear ? 6'd0 : wr_seq + SEQ_W'(write_new);
@@ -480,6 +494,33 @@ module irl_retry
 
   always_ff @(posedge last_clock) begin
     last_frame <= new_flit;
+  end
+
+  // Write the memories a cycle late from the newest frame, so their falling-edge inputs are fed from nearby flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store <= 1'b0;
+    end else begin
+      store <= write_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_seq <= wr_seq;
+  end
+
+  // Copy the BIST broadcast beside the memories, one cycle behind the engine. The link is held
+  // down from the same copy, so it leaves and regains its memories in step with them. Synthesis
+  // would merge the eight copies into one flop for the whole die, so they are kept.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bist_selected <= bist_active;
+    ram_bist_we <= bist_we;
+    ram_bist_re <= bist_re;
+    ram_bist_addr <= bist_addr;
+    ram_bist_data <= bist_data;
+    ram_bist_check <= bist_check;
+    ram_bist_clear <= bist_clear;
   end
 
   // Hold the control requests
@@ -624,18 +665,18 @@ module irl_retry
   for (genvar m = 0; m < 4; m++) begin : g_ram
     irl_retry_ram u_ram (
       .clk(clk),
-      .func_we(write_new),
-      .func_waddr(wr_seq),
-      .func_wdata(new_flit[64*m +: 64]),
+      .func_we(store),
+      .func_waddr(store_seq),
+      .func_wdata(last_frame[64*m +: 64]),
       .func_re(issue),
       .func_raddr(fetch_seq),
-      .bist_sel(bist_active),
-      .bist_we(bist_we),
-      .bist_re(bist_re),
-      .bist_addr(bist_addr),
-      .bist_data(bist_data),
-      .bist_check(bist_check),
-      .bist_clear(bist_clear),
+      .bist_sel(bist_selected),
+      .bist_we(ram_bist_we),
+      .bist_re(ram_bist_re),
+      .bist_addr(ram_bist_addr),
+      .bist_data(ram_bist_data),
+      .bist_check(ram_bist_check),
+      .bist_clear(ram_bist_clear),
       .bist_fail(bist_fail[m]),
       .rdata(read_data[64*m +: 64])
     );

@@ -43,6 +43,7 @@ module irl_retry_ram (
     end
   end
 
+  // Drive the mask from the write enable, since a constant would take a tie cell for each of its 64 pins
   fakeregfile_64x64 u_macro (
     .rclk(clk),
     .wclk(clk),
@@ -51,7 +52,7 @@ module irl_retry_ram (
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),
-    .wmask_in({64{1'b1}}),
+    .wmask_in({64{write_enable}}),
     .rdata_out(rdata)
   );
 
@@ -61,8 +62,9 @@ module irl_retry_ram (
     check_value <= bist_data;
   end
 
-  // Compare every bit with the expected value
-  assign mismatch = |(rdata ^ {64{check_value}});
+  // Compare every bit with the expected value. The word is reduced first, so the expected value
+  // drives one gate rather than 64.
+  assign mismatch = check_value ? !(&rdata) : |rdata;
 
   // Keep the fail bit until cleared
   always_ff @(posedge clk) begin

@@ -27,6 +27,7 @@ module irl_row_steer
   output logic [LINKS-1:0]          marker_request,
   output logic [LINKS-1:0]          discard_request,
   output logic                      retiring,
+  output logic [LINKS-1:0]          filler_stop,
   input  logic [LINKS*32-1:0]       filler_word,
   input  logic [LINKS*SEQ_W-1:0]    wr_seq,
   input  logic [LINKS*SEQ_W-1:0]    ack_seq,
@@ -66,10 +67,14 @@ module irl_row_steer
   logic [LINKS-1:0]        dead_q;
   logic [2:0]              far_skip_q;
   logic                    far_valid_q;
-  logic [2:0]              far_pick_skip;
-  logic                    far_pick_valid;
-  logic                    far_pick;
+  logic [LINKS-1:0]        far_seen;
+  logic [LINKS*3-1:0]      far_seen_skip;
+  logic [LINKS-1:0]        far_seen_valid;
+  logic                    pick_seen [2*LINKS-1];
+  logic [2:0]              pick_skip [2*LINKS-1];
+  logic                    pick_valid [2*LINKS-1];
   logic                    run_rows;
+  logic                    run_rows_next;
 
   // Row map and retire
   retire_t                 phase;
@@ -87,6 +92,7 @@ module irl_row_steer
   logic [LINKS-1:0]        link_empty;
   logic [LINKS-1:0]        take_same;
   logic [LINKS-1:0]        take_below;
+  logic [LINKS-1:0]        has_row_next;
   logic                    busy_next;
 
   // Transmit credits
@@ -96,7 +102,6 @@ module irl_row_steer
   logic [ROWS-1:0]         overrun;
   logic [5:0]              granted [ROWS];
   logic [5:0]              room [ROWS];
-  logic [5:0]              room_q [ROWS];
   logic [3:0]              grant [ROWS];
 
   // Receive credits and ready
@@ -113,6 +118,7 @@ module irl_row_steer
   logic [ROWS-1:0]         from_upper;
 
   // Counters
+  logic [6:0]              lost_pair [LINKS/2];
   logic [8:0]              lost_sum;
   logic [8:0]              lost_sum_q;
   logic [2:0]              overrun_sum;
@@ -133,19 +139,35 @@ module irl_row_steer
     end
   end
 
-  // Take the far skip link from the lowest link that reported one
-  always_comb begin
-    far_pick = 1'b0;
-    far_pick_skip = '0;
-    far_pick_valid = 1'b0;
-    for (int t = LINKS - 1; t >= 0; t--) begin
-      if (far_update[t]) begin
-        far_pick = 1'b1;
-        far_pick_skip = far_skip[3*t +: 3];
-        far_pick_valid = far_skip_valid[t];
-      end
+  // Register each link's report of the far skip link beside the link, since the links span the die
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      far_seen <= '0;
+    end else begin
+      far_seen <= far_update;
     end
   end
+
+  always_ff @(posedge clk) begin
+    far_seen_skip <= far_skip;
+    far_seen_valid <= far_skip_valid;
+  end
+
+  // Take the far skip link from the lowest link that reported one, through a tree of pairs
+  // whose leaves LINKS - 1 onwards are the links in order
+  for (genvar t = 0; t < LINKS; t++) begin : g_pick_leaf
+    assign pick_seen[LINKS-1+t] = far_seen[t];
+    assign pick_skip[LINKS-1+t] = far_seen_skip[3*t +: 3];
+    assign pick_valid[LINKS-1+t] = far_seen_valid[t];
+  end
+
+  for (genvar n = 0; n < LINKS - 1; n++) begin : g_pick_node
+    assign pick_seen[n] = pick_seen[2*n+1] || pick_seen[2*n+2];
+    assign pick_skip[n] = pick_seen[2*n+1] ? pick_skip[2*n+1] : pick_skip[2*n+2];
+    assign pick_valid[n] = pick_seen[2*n+1] ? pick_valid[2*n+1] : pick_valid[2*n+2];
+  end
+
+  assign run_rows_next = assigned && skip_valid_q && far_valid_q && far_skip_q == 3'd7 - skip_q && !bist_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,12 +176,12 @@ module irl_row_steer
       skip_mismatch <= 1'b0;
       run_rows <= 1'b0;
     end else begin
-      if (far_pick) begin
-        far_skip_q <= far_pick_skip;
-        far_valid_q <= far_pick_valid;
+      if (pick_seen[0]) begin
+        far_skip_q <= pick_skip[0];
+        far_valid_q <= pick_valid[0];
       end
       skip_mismatch <= skip_valid_q && far_valid_q && far_skip_q != 3'd7 - skip_q;
-      run_rows <= assigned && skip_valid_q && far_valid_q && far_skip_q == 3'd7 - skip_q && !bist_active;
+      run_rows <= run_rows_next;
     end
   end
 
@@ -216,6 +238,10 @@ module irl_row_steer
 
   assign busy_next = phase_next != R_IDLE || (assigned_next && skip_valid_q && skip_q != empty_next);
 
+  for (genvar t = 0; t < LINKS; t++) begin : g_has_row
+    assign has_row_next[t] = assigned_next && 3'(t) != empty_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= R_IDLE;
@@ -226,6 +252,7 @@ module irl_row_steer
       marker_request <= '0;
       discard_request <= '0;
       retiring <= 1'b0;
+      filler_stop <= '0;
       take_same <= '0;
       take_below <= '0;
     end else begin
@@ -237,6 +264,7 @@ module irl_row_steer
       marker_request <= marker_next;
       discard_request <= discard_next;
       retiring <= busy_next;
+      filler_stop <= {LINKS{busy_next}} | has_row_next;
       for (int t = 0; t < LINKS; t++) begin
         take_same[t] <= assigned_next && 3'(t) < empty_next;
         take_below[t] <= assigned_next && 3'(t) > empty_next;
@@ -298,6 +326,8 @@ module irl_row_steer
   // Work out the free slots of each row's link on even cycles, grant on odd ones.
   // Grant nothing while the link waits for its MARKER to be shown, because a flit taken
   // then would queue in the buffer and every later flit at full rate would leave late.
+  // The grant is registered at the end of the even cycle, so the odd cycle starts from a flop
+  // of the row rather than from the phase and run flags that every row shares.
   for (genvar r = 0; r < ROWS; r++) begin : g_grant
     logic [5:0] held;
     logic [6:0] spare;
@@ -306,7 +336,6 @@ module irl_row_steer
     assign waiting = take_same[r] ? marker_wait[r] : marker_wait[r+1];
     assign spare = 7'd63 - {1'b0, held} - {1'b0, granted[r]};
     assign room[r] = spare[6] || waiting ? 6'd0 : spare[5:0];
-    assign grant[r] = grant_phase && run_rows ? (room_q[r] > 6'd15 ? 4'd15 : room_q[r][3:0]) : 4'd0;
     assign tx_grant[CREDIT_W*r +: CREDIT_W] = grant[r];
 
     logic [5:0] granted_next;
@@ -314,12 +343,14 @@ module irl_row_steer
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        room_q[r] <= '0;
+        grant[r] <= '0;
         granted[r] <= '0;
         credit_held[r] <= 1'b0;
       end else begin
-        if (!grant_phase) begin
-          room_q[r] <= room[r];
+        if (!grant_phase && run_rows_next) begin
+          grant[r] <= room[r] > 6'd15 ? 4'd15 : room[r][3:0];
+        end else begin
+          grant[r] <= '0;
         end
         granted[r] <= granted_next;
         credit_held[r] <= granted_next != 6'd0;
@@ -419,15 +450,24 @@ module irl_row_steer
     end
   end
 
-  // Count flits lost on dead links and flits sent without credit
-  always_comb begin
-    lost_sum = '0;
-    for (int t = 0; t < LINKS; t++) begin
-      if (lost_valid[t]) begin
-        lost_sum = lost_sum + 9'(lost_count[SEQ_W*t +: SEQ_W]);
+  // Count flits lost on dead links and flits sent without credit. Lost counts are first summed
+  // in pairs of neighbouring links and registered, because the links span the die.
+  for (genvar p = 0; p < LINKS / 2; p++) begin : g_lost_pair
+    logic [6:0] lower;
+    logic [6:0] upper;
+    assign lower = lost_valid[2*p] ? 7'(lost_count[SEQ_W*2*p +: SEQ_W]) : 7'd0;
+    assign upper = lost_valid[2*p+1] ? 7'(lost_count[SEQ_W*(2*p+1) +: SEQ_W]) : 7'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lost_pair[p] <= '0;
+      end else begin
+        lost_pair[p] <= lower + upper;
       end
     end
   end
+
+  assign lost_sum = (9'(lost_pair[0]) + 9'(lost_pair[1])) + (9'(lost_pair[2]) + 9'(lost_pair[3]));
 
   always_comb begin
     overrun_sum = '0;

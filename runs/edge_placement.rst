@@ -1,0 +1,31 @@
+Top placement: half-cycle paths into the retry memories
+========================================================
+
+Run ``flow/irl_edge``: the top through synthesis (46,728 cells of its own,
+eight tile abstracts, 32 memories), the generated floorplan and placement
+with timing repair, eight threads.
+
+The first floorplan stopped with MPL-0065, because the macro placer found no
+room for the movable cells; the floorplan script then placed the memories
+itself in mirrored pairs above each tile. Placement then ran, but timing
+repair stalled on the memories' falling-edge input registers:
+
+.. code-block:: text
+
+   330* |  +0.0% | -156.074 | -3608.0 | ... | g_link\[7\].u_retry.g_ram\[3\].u_ram.write_data\[5\]$_DFF_N_/D
+
+Those paths have half a period (454 ps) from the sender's write-data mux
+across the channel to the wrapper's falling-edge register. Detailed
+placement then failed its row check:
+
+.. code-block:: text
+
+   [WARNING DPL-0004] Placed in rows check failed (4900).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The RTL fix under way adds a rising-edge write stage beside the memories, so
+the falling-edge registers are fed from a nearby flop, and a per-link copy of
+the BIST broadcast. With it, run ``edgefix/fix1`` started its repair at
+-114.6 ps (worst endpoint ``g_link[0].u_retry.unsent_one``); that run had not
+finished when this record was written, and the row-check failure is not yet
+understood. No placed figure of the top is claimed.

@@ -29,7 +29,7 @@ listed in `runs/index.rst`.
 | Payload rate each way | at least 1970 Gb/s | 1971.4 Gb/s | `signoff --only bench`, `test=workload` |
 | Fabric pin to seam pin | at most 7 cycles | 5 | same run |
 | Seam pin to fabric pin | at most 7 cycles | 6 | same run |
-| Bench runs | pass | 10 of 10 pass on RTL | same, both levels |
+| Bench runs | pass | 11 of 11 pass on RTL | `tests/bench/run_rtl.sh`; 10 of 10 under `signoff --only bench` before the `repair` run was added |
 | Mutants caught (top) | 26 of 30, 14 of 20 | 17 of 30, 13 of 20 | `build/signoff/irl_edge_mut` (open) |
 | Tile cells | 25,000 planned | 40,444 at 16 spares | `flow/irl_tile` synthesis |
 | Top cells of its own | 18,000 planned | 46,728 | `flow/irl_edge` synthesis |
