@@ -30,7 +30,7 @@ listed in `runs/index.rst`.
 | Fabric pin to seam pin | at most 7 cycles | 5 | same run |
 | Seam pin to fabric pin | at most 7 cycles | 6 | same run |
 | Bench runs | pass | 11 of 11 pass on RTL | `tests/bench/run_rtl.sh`; 10 of 10 under `signoff --only bench` before the `repair` run was added |
-| Mutants caught (top) | 26 of 30, 14 of 20 | 17 of 30, 13 of 20 | `build/signoff/irl_edge_mut` (open) |
+| Mutants caught | 26 of 30, 14 of 20 | top 24 of 30 and 15 of 20; tile 23 of 30 and 16 of 20 | CI run of commit e20bb65 (general draw open) |
 | Tile cells | 25,000 planned | 40,444 at 16 spares | `flow/irl_tile` synthesis |
 | Top cells of its own | 18,000 planned | 46,728 | `flow/irl_edge` synthesis |
 | Tile outline | 3:2 | 138.9 x 92.6 um (1.500) | floorplan check on `flow/irl_tile` |
@@ -78,9 +78,10 @@ Make `build/` a link to a cache folder before long runs, for example
 - The top's detailed placement fails (DPL-0033) and its timing repair stalls
   near -156 ps on the half-cycle paths into the memories' falling-edge input
   registers; the RTL fix is a rising-edge write stage beside the memories.
-- Mutants: the top's bench catches 17 of 30 and 13 of 20, under the bars of
-  26 and 14. The survivors are listed in the mutation report and need checks
-  of training, select derivation, filler and retire timers.
+- Mutants: the general draw is caught 24 of 30 at the top and 23 of 30 at the
+  tile, under the bar of 26; the control draws pass. The survivors are listed
+  in the mutation report and need checks of the select banks, the transmit
+  PRBS phase and logic that acts only in reset or scan.
 - Scan is scripted (swap, stitching by placement, lockup latches, shift
   simulation) and tried on the tile's database, but the flow does not yet
   call it, so placed timing does not include scan flops.
