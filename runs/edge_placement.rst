@@ -29,3 +29,16 @@ the BIST broadcast. With it, run ``edgefix/fix1`` started its repair at
 -114.6 ps (worst endpoint ``g_link[0].u_retry.unsent_one``); that run had not
 finished when this record was written, and the row-check failure is not yet
 understood. No placed figure of the top is claimed.
+
+Trial with a taller top
+-----------------------
+
+A later trial, ``flow/irl_edge_tall``, gave the top a 55 um band above the
+tiles (die 1153.2 x 149.6 um, tiles 4.0 um apart and symmetric about the
+centre line) and ran with newer top RTL. It placed with WNS +37.3 ps and TNS
+0 at the slow corner (seam outputs +88 ps, fabric ports at least +318 ps), and
+the floorplan check passed on it. Its placer congestion estimate was 1.19 with
+8% of tiles over capacity, against 1.26 and 23% for the 37 um band, so the
+top is still over routing capacity. The 55 um band and that RTL are not in
+the committed files, and ``make edge-place`` has not reproduced the run, so
+this figure is a trial result only.
