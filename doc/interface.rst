@@ -457,6 +457,6 @@ frame bits ``[64*m +: 64]`` at address ``seq``. Each is a
 synchronous read on ``rclk`` with the data 218 ps after the edge (typical-only
 view). All its inputs come from registers clocked on the falling edge of
 ``core_clk``. A functional write and a BIST access never meet, because BIST
-selection holds the links down. A read and a write to the same address in one
-cycle do not occur: the sender reads only held frames and writes only at
-``wr_seq``.
+selection holds the links down. A frame is written to the memory one cycle after it
+is taken, and a read of the frame written in the previous cycle waits one
+cycle, so a read and a write to the same address never meet.

@@ -42,3 +42,44 @@ the floorplan check passed on it. Its placer congestion estimate was 1.19 with
 top is still over routing capacity. The 55 um band and that RTL are not in
 the committed files, and ``make edge-place`` has not reproduced the run, so
 this figure is a trial result only.
+
+Write stage and per-link BIST copy
+----------------------------------
+
+Runs ``edgefix/base``, ``edgefix/fix1`` and ``edgefix/fix2`` timed the top on
+frozen copies of the RTL (four threads, tile views frozen). ``fix1`` is the
+RTL committed in e20bb65; ``fix2`` adds a registered retire-step end
+condition that is not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Failing endpoints
+     - Placed cells
+   * - base (before)
+     - -149.0
+     - -188,217
+     - 2,149
+     - 60,060
+   * - fix1 (committed RTL)
+     - +7.0
+     - 0
+     - 0
+     - 53,527
+   * - fix2
+     - +3.6
+     - 0
+     - 0
+     - 52,815
+
+The base run failed detailed placement (DPL-0033), so its repaired database
+was timed. Tying each memory's mask to its write enable removed 2,048 tie
+cells that the tie-fanout repair had made. The fix1 trial global route ended
+with 253,279 overflow (M2 at 77%) after 1 h 40 min, so the top does not yet
+route. Because writes now reach the memory a cycle later, a read of the frame
+written in the cycle before is held one cycle; none of the project's benches
+reaches that case, since they run the fabric at full rate, so a mutant that
+removes the hold would survive. That gap is open.

@@ -37,7 +37,7 @@ listed in `runs/index.rst`.
 | Tile utilization | 52% | 51.9% sized, 47.9% placed | same |
 | Tile SLVT | at most 25% | 9.0% | same |
 | Tile setup, placed, slow corner | WNS at least -45 ps here; 0 at sign-off | +37.3 ps, TNS 0 | `flow/irl_tile` placement |
-| Top setup, placed | as above | committed flow: placement does not finish; uncommitted trial: +37.3 ps, congestion 1.19 | `flow/irl_edge`, trial `flow/irl_edge_tall` (open) |
+| Top setup, placed | as above | +7.0 ps, TNS 0 on the committed RTL, but global route overflows (253,279) | `edgefix/fix1`; trial `flow/irl_edge_tall` +37.3 ps, congestion 1.19 (open) |
 | Early constraint checks | pass | tile and top pass (sdc, constrained, exceptions) | `signoff --early` |
 | Hold, IR drop, DRC, LVS, scan, BIST in netlist | specification's | not run yet | open |
 
