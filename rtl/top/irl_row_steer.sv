@@ -93,6 +93,8 @@ module irl_row_steer
   logic [LINKS-1:0]        take_same;
   logic [LINKS-1:0]        take_below;
   logic [LINKS-1:0]        has_row_next;
+  logic                    step_done;
+  logic                    wait_done;
   logic                    busy_next;
 
   // Transmit credits
@@ -226,7 +228,7 @@ module irl_row_steer
         phase_next = R_WAIT;
       end
       R_WAIT: begin
-        if ((dead_q[link_a] || (!marker_wait[link_a] && link_empty[link_a])) && (dead_q[link_b] || !marker_wait[link_b])) begin
+        if (wait_done) begin
           phase_next = R_IDLE;
         end
       end
@@ -236,7 +238,11 @@ module irl_row_steer
     endcase
   end
 
-  assign busy_next = phase_next != R_IDLE || (assigned_next && skip_valid_q && skip_q != empty_next);
+  // End a step a cycle after both links are seen ready. The check is registered, because it
+  // selects among links across the die, and the busy flag, which each link copies beside it,
+  // then depends on the phase alone.
+  assign step_done = (dead_q[link_a] || (!marker_wait[link_a] && link_empty[link_a])) && (dead_q[link_b] || !marker_wait[link_b]);
+  assign busy_next = phase == R_DRAIN || phase == R_SWITCH || phase == R_GAP || (phase == R_WAIT && !wait_done) || (assigned_next && skip_valid_q && skip_q != empty_next);
 
   for (genvar t = 0; t < LINKS; t++) begin : g_has_row
     assign has_row_next[t] = assigned_next && 3'(t) != empty_next;
@@ -245,6 +251,7 @@ module irl_row_steer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= R_IDLE;
+      wait_done <= 1'b0;
       assigned <= 1'b0;
       empty_link <= '0;
       link_a <= '0;
@@ -257,6 +264,7 @@ module irl_row_steer
       take_below <= '0;
     end else begin
       phase <= phase_next;
+      wait_done <= phase == R_WAIT && !wait_done && step_done;
       assigned <= assigned_next;
       empty_link <= empty_next;
       link_a <= link_a_next;

@@ -50,10 +50,6 @@ def snap(value, pitch, offset=0.0):
     return offset + round((value - offset) / pitch) * pitch
 
 
-def snap_down(value, pitch, offset=0.0):
-    return offset + math.floor((value - offset) / pitch + 1e-9) * pitch
-
-
 def bus_bit(name):
     match = BUS_BIT.match(name)
     if match:

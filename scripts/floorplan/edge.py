@@ -19,6 +19,11 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True, help="synthesized database of the top")
 parser.add_argument("--out", required=True, help="folder for the generated files")
 parser.add_argument("--utilization", type=float, default=0.50)
+# Routing, not cell area, sets the band: the row steering crosses a tile pitch
+# on the horizontal layers. A band of 37 um overflowed in placement (weighted
+# congestion 1.26) where 55 um gave 1.19 and fitted the grid's IR share.
+parser.add_argument("--min-band", type=float, default=55.0,
+                    help="least height of the band above the tiles, um")
 parser.add_argument("--scan-growth", type=float, default=0.12)
 parser.add_argument("--tile-mw", type=float, default=20.0)
 parser.add_argument("--memory-mw", type=float, default=3.0)
@@ -116,7 +121,7 @@ die_width = round(2 * margin + LINKS * tile_width + (LINKS - 1) * channel, 3)
 logic_area = stats["area_um2"] * (1.0 + args.scan_growth)
 memory_area = len(memories) * memory_width * memory_height
 band = (logic_area + memory_area) / args.utilization / die_width
-band = max(band, MEMORY_GAP + memory_height + 4.0)
+band = max(band, MEMORY_GAP + memory_height + 4.0, args.min_band)
 core_top = math.ceil((tile_height + band) / common.ROW_HEIGHT) * common.ROW_HEIGHT
 die_height = round(core_top + TOP_MARGIN, 3)
 core_x0 = round(math.ceil(margin / 2 / common.SITE_WIDTH) * common.SITE_WIDTH, 3)
