@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := irl_tile irl_edge
 
-.PHONY: all test ci unit model signoff early bench-rtl bench-tile bench-edge clean
+.PHONY: all test ci unit model signoff early checks test-checks bench-rtl bench-tile bench-edge clean
 
 all: test
 
@@ -20,6 +20,7 @@ unit:
 	$(MAKE) -C tests/unit/tile
 	$(MAKE) -C tests/unit/top
 	$(MAKE) -C tests/unit/ctl
+	$(MAKE) test-checks
 
 # Run the testbench and its mutants on RTL through sign-off, each level in its own folder
 bench-rtl: bench-tile bench-edge
@@ -41,10 +42,35 @@ early:
 	$(SIGNOFF) run signoff/irl_tile.toml --early $(TILE_PLACED_ODB)
 	$(SIGNOFF) run signoff/irl_edge.toml --early $(EDGE_SYNTH_V)
 
-# Whole sign-off of both levels, tile first; the flow is scripted through placement so far
-signoff: flow-place
-	$(SIGNOFF) run signoff/irl_tile.toml
-	$(SIGNOFF) run signoff/irl_edge.toml
+# Whole sign-off: both levels to GDS, the tile's views for the top, the
+# command on each level, then the project's own checks. Every step runs, and
+# the target fails at the end if any failed.
+signoff:
+	$(MAKE) tile-views
+	$(MAKE) TILE_VIEWS_TARGET=tile-views edge-final
+	@status=0; \
+	$(SIGNOFF) run signoff/irl_tile.toml --out build/signoff/irl_tile || status=1; \
+	$(SIGNOFF) run signoff/irl_edge.toml --out build/signoff/irl_edge || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) -C tests/unit/scan STAGE=6_final edge || status=1; \
+	exit $$status
+
+TILE_FINAL_ODB := $(TILE_RESULTS)/6_final.odb
+EDGE_FINAL_ODB := $(EDGE_RESULTS)/6_final.odb
+
+# Hold both final layouts and their sign-off runs to the targets that signoff does not measure
+checks:
+	@status=0; \
+	$(FLOW_PYTHON) scripts/checks/slvt.py --odb $(TILE_FINAL_ODB) --level irl_tile || status=1; \
+	$(FLOW_PYTHON) scripts/checks/slvt.py --odb $(EDGE_FINAL_ODB) --level irl_edge || status=1; \
+	$(FLOW_PYTHON) scripts/checks/scan_chains.py --odb $(TILE_FINAL_ODB) --level irl_tile || status=1; \
+	$(FLOW_PYTHON) scripts/checks/scan_chains.py --odb $(EDGE_FINAL_ODB) --level irl_edge --tile-odb $(TILE_FINAL_ODB) || status=1; \
+	$(PYTHON) scripts/checks/ir_total.py --tile build/signoff/irl_tile --edge build/signoff/irl_edge || status=1; \
+	exit $$status
+
+# Run each target check on its cases
+test-checks:
+	bash tests/checks/run.sh
 
 clean:
 	rm -rf build/*

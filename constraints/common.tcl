@@ -15,7 +15,13 @@ if {[llength [get_lib_cells -quiet */fakeregfile_64x64]]} {
 }
 
 # Drive every input from a mid-size buffer
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A block's timing views leave its clock ports undriven, because the model
+# would count that driver into every arc and hide hold at the top.
+if {[info exists ::irl_views] && $::irl_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Load the outputs, the seam tracks with the stitched wire
 set_load 5 [all_outputs]

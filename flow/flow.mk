@@ -9,9 +9,10 @@ FLOW_CORES := 8
 
 # ORFS runs serially, since its side-effect targets race under -j.
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on make's
-# command line. DFFHQx4 has no scan twin, so flops map to DFFHQN. SDF and ICG
-# cells enter only by instance (clock gates) or by the scan swap.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# command line. DFFHQx4 and DFFLQx4 have no scan twin, so flops map to DFFHQN
+# and DFFLQN. SDF and ICG cells enter only by instance (clock gates) or by the
+# scan swap.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 FLOW_PYTHON := openroad -python -exit -no_splash
 
@@ -27,19 +28,21 @@ EDGE_RESULTS := $(call results,irl_edge)
 TILE_PLACED_ODB := $(TILE_RESULTS)/3_place.odb
 EDGE_SYNTH_V := $(EDGE_RESULTS)/1_2_yosys.v
 
-# SDC loaders, renewed whenever a constraint file of the level changes
+# SDC loaders, written only when their one line changes, so that an edit of
+# the constraints does not make the flow synthesize again
 define sdc_loader
-$(FLOW_BUILD)/$(1)/flow.sdc: $(FLOW_PROJECT)/constraints/common.tcl $(FLOW_PROJECT)/constraints/$(1)/flow.sdc \
-		$(wildcard $(FLOW_PROJECT)/constraints/$(1)/*.tcl)
+$(FLOW_BUILD)/$(1)/flow.sdc: FORCE
 	mkdir -p $$(dir $$@)
-	echo "source $(FLOW_PROJECT)/constraints/$(1)/flow.sdc" > $$@
+	echo "source $(FLOW_PROJECT)/constraints/$(1)/flow.sdc" > $$@.new
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 $(eval $(call sdc_loader,irl_tile))
 $(eval $(call sdc_loader,irl_edge))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-timing tile-check tile-image
-.PHONY: edge-synth edge-floorplan edge-place edge-timing edge-check edge-image
-.PHONY: flow-ci check-floorplan flow-place
+.PHONY: tile-synth tile-floorplan tile-place tile-final tile-views tile-abstract tile-timing tile-check tile-image
+.PHONY: edge-synth edge-floorplan edge-bumps edge-place edge-final edge-timing edge-check edge-image
+.PHONY: flow-ci check-floorplan flow-place FORCE
+FORCE:
 
 # CI places the tile and synthesizes the top on its views
 flow-ci: tile-place edge-synth
@@ -61,6 +64,10 @@ tile-floorplan: tile-synth
 tile-place: tile-floorplan
 	$(call orfs,irl_tile) place
 
+# Clock tree, routing, fill and GDS
+tile-final: tile-place
+	$(call orfs,irl_tile) finish
+
 # Views of the placed tile, one corner a session so that each keeps its own
 # clock-to-output
 tile-abstract: tile-place
@@ -70,6 +77,13 @@ tile-abstract: tile-place
 		$(call orfs,irl_tile) CORNERS=fast do-generate_abstract && \
 		$(call orfs,irl_tile) CORNERS=typ do-generate_abstract; \
 	fi
+
+# Views of the routed tile for the top, one corner a session
+tile-views: tile-final
+	for corner in slow fast typ; do \
+		$(call orfs,irl_tile) CORNERS=$$corner RUN_SCRIPT=$(FLOW_PROJECT)/flow/views.tcl \
+			RUN_LOG_NAME_STEM=6_views_$$corner run || exit 1; \
+	done
 
 tile-timing:
 	$(call orfs,irl_tile) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \
@@ -85,8 +99,9 @@ tile-image:
 	IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -gui -exit $(FLOW_PROJECT)/flow/save_image.tcl
 
-# Top
-edge-synth: tile-abstract $(FLOW_BUILD)/irl_edge/flow.sdc
+# Top, on the placed tile's views unless make is given TILE_VIEWS_TARGET=tile-views
+TILE_VIEWS_TARGET ?= tile-abstract
+edge-synth: $(TILE_VIEWS_TARGET) $(FLOW_BUILD)/irl_edge/flow.sdc
 	$(call orfs,irl_edge) synth
 
 edge-floorplan: edge-synth
@@ -94,8 +109,18 @@ edge-floorplan: edge-synth
 		--odb $(EDGE_RESULTS)/1_synth.odb --out $(FLOW_BUILD)/irl_edge/floorplan
 	$(call orfs,irl_edge) floorplan
 
+# Sign-off feed points under the bumps, committed as signoff/irl_edge.bumps.toml
+edge-bumps:
+	$(FLOW_PYTHON) $(FLOW_PROJECT)/scripts/floorplan/bump_sources.py \
+		--odb $(EDGE_RESULTS)/2_floorplan.odb --bumps $(FLOW_BUILD)/irl_edge/floorplan/bumps.csv \
+		--out $(FLOW_PROJECT)/signoff/irl_edge.bumps.toml
+
 edge-place: edge-floorplan
 	$(call orfs,irl_edge) place
+
+# Clock tree, routing, fill and GDS
+edge-final: edge-place
+	$(call orfs,irl_edge) finish
 
 edge-timing:
 	$(call orfs,irl_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \

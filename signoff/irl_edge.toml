@@ -1,12 +1,11 @@
 # irl_edge sign-off
 
-include = "signoff/irl_edge.limits.toml"
+include = ["signoff/irl_edge.limits.toml", "signoff/irl_edge.bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/irl_edge/results/asap7/irl_edge/base/1_2_yosys.v"
-# The placed database stands in until the top is routed, when it becomes 6_final.odb
-odb = "build/flow/irl_edge/results/asap7/irl_edge/base/3_place.odb"
+odb = "build/flow/irl_edge/results/asap7/irl_edge/base/6_final.odb"
 gds = "build/flow/irl_edge/results/asap7/irl_edge/base/6_final.gds"
 
 # Modes
@@ -70,6 +69,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched in the layout, after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join the scan chain across clock trees"
 
 # Resets
 [[crossing]]

@@ -5,8 +5,7 @@ design = "designs/irl_tile.json"
 
 [files]
 synth = "build/flow/irl_tile/results/asap7/irl_tile/base/1_2_yosys.v"
-# The placed database stands in until the tile is routed, when it becomes 6_final.odb
-odb = "build/flow/irl_tile/results/asap7/irl_tile/base/3_place.odb"
+odb = "build/flow/irl_tile/results/asap7/irl_tile/base/6_final.odb"
 gds = "build/flow/irl_tile/results/asap7/irl_tile/base/6_final.gds"
 
 # Modes
@@ -68,6 +67,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched in the layout, after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join the scan chain across clock trees"
 
 # Resets
 [[crossing]]

@@ -12,3 +12,6 @@ foreach flop [seam_flops] {
   }
 }
 puts "Seam flops released: $count"
+
+# Stitch the scan chains by placement
+source [file join [file dirname [info script]] .. scan scan_stitch.tcl]

@@ -19,7 +19,7 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/irl_pkg.sv \
 export SDC_FILE = $(WORK_HOME)/flow.sdc
 
 # The placed tile and the retry memories, as macros
-TILE_VIEWS = $(abspath $(WORK_HOME)/../irl_tile/results/asap7/irl_tile/base)
+TILE_VIEWS ?= $(abspath $(WORK_HOME)/../irl_tile/results/asap7/irl_tile/base)
 MEMORY_VIEWS = $(PLATFORM_DIR)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/irl_tile.lef $(MEMORY_VIEWS)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/irl_tile_slow.lib $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_64x64.lib
@@ -43,7 +43,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/irl_tile_slow.lib \
                         $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_64x64.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/irl_tile_fast.lib \
                         $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_64x64.lib
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
@@ -58,13 +58,29 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/edge_keepouts.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(PROJECT_ROOT)/flow/hooks/edge_pdn.tcl
+# Scan flops replace plain ones before placement; chains are stitched after it
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.55
+# The band is sized for routing, not cell area, so the logic is spread
+# rather than packed at the pins.
+export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/edge_seam_nets.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/hooks/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/connect_supplies.tcl
+
+# Clock tree
+# The memories are taken off the clock for the build and hung on the
+# register tree after it, ahead of repair on the built tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/edge_pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/edge_post_cts.tcl
+export IRL_FLOW_SDC = $(WORK_HOME)/flow.sdc
+
+# Routing
+export SKIP_REPORT_METRICS = 1

@@ -35,7 +35,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # Typical view for the top's sign-off, written in a session of its own
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
@@ -44,6 +44,8 @@ export SETUP_SLACK_MARGIN = 0
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/hooks/tile_pdn.tcl
 export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/hooks/tile_place_seam.tcl
+# Scan flops replace plain ones before placement; chains are stitched after it
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -55,5 +57,16 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/tile_release_seam.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/hooks/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/connect_supplies.tcl
 
-# Abstract for the top
-export ABSTRACT_SOURCE = 3_place
+# Clock tree
+# The tree is built on placement timing; repair follows on the built tree
+# with the constraints read again.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/tree_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/repair_after_tree.tcl
+export IRL_FLOW_SDC = $(WORK_HOME)/flow.sdc
+
+# Routing
+export SKIP_REPORT_METRICS = 1
+
+# Abstract for the top, from placement unless make asks for the routed tile
+export ABSTRACT_SOURCE ?= 3_place

@@ -19,10 +19,12 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True, help="synthesized database of the top")
 parser.add_argument("--out", required=True, help="folder for the generated files")
 parser.add_argument("--utilization", type=float, default=0.50)
-# Routing, not cell area, sets the band: the row steering crosses a tile pitch
-# on the horizontal layers. A band of 37 um overflowed in placement (weighted
-# congestion 1.26) where 55 um gave 1.19 and fitted the grid's IR share.
-parser.add_argument("--min-band", type=float, default=55.0,
+# Routing, not cell area, sets the band. The row steering crosses a tile
+# pitch on the horizontal layers at every column boundary, and the memories
+# block M1 to M4 over 28 um of the band. A band of 37 um overflowed global
+# routing and 55 um still gave a placer congestion of 1.19, so the band
+# leaves about 40 um of free M2 and M4 above the memories.
+parser.add_argument("--min-band", type=float, default=75.0,
                     help="least height of the band above the tiles, um")
 parser.add_argument("--scan-growth", type=float, default=0.12)
 parser.add_argument("--tile-mw", type=float, default=20.0)

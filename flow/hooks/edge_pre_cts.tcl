@@ -1,0 +1,42 @@
+# Top clock tree preparation
+
+source [file join [file dirname [info script]] tree_setup.tcl]
+
+# Take the memories off the clock before the tree is built
+#
+# The tree builder puts memories and tiles on one macro tree, which clocks
+# the memories far from their own registers. Each memory joins the register
+# tree after the build, on the leaf net of the nearest register that shares
+# its clock net now.
+set ::irl_memory_clocks {}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeregfile_64x64" } {
+    continue
+  }
+  foreach pin_name {wclk rclk} {
+    set pin [$inst findITerm $pin_name]
+    set net [$pin getNet]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set nearest ""
+    set best 0
+    foreach sink [$net getITerms] {
+      set other [$sink getInst]
+      if { ![[$other getMaster] isSequential] || [[$other getMaster] isBlock] } {
+        continue
+      }
+      lassign [$sink getAvgXY] found x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $nearest eq "" || $distance < $best } {
+        set nearest $other
+        set best $distance
+      }
+    }
+    if { $nearest eq "" } {
+      error "no register shares the clock of [$inst getName]/$pin_name"
+    }
+    lappend ::irl_memory_clocks [list $inst $pin_name $nearest]
+    $pin disconnect
+  }
+}
+puts "Memory clock pins taken off the clock: [llength $::irl_memory_clocks]"
