@@ -160,13 +160,21 @@ from a second review of the plan.
        before it saw this side's DOWN, and ran while the far side never
        restarted (message model, ``cex_stale_sync``).
      - high
-     - Open. Proposed: on entry to DOWN a link ignores received frames for
-       ``RT_ACK`` cycles.
-     - message model counterexample; not yet in the RTL
+     - Fixed. For ``RT_ACK`` cycles after its first DOWN frame enters the tile,
+       a link in DOWN ignores every frame it receives, and it sends at least
+       ``RT_ACK`` DOWN frames. In the RTL the tile's map walk after a core reset
+       already blocked the stale frame; the exposed case was a ``LINK_UP``
+       request during link-up.
+     - message model (``msg_restart`` passes, ``cex_stale_sync`` fails without
+       the hold); top unit bench ``tb_restart``, scenarios ``linkup`` and
+       ``reset``
    * - R16
      - With ``DEAD`` set on the far side first, the near link went DOWN and
        emptied its buffer without counting the flits in ``LOST_FLITS``
        (message model, ``cex_dead_far_first``).
      - medium
-     - Open. Proposed: count every flit discarded on entry to DOWN.
-     - message model counterexample; not yet in the RTL
+     - Fixed. Every entry to DOWN counts the frames that the retry buffer held
+       in ``LOST_FLITS`` when row flits were among them, whatever the cause.
+     - message model (``msg_dead`` passes, ``cex_dead_far_first`` fails
+       without the count); ``tb_restart`` scenario ``dead``. The top-level
+       bench does not yet set ``DEAD`` on the far side first.

@@ -404,7 +404,9 @@ Top registers (target 8)
    * - 0x005
      - ``LOST_FLITS``
      - RO
-     - frames discarded from dead links' buffers, 16 bits, saturating
+     - frames discarded from retry buffers that held row flits, on every entry
+       to DOWN and at a dead link's retire step, 16 bits, saturating, cleared by
+       a core reset
    * - 0x006
      - ``FAB_OVERRUN``
      - RO

@@ -205,7 +205,7 @@ models carry each rule as a constant and are run with three sets.
      - Model default
    * - ``DOWN_HOLD``
      - false
-     - false
+     - true
      - true
    * - ``EARLY_NAK`` (NAK before a frame in RUN has come)
      - false
@@ -229,7 +229,7 @@ models carry each rule as a constant and are run with three sets.
      - true
    * - ``COUNT_DOWN_LOSS``
      - false
-     - false
+     - true
      - true
 
 The default set passes every check in both models. The current
@@ -252,8 +252,7 @@ again by the run script.
        takes A's IDLE answer as an acknowledgement of DATA that A ignored.
      - On entry to DOWN a link ignores every frame it receives for
        ``RT_ACK`` cycles, so every frame it takes after that answers one of
-       its own DOWN frames (``DOWN_HOLD``). Open in the current
-       specification.
+       its own DOWN frames (``DOWN_HOLD``). Now in the specification.
    * - ``murphi_silent_drop.txt``
      - A frame to B is corrupted, so B drops and sends one NAK at 6. A
        answers with REPLAY 6 and DATA 6, but the REPLAY is corrupted. B keeps
@@ -308,8 +307,7 @@ again by the run script.
        retry buffer, so a row flit is lost without being counted in
        ``LOST_FLITS``.
      - Every flit discarded from a retry buffer on entry to DOWN is counted
-       in ``LOST_FLITS`` (``COUNT_DOWN_LOSS``). Open in the current
-       specification.
+       in ``LOST_FLITS`` (``COUNT_DOWN_LOSS``). Now in the specification.
 
 ``NAK_IN_CONTROL`` means: while its receiver drops, a sender sends no DATA,
 and every CONTROL frame it sends, IDLE included, carries the drop flag and

@@ -321,7 +321,7 @@ enters DOWN.
    * - DOWN
      - IDLE frames
      - a good CONTROL frame arrives in state DOWN or SYNC with the right link
-       number: to SYNC
+       number, after the hold below: to SYNC
    * - SYNC
      - IDLE frames
      - a good CONTROL frame arrives in state SYNC or RUN: to RUN; a frame in
@@ -339,6 +339,23 @@ only after it has seen a frame from the far side in RUN, or a delivered DATA
 frame. A CONTROL frame whose
 ``link`` is not ``7 - t`` at link ``t`` is ignored and counted in
 ``LINK_MISMATCH``, so a swapped seam never leaves DOWN.
+
+For ``RT_ACK`` cycles after its first DOWN frame enters the tile's input
+register, a link in DOWN ignores every frame it receives, so the first frame
+it can take is the answer to that DOWN frame. A SYNC frame that arrives
+earlier may come from a far side that has gone to RUN on this side's earlier
+frames without seeing the DOWN, and a link that took it would run while the
+far side never restarted. The hold applies to every entry to DOWN, including
+a core reset, and the link sends DOWN frames for at least ``RT_ACK`` cycles,
+so one lost frame cannot hide the DOWN from the far side.
+
+On every entry to DOWN, whatever its cause, the frames that the retry buffer
+held are counted in ``LOST_FLITS`` when row flits are among them, together
+with a flit taken from the fabric in the same cycle. Frames that were
+delivered but not yet acknowledged are counted too, so ``LOST_FLITS`` can
+exceed the gap that the far fabric sees by up to a round trip of frames.
+Filler frames still held ahead of the first row flit after the first skip
+write are also counted. A core reset clears ``LOST_FLITS``.
 
 Receiver
 ~~~~~~~~
@@ -556,7 +573,9 @@ A link that has failed cannot carry its marker. The host then sets the link's
 never leaves DOWN; the sender does not wait for its buffer or its echo and
 discards the frames it holds, counting them in ``LOST_FLITS``; the receiver
 takes the dead link's marker as reached. Those flits are lost, and the far
-fabric sees a gap in that row.
+fabric sees a gap in that row. If the far side sets ``DEAD`` first, its DOWN
+frames send this side's link to DOWN, and the frames discarded then are
+counted by the rule under `Link state`_.
 
 Latency
 -------

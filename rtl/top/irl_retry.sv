@@ -69,6 +69,7 @@ module irl_retry
 
   localparam int CF_W = CF_DEAD + 1;
   localparam int RECORD_DEPTH = RT_ACK + 2;
+  localparam int WAIT_W = $clog2(RECORD_DEPTH + 1);
   localparam int MARKER_GAP = RT_ACK + 4;
   localparam int HOLDOFF = 8;
   localparam logic [2:0] FAR_LINK = 3'(7 - LINK);
@@ -102,6 +103,7 @@ module irl_retry
   logic              far_run;
   logic              hold_down;
   logic              enter_down;
+  logic [WAIT_W-1:0] down_wait;
   logic              clear;
   logic [1:0]        state_next;
 
@@ -110,6 +112,7 @@ module irl_retry
   logic [SEQ_W-1:0]  fetch_seq;
   logic [SEQ_W-1:0]  held;
   logic              full;
+  logic              row_held;
 
   // Newest frame and the read pipeline
   logic [BODY_W-1:0] last_frame;
@@ -258,7 +261,7 @@ module irl_retry
 
   always_comb begin
     state_next = state;
-    if (state == LINK_DOWN && ctrl_good && (rx_state == LINK_DOWN || rx_state == LINK_SYNC)) begin
+    if (state == LINK_DOWN && down_wait == '0 && ctrl_good && (rx_state == LINK_DOWN || rx_state == LINK_SYNC)) begin
       state_next = LINK_SYNC;
     end
     if (state == LINK_SYNC && ctrl_good && (rx_state == LINK_SYNC || rx_state == LINK_RUN)) begin
@@ -288,6 +291,16 @@ module irl_retry
       end else if (state_next == LINK_RUN && !run) begin
         link_mismatch <= 1'b0;
       end
+    end
+  end
+
+  // Hold DOWN until the answer to the first DOWN frame is due. An earlier SYNC frame can come
+  // from a far side that has since gone to RUN without seeing this side's DOWN.
+  always_ff @(posedge clk) begin
+    if (!rst_n || enter_down) begin
+      down_wait <= WAIT_W'(RECORD_DEPTH);
+    end else if (down_wait != '0) begin
+      down_wait <= down_wait - 1'b1;
     end
   end
 
@@ -587,13 +600,24 @@ module irl_retry
     end
   end
 
-  // Count frames that a dead link throws away
+  // Track row flits in the buffer, which stay after a row move until they are acknowledged
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      row_held <= 1'b0;
+    end else if (new_valid) begin
+      row_held <= 1'b1;
+    end else if (held == '0) begin
+      row_held <= 1'b0;
+    end
+  end
+
+  // Count discarded frames that include row flits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lost_valid <= 1'b0;
       lost_count <= '0;
     end else begin
-      lost_valid <= discard_request || (enter_down && cfg_dead && has_row);
+      lost_valid <= discard_request || (enter_down && (row_held || new_valid));
       lost_count <= held + SEQ_W'(new_valid);
     end
   end

@@ -12,9 +12,9 @@ CELL_MODELS := -v $(CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(CELLS)/asap7sc7p5
 EDGE := $(PKG) $(ROOT)/tb/irl_mem_fault_pkg.sv $(ROOT)/models/fakeregfile_64x64.sv $(wildcard $(ROOT)/rtl/lib/*.sv) $(wildcard $(ROOT)/rtl/tile/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv)
 STEER := $(RETRY) $(ROOT)/rtl/top/irl_fabric_io.sv $(ROOT)/rtl/top/irl_row_steer.sv tb_side.sv tb_fabric.sv
 
-.PHONY: all retry retry-wrong steer steer-wrong edge edge-wrong lint
+.PHONY: all retry retry-wrong restart restart-wrong steer steer-wrong edge edge-wrong lint
 
-all: lint retry steer edge
+all: lint retry restart steer edge
 
 # Build and run one bench; its log must hold the bench's PASS line
 define run_bench
@@ -35,6 +35,20 @@ retry:
 retry-wrong:
 	mkdir -p $(OUT)
 	$(call run_bench,tb_retry,$(RETRY) tb_link_end.sv tb_retry.sv,+delay=13 +wrong,_wrong)
+
+# Restart races of one link: link-up and core reset against a far end in SYNC, DEAD set far side first
+restart:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_restart,$(RETRY) tb_link_end.sv tb_restart.sv,+scenario=linkup,_linkup)
+	$(OUT)/tb_restart/Vtb_restart +scenario=reset | tee $(OUT)/tb_restart_reset.log
+	grep -q "^tb_restart PASS" $(OUT)/tb_restart_reset.log
+	$(OUT)/tb_restart/Vtb_restart +scenario=dead | tee $(OUT)/tb_restart_dead.log
+	grep -q "^tb_restart PASS" $(OUT)/tb_restart_dead.log
+
+# Must fail: LOST_FLITS expected to cover a full buffer more than was lost
+restart-wrong:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_restart,$(RETRY) tb_link_end.sv tb_restart.sv,+scenario=dead +wrong,_wrong)
 
 steer:
 	mkdir -p $(OUT)

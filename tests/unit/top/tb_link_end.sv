@@ -20,6 +20,8 @@ module tb_link_end
   input  logic                  rx_stall,
   input  logic                  gap_allowed,
   input  logic                  wrong_expectation,
+  input  logic                  link_up,
+  input  logic                  dead,
 
   // Results
   output int unsigned           sent,
@@ -32,6 +34,7 @@ module tb_link_end
   output int unsigned           not_bypassed,
   output int                    last_delivery,
   output int                    max_delivery_gap,
+  output int unsigned           lost,
   output logic [1:0]            state
 );
 
@@ -88,8 +91,8 @@ module tb_link_end
     .scan_en(1'b0),
     .cfg_skip(3'd7),
     .cfg_skip_valid(1'b1),
-    .cfg_dead(1'b0),
-    .link_up(1'b0),
+    .cfg_dead(dead),
+    .link_up(link_up),
     .bist_active(1'b0),
     .new_flit(link_flit),
     .new_valid(new_valid),
@@ -240,6 +243,14 @@ module tb_link_end
       $display("[%0d] end %0d tx: data %0d seq %0d body0 %0d type %0d | wr %0d snd %0d ack %0d qc %0d | rx: data %0d seq %0d ctrl %0d bad %0d nak %0d ready %0d | chk %0d dlv %0d drop %0d",
                cycle, SIDE, frm_tx_data, frm_tx_seq, frm_tx_body[31:0], frm_tx_body[3:0], wr_seq, u_retry.snd_seq, ack_seq, u_retry.read_valid,
                rx_data, rx_seq, rx_ctrl, rx_bad, rx_nak, rx_ready, u_tile.check_seq, u_tile.deliver_seq, u_tile.dropping);
+    end
+  end
+
+  // Add up the frames that the retry reports thrown away
+  initial lost = 0;
+  always @(posedge clk) begin
+    if (rst_n && lost_valid) begin
+      lost <= lost + 32'(lost_count);
     end
   end
 

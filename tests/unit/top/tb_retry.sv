@@ -99,6 +99,8 @@ module tb_retry;
     .rx_stall(near_stall),
     .gap_allowed(near_gap),
     .wrong_expectation(wrong),
+    .link_up(1'b0),
+    .dead(1'b0),
     .sent(near_sent),
     .delivered(near_delivered),
     .gaps(near_gaps),
@@ -109,6 +111,7 @@ module tb_retry;
     .not_bypassed(near_slow),
     .last_delivery(near_last),
     .max_delivery_gap(near_max_gap),
+    .lost(),
     .state(near_state)
   );
 
@@ -123,6 +126,8 @@ module tb_retry;
     .rx_stall(far_stall),
     .gap_allowed(far_gap),
     .wrong_expectation(1'b0),
+    .link_up(1'b0),
+    .dead(1'b0),
     .sent(far_sent),
     .delivered(far_delivered),
     .gaps(far_gaps),
@@ -133,6 +138,7 @@ module tb_retry;
     .not_bypassed(far_slow),
     .last_delivery(far_last),
     .max_delivery_gap(far_max_gap),
+    .lost(),
     .state(far_state)
   );
 
@@ -163,6 +169,8 @@ module tb_retry;
     .rx_stall(1'b0),
     .gap_allowed(1'b0),
     .wrong_expectation(1'b0),
+    .link_up(1'b0),
+    .dead(1'b0),
     .sent(swap_unused[0]),
     .delivered(swap_unused[1]),
     .gaps(swap_unused[2]),
@@ -173,6 +181,7 @@ module tb_retry;
     .not_bypassed(swap_unused[7]),
     .last_delivery(),
     .max_delivery_gap(),
+    .lost(),
     .state(swap_a_state)
   );
 
@@ -187,6 +196,8 @@ module tb_retry;
     .rx_stall(1'b0),
     .gap_allowed(1'b0),
     .wrong_expectation(1'b0),
+    .link_up(1'b0),
+    .dead(1'b0),
     .sent(swap_unused[10]),
     .delivered(swap_unused[11]),
     .gaps(swap_unused[12]),
@@ -197,6 +208,7 @@ module tb_retry;
     .not_bypassed(swap_unused[17]),
     .last_delivery(),
     .max_delivery_gap(),
+    .lost(),
     .state(swap_b_state)
   );
 
