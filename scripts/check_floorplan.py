@@ -160,13 +160,17 @@ def check_chains():
         seen = set()
         while net is not None and net.getId() not in seen:
             seen.add(net.getId())
+            # Step to the next scan input, or through a lockup latch
             step = None
             for iterm in net.getITerms():
-                if iterm.getMTerm().getName() == "SI":
+                master = iterm.getInst().getMaster().getName()
+                if iterm.getMTerm().getName() == "SI" or (
+                        re.match(r"^D[HL]Lx", master) and iterm.getMTerm().getName() == "D"):
                     step = iterm.getInst()
             if step is None:
                 break
-            length += 1
+            if step.getMaster().getName().startswith("SDF"):
+                length += 1
             out = [iterm for iterm in step.getITerms() if iterm.isOutputSignal()]
             net = out[0].getNet() if out else None
         lengths.append(length)
