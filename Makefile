@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := irl_tile irl_edge
 
-.PHONY: all test ci unit model signoff early checks test-checks bench-rtl bench-tile bench-edge clean
+.PHONY: all test ci unit model signoff early checks test-checks flat-timing test-timing bench-rtl bench-tile bench-edge clean
 
 all: test
 
@@ -52,6 +52,7 @@ signoff:
 	$(SIGNOFF) run signoff/irl_tile.toml --out build/signoff/irl_tile || status=1; \
 	$(SIGNOFF) run signoff/irl_edge.toml --out build/signoff/irl_edge || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) flat-timing || status=1; \
 	$(MAKE) -C tests/unit/scan STAGE=6_final edge || status=1; \
 	exit $$status
 
@@ -71,6 +72,12 @@ checks:
 # Run each target check on its cases
 test-checks:
 	bash tests/checks/run.sh
+	bash tests/timing/run.sh
+
+# Time both levels flat in every mode and corner, from the sign-off runs'
+# netlists and parasitics
+flat-timing:
+	$(PYTHON) scripts/timing/flat_timing.py
 
 clean:
 	rm -rf build/*
