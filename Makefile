@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := irl_tile irl_edge
 
-.PHONY: all test ci unit model signoff early checks test-checks flat-timing test-timing bench-rtl bench-tile bench-edge clean
+.PHONY: all test ci unit model signoff early checks test-checks flat-timing bench-rtl bench-tile bench-edge clean
 
 all: test
 

@@ -224,4 +224,21 @@ package irl_bench_pkg;
     return 7'((track % 127) + 1);
   endfunction
 
+  function automatic logic [6:0] prbs_step(input logic [6:0] state);
+    return {state[5:0], state[6] ^ state[5]};
+  endfunction
+
+  // Count the steps from a seed to a state whose bit 0 is the newest, or give -1 for all zeros
+  function automatic int prbs_distance(input logic [6:0] seed, input logic [6:0] state);
+    logic [6:0] walk;
+    walk = seed;
+    for (int n = 0; n < 127; n++) begin
+      if (walk == state) begin
+        return n;
+      end
+      walk = prbs_step(walk);
+    end
+    return -1;
+  endfunction
+
 endpackage

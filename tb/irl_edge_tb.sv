@@ -38,34 +38,39 @@ module irl_edge_tb;
   localparam int RING_RESET_CYCLES = 8;
   localparam real TRST_NS = 80.0;
 
-  // Clocks
+  // Clocks, all taken from scan_clk in capture mode as the block's domains are
   real core_period = 0.909;
-  logic core_clk = 1'b0;
-  logic ring_clk = 1'b0;
-  logic tck = 1'b0;
+  logic core_source = 1'b0;
+  logic ring_source = 1'b0;
+  logic tck_source = 1'b0;
   logic scan_clk = 1'b0;
   bit tck_running = 1'b1;
+  bit core_running = 1'b1;
+  bit scan_clocks = 1'b0;
+  wire core_clk = scan_clocks ? scan_clk : core_source;
+  wire ring_clk = scan_clocks ? scan_clk : ring_source;
+  wire tck = scan_clocks ? scan_clk : tck_source;
   int cycle = 0;
 
   initial begin
     if ($value$plusargs("period_ns=%f", core_period)) begin
     end
     forever begin
-      #(core_period / 2.0) core_clk = ~core_clk;
+      #(core_period / 2.0) core_source = core_running ? ~core_source : 1'b0;
     end
   end
 
   initial begin
     #1.3;
     forever begin
-      #4.0 ring_clk = ~ring_clk;
+      #4.0 ring_source = ~ring_source;
     end
   end
 
   initial begin
     #3.7;
     forever begin
-      #20.0 tck = tck_running ? ~tck : 1'b0;
+      #20.0 tck_source = tck_running ? ~tck_source : 1'b0;
     end
   end
 
@@ -426,6 +431,10 @@ module irl_edge_tb;
   // Reset, check the rows stay stopped, then start them
   task automatic bring_up(input int u);
     power_on();
+    start_rows(u);
+  endtask
+
+  task automatic start_rows(input int u);
     u_near.expect_stopped = 1'b1;
     expect_reg(TOP, TOP_ID, '1, EDGE_ID, "ID");
     u_far.write_skip(LINKS - 1 - u);
@@ -707,6 +716,45 @@ module irl_edge_tb;
     end
   endfunction
 
+  // Check that every live transmit track is the same number of steps from its own PRBS-7 seed
+  function automatic void check_prbs_phase(input int t, input tracks_t faulty);
+    int steps;
+    int phase [TRACKS];
+    int votes [127];
+    int common;
+    int wrong;
+    string names;
+    for (int n = 0; n < 127; n++) begin
+      votes[n] = 0;
+    end
+    for (int i = 0; i < TRACKS; i++) begin
+      steps = u_far.prbs_steps(LINKS - 1 - t, i);
+      phase[i] = steps < 0 ? -1 : (steps + u_to_far.delay_of(t, i)) % 127;
+      if (!faulty[i] && phase[i] >= 0) begin
+        votes[phase[i]]++;
+      end
+    end
+    common = 0;
+    for (int n = 1; n < 127; n++) begin
+      if (votes[n] > votes[common]) begin
+        common = n;
+      end
+    end
+    wrong = 0;
+    names = "";
+    for (int i = 0; i < TRACKS; i++) begin
+      if (!faulty[i] && phase[i] != common) begin
+        wrong++;
+        if (wrong <= 4) begin
+          names = {names, $sformatf(" track %0d at step %0d;", i, phase[i])};
+        end
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("link %0d: %0d transmit tracks out of phase with the others (step %0d from the seed):%s", t, wrong, common, names));
+    end
+  endfunction
+
   // DESKEW of every live receive track, and the far side's trained delays of our transmit tracks
   task automatic check_deskew(input int t, input tracks_t rx_map, input tracks_t tx_map);
     logic [31:0] word;
@@ -824,12 +872,13 @@ module irl_edge_tb;
       end
       core_cycles(300);
       for (int t = 0; t < LINKS; t++) begin
+        check_prbs_phase(t, stuck_one[0][t] | stuck_zero[0][t] | noisy[0][t]);
         ring_write(t, TILE_CTRL, CTRL_TRAIN);
       end
       for (int link = 0; link < LINKS; link++) begin
         u_far.check[link] = 1'b0;
       end
-      $display("%0d ns: checked the tracks, reading fault bits", $time);
+      $display("%0d ns: checked the tracks and their PRBS phase, reading fault bits", $time);
 
       // Faults become dead tracks on both ends of each direction
       for (int t = 0; t < LINKS; t++) begin
@@ -927,6 +976,78 @@ module irl_edge_tb;
       fail($sformatf("after training the far side saw %0d bad frames and %0d NAKs", far_bad(), u_far.naks_taken - naks));
     end
     drain(800);
+
+    // New skew on the receive tracks of two links, set by the host as deskew overrides instead of training
+    override_deskew(0, near_rx_map[0]);
+    override_deskew(6, near_rx_map[6]);
+  endtask
+
+  // Write every DESKEW word of a tile, apply with DESKEW_OVERRIDE, read the delays back and run traffic over them.
+  // Tracks that need 2 take 3 on every other track, which must count as 2.
+  task automatic override_deskew(input int t, input tracks_t dead);
+    logic [32*DESKEW_WORDS-1:0] words;
+    logic [31:0] word;
+    logic [31:0] status;
+    int skew [TRACKS];
+    int written [TRACKS];
+    int latest;
+    int wrong;
+    int naks;
+    string names;
+    $display("%0d ns: deskew overrides on tile %0d", $time, t);
+    latest = 0;
+    for (int i = 0; i < TRACKS; i++) begin
+      skew[i] = (skew_of(1, t, i) + 2) % 3;
+      u_from_far.set_delay(t, i, skew[i]);
+      if (!dead[i] && skew[i] > latest) begin
+        latest = skew[i];
+      end
+    end
+    words = '0;
+    for (int i = 0; i < TRACKS; i++) begin
+      written[i] = dead[i] ? i % 4 : latest - skew[i];
+      if (written[i] == 2 && i % 2 == 1) begin
+        written[i] = 3;
+      end
+      words[2*i +: 2] = 2'(written[i]);
+    end
+    for (int w = 0; w < DESKEW_WORDS; w++) begin
+      ring_write(t, TILE_DESKEW + w, words[32*w +: 32]);
+    end
+    ring_read(t, TILE_STATUS, status);
+    ring_write(t, TILE_CTRL, CTRL_DESKEW_OVERRIDE | CTRL_APPLY);
+    wait_apply(t, int'(status[15:8]) + 1, 1'b0);
+
+    // DESKEW reads the delay in use, which is the override
+    wrong = 0;
+    names = "";
+    for (int w = 0; w < DESKEW_WORDS; w++) begin
+      ring_read(t, TILE_DESKEW + w, word);
+      for (int k = 0; k < 16 && 16 * w + k < TRACKS; k++) begin
+        if (int'(word[2*k +: 2]) != (written[16*w+k] > 2 ? 2 : written[16*w+k])) begin
+          wrong++;
+          if (wrong <= 4) begin
+            names = {names, $sformatf(" track %0d reads %0d, written %0d;", 16 * w + k, word[2*k +: 2], written[16*w+k])};
+          end
+        end
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("tile %0d: DESKEW after an override APPLY wrong on %0d tracks:%s", t, wrong, names));
+    end
+
+    // Frames over the overridden delays
+    ring_write(TOP, TOP_LINK_UP, 32'(1) << t);
+    u_far.link_up(LINKS - 1 - t);
+    traffic(1'b1);
+    wait_running(2000, $sformatf("deskew override on tile %0d", t));
+    core_cycles(100);
+    naks = u_far.naks_taken;
+    core_cycles(300);
+    if (u_far.naks_taken != naks) begin
+      fail($sformatf("tile %0d: %0d NAKs over the overridden delays", t, u_far.naks_taken - naks));
+    end
+    drain(800);
   endtask
 
   // Dead track places for the repair rounds: both ends, the last frame positions, above bit 271 and in pairs
@@ -934,7 +1055,8 @@ module irl_edge_tb;
   localparam int REPAIR_ROUNDS = 4;
 
   // Dead tracks of one direction of one tile: none in the first two rounds, SPARES in the third, 0 to 15 in the last.
-  // The third round keeps its dead tracks in pairs below track 70, so most frame bits move at every level.
+  // The third round puts its dead tracks on alternate tracks low on the bus, so that the live tracks between them
+  // meet every dead count from 1 to SPARES and every select position of every level is written.
   function automatic tracks_t repair_map(input int round, input int direction, input int t);
     tracks_t map;
     int count;
@@ -942,7 +1064,7 @@ module irl_edge_tb;
     map = '0;
     if (round == 2) begin
       for (int k = 0; k < SPARES; k++) begin
-        map[3 * t + direction + 6 * (k / 2) + k % 2] = 1'b1;
+        map[3 * t + direction + 2 * k] = 1'b1;
       end
       return map;
     end
@@ -1030,6 +1152,11 @@ module irl_edge_tb;
       end
       ring_write(t, TILE_CTRL, CTRL_TRAIN | CTRL_CLEAR);
     end
+
+    // A clear written on its own empties the fault bits of the glitched tracks
+    for (int t = 0; t < LINKS; t++) begin
+      expect_reg(t, TILE_FAULT, '1, 32'h0, $sformatf("tile %0d FAULT word 0 after CLEAR", t));
+    end
   endtask
 
   // Repair rounds: maps of every size, skews, markers, APPLY, DESKEW and frames over the maps
@@ -1083,6 +1210,7 @@ module irl_edge_tb;
         end
         core_cycles(30);
         for (int t = 0; t < LINKS; t++) begin
+          check_prbs_phase(t, '0);
           ring_write(t, TILE_CTRL, CTRL_TRAIN);
         end
       end
@@ -1160,6 +1288,12 @@ module irl_edge_tb;
     u_to_far.error_rate = 40;
     u_from_far.error_rate = 40;
     for (int burst = 0; burst < 6; burst++) begin
+
+      // Sparse flits in the second half, so that a replay catches up with the newest frame
+      if (burst == 3) begin
+        u_near.send_percent = 40;
+        u_far_fabric.send_percent = 40;
+      end
       core_cycles(500);
       u_far.rx_burst[burst % LINKS] = 5;
       u_far.tx_burst[(burst + 3) % LINKS] = 5;
@@ -1176,9 +1310,24 @@ module irl_edge_tb;
     u_far.tx_alias_every = 0;
     u_to_far.error_rate = 0;
     u_from_far.error_rate = 0;
+
+    // Rare single errors toward the far side, each followed by a second one 1 to 48 cycles after its REPLAY
+    $display("%0d ns: second errors after each REPLAY", $time);
+    u_far.rx_error_rate = 40;
+    u_far.rx_follow_up = 1'b1;
+    core_cycles(2500);
+    u_far.rx_error_rate = 0;
+    u_far.rx_follow_up = 1'b0;
+    u_near.send_percent = 100;
+    u_far_fabric.send_percent = 100;
     core_cycles(300);
+    $display("%0d ns: %0d second errors after a REPLAY, %0d frames sent again compared with their first copy", $time,
+             u_far.follow_ups, u_far.replays_compared);
     if (u_far.naks_taken == 0 || u_far.replays_taken == 0) begin
       fail("errors toward the far side started no NAK or REPLAY from this block");
+    end
+    if (u_far.follow_ups < 10 || u_far.replays_compared == 0) begin
+      fail($sformatf("%0d second errors after a REPLAY and %0d frames compared when sent again", u_far.follow_ups, u_far.replays_compared));
     end
     if (far_downs() != downs) begin
       fail($sformatf("bit errors took links down %0d times", far_downs() - downs));
@@ -1290,6 +1439,7 @@ module irl_edge_tb;
     logic [31:0] lost_flits;
     int far_lost;
     int filler_start;
+    int watched;
     bring_up(7);
     u_near.send_enable[5] = 1'b0;
     u_far_fabric.send_enable[1] = 1'b0;
@@ -1297,6 +1447,7 @@ module irl_edge_tb;
 
     // Skip 7 to 3: rows 3 to 6 move, row 5 idle, first markers corrupted each way
     $display("%0d ns: retire of link 3", $time);
+    u_far.retire_watch = 1'b1;
     u_far.check_fields = 1'b0;
     u_far.rx_marker_hit = '1;
     u_far.tx_marker_hit = '1;
@@ -1320,6 +1471,29 @@ module irl_edge_tb;
       fail($sformatf("spare link 3 carried %0d filler frames in 300 cycles after the retire", u_far.data_taken[LINKS-1-3] - filler_start));
     end
     expect_reg(TOP, TOP_SKIP, 32'hF, 32'h8 | 32'd3, "SKIP after retire");
+
+    // Skip 3 to 2: row 2 moves to link 3, whose MARKER is corrupted three times while link 2's passes at once
+    $display("%0d ns: retire of link 2 with the new link's marker held back", $time);
+    u_far.clear_blocked(LINKS - 1 - 3);
+    u_far.rx_row_marker_block[LINKS-1-3] = 1'b1;
+    u_far.check_fields = 1'b0;
+    watched = u_far.fillers_watched;
+    write_skip(2);
+    wait_retire("retire of link 2");
+    if (u_far.blocked_copies[LINKS-1-3] < 3) begin
+      fail($sformatf("the MARKER of link 3 was corrupted %0d times, not 3", u_far.blocked_copies[LINKS-1-3]));
+    end
+    core_cycles(200);
+    u_far.check_fields = 1'b1;
+    filler_start = u_far.data_taken[LINKS-1-2];
+    core_cycles(300);
+    if (u_far.data_taken[LINKS-1-2] - filler_start < 150) begin
+      fail($sformatf("spare link 2 carried %0d filler frames in 300 cycles after the retire", u_far.data_taken[LINKS-1-2] - filler_start));
+    end
+    if (u_far.fillers_watched == watched) begin
+      fail("no filler frame of the new spare link 2 reached the far side");
+    end
+    expect_reg(TOP, TOP_SKIP, 32'hF, 32'h8 | 32'd2, "SKIP after the second retire");
 
     // Link 6 fails; it carries our row 5
     $display("%0d ns: link 6 fails", $time);
@@ -1359,6 +1533,7 @@ module irl_edge_tb;
     logic [31:0] status;
     logic [31:0] rdata;
     bit error;
+    int downs [LINKS];
     power_on();
     u_near.expect_stopped = 1'b1;
     u_far.wrong_link_number[3] = 1'b1;
@@ -1407,6 +1582,41 @@ module irl_edge_tb;
       fail($sformatf("STATUS %h: mismatch bits still set with the links running", status));
     end
     drain(800);
+
+    // Write a read-only register, which is ignored without an error
+    u_ring.access(1'b1, TOP, TOP_ID, 32'hFFFF_FFFF, rdata, error);
+    if (error) begin
+      fail("write to the read-only ID answered with an error");
+    end
+    expect_reg(TOP, TOP_ID, '1, EDGE_ID, "ID after a write");
+
+    // Stop the core clock: core writes and reads end in errors, and only the write that reached the core acts later
+    $display("%0d ns: core clock stopped", $time);
+    for (int link = 0; link < LINKS; link++) begin
+      downs[link] = u_far.down_events[link];
+    end
+    core_running = 1'b0;
+    u_ring.access(1'b1, TOP, TOP_LINK_UP, 32'h80, rdata, error);
+    if (!error) begin
+      fail("LINK_UP with the core clock stopped answered without an error");
+    end
+    u_ring.access(1'b1, TOP, TOP_LINK_UP, 32'h01, rdata, error);
+    if (!error) begin
+      fail("a second LINK_UP with the core clock stopped answered without an error");
+    end
+    u_ring.access(1'b0, TOP, TOP_LINK_STATE, '0, rdata, error);
+    if (!error) begin
+      fail("LINK_STATE read with the core clock stopped answered without an error");
+    end
+    core_running = 1'b1;
+    core_cycles(150);
+    wait_running(1000, "after the core clock ran again");
+    for (int link = 0; link < LINKS; link++) begin
+      if (u_far.down_events[link] - downs[link] != (link == 0 ? 1 : 0)) begin
+        fail($sformatf("after LINK_UP writes with the core clock stopped, far link %0d went down %0d times", link,
+                       u_far.down_events[link] - downs[link]));
+      end
+    end
   endtask
 
   // One LINK_UP of the spare link, with a reset at an offset from the request's take
@@ -1641,6 +1851,27 @@ module irl_edge_tb;
     allow_gaps(1'b0);
     expect_reg(TOP, TOP_FAB_OVERRUN, 32'hFFFE, 32'h0, "FAB_OVERRUN after the probe");
     drain(800);
+
+    // Run in capture mode, with scan_clk on every domain and the reset synchronisers bypassed
+    $display("%0d ns: capture mode, every domain on scan_clk", $time);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+    far_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    scan_mode = 1'b1;
+    scan_clocks = 1'b1;
+    repeat (CORE_RESET_CYCLES) @(posedge scan_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    trst_n = 1'b1;
+    far_rst_n = 1'b1;
+    u_tap.idle(1);
+    read_idcode("in capture mode");
+    start_rows(7);
+    core_cycles(300);
+    drain(800);
   endtask
 
   // BIST status: done, running, 32 fail bits
@@ -1696,6 +1927,22 @@ module irl_edge_tb;
       fail($sformatf("an unknown instruction shifts %h out for 3 in; expected BYPASS", tap_bits[3:0]));
     end
     read_idcode("after BYPASS");
+
+    // Scans that pass through Pause-IR and Pause-DR, and a DR scan that shifts no bit
+    u_tap.shift_paused(1'b1, 64'(IR_BYPASS), 4, 0, tap_bits);
+    if (tap_bits[1:0] != 2'b01) begin
+      fail($sformatf("IR captured %b in a scan through Pause-IR", tap_bits[3:0]));
+    end
+    u_tap.shift_paused(1'b0, 64'hB5, 8, 3, tap_bits);
+    if (tap_bits[7:0] != 8'h6A) begin
+      fail($sformatf("BYPASS through Pause-DR shifts %h out for B5 in; expected 6A", tap_bits[7:0]));
+    end
+    u_tap.shift_ir(IR_IDCODE, ir);
+    u_tap.empty_dr_scan();
+    u_tap.shift_paused(1'b0, '0, 32, 13, tap_bits);
+    if (tap_bits[31:0] != TAP_IDCODE) begin
+      fail($sformatf("IDCODE through Pause-DR, after a scan of no bits, reads %h", tap_bits[31:0]));
+    end
 
     // March C- passes on all 32 memories; the links are held down meanwhile
     allow_gaps(1'b1);

@@ -50,6 +50,8 @@ module irl_far_edge
   bit [7:0] rx_marker_hit = '0;
   bit [7:0] tx_marker_hit = '0;
   bit [7:0] rx_marker_block = '0;
+  bit [7:0] rx_row_marker_block = '0;
+  bit rx_follow_up = 1'b0;
   int rx_burst [LINKS];
   int tx_burst [LINKS];
   int unsigned random_state = 32'h2545_F491;
@@ -76,6 +78,12 @@ module irl_far_edge
   int near_skip_seen [LINKS];
   int near_skip_since [LINKS];
   int trace_link = -1;
+  int replays_compared = 0;
+  int follow_ups = 0;
+
+  // Filler sent after a retire began must wait until every new row is shown
+  bit retire_watch = 1'b0;
+  int fillers_watched = 0;
 
   // Applied maps and deskew
   tracks_t tx_map [LINKS];
@@ -127,6 +135,14 @@ module irl_far_edge
   logic [15:0] rx_stage_syndrome [LINKS];
   bit rx_stage_valid [LINKS];
   int unsigned highest_seen [ROWS];
+  body_t taken_body [LINKS][64];
+  bit taken_valid [LINKS][64];
+  bit shown [LINKS];
+  bit row_in_watch [LINKS];
+  bit pending_in_watch [LINKS];
+  int follow_due [LINKS];
+  int follow_last [LINKS];
+  int follow_delay = 1;
 
   // Sender state
   body_t retry [LINKS][64];
@@ -312,6 +328,13 @@ module irl_far_edge
     rx_row[link] = ROW_NONE;
     rx_row_seq[link] = '0;
     pending_valid[link] = 1'b0;
+    row_in_watch[link] = 1'b0;
+    pending_in_watch[link] = 1'b0;
+    shown[link] = 1'b1;
+    follow_due[link] = -1;
+    for (int s = 0; s < 64; s++) begin
+      taken_valid[link][s] = 1'b0;
+    end
     for (int k = 0; k < 32; k++) begin
       pipe_valid[link][k] = 1'b0;
     end
@@ -390,6 +413,7 @@ module irl_far_edge
       marker_short[link] = '0;
       marker_extra[link] = '0;
       clear_blocked(link);
+      follow_last[link] = -1000;
       rx_burst[link] = 0;
       tx_burst[link] = 0;
       bad_frames[link] = 0;
@@ -583,6 +607,39 @@ module irl_far_edge
     pending_valid[link] = 1'b1;
     pending_row[link] = row;
     pending_seq[link] = c.seq;
+    pending_in_watch[link] = retire_watch;
+    shown[link] = 1'b0;
+  endfunction
+
+  // The row that this block's skip link gives far link l, in far rows
+  function automatic logic [2:0] final_row(input int link);
+    int near_link;
+    int near_skip;
+    near_link = LINKS - 1 - link;
+    near_skip = LINKS - 1 - int'(skip);
+    if (near_link == near_skip) begin
+      return ROW_NONE;
+    end
+    return near_row(3'(near_link < near_skip ? near_link : near_link - 1));
+  endfunction
+
+  // Check that every live link shows its new row before filler arrives after a retire's last switch
+  function automatic void check_filler(input int link, input logic [5:0] q);
+    logic [2:0] latest;
+    fillers_watched++;
+    for (int other = 0; other < LINKS; other++) begin
+      latest = pending_valid[other] ? pending_row[other] : rx_row[other];
+      if (!dead[other] && latest != final_row(other)) begin
+        fail($sformatf("link %0d: filler DATA %0d from the near side while link %0d has row %0d, not row %0d: the retire ended early",
+                       link, q, other, latest, final_row(other)));
+        return;
+      end
+      if (!dead[other] && !shown[other]) begin
+        fail($sformatf("link %0d: filler DATA %0d from the near side before link %0d showed its row %0d: the retire ended early",
+                       link, q, other, latest));
+        return;
+      end
+    end
   endfunction
 
   // Sender answers to the near receiver
@@ -713,6 +770,10 @@ module irl_far_edge
           end
           TYPE_REPLAY: begin
             replays_taken++;
+            if (rx_follow_up && follow_due[link] < 0 && cycle - follow_last[link] > 2 * RT_ACK) begin
+              follow_due[link] = cycle + follow_delay;
+              follow_delay = follow_delay % 48 + 1;
+            end
             check_seq[link] = c.seq;
             dropping[link] = 1'b0;
             miss[link] = 0;
@@ -751,9 +812,21 @@ module irl_far_edge
         data_taken[link]++;
         last_good[link] = cycle;
         seen_run[link] = 1'b1;
+        if (q != deliver_seq[link] && taken_valid[link][q]) begin
+          replays_compared++;
+          if (taken_body[link][q] != body) begin
+            fail($sformatf("link %0d: DATA %0d sent again with another body", link, q));
+          end
+        end
         if (dropping[link] || q != deliver_seq[link]) begin
         end else if (ready(link)) begin
           deliver_seq[link] = deliver_seq[link] + 6'd1;
+          taken_body[link][q] = body;
+          taken_valid[link][q] = 1'b1;
+          taken_valid[link][q+6'd32] = 1'b0;
+          if (retire_watch && row_in_watch[link] && rx_row[link] == ROW_NONE) begin
+            check_filler(link, q);
+          end
           r = int'(rx_row[link]);
           if (r != int'(ROW_NONE)) begin
             fab_rx_flit[BODY_W*r +: BODY_W] <= body;
@@ -957,6 +1030,15 @@ module irl_far_edge
     end
   endfunction
 
+  // Steps of a track's PRBS-7 from its seed, read from the last seven bits heard
+  function automatic int prbs_steps(input int link, input int track);
+    logic [6:0] state;
+    for (int k = 0; k < 7; k++) begin
+      state[k] = heard[link][k][track];
+    end
+    return prbs_distance(prbs_seed(track), state);
+  endfunction
+
   function automatic void start_check(input int link);
     check[link] = 1'b1;
     check_age[link] = 0;
@@ -984,6 +1066,7 @@ module irl_far_edge
     // Let the marker through after three copies, so the retire goes on
     if (blocked_run[link] >= 3) begin
       rx_marker_block[link] = 1'b0;
+      rx_row_marker_block[link] = 1'b0;
     end
     $display("%0d ns: far edge link %0d: corrupted near MARKER seq %0d row %0d, copy %0d", $time, link, c.seq, c.tx_row,
              blocked_copies[link]);
@@ -1059,7 +1142,8 @@ module irl_far_edge
         frame = unmap_tracks(link, aligned);
         s = syndrome(frame);
         if (rx_stage_valid[link]) begin
-          if (rx_marker_block[link] && s == CTRL_MASK && unpack_control(frame[BODY_W-1:0]).kind == TYPE_MARKER) begin
+          if ((rx_marker_block[link] || (rx_row_marker_block[link] && unpack_control(frame[BODY_W-1:0]).tx_row != ROW_NONE)) &&
+              s == CTRL_MASK && unpack_control(frame[BODY_W-1:0]).kind == TYPE_MARKER) begin
             block_marker(link, unpack_control(frame[BODY_W-1:0]));
             frame = flip_bits(frame, 1);
           end else if (rx_marker_hit[link] && s == CTRL_MASK && unpack_control(frame[BODY_W-1:0]).kind == TYPE_MARKER) begin
@@ -1072,7 +1156,12 @@ module irl_far_edge
           judge(link, rx_stage[link], rx_stage_syndrome[link]);
         end
         rx_stage_valid[link] = !train[link];
-        if (rx_burst[link] > 0) begin
+        if (follow_due[link] == cycle) begin
+          follow_due[link] = -1;
+          follow_last[link] = cycle;
+          follow_ups++;
+          frame = random_error(frame);
+        end else if (rx_burst[link] > 0) begin
           rx_burst[link]--;
           frame = random_error(frame);
         end else if (rx_error_rate > 0 && int'(next_random() % 65536) < rx_error_rate) begin
@@ -1105,6 +1194,7 @@ module irl_far_edge
           rx_row_order[link] = assignments;
           rx_row[link] = pending_row[link];
           rx_row_seq[link] = pending_seq[link];
+          row_in_watch[link] = pending_in_watch[link];
           pending_valid[link] = 1'b0;
         end
         if (marker_active[link] && !marker_shown[link] && !marker_send[link]) begin
@@ -1180,6 +1270,9 @@ module irl_far_edge
         end
         seam_tx[TRACKS*link +: TRACKS] <= map_frame(link, tx_stage[link], filler);
         tx_stage[link] = decided;
+        if (link_state[link] == LINK_RUN && syndrome(decided) == CTRL_MASK) begin
+          shown[link] = 1'b1;
+        end
       end
     end
   end

@@ -107,6 +107,49 @@ module irl_tap_host (
     clock(1'b0, 1'b0, out);
   endtask
 
+  // Scan through Pause twice, after bit pause_after - 1 and after the last bit; at 0 the first pause comes from Capture
+  task automatic shift_paused(input bit ir, input logic [63:0] value, input int n, input int pause_after,
+                              output logic [63:0] captured);
+    bit out;
+    captured = '0;
+    clock(1'b1, 1'b0, out);
+    if (ir) begin
+      clock(1'b1, 1'b0, out);
+    end
+    clock(1'b0, 1'b0, out);
+    if (pause_after == 0) begin
+      clock(1'b1, 1'b0, out);
+      clock(1'b0, 1'b0, out);
+      clock(1'b0, 1'b0, out);
+      clock(1'b1, 1'b0, out);
+    end
+    clock(1'b0, 1'b0, out);
+    for (int k = 0; k < n; k++) begin
+      clock(k == n - 1 || k == pause_after - 1, value[k], out);
+      captured[k] = out;
+      if (k == pause_after - 1 && k != n - 1) begin
+        clock(1'b0, 1'b0, out);
+        clock(1'b0, 1'b0, out);
+        clock(1'b1, 1'b0, out);
+        clock(1'b0, 1'b0, out);
+      end
+    end
+    clock(1'b0, 1'b0, out);
+    clock(1'b1, 1'b0, out);
+    clock(1'b1, 1'b0, out);
+    clock(1'b0, 1'b0, out);
+  endtask
+
+  // Capture-DR straight to Exit1-DR and Update-DR, with no bit shifted
+  task automatic empty_dr_scan();
+    bit out;
+    clock(1'b1, 1'b0, out);
+    clock(1'b0, 1'b0, out);
+    clock(1'b1, 1'b0, out);
+    clock(1'b1, 1'b0, out);
+    clock(1'b0, 1'b0, out);
+  endtask
+
   task automatic shift_ir(input logic [3:0] value, output logic [3:0] captured);
     logic [63:0] bits;
     shift(1'b1, 64'(value), 4, bits);

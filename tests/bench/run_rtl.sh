@@ -1,6 +1,6 @@
 #!/bin/bash
 # Top-level testbench on the RTL
-# usage: tests/bench/run_rtl.sh [OBJDIR] [RUN...]
+# usage: tests/bench/run_rtl.sh [OBJDIR] [RUN...]   (BENCH_JOBS sets the build threads, 3 by default)
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -14,7 +14,7 @@ bench="models/fakeregfile_64x64.sv tb/irl_mem_fault_pkg.sv tb/irl_bench_pkg.sv t
 mkdir -p "$out/logs"
 echo "building the bench in $out"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -O1 --Mdir "$out" -o bench -j 3 \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -O1 --Mdir "$out" -o bench -j "${BENCH_JOBS:-3}" \
     --top-module irl_edge_tb tests/bench/cells.sv $rtl $bench > "$out/build.log" 2>&1; then
   grep -m20 -E "%Error" "$out/build.log"
   echo "FAIL: build, see $out/build.log"
