@@ -86,6 +86,14 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "scan mode bypasses the reset synchronisers, so the tester drives the resets directly"
 
+# Chain ends
+[[crossing]]
+scheme = "static"
+from = ["scan_lockup_*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "a chain's closing latch changes only while scan_en shifts, and nothing samples scan_out outside scan mode"
+
 # Ring and core
 [[crossing]]
 scheme = "synchroniser"

@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] tree_setup.tcl]
 #
 # The tree builder puts memories and tiles on one macro tree, which clocks
 # the memories far from their own registers. Each memory joins the register
-# tree after the build, on the leaf net of the nearest register that shares
-# its clock net now.
+# tree after the build, on the leaf net of the nearest of its own wrapper's
+# falling-edge registers, which launch its inputs half a cycle ahead.
 set ::irl_memory_clocks {}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -20,9 +20,11 @@ foreach inst [$block getInsts] {
     lassign [$pin getAvgXY] found pin_x pin_y
     set nearest ""
     set best 0
+    set wrapper [string range [$inst getName] 0 end-[string length u_macro]]
     foreach sink [$net getITerms] {
       set other [$sink getInst]
-      if { ![[$other getMaster] isSequential] || [[$other getMaster] isBlock] } {
+      if { ![regexp {^(SDFL|DFFL)} [[$other getMaster] getName]]
+           || [string first $wrapper [$other getName]] != 0 } {
         continue
       }
       lassign [$sink getAvgXY] found x y

@@ -35,8 +35,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # Typical view for the top's sign-off, written in a session of its own
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
+# The seam inputs have a narrow window between hold at the fast corner and
+# setup at the slow one. Hold repair keeps 10 ps of setup, so that routing
+# does not tip the seam flops over (the first routed tile missed by 14.7 ps).
 export HOLD_SLACK_MARGIN = 8
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
+# Repair slew with room for routed parasitics (43 pins over 320 ps routed)
+export SLEW_MARGIN = 15
 
 # Floorplan
 # Die and core come from the first synthesis by scripts/floorplan/tile.py.
