@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := irl_tile irl_edge
 
-.PHONY: all test ci unit model signoff early checks test-checks flat-timing bench-rtl bench-tile bench-edge clean
+.PHONY: all test ci unit model signoff early checks test-checks flat-timing netlist-sims bench-rtl bench-tile bench-edge clean
 
 all: test
 
@@ -53,6 +53,7 @@ signoff:
 	$(SIGNOFF) run signoff/irl_edge.toml --out build/signoff/irl_edge || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) netlist-sims || status=1; \
 	$(MAKE) -C tests/unit/scan STAGE=6_final edge || status=1; \
 	exit $$status
 
@@ -73,6 +74,15 @@ checks:
 test-checks:
 	bash tests/checks/run.sh
 	bash tests/timing/run.sh
+
+# Four-state reset and memory BIST through the TAP on both final netlists
+netlist-sims:
+	@status=0; \
+	$(PYTHON) tests/netlist/netlist_sim.py fourstate --netlist $(EDGE_RESULTS)/6_final.v \
+		--netlist $(TILE_RESULTS)/6_final.v --work build/netlist_sim/fourstate_final || status=1; \
+	$(PYTHON) tests/netlist/netlist_sim.py bist --netlist $(EDGE_RESULTS)/6_final.v \
+		--netlist $(TILE_RESULTS)/6_final.v --work build/netlist_sim/bist_final || status=1; \
+	exit $$status
 
 # Time both levels flat in every mode and corner, from the sign-off runs'
 # netlists and parasitics

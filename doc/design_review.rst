@@ -178,3 +178,18 @@ from a second review of the plan.
      - message model (``msg_dead`` passes, ``cex_dead_far_first`` fails
        without the count); ``tb_restart`` scenario ``dead``. The top-level
        bench does not yet set ``DEAD`` on the far side first.
+   * - R17
+     - From power-up with every reset at its minimum length, the core domain
+       leaves reset after 16 core cycles while the ring domain clears its
+       request flags up to 3 ring cycles after ``ring_rst_n`` falls. In that
+       gap the core takes an unknown request, so ``cfg_skip``,
+       ``cfg_skip_valid`` and ``cfg_dead`` of ``irl_ring_master`` stay
+       unknown and the CONTROL fields and CRC on the seam are X. In silicon
+       the core could take a false SKIP, DEAD or LINK_UP (four-state
+       simulation of the synthesized and final netlists; the RTL hides it,
+       since Icarus takes the else branch of an unknown condition).
+     - high
+     - Open. Proposed: the core domain ignores requests while a synchronised
+       copy of ``ring_rst_n`` is low. Holding ``core_rst_n`` for 40 core
+       cycles clears it in simulation.
+     - ``tests/netlist/netlist_sim.py fourstate`` on the netlists, failing

@@ -83,3 +83,28 @@ route. Because writes now reach the memory a cycle later, a read of the frame
 written in the cycle before is held one cycle; none of the project's benches
 reaches that case, since they run the fabric at full rate, so a mutant that
 removes the hold would survive. That gap is open.
+
+Band of 75 um
+-------------
+
+The 55 um band still gave a placer congestion of 1.19, and the fix1 global
+route had spilled its overflow over the tiles, where only M7 is free. The
+memories block M1 to M4 over 28 um of the band, so the horizontal capacity
+at a memory column was the 27 um above them. The band is now 75 um (die
+1153.2 x 169.6 um). A trial global route of that placement (six layers,
+adjustment 0.25, clock nets routed as signals) ended with no overflow:
+
+.. code-block:: text
+
+   M2   2246134   595882   26.53%   0 / 0 / 0
+   M6   1483597   478755   32.27%   0 / 0 / 0
+   Total  12287510  2671696  21.74%  0 / 0 / 0
+
+The run ``flow/irl_edge`` on commit a133f45 (scan stitched, 32 top segments
+of 397 or 398 flops) placed at WNS -26.5 ps and TNS -273.9 ps over 33
+endpoints at the slow corner with placement parasitics, timed with the
+routed tile's views. Every seam and fabric port passes (seam outputs +26.9
+ps, seam inputs +33.6 ps). The worst paths run from retry state into the
+tile (``g_link[7].u_retry.link_state[1]`` to the tile's frame inputs, 11
+levels). The placer's own congestion figure stayed at 1.21, which the global
+route shows to be pessimistic here.
