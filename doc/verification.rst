@@ -76,7 +76,12 @@ during core reset or while the rows are stopped, at most 63 credits held
 against the retry buffer, and no delivery without a returned credit. The far
 model checks every CONTROL frame of this block: unused bits 0, a known type and
 state, the link number, the ``dead`` bit the host wrote, and ``tx_row``
-against the skip link once it has been steady for 16 cycles. The host driver
+against the skip link once it has been steady for 16 cycles. It keeps the
+body of each DATA frame it takes over the last 32 sequences and compares
+every frame that arrives again at one of them with that body. While a run
+watches a retire, a filler frame on a link that the retire left without a row
+is accepted only once every live link shows, in a CONTROL frame that the far
+model has sent, the row that the skip link gives it. The host driver
 checks the handshake of the port (``ring_req_ready`` 0 from the take until the
 cycle after the response, a response within 40 ring cycles, 0 read data for a
 write, ready 0 and no response during ring reset). Ready and responses are
@@ -109,7 +114,12 @@ Runs
        traffic runs over the repaired links without a bad frame or a NAK. A map with one dead track
        too many is refused with ``MAP_ERROR``. The far model checks the shape
        of every marker of this block: at least 16 zeros before its 1, and no
-       second 1 while ``TRAIN`` holds.
+       second 1 while ``TRAIN`` holds. After each round of ``CHECK`` every
+       live transmit track must be the same number of PRBS-7 steps from its
+       own seed, once the skew is taken off. At the end, tiles 0 and 6 get new
+       receive skew, and the host writes every ``DESKEW`` word as an override
+       (3 on every other track that needs 2), applies it with
+       ``DESKEW_OVERRIDE``, reads it back and runs traffic without a NAK.
      - Track steering, Training and deskew; R10
    * - ``repair``
      - Four rounds of training from power-on on every tile, with no injected
@@ -120,19 +130,23 @@ Runs
        meets every skew of 0 to 2 with a latest arrival of 2. The last round
        puts the dead tracks latest, so the latest over live tracks is 1 on
        even tiles and 0 on odd ones. The third round has 16 dead tracks each
-       way on every tile, in pairs low on the bus so that frame bits move at
-       every level, and the last has 0 to 15 on the 16 tile directions, at both
+       way on every tile, on alternate tracks low on the bus, so that live
+       tracks meet every dead count from 1 to 16, and the last has 0 to 15 on the 16 tile directions, at both
        ends, in the last frame positions and above bit 271. ``DESKEW`` and the
        far side's delays are checked after each ``APPLY``, and in the two
        rounds with dead tracks traffic runs over the new maps on every link
-       without a bad frame or a NAK.
+       without a bad frame or a NAK. A ``CLEAR`` written on its own after the
+       glitches must empty the fault bits.
      - Track steering, Training and deskew, tile registers; R10
    * - ``errors``
      - Under full load both ways, random errors of 1 to 3 bits in frames and
        single-track flips on the wires, half of the NAKs and a fifth of the
        REPLAYs corrupted, the closest weight-2 alias of each seed, and bursts
-       of five bad frames that drive a receiver into its lost state. No flit is lost, repeated or reordered and no link goes
-       down.
+       of five bad frames that drive a receiver into its lost state. No flit is
+       lost, repeated or reordered and no link goes down. The second half
+       sends flits at 40%, so that a replay reads a frame written in the cycle
+       before. A last phase has rare single errors toward the far side, each
+       followed by a second error 1 to 48 cycles after the REPLAY.
      - Receiver, Sender, Seed table; R2, R6
    * - ``credits``
      - The far fabric keeps its buffer slots, so this block's rows fill their
@@ -148,14 +162,21 @@ Runs
        links that move, then the next MARKER each way and the frame before it.
        Once the retire ends, the spare link 3 must carry filler DATA at more
        than one frame in two cycles. Then link 6 fails, the host sets ``DEAD``
-       on both sides and retires it. The loss must be within ``LOST_FLITS``.
+       on both sides and retires it (skip 2 to 6). The loss must be within
+       ``LOST_FLITS``. Then skip 3 to 2, with link 3's MARKER (row 2)
+       corrupted three times while link 2's passes. Filler must not start
+       before the far side shows every new row.
      - Retire; R3, R7
    * - ``skip_mismatch``
      - With the far skip link 2 against this side's 7 nothing is delivered and
        no credit granted, and ``SKIP_MISMATCH`` is set; a wrong link number on
        link 4 keeps it in DOWN with its ``LINK_MISMATCH`` bit set. Host errors
        for target 9 and for undecoded addresses. Writing both sides again
-       starts the rows.
+       starts the rows. A write to the read-only ``ID`` is ignored without an
+       error. With the core clock stopped, two ``LINK_UP`` writes and two
+       ``LINK_STATE`` reads end in errors. Once the clock runs, the first
+       ``LINK_UP`` takes the spare link down exactly once and the second not
+       at all.
      - Rows, Link state, host port; R4
    * - ``reset_core``
      - This block's core reset alone, at 16 cycles, in mid-traffic, with an
@@ -176,10 +197,15 @@ Runs
    * - ``reset_all``
      - Starts from random state, then every reset at once in mid-traffic, each
        at its minimum, with a host request, an uncredited flit and an IDCODE
-       read in the first cycle after each ends.
+       read in the first cycle after each ends; then every reset again in
+       capture mode (``scan_mode`` 1, ``scan_en`` 0), with ``scan_clk`` on
+       every domain and on the bench, followed by IDCODE, the rows and
+       traffic.
      - Resets
    * - ``tap_bist``
-     - IDCODE, BYPASS and an unknown instruction as BYPASS; March C- through
+     - IDCODE, BYPASS and an unknown instruction as BYPASS; scans through
+       Pause-IR and Pause-DR, and a DR scan and an IR scan that shift no bit,
+       each followed by IDCODE; March C- through
        the TAP on all 32 memories, passing; a TAP reset with TCK stopped
        during a run, after which the links run again; March C- with one
        stuck bit injected in one memory, which must report exactly one fail
@@ -211,8 +237,8 @@ behavioural models of the three kit cells that the RTL instantiates, use:
 
 It prints one line for each run with its simulation time and ends with an
 error when any run fails. To make only some runs, name them after the
-directory. The eleven runs take about 20 seconds together, of which
-``repair`` takes 9.
+directory. The eleven runs take about 22 seconds together, of which
+``repair`` takes 9. ``BENCH_JOBS`` sets the build threads (3 by default).
 
 A run is chosen with ``+test=NAME``. ``reset_all`` adds
 ``+verilator+rand+reset+2`` so that it starts from random state. For a trace
@@ -276,3 +302,16 @@ take the reading below.
        on this side while the rows run
    * - ``DESKEW`` words
      - 18 words (0x040 to 0x051) hold the 288 tracks
+   * - PRBS phase
+     - all generators of a tile step together, so only the relative phase of
+       the tracks is checked
+   * - filler after a retire
+     - filler after the last switch reaches the far side only after every new
+       row is shown
+   * - host errors
+     - a write answered with an error that never reached the core does not
+       act later, and a read of a core register with the core clock stopped
+       is answered with an error
+   * - empty IR scan
+     - an IR scan of no bits loads the capture value, whose upper two bits are
+       open, so the bench loads IDCODE straight after

@@ -1604,9 +1604,11 @@ module irl_edge_tb;
     if (!error) begin
       fail("a second LINK_UP with the core clock stopped answered without an error");
     end
-    u_ring.access(1'b0, TOP, TOP_LINK_STATE, '0, rdata, error);
-    if (!error) begin
-      fail("LINK_STATE read with the core clock stopped answered without an error");
+    for (int k = 0; k < 2; k++) begin
+      u_ring.access(1'b0, TOP, TOP_LINK_STATE, '0, rdata, error);
+      if (!error) begin
+        fail($sformatf("LINK_STATE read %0d with the core clock stopped answered without an error", k));
+      end
     end
     core_running = 1'b1;
     core_cycles(150);
@@ -1943,6 +1945,13 @@ module irl_edge_tb;
     if (tap_bits[31:0] != TAP_IDCODE) begin
       fail($sformatf("IDCODE through Pause-DR, after a scan of no bits, reads %h", tap_bits[31:0]));
     end
+
+    // An IR scan of no bits loads the captured value, which may hold the links down, so IDCODE follows at once
+    allow_gaps(1'b1);
+    u_tap.empty_ir_scan();
+    read_idcode("after an IR scan of no bits");
+    wait_running(2000, "after an IR scan of no bits");
+    allow_gaps(1'b0);
 
     // March C- passes on all 32 memories; the links are held down meanwhile
     allow_gaps(1'b1);

@@ -150,6 +150,17 @@ module irl_tap_host (
     clock(1'b0, 1'b0, out);
   endtask
 
+  // Capture-IR straight to Exit1-IR and Update-IR, which loads the captured value as the instruction
+  task automatic empty_ir_scan();
+    bit out;
+    clock(1'b1, 1'b0, out);
+    clock(1'b1, 1'b0, out);
+    clock(1'b0, 1'b0, out);
+    clock(1'b1, 1'b0, out);
+    clock(1'b1, 1'b0, out);
+    clock(1'b0, 1'b0, out);
+  endtask
+
   task automatic shift_ir(input logic [3:0] value, output logic [3:0] captured);
     logic [63:0] bits;
     shift(1'b1, 64'(value), 4, bits);
