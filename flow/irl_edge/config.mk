@@ -83,4 +83,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/edge_post_cts.tcl
 export IRL_FLOW_SDC = $(WORK_HOME)/flow.sdc
 
 # Routing
+# Repair after global routing is skipped at the top. Its hold repair spent
+# over 20 minutes on capture-mode paths between clock domains whose trees
+# differ by about 600 ps, which the trees' balance must fix, not buffers.
 export SKIP_REPORT_METRICS = 1
+export SKIP_INCREMENTAL_REPAIR = 1
