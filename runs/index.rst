@@ -2,9 +2,9 @@ Runs
 ====
 
 Every row is one run of the flow, named by its work folder under ``build/``.
-Timing is setup at the slow corner with 5% OCV and 30 ps uncertainty; no run
-has reached clock tree synthesis yet, so hold, routing overflow and DRC are
-not measured (n/m) except where a global route was made.
+Timing is setup at the slow corner with 5% OCV and 30 ps uncertainty; hold
+is at the fast corner. Figures of routed runs come from ``signoff run``;
+the others from the flow. What a run did not reach is marked n/m.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +69,53 @@ not measured (n/m) except where a global route was made.
      - n/m
      - n/m
      - `Top placement <edge_placement.rst>`_
+   * - ``flow/irl_edge`` 75 um band, trial route
+     - top
+     - placement, trial global route
+     - n/m
+     - n/m
+     - n/m
+     - 0
+     - n/m
+     - n/m
+     - `Top placement <edge_placement.rst>`_
+   * - ``flow/irl_tile`` first routed pass
+     - tile
+     - GDS, whole sign-off
+     - -14.7
+     - -62.6
+     - -1.4
+     - 0
+     - 0
+     - 7925.3
+     - `Tile to GDS <tile_routed.rst>`_
+   * - ``flow/irl_tile`` second pass (variant ``pass2``, now ``base``)
+     - tile
+     - GDS, whole sign-off
+     - -1.4
+     - -1.4
+     - -1.7
+     - 0
+     - 0
+     - 7924.7
+     - `Tile to GDS <tile_routed.rst>`_
+   * - ``flow/irl_edge`` commit a133f45
+     - top
+     - placement
+     - -26.5
+     - -273.9
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - `Top placement <edge_placement.rst>`_
+   * - ``flow/irl_edge`` commit a133f45, tree
+     - top
+     - clock tree, global route
+     - -69.5
+     - n/m
+     - -177.9
+     - 0
+     - n/m
+     - n/m
+     - `Top clock tree <edge_clock_tree.rst>`_

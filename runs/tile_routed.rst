@@ -72,3 +72,48 @@ that sized the grid (1.4 mV at 20 mW) reads about a third of the measured
 drop at the same power. Straps every 2.7 um instead of 5.4 um would meet the
 share, but they move the tile's M5 pins and with them the top's floorplan,
 so that change waits for the next pass of both levels.
+
+Second pass
+-----------
+
+The second pass (variant ``pass2``, copied into ``base`` once finished)
+started again from the same placement, with the 10 ps setup margin during
+hold repair and the 15% slew margin. Global routing ended at +10.2 ps setup
+and +4.6 ps hold in the flow, with no overflow, and detailed routing
+converged to 0 violations. Its tree latency is unchanged (268.1 ps slow,
+171.5 ps fast), so the top's alignment stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First pass
+     - Second pass
+   * - setup, slow corner
+     - -14.7 ps, 14 endpoints
+     - -1.4 ps, 1 endpoint (``seam_rx_track[99]``)
+   * - hold, fast corner, shift and capture
+     - -1.4 ps, 5 endpoints
+     - -1.7 ps, 7 endpoints (``seam_rx_track[13]``)
+   * - slew
+     - 43 pins over 320 ps
+     - none
+   * - port buffers
+     - not reached
+     - ``scan_out[0]`` to ``[3]`` driven by the closing lockup latches
+   * - IR drop
+     - 0.558%
+     - 0.556% (3.89 mV at 20.4 mW)
+   * - crossings
+     - 2 unlisted
+     - pass
+
+Every other check passed again (equivalence, RTL, routing, grid, power,
+parasitics, corners, clocks, gate-level simulation, DRC, LVS, coverage and
+mutants): ``SIGNOFF FAIL irl_tile`` with 23 checks passed and ir, slack and
+electrical failed. Cell area 7,924.7 um2, 50,560 cells placed, utilization
+63.3%, clock latency 296 ps and skew 118 ps at the slow corner. The run was
+made with ``--record``, which wrote ``runs/signoff.csv``.
+The remaining misses are listed in ``signoff/pending``. The seam window and
+the port buffers can be closed by an ECO on the routed tile, which keeps its
+pins; the IR drop cannot, because denser M5 straps move the tile's pins.
