@@ -88,3 +88,4 @@ export IRL_FLOW_SDC = $(WORK_HOME)/flow.sdc
 # differ by about 600 ps, which the trees' balance must fix, not buffers.
 export SKIP_REPORT_METRICS = 1
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hooks/edge_post_route.tcl
