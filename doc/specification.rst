@@ -138,6 +138,15 @@ The top switches every domain to ``scan_clk`` through ``irl_clock_mux`` when
 ``core_clk`` and ``ring_clk`` ports both carry ``scan_clk`` from the top. Its
 ``mbist`` timing is its ``func`` timing, because the memories are at the top.
 
+Port budgets at each level count from the register nearest the mean arrival
+of that level's clock. The tile's timing views give its core clock pin the
+latency of its own reference register as the pin's clock tree path (268 ps at
+the slow corner, 171 ps at the fast one in the routed tile), and the top
+clocks each tile's pin that much ahead of its own reference register, so
+that the two levels' budgets meet at the seam and frame ports. The retry
+memories are clocked from the leaf of their own falling-edge input
+registers.
+
 Frames
 ------
 
@@ -669,6 +678,21 @@ Test
      - IEEE 1149.1 with BYPASS and IDCODE; no boundary register
    * - SLVT
      - at most 25% of cells at each level
+
+Floorplan
+---------
+
+The tile is 140.1 x 93.4 um (3:2), seam pins on the south edge with transmit
+in the west half and receive mirrored in the east, frame pins on the north
+edge, ring in on the west and out on the east. The top is 1153.2 x 169.6 um.
+The eight tiles stand on the south edge 4.0 um apart, symmetric about the
+centre line, and each seam port lies exactly on its tile pin. The memories
+stand in mirrored pairs 5 um above their tile with their pin edges facing
+10 um channels. The band above the tiles is 75 um, set by routing rather
+than cell area: the row steering crosses a tile pitch at every column
+boundary on the horizontal layers, and the memories block M1 to M4 over 28
+um of the band. The fabric pins lie on the north edge over the tile pins of
+the same bit, and the ring and TAP pins on the west edge.
 
 Power
 -----
