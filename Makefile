@@ -22,14 +22,14 @@ unit:
 	$(MAKE) -C tests/unit/ctl
 	$(MAKE) test-checks
 
-# Run the testbench and its mutants on RTL through sign-off, each level in its own folder
+# Run the testbench, its coverage and its mutants on RTL through sign-off, each level in its own folder
 bench-rtl: bench-tile bench-edge
 
 bench-tile:
-	$(SIGNOFF) run signoff/irl_tile.toml -j 4 --only lock,design,bench,mutants --out build/signoff/irl_tile.bench
+	$(SIGNOFF) run signoff/irl_tile.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/irl_tile.bench
 
 bench-edge:
-	$(SIGNOFF) run signoff/irl_edge.toml -j 4 --only lock,design,bench,mutants --out build/signoff/irl_edge.bench
+	$(SIGNOFF) run signoff/irl_edge.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/irl_edge.bench
 
 # Model-check the link protocol (outside CI)
 model:
