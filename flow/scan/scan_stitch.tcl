@@ -320,8 +320,22 @@ for { set index 0 } { $index < $chain_count } { incr index } {
     lappend segments [list lockup 1]
   }
   set tail [lindex $tails $index]
-  $tail connect $net
   set end [lindex $ends $index]
+
+  # Drive an output port from a buffer beside it, as every switching port must be
+  if { [scan::is_bterm $tail] } {
+    set buffer [odb::dbInst_create $block [scan::master_like BUFx2 [$previous getMaster]] scan_out_buffer_$index]
+    [scan::pin $buffer A] connect $net
+    set net [odb::dbNet_create $block scan_out_buffer_${index}_y]
+    [scan::pin $buffer Y] connect $net
+    set place $end
+    if { $place eq "" } {
+      set place [scan::center $previous]
+    }
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+  }
+  $tail connect $net
   set wire [expr { $wire + abs([lindex $end 0] - [lindex $here 0]) + abs([lindex $end 1] - [lindex $here 1]) }]
   lappend report [list $index [llength [lindex $chains $index]] [expr { double($wire) / $dbu }] $segments]
 }
