@@ -117,3 +117,7 @@ made with ``--record``, which wrote ``runs/signoff.csv``.
 The remaining misses are listed in ``signoff/pending``. The seam window and
 the port buffers can be closed by an ECO on the routed tile, which keeps its
 pins; the IR drop cannot, because denser M5 straps move the tile's pins.
+
+With those rows in ``signoff/pending``, a whole run of the same layout ends
+in ``SIGNOFF OPEN irl_tile``: 24 checks pass, the record among them, and ir,
+slack and electrical are open.

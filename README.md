@@ -18,8 +18,8 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Status
 
 **Not signed off.** Both levels have been through a first full pass. The
-tile is routed to GDS and its whole `signoff run` ends in SIGNOFF FAIL with
-every failure listed in `signoff/pending`. The top is placed, has its clock
+tile is routed to GDS and its whole `signoff run` ends in SIGNOFF OPEN: 24
+checks pass and the three that fail are listed in `signoff/pending`. The top is placed, has its clock
 tree and a global route without overflow, and is being routed; its whole
 sign-off has not been run. Figures name the run that made them; runs are
 listed in `runs/index.rst`. The RTL is not frozen.
@@ -88,8 +88,9 @@ Make `build/` a link to a cache folder before long runs, for example
   miss hold by up to 1.7 ps at the fast corner in shift and capture. The
   seam inputs have a window of a few picoseconds between the two, and an
   ECO on the routed tile is the next step.
-- Tile: the four chain-closing lockup latches drive `scan_out` with no
-  buffer. The stitcher must add one at each port.
+- Tile: the four chain-closing lockup latches of the routed tile drive
+  `scan_out` with no buffer. The stitcher now adds one at each port; the
+  next pass of the tile will carry it.
 - Tile IR drop is 0.556% against its 0.4% share; the drop peaks at the clock
   buffers. M5 straps every 2.7 um instead of 5.4 um would meet it, but move
   the tile's M5 pins and so the top's seam pins, so both levels must be run
