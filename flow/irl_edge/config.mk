@@ -23,6 +23,7 @@ TILE_VIEWS ?= $(abspath $(WORK_HOME)/../irl_tile/results/asap7/irl_tile/base)
 MEMORY_VIEWS = $(PLATFORM_DIR)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/irl_tile.lef $(MEMORY_VIEWS)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/irl_tile_slow.lib $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
@@ -89,3 +90,4 @@ export IRL_FLOW_SDC = $(WORK_HOME)/flow.sdc
 export SKIP_REPORT_METRICS = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hooks/edge_post_route.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/hooks/edge_final_report.tcl
