@@ -119,3 +119,13 @@ the others from the flow. What a run did not reach is marked n/m.
      - n/m
      - n/m
      - `Top clock tree <edge_clock_tree.rst>`_
+   * - ``flow/irl_edge`` commit a133f45, routed
+     - top
+     - GDS, sign-off without drc
+     - -279
+     - -152,500
+     - -132
+     - 0
+     - 0 (router)
+     - n/m
+     - `Top to GDS <edge_routed.rst>`_

@@ -67,7 +67,7 @@ foreach tile [get_cells -hierarchical -filter "ref_name == irl_tile" *] {
   while { [pin_latency $pin] < $target - $step && $added < 40 } {
     set net [get_nets -of_objects $pin]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name $net] -load_pins [get_full_name $pin] \
-      -buffer_name tile_clock_align -net_name tile_clock_align
+      -buffer_name tile_clock_buffer -net_name tile_clock_net
     estimate_parasitics -placement
     incr added
   }

@@ -1,0 +1,71 @@
+Top to GDS
+==========
+
+Run ``flow/irl_edge`` (commit a133f45 RTL, eight threads) routed the top
+from the tree of ``edge_clock_tree.rst``, with repair after global routing
+skipped.
+
+The first detailed route converged from 23,015 violations to 0 in 72
+minutes, and then the flow stopped without saving the database:
+
+.. code-block:: text
+
+   Error: detail_route.tcl, 79 Design has unrouted nets.
+
+Each seam port is drawn exactly over its tile pin, so the router had nothing
+to join on the 4,608 seam nets and left them without a wire. A hook after
+detailed routing now saves the database first and wires each seam net with
+a short segment inside the overlap of port and pin. The second route
+converged from 23,298 violations to 0 in 60 minutes (1.66 m of wire) and
+passed the check:
+
+.. code-block:: text
+
+   Seam nets wired on their pins: 4608
+
+Extraction in the final report then stopped on those segments:
+
+.. code-block:: text
+
+   [ERROR ODB-0420] tmg_conn::detachTilePins: tilepin inside iterm.
+
+The final report takes the segments off again, since port and pin shapes
+join the nets by themselves, and gives M8 and M9 the extraction rules'
+resistance, without which the flow's drop analysis stops (PSM-0021). The
+GDS merge also lacked the tile's own GDS; the top's configuration now names
+it. The flow's own drop analysis at the final report read 19.2 mV on VDD,
+fed at every top strap, which is not the bump-fed figure of sign-off.
+
+First sign-off of the top
+-------------------------
+
+``signoff run signoff/irl_edge.toml`` on this layout, without drc, mutants
+and coverage (``build/signoff/irl_edge``), passed lock, design, bench,
+size, placement, grid, macros, corners, LVS and routing (0 router
+violations, no opens). It failed or could not run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - rtl, structure, crossings, equiv, power, ir, gatesim (final)
+     - error: an alignment buffer and its net share the name
+       ``tile_clock_align29251`` in the exported netlist, which Yosys
+       refuses
+   * - parasitics
+     - 4,620 of 78,995 loaded nets unannotated, the seam nets among them
+   * - slack, slow corner
+     - setup -279 ps (4,375 endpoints), hold -101 ps, pulse width -137 ps,
+       ``scan_out`` output setup -483 ps
+   * - slack, fast corner
+     - hold -132 ps (3,760 endpoints)
+   * - electrical
+     - slew: 698 pins over 320 ps at the slow corner
+
+The memories' clock pins load the leaves they were hung on, whose slew then
+reaches 486 ps at the write registers, and the top's tree itself spreads
+over about 400 ps. The next pass names the alignment buffers apart (done in
+the hook), sets the tiles a short gap from the die edge so that seam nets
+get a wire, buffers the memory clock pins off the register leaves and
+balances the top's tree before repair.

@@ -10,6 +10,8 @@ master, an IEEE 1149.1 TAP and March C- memory BIST.
 
 ![The routed tile irl_tile, 140 by 93 um, seam on the south edge](runs/pictures/irl_tile_routed.png)
 
+![The routed top irl_edge, 1153 by 170 um, tiles along the south edge](runs/pictures/irl_edge_routed.png)
+
 The routed tile (run `flow/irl_tile`, second pass), seam on the south edge.
 
 The specification is `doc/specification.rst`, the ports and registers are in
@@ -19,9 +21,10 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 **Not signed off.** Both levels have been through a first full pass. The
 tile is routed to GDS and its whole `signoff run` ends in SIGNOFF OPEN: 24
-checks pass and the three that fail are listed in `signoff/pending`. The top is placed, has its clock
-tree and a global route without overflow, and is being routed; its whole
-sign-off has not been run. Figures name the run that made them; runs are
+checks pass and the three that fail are listed in `signoff/pending`. The top is routed to GDS with 0 router
+violations; its first sign-off (without DRC) passes LVS and routing and
+misses timing, slew and parasitics, and several checks could not read its
+netlist (`runs/edge_routed.rst`). Figures name the run that made them; runs are
 listed in `runs/index.rst`. The RTL is not frozen.
 
 | Target | Specification | Measured | Run |
@@ -44,6 +47,7 @@ listed in `runs/index.rst`. The RTL is not frozen.
 | Top placed setup | WNS at least -45 ps | -26.5 ps, TNS -273.9 ps | `flow/irl_edge`, commit a133f45 RTL |
 | Top global route | no overflow | 0 overflow, 23.5% of resources | same, after the tree |
 | Top after the tree | 0 ps | setup -69.5 ps, hold -177.9 ps (capture-mode crossings) | same |
+| Top routed, sign-off | 0 ps | setup -279 ps, hold -132 ps; 0 router violations, LVS passes | `flow/irl_edge` routed, `signoff run` without drc |
 | Scan | 32 chains within 2% | tile 4 x 2,799 with 8 lockups (`scripts/checks/scan_chains.py` passes on the routed tile); top segments 397 or 398 | stitch reports |
 | BIST in netlist simulation | all 32 pass, a fault reported | pass on the synthesized top and the final tile | `tests/netlist/netlist_sim.py bist` |
 | Four-state reset | no unknown control output | fails on netlists (R17) | `tests/netlist/netlist_sim.py fourstate` |
@@ -100,9 +104,12 @@ Make `build/` a link to a cache folder before long runs, for example
   capture mode the TAP's and the core's trees differ by almost 700 ps. The
   domains' trees must be balanced in test mode
   (`runs/edge_clock_tree.rst`).
-- Top: detailed routing, GDS and the whole sign-off are not finished; the
-  flat timing, the scan shift simulation, the four-state and BIST runs on the
-  top's final netlist and the total IR drop wait for them.
+- Top: the first routed layout misses timing, slew and parasitics, and its
+  exported netlist has an alignment buffer and a net of one name, so RTL,
+  equivalence, power, IR drop and final-netlist simulation could not run
+  (`signoff/pending`). Flat timing, the scan shift simulation, the four-state
+  and BIST runs on the top's final netlist and the total IR drop wait for
+  the next pass.
 - Review finding R17 (high): from power-up with every reset at its minimum,
   the core domain takes an unknown ring request, and the four-state netlist
   simulation fails. Holding `core_rst_n` for 40 core cycles clears it; the RTL
