@@ -186,10 +186,20 @@ from a second review of the plan.
        ``cfg_skip_valid`` and ``cfg_dead`` of ``irl_ring_master`` stay
        unknown and the CONTROL fields and CRC on the seam are X. In silicon
        the core could take a false SKIP, DEAD or LINK_UP (four-state
-       simulation of the synthesized and final netlists; the RTL hides it,
-       since Icarus takes the else branch of an unknown condition).
+       simulation of the synthesized and final netlists). The RTL shows only
+       ``cfg_link_up`` and ``cfg_skip_load`` unknown, since Icarus takes the
+       else branch of an unknown condition.
      - high
-     - Open. Proposed: the core domain ignores requests while a synchronised
-       copy of ``ring_rst_n`` is low. Holding ``core_rst_n`` for 40 core
-       cycles clears it in simulation.
-     - ``tests/netlist/netlist_sim.py fourstate`` on the netlists, failing
+     - Fixed. The core domain takes no request while its own two-stage copy
+       of the ``ring_rst_n`` pin is low, and ``cfg_seen`` follows the request
+       toggle meanwhile, so nothing is taken when the ring reset ends. A copy
+       of the ring domain's synchronised reset was tried first. It needs two
+       ring clock edges after the pin falls, which missed the 16 core cycles
+       of the core reset at some clock phases (an unknown take for one core
+       cycle with the unit bench's ring clock shifted by 3.5 ns). The pin's
+       copy needs two core cycles, and no output was unknown with the ring
+       clock shifted by 0.5 to 7.5 ns.
+     - ``tests/netlist/netlist_sim.py fourstate`` on the synthesized top
+       (passes, and fails on the old RTL at 280.9 ns); ``tb_ring_master``
+       case ``power-up with the core domain out of reset first`` (fails in
+       Icarus on the old RTL). The final netlist has not been run again.

@@ -642,10 +642,15 @@ select are reset asynchronously by ``trst_n`` without TCK.
      - a BIST run stops; links held down by BIST start again
 
 A host request is not accepted (``ring_req_ready`` is 0) while the ring domain
-is in reset. The fabric ports grant no credit and deliver nothing while the
-core domain is in reset. An ``APPLY`` or skip write that is crossing into the
-core domain when either reset asserts is either taken whole or not at all;
-``APPLY_BUSY`` and ``APPLY_COUNT`` show which.
+is in reset. While the ring domain is in reset, the core domain also takes no
+``SKIP``, ``DEAD`` or ``LINK_UP`` write from the ring master and keeps the
+values it holds. It sees the ``ring_rst_n`` pin through its own two-stage
+synchroniser on ``core_clk``. This covers power-up, where the core reset can
+end before the ring domain has cleared its request flags. The fabric ports grant no credit
+and deliver nothing while the core domain is in reset. An ``APPLY`` or skip
+write that is crossing into the core domain when either reset asserts is
+either taken whole or not at all; ``APPLY_BUSY`` and ``APPLY_COUNT`` show
+which.
 
 Memory BIST
 -----------

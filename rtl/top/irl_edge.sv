@@ -314,6 +314,7 @@ module irl_edge
   ) u_ring_master (
     .ring_clk(ring_clock),
     .ring_rst_n(ring_reset_n),
+    .ring_rst_async_n(ring_rst_n),
     .core_clk(core_clock),
     .core_rst_n(core_reset_n),
     .ring_req_valid(ring_req_valid),

@@ -4,6 +4,7 @@ module irl_ring_master #(
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_rst_async_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        ring_req_valid,
@@ -90,6 +91,7 @@ module irl_ring_master #(
   logic          cfg_req_sync;
   logic          cfg_seen;
   logic          cfg_take;
+  logic          ring_rst_core_n;
 
   logic          snap_req;
   logic          snap_ack_sync;
@@ -271,7 +273,18 @@ module irl_ring_master #(
     cfg_seen <= cfg_req_sync;
   end
 
-  assign cfg_take = cfg_req_sync != cfg_seen;
+  // Copy the ring reset pin into the core domain
+  irl_sync u_ring_reset_sync (
+    .clk(core_clk),
+    .async_in(ring_rst_async_n),
+    .sync_out(ring_rst_core_n)
+  );
+
+  // Take nothing while the ring reset pin is low. After power-up the core
+  // reset can end before the ring domain has cleared its request flags, and
+  // the pin, unlike the ring domain's own synchronised reset, needs no ring
+  // clock edge to reach the core.
+  assign cfg_take = ring_rst_core_n && cfg_req_sync != cfg_seen;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -88,6 +88,7 @@ module tb_ring_master;
   irl_ring_master u_dut (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .ring_rst_async_n(ring_rst_pin),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .ring_req_valid(ring_req_valid),
@@ -214,6 +215,34 @@ module tb_ring_master;
     end
   end
 
+  // Check that the core configuration holds still over a window with the ring domain in reset
+  bit          hold_watch = 1'b0;
+  logic [11:0] hold_value = '0;
+  int          hold_misses = 0;
+  always @(negedge core_clk) begin
+    if (hold_watch && ((^{cfg_skip, cfg_skip_valid, cfg_skip_load, cfg_dead, cfg_link_up}) === 1'bx ||
+                       cfg_skip_load || cfg_link_up != 8'd0 || {cfg_skip_valid, cfg_skip, cfg_dead} != hold_value)) begin
+      if (hold_misses == 0) begin
+        $display("ERROR: core took a request at %0t: skip %b valid %b load %b dead %h link_up %h", $time,
+                 cfg_skip, cfg_skip_valid, cfg_skip_load, cfg_dead, cfg_link_up);
+      end
+      hold_misses++;
+    end
+  end
+
+  task automatic watch_start(input logic [11:0] value);
+    hold_value = value;
+    hold_misses = 0;
+    hold_watch = 1'b1;
+  endtask
+
+  task automatic watch_stop();
+    hold_watch = 1'b0;
+    if (hold_misses != 0) begin
+      fail($sformatf("core configuration unknown or changed in %0d core cycles before the first request", hold_misses));
+    end
+  endtask
+
   // Note when the ring domain leaves reset
   always @(posedge ring_rst_n) begin
     ring_release_time = $time;
@@ -335,6 +364,25 @@ module tb_ring_master;
     core_rst_pin = 1'b1;
   endtask
 
+  // Hold a write through the end of a ring reset; it must be accepted in the first cycle after
+  task automatic held_write(input int word, input logic [31:0] data);
+    ring_req_valid = 1'b1;
+    ring_req_write = 1'b1;
+    ring_req_addr = address(8, word);
+    ring_req_wdata = data;
+    while (ring_rst_n !== 1'b1) begin
+      if (ring_req_ready === 1'b1) begin
+        fail("ready during ring reset");
+      end
+      @(negedge ring_clk);
+    end
+    if (ring_req_ready !== 1'b1) begin
+      fail("ready low in the first cycle after ring reset");
+    end
+    watch_stop();
+    write_ok(8, word, data);
+  endtask
+
   // Wait until both domains are out of reset and the crossings are idle
   task automatic settle();
     while (!ring_rst_n || !core_rst_n) begin
@@ -372,7 +420,6 @@ module tb_ring_master;
   end
 
   initial begin
-    $display("tb_ring_master: power-up reset");
     for (int node = 0; node < 8; node++) begin
       for (int word = 0; word < 128; word++) begin
         node_regs[node][word] = 32'hDEAD_0000 | 32'(node * 256 + word);
@@ -380,27 +427,66 @@ module tb_ring_master;
       node_served[node] = 0;
       node_refuse[node] = 1'b0;
     end
-    repeat (10) @(negedge ring_clk);
 
-    // Hold a request during reset; it must be taken in the first cycle after reset ends
-    $display("tb_ring_master: request held through reset release");
-    ring_req_valid = 1'b1;
-    ring_req_write = 1'b0;
-    ring_req_addr = address(8, 7);
-    core_rst_pin = 1'b1;
-    ring_rst_pin = 1'b1;
-    while (!ring_rst_n) begin
-      if (ring_req_ready) begin
-        fail("ready during reset");
+    // Release each reset after its minimum low time, so the core domain leaves reset before the ring
+    // domain has cleared its request flags, and hold a SKIP write through the ring reset release
+    $display("tb_ring_master: power-up with the core domain out of reset first");
+    fork
+      begin
+        repeat (16) @(negedge core_clk);
+        core_rst_pin = 1'b1;
       end
-      @(negedge ring_clk);
+      begin
+        repeat (8) @(negedge ring_clk);
+        ring_rst_pin = 1'b1;
+      end
+      begin
+        wait (core_rst_n === 1'b1);
+        $display("tb_ring_master: core domain out of reset at %0t with ring_rst_n %b", $time, ring_rst_n);
+        if (ring_rst_n !== 1'b0) begin
+          fail("ring domain left reset before the core domain");
+        end
+        watch_start(12'h000);
+        held_write(0, 32'h0000_000B);
+      end
+    join
+    repeat (2) @(negedge ring_clk);
+    if (skip_loads != 1 || last_skip_load != 4'hB || {cfg_skip_valid, cfg_skip} != 4'hB || cfg_dead != 8'd0 || link_up_pulses != 0) begin
+      fail($sformatf("first SKIP write: %0d loads, cfg_skip %0d valid %0b dead %02h", skip_loads, cfg_skip, cfg_skip_valid, cfg_dead));
     end
-    if (!ring_req_ready) begin
-      fail("ready low in the first cycle after ring reset");
+    settle();
+
+    // Reset the ring domain alone; the core keeps its configuration and takes only the held LINK_UP write
+    $display("tb_ring_master: ring reset alone with a request held through its release");
+    pulses_before = link_up_pulses;
+    loads_before = skip_loads;
+    watch_start({cfg_skip_valid, cfg_skip, cfg_dead});
+    fork
+      ring_reset(8);
+      begin
+        wait (ring_rst_n === 1'b0);
+        @(negedge ring_clk);
+        held_write(2, 32'h0000_00C3);
+      end
+    join
+    repeat (2) @(negedge ring_clk);
+    if (link_up_pulses != pulses_before + 1 || last_link_up != 8'hC3 || skip_loads != loads_before ||
+        {cfg_skip_valid, cfg_skip} != 4'hB || cfg_dead != 8'd0) begin
+      fail($sformatf("LINK_UP after ring reset: %0d pulses, last %02h, cfg_skip %0d valid %0b", link_up_pulses - pulses_before,
+                     last_link_up, cfg_skip, cfg_skip_valid));
     end
-    access(1'b0, address(8, 7), 32'd0, rdata, error, aborted);
-    if (rdata != 32'h1E1D_0010 || error) begin
-      fail($sformatf("ID read %08h error %0b", rdata, error));
+    read_expect(8, 0, 32'h0);
+
+    // Reset the core domain alone and write in the first ring cycle after
+    $display("tb_ring_master: core reset alone with a request in the first cycle after it");
+    pulses_before = link_up_pulses;
+    core_reset(16);
+    wait (core_rst_n === 1'b1);
+    @(negedge ring_clk);
+    write_ok(8, 2, 32'h0000_0042);
+    repeat (2) @(negedge ring_clk);
+    if (link_up_pulses != pulses_before + 1 || last_link_up != 8'h42 || {cfg_skip_valid, cfg_skip} != 4'h0 || cfg_dead != 8'd0) begin
+      fail($sformatf("LINK_UP after core reset: %0d pulses, last %02h", link_up_pulses - pulses_before, last_link_up));
     end
     settle();
 
