@@ -86,7 +86,7 @@ reason = "each tile takes the raw resets into synchronisers of its own, which it
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func", "mbist"]
-reason = "each pin enters its own domain's two-stage reset synchroniser"
+reason = "each pin enters its own domain's two-stage reset synchroniser, and ring_rst_n also the ring master's two-stage copy on the core clock"
 
 [[crossing]]
 scheme = "other"
@@ -99,10 +99,18 @@ scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 clears the TAP without TCK; TMS is held high as TRST rises, which keeps every TAP flop in its reset state"
 
+# Chain ends outside scan mode
+[[crossing]]
+scheme = "other"
+from = ["u_ring_master.*", "u_tap.*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "the tester samples scan_out only in shift mode, on the scan clock; in the other modes it shows the last flop of a chain and nothing samples it"
+
 # Ring and core, TAP and core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_master.cfg_req", "u_ring_master.cfg_seen", "u_ring_master.snap_req", "u_ring_master.snap_seen", "u_row_steer.retire_busy", "u_row_steer.skip_mismatch", "g_link*.u_retry.link_mismatch", "u_tap.bist_select", "u_tap.bist_start", "u_mbist.bist_done", "u_mbist.sweeping", "u_mbist.draining"]
+from = ["u_ring_master.cfg_req", "u_ring_master.cfg_seen", "u_ring_master.snap_req", "u_ring_master.snap_seen", "u_row_steer.retire_busy", "u_row_steer.skip_mismatch", "g_link*.u_retry.link_mismatch", "u_tap.bist_select", "u_tap.bist_start", "u_mbist.bist_done", "u_mbist.bist_running"]
 reason = "toggles, handshake flags and status levels, each into a two-stage synchroniser of the other domain"
 
 [[crossing]]

@@ -46,6 +46,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/irl_tile_fast.lib \
                         $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_64x64.lib
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
+# Repair slew with room for routed parasitics (698 pins over 320 ps on the
+# first routed top, which skipped repair after global routing)
+export SLEW_MARGIN = 15
 
 # Floorplan
 # Die, core, pins, macros and strap sizes come from scripts/floorplan/edge.py.
@@ -84,10 +87,9 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/edge_post_cts.tcl
 export IRL_FLOW_SDC = $(WORK_HOME)/flow.sdc
 
 # Routing
-# Repair after global routing is skipped at the top. Its hold repair spent
-# over 20 minutes on capture-mode paths between clock domains whose trees
-# differ by about 600 ps, which the trees' balance must fix, not buffers.
+# Repair runs again on global-route parasitics. The domains' trees are
+# balanced in test mode after the build, so hold repair no longer meets
+# capture paths between trees 600 ps apart.
 export SKIP_REPORT_METRICS = 1
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hooks/edge_post_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/hooks/edge_final_report.tcl

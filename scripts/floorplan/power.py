@@ -100,8 +100,8 @@ def m7_drop_mv(density, m7_pitch, m7_width, m8_pitch, m6_pitch):
 
 
 def size_edge_grid(die_width, die_height, density, tile_density, vdd, budget_pct,
-                   bump_pitch=50.0, pad=16.0, mesh_share=0.7):
-    """Least M8 and M9 metal whose drop, with the M7 feed of the tiles, fits the budget."""
+                   bump_pitch=50.0, pad=16.0):
+    """M8 and M9 mesh of least drop, with the M7 feed of the tiles."""
     budget_mv = vdd * budget_pct * 10.0
     bumps = checkerboard(die_width, die_height, bump_pitch)
     feeds = [(x, y) for net, x, y in bumps if net == "VDD"]
@@ -119,14 +119,9 @@ def size_edge_grid(die_width, die_height, density, tile_density, vdd, budget_pct
             feed = m7_drop_mv(tile_density / vdd, m7_pitch, m7_width, pitch, 5.4)
             trials.append({"pitch": pitch, "width": width, "mesh_mv": mesh, "m7_mv": feed,
                            "metal": width / pitch})
-    trials.sort(key=lambda trial: trial["metal"])
-    chosen = None
-    for trial in trials:
-        if trial["mesh_mv"] + trial["m7_mv"] <= mesh_share * budget_mv:
-            chosen = trial
-            break
-    if chosen is None:
-        chosen = min(trials, key=lambda trial: trial["mesh_mv"] + trial["m7_mv"])
+    # M8 and M9 carry no signals, so the mesh takes the least drop on offer.
+    # The estimate read a third of the first routed top's drop.
+    chosen = min(trials, key=lambda trial: trial["mesh_mv"] + trial["m7_mv"])
     return {"m8_m9_pitch": chosen["pitch"], "m8_m9_width": chosen["width"],
             "m7_pitch": m7_pitch, "m7_width": m7_width, "mesh_mv": chosen["mesh_mv"],
             "m7_mv": chosen["m7_mv"], "budget_mv": budget_mv, "bumps": bumps,
