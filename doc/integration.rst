@@ -11,8 +11,8 @@ The block sits with its south edge on the reticle seam. The block on the far
 side of the seam is the same layout turned by 180 degrees, so its tile
 ``7 - t`` faces your tile ``t``, and its seam port ``seam_rx_track[i]`` of that
 tile lies exactly opposite your ``seam_tx_track[i]``. Each top seam port is on
-the die edge over its tile pin; the stitched wires run straight across the
-scribe.
+the die edge below its tile pin, which stands 1.08 um inside the edge; the
+stitched wires run straight across the scribe.
 
 The fabric rows leave on the north edge, row ``r`` over tile ``r``; the pins
 over tile 7 carry no row. Ring, host port and TAP pins are on the west edge.

@@ -689,9 +689,11 @@ Floorplan
 
 The tile is 140.1 x 93.4 um (3:2), seam pins on the south edge with transmit
 in the west half and receive mirrored in the east, frame pins on the north
-edge, ring in on the west and out on the east. The top is 1153.2 x 169.6 um.
-The eight tiles stand on the south edge 4.0 um apart, symmetric about the
-centre line, and each seam port lies exactly on its tile pin. The memories
+edge, ring in on the west and out on the east. The top is 1153.2 x 170.6 um.
+The eight tiles stand in a row 1.08 um (four rows) above the south edge,
+4.0 um apart and symmetric about the centre line. Each seam port lies on the
+die edge exactly below its tile pin and reaches it by a straight M5 wire, so
+that every seam net is extracted. The memories
 stand in mirrored pairs 5 um above their tile with their pin edges facing
 10 um channels. The band above the tiles is 75 um, set by routing rather
 than cell area: the row steering crosses a tile pitch at every column
@@ -707,3 +709,11 @@ the peak workload, because the drop is linear in current. The tile takes 0.4%
 of it and the top 2.0%. The peak workload has every row carrying random flits
 both ways, every retry buffer writing, and the spare link carrying filler.
 Each memory counts 3 mW.
+
+The tile's grid has M1 and M2 rails, M5 straps every 5.4 um and M6 straps
+with its power pins. The top's own cells have M5 straps every 2.7 um and M6
+every 5.4 um, M7 straps of 0.544 um every 5.4 um, which also reach the tiles'
+M6 pins, and a mesh of 2 um M8 and M9 straps every 6 um under the bumps.
+Sign-off feeds the mesh at nine points under each bump's pad. The first
+routed top, with M5 every 5.4 um and the mesh every 10 um, dropped up to
+4.5%, about twice its share.

@@ -68,3 +68,94 @@ by 178 ps after repair. Repair after global routing spent over 20 minutes on
 such paths without converging, so it is skipped at the top (global routing
 had no overflow, 23.5% of the resources used). Balancing the domains' trees
 in test mode is open.
+
+Second pass
+-----------
+
+Run ``flow/irl_edge`` second pass (commit 6292fb6 RTL, the floorplan with
+the tiles 1.08 um off the seam edge) changed three things after the build,
+all in ``edge_post_cts.tcl``:
+
+- Each memory is clocked by a copy of its write registers' leaf buffer,
+  driven from the leaf's own input net (32 buffers for 64 clock pins).
+- Each tile's clock pin is aligned to its targets at both corners, with a
+  string of BUFx4 sized from its first buffer. The pins end 9 to 31 ps from
+  their targets, one BUFx4 being the step.
+- A string of buffers on the TAP's and the ring's test clock inputs delays
+  those domains in shift and capture only.
+
+.. code-block:: text
+
+   Test clock of tck: registers at 226.6 ps before, 451.4 ps after, core at 545.6 ps (fast), 19 buffers
+   Test clock of ring_clk: registers at 409.8 ps before, 529.4 ps after, core at 545.6 ps (fast), 10 buffers
+
+The strings are sized from their first buffer, whose delay is larger than
+that of the later ones, so the TAP ended 94 ps short of the core.
+
+Without the late memory write registers, which had pulled the mean arrival
+of the first pass up to 883 ps, the mean fell below the fabric registers on
+the north edge. The fabric inputs count from the mean, so all of them missed
+hold by about 128 ps, and repair put in 8,641 hold buffers (334 in the first
+pass):
+
+.. code-block:: text
+
+   worst slack max -105.80      (after the tree)
+   worst slack min -222.72
+   [INFO RSZ-0032] Inserted 8641 hold buffers.
+   worst slack max -67.11       (after repair)
+   worst slack min -54.81
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top tree
+     - Setup after repair (ps)
+     - Hold after repair (ps)
+     - Hold buffers
+   * - first pass, memories on their own write registers' leaf
+     - -69.5
+     - -177.9
+     - 334
+   * - second pass, memory leaf copies, test-mode strings
+     - -67.1
+     - -54.8
+     - 8,641
+
+Global routing had no overflow (23.7% of resources). Repair on its
+parasitics added 1,007 buffers for slew and ended with setup at -176.1 ps on
+``g_link[1].u_tile/seam_rx_track[99]``, a seam net that the resizer may not
+touch, and 5,809 endpoints short.
+
+Leaf balancing trials
+---------------------
+
+The core's leaves span 748 to 901 ps at the slow corner. Two trials on
+copies of the placement (variants ``skew`` and ``skew2``, not continued)
+put a string of BUFx4 at the input of each early leaf buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Target
+     - Leaves after (ps)
+     - Buffers
+     - Result
+   * - ``skew``
+     - 90th percentile, 858.9 ps
+     - 834.1 to 897.2
+     - 1,610
+     - legalizing the stacked strings afterwards moved the fabric registers
+       to 957 ps; setup -161 ps and hold -218 ps before repair
+   * - ``skew2``
+     - 98th percentile, 887.2 ps, legalized at every step
+     - 869.3 to 994.9
+     - 2,422
+     - overshoot, stopped before repair
+
+Strings of small buffers stacked at one point spread out when legalized,
+and their delay then differs from the estimate. What is left for the next
+pass is a tree balanced within the 30 ps that port registers allow, either
+from the tree builder's own settings or with one delay cell a leaf placed
+beside the leaf buffer.

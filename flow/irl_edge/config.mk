@@ -87,9 +87,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/edge_post_cts.tcl
 export IRL_FLOW_SDC = $(WORK_HOME)/flow.sdc
 
 # Routing
-# Repair runs again on global-route parasitics. The domains' trees are
-# balanced in test mode after the build, so hold repair no longer meets
-# capture paths between trees 600 ps apart.
+# Only slew and load are repaired on global-route parasitics
 export SKIP_REPORT_METRICS = 1
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hooks/edge_post_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/hooks/edge_final_report.tcl
