@@ -25,6 +25,8 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
 TILE_RESULTS := $(call results,irl_tile)
 EDGE_RESULTS := $(call results,irl_edge)
+# The routed tile after its ECO, which the top and the hand-off take
+TILE_ECO_RESULTS := $(FLOW_BUILD)/irl_tile/results/asap7/irl_tile/eco
 TILE_PLACED_ODB := $(TILE_RESULTS)/3_place.odb
 EDGE_SYNTH_V := $(EDGE_RESULTS)/1_2_yosys.v
 
@@ -39,7 +41,7 @@ endef
 $(eval $(call sdc_loader,irl_tile))
 $(eval $(call sdc_loader,irl_edge))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-final tile-views tile-abstract tile-timing tile-check tile-image
+.PHONY: tile-synth tile-floorplan tile-place tile-final tile-eco tile-views tile-abstract tile-timing tile-check tile-image
 .PHONY: edge-synth edge-floorplan edge-bumps edge-place edge-final edge-timing edge-check edge-image
 .PHONY: flow-ci check-floorplan flow-place FORCE
 FORCE:
@@ -68,6 +70,24 @@ tile-place: tile-floorplan
 tile-final: tile-place
 	$(call orfs,irl_tile) finish
 
+# ECO on the routed tile, as variant eco beside base
+#
+# It reads the base variant's routed results and extracted parasitics (one
+# set of RC rules serves both corners), and leaves the base variant as it is.
+TILE_ECO_HOME ?= $(FLOW_BUILD)/irl_tile
+tile_eco = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/irl_tile/config.mk \
+	WORK_HOME=$(TILE_ECO_HOME) FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES) \
+	'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+
+tile-eco: tile-final
+	$(tile_eco) RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/tile_eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_BASE=$(TILE_ECO_HOME)/results/asap7/irl_tile/base \
+		ECO_SLOW_SPEF=$(TILE_ECO_HOME)/results/asap7/irl_tile/base/6_final.spef \
+		ECO_FAST_SPEF=$(TILE_ECO_HOME)/results/asap7/irl_tile/base/6_final.spef \
+		ECO_CONSTRAINTS=$(FLOW_PROJECT)/constraints/irl_tile run
+	$(tile_eco) do-6_report do-gds
+
 # Views of the placed tile, one corner a session so that each keeps its own
 # clock-to-output
 tile-abstract: tile-place
@@ -78,10 +98,12 @@ tile-abstract: tile-place
 		$(call orfs,irl_tile) CORNERS=typ do-generate_abstract; \
 	fi
 
-# Views of the routed tile for the top, one corner a session
-tile-views: tile-final
+# Views of the routed tile after its ECO, for the top, one corner a session.
+# They are written beside the placed tile's views, where the top reads them.
+tile-views: tile-eco
 	for corner in slow fast typ; do \
 		$(call orfs,irl_tile) CORNERS=$$corner RUN_SCRIPT=$(FLOW_PROJECT)/flow/views.tcl \
+			VIEW_DB=$(TILE_ECO_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
 			RUN_LOG_NAME_STEM=6_views_$$corner run || exit 1; \
 	done
 
@@ -101,13 +123,15 @@ tile-image:
 
 # Top, on the placed tile's views unless make is given TILE_VIEWS_TARGET=tile-views
 TILE_VIEWS_TARGET ?= tile-abstract
+EDGE_TILE_GDS = $(if $(filter tile-views,$(TILE_VIEWS_TARGET)),$(TILE_ECO_RESULTS),$(TILE_RESULTS))/6_final.gds
+orfs_edge = $(call orfs,irl_edge) TILE_GDS=$(EDGE_TILE_GDS)
 edge-synth: $(TILE_VIEWS_TARGET) $(FLOW_BUILD)/irl_edge/flow.sdc
-	$(call orfs,irl_edge) synth
+	$(orfs_edge) synth
 
 edge-floorplan: edge-synth
 	$(FLOW_PYTHON) $(FLOW_PROJECT)/scripts/floorplan/edge.py \
 		--odb $(EDGE_RESULTS)/1_synth.odb --out $(FLOW_BUILD)/irl_edge/floorplan
-	$(call orfs,irl_edge) floorplan
+	$(orfs_edge) floorplan
 
 # Sign-off feed points under the bumps, committed as signoff/irl_edge.bumps.toml
 edge-bumps:
@@ -116,14 +140,14 @@ edge-bumps:
 		--out $(FLOW_PROJECT)/signoff/irl_edge.bumps.toml
 
 edge-place: edge-floorplan
-	$(call orfs,irl_edge) place
+	$(orfs_edge) place
 
 # Clock tree, routing, fill and GDS
 edge-final: edge-place
-	$(call orfs,irl_edge) finish
+	$(orfs_edge) finish
 
 edge-timing:
-	$(call orfs,irl_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \
+	$(orfs_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \
 		RUN_LOG_NAME_STEM=3_placed_timing run
 
 edge-image:

@@ -69,3 +69,49 @@ over about 400 ps. The next pass names the alignment buffers apart (done in
 the hook), sets the tiles a short gap from the die edge so that seam nets
 get a wire, buffers the memory clock pins off the register leaves and
 balances the top's tree before repair.
+
+Whole sign-off of the first routed top
+--------------------------------------
+
+A second ``signoff run signoff/irl_edge.toml``, every check, read the same
+layout with the alignment buffers renamed apart from their nets in a copy of
+the database (a one-off rename; the hook names them apart since). It took
+2 h 45 min on four threads and ended in SIGNOFF FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, placement, grid, bench, coverage, macros, LVS,
+       corners, routing, mutants, goals
+     - pass (mutants 90% and 85%)
+   * - DRC
+     - pass, 0 violations
+   * - rtl, structure, equiv, power, final gate-level simulation
+     - pass; they failed only on the pending rows written for the netlist
+       fault, which no longer applies
+   * - power
+     - 358.1 mW at the workload, of which the tiles' and memories' views
+       give 289.3 mW
+   * - IR drop
+     - 4.52% on VDD (31.7 mV) and 4.01% on VSS, against 2.0%; 10 to 14 mV in
+       the quietest rows and over 20 mV beside the memories
+   * - crossings
+     - open: ``bist_running`` into the TAP was unlisted, two listed names no
+       longer cross, and chain ends of the ring and TAP domains reach
+       ``scan_out`` in functional mode
+   * - slack
+     - open: setup -483 ps (``scan_out``) and -279 ps (registers) at the slow
+       corner, hold -201 ps (shift and capture, fast)
+   * - clocks, sdc, constrained, exceptions
+     - error: the constraint audit had not finished after 60 minutes at
+       func/SS; it times each of the 8,421 ports apart and had reached 5,765
+   * - levels
+     - fail: no run of the tile has judged the tile's GDS as this run read it
+   * - record
+     - error: ``runs/signoff.csv`` has no row for the top
+
+The configuration now gives the top ``patience = 3``, the crossing list
+names ``bist_running`` and the chain ends, and the second pass carries the
+grid and floorplan changes (``edge_clock_tree.rst``).

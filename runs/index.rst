@@ -1,6 +1,18 @@
 Runs
 ====
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6292fb6, the fix of review finding R17. The
+top's second pass is built from it; the tile's RTL has not changed since
+commit 8455cb1, and both passes of the tile are built from that RTL. A later
+change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, and is recorded here with it.
+
+Run table
+---------
+
 Every row is one run of the flow, named by its work folder under ``build/``.
 Timing is setup at the slow corner with 5% OCV and 30 ps uncertainty; hold
 is at the fast corner. Figures of routed runs come from ``signoff run``;

@@ -2,6 +2,9 @@
 
 include = ["signoff/irl_edge.limits.toml", "signoff/irl_edge.bumps.toml"]
 design = "design.json"
+# The constraint audit times every port on its own, 8,421 of them, and ran
+# past its 60 minutes on the first routed top
+patience = 3
 
 [files]
 synth = "build/flow/irl_edge/results/asap7/irl_edge/base/1_2_yosys.v"
@@ -29,7 +32,7 @@ sdc = ["constraints/irl_edge/mbist.sdc"]
 [[macro]]
 name = "irl_tile"
 lef = "build/flow/irl_tile/results/asap7/irl_tile/base/irl_tile.lef"
-gds = "build/flow/irl_tile/results/asap7/irl_tile/base/6_final.gds"
+gds = "build/flow/irl_tile/results/asap7/irl_tile/eco/6_final.gds"
 lib = { slow = "build/flow/irl_tile/results/asap7/irl_tile/base/irl_tile_slow.lib", typical = "build/flow/irl_tile/results/asap7/irl_tile/base/irl_tile_typ.lib", fast = "build/flow/irl_tile/results/asap7/irl_tile/base/irl_tile_fast.lib" }
 
 # Retry memories

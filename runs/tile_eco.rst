@@ -1,0 +1,50 @@
+Tile ECO
+========
+
+The second pass of the tile (``flow/irl_tile``, variant ``base``) missed
+three sign-off items by small margins: setup -1.4 ps on one seam input at
+the slow corner, hold -1.7 ps on seven seam inputs at the fast corner in
+shift and capture, and no buffer between the four chain-closing lockup
+latches and ``scan_out``. ``flow/hooks/tile_eco.tcl`` mends them on the
+routed database, as variant ``eco`` (``make tile-eco``):
+
+- a BUFx2 between each lockup latch and its ``scan_out`` port;
+- on the seam inputs whose setup at the slow corner is under 5 ps, the
+  slowest HB delay cell is stepped down one size while hold stays;
+- on the seam inputs whose functional hold at the fast corner is under 8 ps,
+  an HB1xp67 goes in front of the seam flop while setup stays. Shift and
+  capture count the seam inputs from the mean of every register on the scan
+  clock, which lies about 5 ps ahead of the core registers' mean, so the
+  8 ps carry those 5 ps.
+
+Only the new cells move in legalization, and only the nets that changed are
+routed again.
+
+.. code-block:: text
+
+   ECO: seam_rx_track[39] hold3102 to HB3xp67, setup 0.3 to 30.1 ps, hold 22.6 to 10.8 ps
+   ECO: seam_rx_track[13] delay cell seam_hold_13_0, setup 48.1 to 19.1 ps, hold 2.5 to 14.0 ps
+   ECO: 5 delay cells stepped down, 24 delay cells added on the seam inputs
+   ECO: 66 nets to route again
+
+Clock buffers moved for IR drop
+-------------------------------
+
+The tile's drop (0.556% against 0.4%) peaks where BUFx24 clock buffers
+abut, about 55 cell pins above 2.5 mV. A first version of the ECO also moved
+each strong clock buffer onto the nearest M5 strap pair and apart from the
+others: of 895 such cells, 295 already stood well, 376 moved and 224 found
+no free spot, among them the buffers of the worst spot. Routing the 515
+changed nets again stopped in the router's second pass each time on a pin
+of an untouched cell with no access point (DRT-1231), after 16 minutes of
+first pass, on a different pin each try:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4007.
+   [INFO DRT-0199]   Number of violations = 372.
+   [ERROR DRT-1231] Pin u_regs.g_deskew_word\[15\].word\[25\]$_DFF_P_/SI does not have access point
+
+That part was dropped. The tile's drop stays open; denser M5 straps, which
+move the tile's M5 pins and so need the top's floorplan again, are the fix
+that remains.
