@@ -19,24 +19,25 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-**Not signed off.** Both levels have been through a first full pass. The
-tile is routed to GDS and its whole `signoff run` ends in SIGNOFF OPEN: 24
-checks pass and the three that fail are listed in `signoff/pending`. The top is routed to GDS with 0 router
-violations; its first sign-off (without DRC) passes LVS and routing and
-misses timing, slew and parasitics, and several checks could not read its
-netlist (`runs/edge_routed.rst`). Figures name the run that made them; runs are
-listed in `runs/index.rst`. The RTL is not frozen.
+**Not signed off.** Both levels have been routed to GDS and through a whole
+`signoff run`. The tile's run ends in SIGNOFF OPEN with three small misses
+(`signoff/pending`), and an ECO on its routed layout that mends two of them
+is in `flow/hooks/tile_eco.tcl`. The first routed top is DRC and LVS clean
+but misses timing, slew and IR drop; its second pass, with a new floorplan,
+grid and clock-tree steps, is recorded in `runs/`. Figures name the run that
+made them; runs are listed in `runs/index.rst`. The RTL is frozen at commit
+6292fb6 (`runs/index.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Payload rate each way | at least 1970 Gb/s | 1971.4 Gb/s | `signoff run signoff/irl_tile.toml`, `test=workload` |
 | Fabric pin to seam pin | at most 7 cycles | 5 | same run |
 | Seam pin to fabric pin | at most 7 cycles | 6 | same run |
-| Bench runs | pass | 11 of 11 on RTL and, at the tile, on the synthesized and final netlists | tile sign-off, second pass |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; tile 26 of 30 and 17 of 20 | `signoff --only mutants`, commit 70882c8 |
-| Coverage, lines and branches | 90% | top 99.4% and 98.6%; tile 100% and 98.6% | same |
+| Bench runs | pass | 11 of 11 on RTL and on the synthesized and final netlists | tile and top sign-off, first routed top |
+| Mutants caught | 26 of 30, 14 of 20 | top 90% and 85%; tile 26 of 30 and 17 of 20 | whole sign-off of the first routed top; tile sign-off, second pass |
+| Coverage, lines and branches | 90% | top 99.4% and 98.6%; tile 100% and 98.6% | `signoff --only coverage`, commit 70882c8 |
 | Tile cells | 25,000 planned (ceiling 50,000) | 40,444 at synthesis, 50,579 placed | `flow/irl_tile` |
-| Top cells of its own | 18,000 planned (ceiling 36,000, synthesis up to 1.5 times) | 46,142 at synthesis | `flow/irl_edge` synthesis |
+| Top cells of its own | 18,000 planned (ceiling 36,000, synthesis up to 1.5 times) | 48,758 at synthesis | `flow/irl_edge` second pass |
 | Tile outline | 3:2 | 140.1 x 93.4 um (1.500) | floorplan check |
 | Tile utilization | 52% | 51.7% sized at synthesis with scan; 63.3% routed | floorplan check; tile sign-off |
 | Tile SLVT | at most 25% | 5.4% of 50,560 cells, routed | `scripts/checks/slvt.py` on the second pass |
@@ -44,13 +45,15 @@ listed in `runs/index.rst`. The RTL is not frozen.
 | Tile hold, fast corner | 0 ps or better | -1.7 ps on seven seam inputs in shift and capture; func passes | same |
 | Tile IR drop | 0.4% of the 3% share | 0.556% (3.89 mV) at 20.4 mW | same (open) |
 | Tile DRC, LVS, equivalence | clean | pass | same |
+| Top DRC, LVS, equivalence | clean | pass | whole sign-off of the first routed top |
+| Top IR drop | 2.0% of the 3% share | 4.52% (31.7 mV) at 358.1 mW | same |
 | Top placed setup | WNS at least -45 ps | -26.5 ps, TNS -273.9 ps | `flow/irl_edge`, commit a133f45 RTL |
-| Top global route | no overflow | 0 overflow, 23.5% of resources | same, after the tree |
-| Top after the tree | 0 ps | setup -69.5 ps, hold -177.9 ps (capture-mode crossings) | same |
-| Top routed, sign-off | 0 ps | setup -279 ps, hold -132 ps; 0 router violations, LVS passes | `flow/irl_edge` routed, `signoff run` without drc |
+| Top global route | no overflow | 0 overflow, 23.7% of resources | `flow/irl_edge` second pass |
+| Top after the tree | 0 ps | first pass setup -69.5 ps, hold -177.9 ps; second pass setup -67.1 ps, hold -54.8 ps with 8,641 hold buffers | `runs/edge_clock_tree.rst` |
+| Top routed, sign-off | 0 ps | setup -279 ps (registers), hold -201 ps (shift and capture) | whole sign-off of the first routed top |
 | Scan | 32 chains within 2% | tile 4 x 2,799 with 8 lockups (`scripts/checks/scan_chains.py` passes on the routed tile); top segments 397 or 398 | stitch reports |
-| BIST in netlist simulation | all 32 pass, a fault reported | pass on the synthesized top and the final tile | `tests/netlist/netlist_sim.py bist` |
-| Four-state reset | no unknown control output | fails on netlists (R17) | `tests/netlist/netlist_sim.py fourstate` |
+| BIST in netlist simulation | all 32 pass, a fault reported | pass on the synthesized top (frozen RTL) and the final tile | `tests/netlist/netlist_sim.py bist` |
+| Four-state reset | no unknown control output | pass on the synthesized top (frozen RTL) and the final tile | `tests/netlist/netlist_sim.py fourstate` |
 
 ## Using it
 
@@ -88,33 +91,31 @@ Make `build/` a link to a cache folder before long runs, for example
 
 ## Open items
 
+- Top clock tree: the core's registers spread over about 150 ps, so port
+  registers do not sit at the mean that port budgets count from. In the
+  second pass the fabric registers arrived 130 ps after the mean and hold
+  repair added 8,641 buffers. A tree balanced to within 30 ps is the next
+  step; two trials with buffer strings at the leaves are recorded in
+  `runs/edge_clock_tree.rst`. The tile clock pins are aligned to 9 to 31 ps,
+  one buffer being the step.
+- Top IR drop: 4.52% against 2.0% on the first routed top. The second pass
+  has M5 straps every 2.7 um and an M8/M9 mesh every 6 um; its sign-off
+  figure is in `runs/`.
+- Top constraint audit: it times each of the 8,421 ports apart and ran past
+  60 minutes on the first routed top, so the checks clocks, sdc,
+  constrained and exceptions have no figure at the top yet. The top's
+  configuration now has `patience = 3`.
 - Tile: one seam input misses setup by 1.4 ps at the slow corner and seven
-  miss hold by up to 1.7 ps at the fast corner in shift and capture. The
-  seam inputs have a window of a few picoseconds between the two, and an
-  ECO on the routed tile is the next step.
-- Tile: the four chain-closing lockup latches of the routed tile drive
-  `scan_out` with no buffer. The stitcher now adds one at each port; the
-  next pass of the tile will carry it.
-- Tile IR drop is 0.556% against its 0.4% share; the drop peaks at the clock
-  buffers. M5 straps every 2.7 um instead of 5.4 um would meet it, but move
-  the tile's M5 pins and so the top's seam pins, so both levels must be run
-  again.
-- Top: the clock tree spans 1.15 mm with registers arriving between about
-  740 and 1130 ps, so the top misses setup and hold after the tree, and in
-  capture mode the TAP's and the core's trees differ by almost 700 ps. The
-  domains' trees must be balanced in test mode
-  (`runs/edge_clock_tree.rst`).
-- Top: the first routed layout misses timing, slew and parasitics, and its
-  exported netlist has an alignment buffer and a net of one name, so RTL,
-  equivalence, power, IR drop and final-netlist simulation could not run
-  (`signoff/pending`). Flat timing, the scan shift simulation, the four-state
-  and BIST runs on the top's final netlist and the total IR drop wait for
-  the next pass.
-- Review finding R17 (high): from power-up with every reset at its minimum,
-  the core domain takes an unknown ring request, and the four-state netlist
-  simulation fails. Holding `core_rst_n` for 40 core cycles clears it; the RTL
-  fix is open.
-- The top's own cells (46,142 at synthesis) are two and a half times the
+  miss hold by up to 1.7 ps at the fast corner in shift and capture, and the
+  four `scan_out` ports have no buffer. The ECO in `flow/hooks/tile_eco.tcl`
+  mends both (`runs/tile_eco.rst`).
+- Tile IR drop is 0.556% against its 0.4% share, peaking where clock buffers
+  abut. Moving them by ECO did not route; denser M5 straps would meet it but
+  move the tile's M5 pins and so need the top's floorplan again.
+- Flat timing, the scan shift simulation and the four-state and BIST runs on
+  the top's final netlist, and the total IR drop, have not been run on a
+  final top of the frozen RTL.
+- The top's own cells (48,758 at synthesis) are two and a half times the
   planned 18,000, within the ceiling that the limits allow at synthesis.
 - `SPARES` stays at 16; the planned sizes are corrected in the specification.
 - No `tool:` item: no fault of the `signoff` command was found.
