@@ -64,11 +64,11 @@ HANDOFF := build/handoff
 
 handoff:
 	mkdir -p $(HANDOFF)/irl_tile $(HANDOFF)/irl_edge
-	cp $(TILE_ECO_RESULTS)/6_final.gds $(HANDOFF)/irl_tile/irl_tile.gds
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/irl_tile/irl_tile.gds
 	cp $(TILE_RESULTS)/irl_tile.lef $(TILE_RESULTS)/irl_tile_slow.lib $(TILE_RESULTS)/irl_tile_fast.lib \
 		$(TILE_RESULTS)/irl_tile_typ.lib $(HANDOFF)/irl_tile/
-	cp $(TILE_ECO_RESULTS)/6_final.v $(HANDOFF)/irl_tile/irl_tile.v
-	cp $(TILE_ECO_RESULTS)/6_final.spef $(HANDOFF)/irl_tile/irl_tile.spef
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/irl_tile/irl_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/irl_tile/irl_tile.spef
 	cp $(EDGE_RESULTS)/6_final.gds $(HANDOFF)/irl_edge/irl_edge.gds
 	cp $(EDGE_RESULTS)/6_final.v $(HANDOFF)/irl_edge/irl_edge.v
 	cp $(EDGE_RESULTS)/6_final.spef $(HANDOFF)/irl_edge/irl_edge.spef
@@ -77,11 +77,11 @@ handoff:
 		mkdir -p $(HANDOFF)/$$level/constraints; \
 		cp constraints/$$level/*.sdc constraints/$$level/*.tcl $(HANDOFF)/$$level/constraints/; \
 	done
-	$(PYTHON) scripts/scan/write_chains.py --db $(TILE_ECO_RESULTS)/6_final.odb --out $(HANDOFF)/irl_tile/scan_chains.json
+	$(PYTHON) scripts/scan/write_chains.py --db $(TILE_RESULTS)/6_final.odb --out $(HANDOFF)/irl_tile/scan_chains.json
 	$(PYTHON) scripts/scan/write_chains.py --db $(EDGE_RESULTS)/6_final.odb \
 		--tile-chains $(HANDOFF)/irl_tile/scan_chains.json --out $(HANDOFF)/irl_edge/scan_chains.json
 
-TILE_FINAL_ODB := $(TILE_ECO_RESULTS)/6_final.odb
+TILE_FINAL_ODB := $(TILE_RESULTS)/6_final.odb
 EDGE_FINAL_ODB := $(EDGE_RESULTS)/6_final.odb
 
 # Hold both final layouts and their sign-off runs to the targets that signoff does not measure
@@ -103,9 +103,9 @@ test-checks:
 netlist-sims:
 	@status=0; \
 	$(PYTHON) tests/netlist/netlist_sim.py fourstate --netlist $(EDGE_RESULTS)/6_final.v \
-		--netlist $(TILE_ECO_RESULTS)/6_final.v --work build/netlist_sim/fourstate_final || status=1; \
+		--netlist $(TILE_RESULTS)/6_final.v --work build/netlist_sim/fourstate_final || status=1; \
 	$(PYTHON) tests/netlist/netlist_sim.py bist --netlist $(EDGE_RESULTS)/6_final.v \
-		--netlist $(TILE_ECO_RESULTS)/6_final.v --work build/netlist_sim/bist_final || status=1; \
+		--netlist $(TILE_RESULTS)/6_final.v --work build/netlist_sim/bist_final || status=1; \
 	exit $$status
 
 # Time both levels flat in every mode and corner, from the sign-off runs'

@@ -25,8 +25,6 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
 TILE_RESULTS := $(call results,irl_tile)
 EDGE_RESULTS := $(call results,irl_edge)
-# The routed tile after its ECO, which the top and the hand-off take
-TILE_ECO_RESULTS := $(FLOW_BUILD)/irl_tile/results/asap7/irl_tile/eco
 TILE_PLACED_ODB := $(TILE_RESULTS)/3_place.odb
 EDGE_SYNTH_V := $(EDGE_RESULTS)/1_2_yosys.v
 
@@ -74,6 +72,8 @@ tile-final: tile-place
 #
 # It reads the base variant's routed results and extracted parasitics (one
 # set of RC rules serves both corners), and leaves the base variant as it is.
+# Its detailed route stops on pins without access (runs/tile_eco.rst), so
+# the views, the top and sign-off still take the base variant.
 TILE_ECO_HOME ?= $(FLOW_BUILD)/irl_tile
 tile_eco = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/irl_tile/config.mk \
@@ -98,12 +98,10 @@ tile-abstract: tile-place
 		$(call orfs,irl_tile) CORNERS=typ do-generate_abstract; \
 	fi
 
-# Views of the routed tile after its ECO, for the top, one corner a session.
-# They are written beside the placed tile's views, where the top reads them.
-tile-views: tile-eco
+# Views of the routed tile for the top, one corner a session
+tile-views: tile-final
 	for corner in slow fast typ; do \
 		$(call orfs,irl_tile) CORNERS=$$corner RUN_SCRIPT=$(FLOW_PROJECT)/flow/views.tcl \
-			VIEW_DB=$(TILE_ECO_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
 			RUN_LOG_NAME_STEM=6_views_$$corner run || exit 1; \
 	done
 
@@ -123,15 +121,13 @@ tile-image:
 
 # Top, on the placed tile's views unless make is given TILE_VIEWS_TARGET=tile-views
 TILE_VIEWS_TARGET ?= tile-abstract
-EDGE_TILE_GDS = $(if $(filter tile-views,$(TILE_VIEWS_TARGET)),$(TILE_ECO_RESULTS),$(TILE_RESULTS))/6_final.gds
-orfs_edge = $(call orfs,irl_edge) TILE_GDS=$(EDGE_TILE_GDS)
 edge-synth: $(TILE_VIEWS_TARGET) $(FLOW_BUILD)/irl_edge/flow.sdc
-	$(orfs_edge) synth
+	$(call orfs,irl_edge) synth
 
 edge-floorplan: edge-synth
 	$(FLOW_PYTHON) $(FLOW_PROJECT)/scripts/floorplan/edge.py \
 		--odb $(EDGE_RESULTS)/1_synth.odb --out $(FLOW_BUILD)/irl_edge/floorplan
-	$(orfs_edge) floorplan
+	$(call orfs,irl_edge) floorplan
 
 # Sign-off feed points under the bumps, committed as signoff/irl_edge.bumps.toml
 edge-bumps:
@@ -140,14 +136,14 @@ edge-bumps:
 		--out $(FLOW_PROJECT)/signoff/irl_edge.bumps.toml
 
 edge-place: edge-floorplan
-	$(orfs_edge) place
+	$(call orfs,irl_edge) place
 
 # Clock tree, routing, fill and GDS
 edge-final: edge-place
-	$(orfs_edge) finish
+	$(call orfs,irl_edge) finish
 
 edge-timing:
-	$(orfs_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \
+	$(call orfs,irl_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \
 		RUN_LOG_NAME_STEM=3_placed_timing run
 
 edge-image:

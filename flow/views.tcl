@@ -4,20 +4,14 @@
 #
 # VIEW_SOURCE = 4_cts gives early views of the built tree, with placement
 # parasitics, so that the top's tree can start before the tile is routed.
-# VIEW_DB and VIEW_SPEF name a routed tile of another variant, such as the
-# one after its ECO; its views are still written here.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source [expr { [info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final" }]
-if { [info exists ::env(VIEW_DB)] } {
-  read_db $::env(VIEW_DB)
-  read_spef $::env(VIEW_SPEF)
-} elseif { $source eq "6_final" } {
-  read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/$source.odb
+if { $source eq "6_final" } {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
-  read_db $::env(RESULTS_DIR)/$source.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }

@@ -18,7 +18,7 @@ routed database, as variant ``eco`` (``make tile-eco``):
   8 ps carry those 5 ps.
 
 Only the new cells move in legalization, and only the nets that changed are
-routed again.
+routed again. Pin access is found for every pin before routing.
 
 .. code-block:: text
 
@@ -48,3 +48,27 @@ first pass, on a different pin each try:
 That part was dropped. The tile's drop stays open; denser M5 straps, which
 move the tile's M5 pins and so need the top's floorplan again, are the fix
 that remains.
+
+Routing the ECO
+---------------
+
+The ECO without the clock buffer moves changed 66 nets, and its route
+stopped the same way. The router's first two passes cleared the new wires
+to a few hundred markers, and its third pass then found a pin of an
+untouched scan flop without an access point, although ``pin_access`` had
+been run on every pin first:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 437.
+   [INFO DRT-0199]   Number of violations = 355.
+   [ERROR DRT-1231] Pin u_rx_deskew.delay_one\[235\]$_DFF_P_/SI does not have access point
+
+Removing the wire of the pin's net and routing again met the next such pin,
+``u_prbs_check.seen_6[99]`` (SE) first and then ``delay_one[235]`` (SI), in
+each of three runs, at about 25 minutes a try. The ECO is kept as
+``make tile-eco`` but is not part of ``make signoff``: the tile's views, the
+top and sign-off take the base variant, and the seam window and the
+``scan_out`` buffers stay open. A route of the ECO with every wire removed
+and the guides kept, as a full detailed route of the tile (50 minutes), is
+the next try.

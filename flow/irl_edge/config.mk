@@ -23,9 +23,7 @@ TILE_VIEWS ?= $(abspath $(WORK_HOME)/../irl_tile/results/asap7/irl_tile/base)
 MEMORY_VIEWS = $(PLATFORM_DIR)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/irl_tile.lef $(MEMORY_VIEWS)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/irl_tile_slow.lib $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_64x64.lib
-# The routed tile's GDS, after its ECO when make names it
-TILE_GDS ?= $(TILE_VIEWS)/6_final.gds
-export ADDITIONAL_GDS = $(TILE_GDS)
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis

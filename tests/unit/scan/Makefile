@@ -6,9 +6,7 @@ SIMULATOR ?= verilator
 FLOW := $(ROOT)/build/flow
 OUT := $(ROOT)/build/scan
 
-# The final tile is the one after its ECO
-TILE_VARIANT := $(if $(filter 6_final,$(STAGE)),eco,base)
-TILE_DB := $(FLOW)/irl_tile/results/asap7/irl_tile/$(TILE_VARIANT)/$(STAGE).odb
+TILE_DB := $(FLOW)/irl_tile/results/asap7/irl_tile/base/$(STAGE).odb
 EDGE_DB := $(FLOW)/irl_edge/results/asap7/irl_edge/base/$(STAGE).odb
 TILE_CHAINS := $(OUT)/irl_tile/scan_chains.json
 EDGE_CHAINS := $(OUT)/irl_edge/scan_chains.json
