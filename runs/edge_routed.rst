@@ -115,3 +115,55 @@ the database (a one-off rename; the hook names them apart since). It took
 The configuration now gives the top ``patience = 3``, the crossing list
 names ``bist_running`` and the chain ends, and the second pass carries the
 grid and floorplan changes (``edge_clock_tree.rst``).
+
+Second pass
+-----------
+
+Run ``flow/irl_edge`` second pass (commit 6292fb6 RTL) routed the tree of
+``edge_clock_tree.rst`` with slew and load repaired on global-route
+parasitics (1,007 buffers) and no timing repair there. Global routing had no
+overflow; detailed routing went from 26,521 violations to 0 in seven
+passes and 80 minutes (27 GB, eight threads), 1.64 m of wire. At placement
+the second pass met timing with ideal clocks (WNS 0, TNS 0).
+
+Its whole ``signoff run`` (``build/signoff/irl_edge``, started on the
+routed layout; results as they came in):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First routed top
+     - Second pass
+   * - parasitics
+     - 4,620 nets unannotated
+     - every net annotated
+   * - crossings
+     - 3 items open
+     - pass
+   * - electrical, slew at the slow corner
+     - 698 pins over 320 ps
+     - 13 pins, worst 347 ps
+   * - setup, slow corner
+     - -279 ps, 4,375 endpoints
+     - -316.8 ps into a memory's mask pin from its falling-edge write
+       register, 5,720 endpoints
+   * - hold, fast corner
+     - -132 ps
+     - -135.0 ps, memory write registers' scan inputs
+   * - structure, equiv, power, gatesim, bench, LVS, coverage
+     - pass (netlist renamed by hand)
+     - pass
+
+The parasitics and slew are mended, and the R17 RTL passes equivalence and
+the crossing check. Timing is not: the core tree's spread, not the paths,
+sets it (``edge_clock_tree.rst``).
+
+The project's own checks on this layout: SLVT 4.0% of 69,134 cells;
+``scan_chains.py`` passes (32 chains of 3,196 or 3,197 flops, 11 lockups at
+this level, every chain ending clear of a synchroniser); the scan shift
+simulation flushes 3,209 bits through all 32 chains of the final netlists;
+BIST through the TAP passes all 32 memories and reports the injected fault
+in memory 13. The four-state simulation fails: ``scan_out`` is unknown
+after reset in all 1,367 samples, since the chains end on flops that have no
+reset, and the bench checks ``scan_out`` with the control outputs.

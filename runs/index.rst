@@ -141,3 +141,53 @@ the others from the flow. What a run did not reach is marked n/m.
      - 0 (router)
      - n/m
      - `Top to GDS <edge_routed.rst>`_
+   * - ``flow/irl_edge`` commit a133f45, routed, whole sign-off
+     - top
+     - GDS, whole sign-off
+     - -279
+     - -150,500
+     - -201
+     - 0
+     - 0
+     - 10,197.8
+     - `Top to GDS <edge_routed.rst>`_
+   * - ``flow/irl_edge`` second pass (commit 6292fb6 RTL), tree
+     - top
+     - clock tree
+     - -67.1
+     - n/m
+     - -54.8
+     - n/m
+     - n/m
+     - n/m
+     - `Top clock tree <edge_clock_tree.rst>`_
+   * - ``flow/irl_edge`` second pass, global route
+     - top
+     - global route, slew repair
+     - -337.1
+     - n/m
+     - -167.4
+     - 0
+     - n/m
+     - n/m
+     - `Top clock tree <edge_clock_tree.rst>`_
+   * - ``flow/irl_edge`` variants ``skew`` and ``skew2``
+     - top
+     - clock tree trials, stopped
+     - -161 (before repair)
+     - n/m
+     - -217.6 (before repair)
+     - n/m
+     - n/m
+     - n/m
+     - `Top clock tree <edge_clock_tree.rst>`_
+   * - ``tile_eco`` variant ``eco``, three runs
+     - tile
+     - ECO route stopped (DRT-1231)
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - `Tile ECO <tile_eco.rst>`_

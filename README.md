@@ -12,7 +12,9 @@ master, an IEEE 1149.1 TAP and March C- memory BIST.
 
 ![The routed top irl_edge, 1153 by 170 um, tiles along the south edge](runs/pictures/irl_edge_routed.png)
 
-The routed tile (run `flow/irl_tile`, second pass), seam on the south edge.
+The routed tile (run `flow/irl_tile`, second pass) and the routed top (run
+`flow/irl_edge`, second pass), seam on the south edge; the M8 and M9 mesh
+covers the top's band.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings are in `doc/design_review.rst`.
@@ -20,11 +22,13 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Status
 
 **Not signed off.** Both levels have been routed to GDS and through a whole
-`signoff run`. The tile's run ends in SIGNOFF OPEN with three small misses
-(`signoff/pending`), and an ECO on its routed layout that mends two of them
-is in `flow/hooks/tile_eco.tcl`. The first routed top is DRC and LVS clean
-but misses timing, slew and IR drop; its second pass, with a new floorplan,
-grid and clock-tree steps, is recorded in `runs/`. Figures name the run that
+`signoff run`. The tile's run ends in SIGNOFF OPEN with three small misses,
+and an ECO for two of them (`flow/hooks/tile_eco.tcl`) did not route. The
+first routed top is DRC and LVS clean but misses timing, slew and IR drop.
+Its second pass, with the tiles off the seam edge, a denser grid, memory
+clock buffers and test-mode tree balancing, extracts every net, nearly
+meets slew and halves the drop, while its timing is set by the core tree's
+spread. Every miss stands in `signoff/pending`. Figures name the run that
 made them; runs are listed in `runs/index.rst`. The RTL is frozen at commit
 6292fb6 (`runs/index.rst`).
 
@@ -40,20 +44,20 @@ made them; runs are listed in `runs/index.rst`. The RTL is frozen at commit
 | Top cells of its own | 18,000 planned (ceiling 36,000, synthesis up to 1.5 times) | 48,758 at synthesis | `flow/irl_edge` second pass |
 | Tile outline | 3:2 | 140.1 x 93.4 um (1.500) | floorplan check |
 | Tile utilization | 52% | 51.7% sized at synthesis with scan; 63.3% routed | floorplan check; tile sign-off |
-| Tile SLVT | at most 25% | 5.4% of 50,560 cells, routed | `scripts/checks/slvt.py` on the second pass |
+| SLVT | at most 25% at each level | tile 5.4% of 50,560 cells, top 4.0% of 69,134 | `scripts/checks/slvt.py` on the routed layouts |
 | Tile setup, slow corner | 0 ps or better | -1.4 ps on one seam input | tile sign-off, second pass |
 | Tile hold, fast corner | 0 ps or better | -1.7 ps on seven seam inputs in shift and capture; func passes | same |
 | Tile IR drop | 0.4% of the 3% share | 0.556% (3.89 mV) at 20.4 mW | same (open) |
 | Tile DRC, LVS, equivalence | clean | pass | same |
-| Top DRC, LVS, equivalence | clean | pass | whole sign-off of the first routed top |
-| Top IR drop | 2.0% of the 3% share | 4.52% (31.7 mV) at 358.1 mW | same |
-| Top placed setup | WNS at least -45 ps | -26.5 ps, TNS -273.9 ps | `flow/irl_edge`, commit a133f45 RTL |
+| Top DRC, LVS, equivalence | clean | DRC and LVS pass on the first routed top; LVS and equivalence pass on the second pass | whole sign-off of each (the second pass's DRC still running) |
+| Top IR drop | 2.0% of the 3% share | 2.54% (17.8 mV) on VSS, 2.21% on VDD; first routed top 4.52% | sign-off of the second pass (open) |
+| Top placed setup | WNS at least -45 ps | 0 ps, TNS 0 (ideal clocks) | `flow/irl_edge` second pass, `make edge-timing` |
 | Top global route | no overflow | 0 overflow, 23.7% of resources | `flow/irl_edge` second pass |
 | Top after the tree | 0 ps | first pass setup -69.5 ps, hold -177.9 ps; second pass setup -67.1 ps, hold -54.8 ps with 8,641 hold buffers | `runs/edge_clock_tree.rst` |
-| Top routed, sign-off | 0 ps | setup -279 ps (registers), hold -201 ps (shift and capture) | whole sign-off of the first routed top |
-| Scan | 32 chains within 2% | tile 4 x 2,799 with 8 lockups (`scripts/checks/scan_chains.py` passes on the routed tile); top segments 397 or 398 | stitch reports |
-| BIST in netlist simulation | all 32 pass, a fault reported | pass on the synthesized top (frozen RTL) and the final tile | `tests/netlist/netlist_sim.py bist` |
-| Four-state reset | no unknown control output | pass on the synthesized top (frozen RTL) and the final tile | `tests/netlist/netlist_sim.py fourstate` |
+| Top routed, sign-off | 0 ps | setup -316.8 ps, hold -135.0 ps; slew 13 pins over (698 on the first top); every net extracted | sign-off of the second pass |
+| Scan | 32 chains within 2% | 32 chains of 3,196 or 3,197 flops (tile 4 x 2,799), `scan_chains.py` passes; the shift simulation flushes all 32 chains of the final netlists | routed tile, second pass of the top |
+| BIST in netlist simulation | all 32 pass, a fault reported | pass on the final netlists of both levels (frozen RTL) | `tests/netlist/netlist_sim.py bist` |
+| Four-state reset | no unknown control output | pass on the synthesized top; on the final top `scan_out` stays unknown (chain ends without reset), listed in `signoff/pending` | `tests/netlist/netlist_sim.py fourstate` |
 
 ## Using it
 
@@ -98,23 +102,28 @@ Make `build/` a link to a cache folder before long runs, for example
   step; two trials with buffer strings at the leaves are recorded in
   `runs/edge_clock_tree.rst`. The tile clock pins are aligned to 9 to 31 ps,
   one buffer being the step.
-- Top IR drop: 4.52% against 2.0% on the first routed top. The second pass
-  has M5 straps every 2.7 um and an M8/M9 mesh every 6 um; its sign-off
-  figure is in `runs/`.
+- Top IR drop: 2.54% against 2.0% on the second pass (M5 straps every
+  2.7 um, an M8/M9 mesh every 6 um), from 4.52% on the first routed top. The
+  worst drop is now at the memories' supply pins.
 - Top constraint audit: it times each of the 8,421 ports apart and ran past
   60 minutes on the first routed top, so the checks clocks, sdc,
   constrained and exceptions have no figure at the top yet. The top's
   configuration now has `patience = 3`.
+- Top timing: memory write paths (-316.8 ps into a mask pin) and the
+  memory write registers' scan hold (-135 ps) lead the misses.
 - Tile: one seam input misses setup by 1.4 ps at the slow corner and seven
   miss hold by up to 1.7 ps at the fast corner in shift and capture, and the
   four `scan_out` ports have no buffer. The ECO in `flow/hooks/tile_eco.tcl`
-  mends both (`runs/tile_eco.rst`).
+  makes both edits, but its detailed route stops on pins of untouched cells
+  without access points (`runs/tile_eco.rst`), so it is not in
+  `make signoff`.
 - Tile IR drop is 0.556% against its 0.4% share, peaking where clock buffers
   abut. Moving them by ECO did not route; denser M5 straps would meet it but
   move the tile's M5 pins and so need the top's floorplan again.
-- Flat timing, the scan shift simulation and the four-state and BIST runs on
-  the top's final netlist, and the total IR drop, have not been run on a
-  final top of the frozen RTL.
+- The four-state simulation of the top's final netlist fails on `scan_out`,
+  which the chain-end flops leave unknown after reset.
+- Flat timing across both levels and the total IR drop of the second pass
+  need its whole sign-off run, which had not ended when this was written.
 - The top's own cells (48,758 at synthesis) are two and a half times the
   planned 18,000, within the ceiling that the limits allow at synthesis.
 - `SPARES` stays at 16; the planned sizes are corrected in the specification.
