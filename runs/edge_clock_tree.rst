@@ -159,3 +159,21 @@ and their delay then differs from the estimate. What is left for the next
 pass is a tree balanced within the 30 ps that port registers allow, either
 from the tree builder's own settings or with one delay cell a leaf placed
 beside the leaf buffer.
+
+Memory clock copies
+-------------------
+
+Flat timing of the second pass shows where its memory write paths lose:
+
+.. code-block:: text
+
+   872.74 1327.24   clock network delay (propagated)   write_data[26] (launch)
+   1153.64 1608.14  clock network delay (propagated)   write_data[24] (capture)
+   -118.68 1499.46  clock reconvergence pessimism
+
+Two write registers of one memory arrive 280 ps apart. The likely cause,
+not yet traced net by net: each memory's leaf copy stands at the memory's
+clock pin, up to a memory's width from the leaf buffer whose input net it
+shares, so that net runs out to the memory and its leaf buffer switches
+late. In the next pass the copy stands beside the leaf buffer, with its own
+net running to the memory.
