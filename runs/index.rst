@@ -191,3 +191,13 @@ the others from the flow. What a run did not reach is marked n/m.
      - n/m
      - n/m
      - `Tile ECO <tile_eco.rst>`_
+   * - ``flat_timing/pass2``
+     - both
+     - flat timing, every mode (mbist pending)
+     - -317
+     - n/m
+     - -456
+     - n/m
+     - n/m
+     - n/m
+     - `Flat timing <flat_timing.rst>`_

@@ -55,6 +55,7 @@ made them; runs are listed in `runs/index.rst`. The RTL is frozen at commit
 | Top global route | no overflow | 0 overflow, 23.7% of resources | `flow/irl_edge` second pass |
 | Top after the tree | 0 ps | first pass setup -69.5 ps, hold -177.9 ps; second pass setup -67.1 ps, hold -54.8 ps with 8,641 hold buffers | `runs/edge_clock_tree.rst` |
 | Top routed, sign-off | 0 ps | setup -316.8 ps, hold -135.0 ps; slew 13 pins over (698 on the first top); every net extracted | sign-off of the second pass |
+| Flat timing, both levels | 0 ps | func setup -317 ps and hold -135 ps, shift and capture hold -456 ps; across the tile edge setup -246 ps, hold -120 ps | `scripts/timing/flat_timing.py` on the second pass (`runs/flat_timing.rst`) |
 | Scan | 32 chains within 2% | 32 chains of 3,196 or 3,197 flops (tile 4 x 2,799), `scan_chains.py` passes; the shift simulation flushes all 32 chains of the final netlists | routed tile, second pass of the top |
 | BIST in netlist simulation | all 32 pass, a fault reported | pass on the final netlists of both levels (frozen RTL) | `tests/netlist/netlist_sim.py bist` |
 | Four-state reset | no unknown control output | pass on the synthesized top; on the final top `scan_out` stays unknown (chain ends without reset), listed in `signoff/pending` | `tests/netlist/netlist_sim.py fourstate` |
@@ -122,8 +123,10 @@ Make `build/` a link to a cache folder before long runs, for example
   move the tile's M5 pins and so need the top's floorplan again.
 - The four-state simulation of the top's final netlist fails on `scan_out`,
   which the chain-end flops leave unknown after reset.
-- Flat timing across both levels and the total IR drop of the second pass
-  need its whole sign-off run, which had not ended when this was written.
+- Flat timing of the second pass misses in every mode; in shift and capture
+  the tiles' core and ring clock pins, fed by two trees, arrive 505 ps apart
+  (`runs/flat_timing.rst`). The total IR drop check fails, since both
+  levels' drops are open (0.556% and 2.54% add to 3.1% against 2.4%).
 - The top's own cells (48,758 at synthesis) are two and a half times the
   planned 18,000, within the ceiling that the limits allow at synthesis.
 - `SPARES` stays at 16; the planned sizes are corrected in the specification.
