@@ -54,6 +54,12 @@ constraints are the top's modes.
      - 8,193
      - +4,437
      - -120
+   * - mbist, slow and fast
+     - -317 and -50
+     - -87 and -135
+     - 8,437 and 6,189
+     - as func
+     - as func
 
 The worst hold in shift and capture (-456 ps) lies inside a tile, from
 ``u_prbs_check.hold`` on the core clock into the first stage of
@@ -61,8 +67,9 @@ The worst hold in shift and capture (-456 ps) lies inside a tile, from
 carry the scan clock, and at the top they are fed by two trees, the core's
 and the ring's, that reach the tile at different times; the tile's own run
 had both pins switching together. The top must balance the tiles' ring
-clock pins with their core clock pins in test mode. The paths across the tile edge miss by up to 246 ps in setup,
-from the top's row steering into the tiles' transmit CRC, and by up to
-120 ps in hold on the ring, where the top's tree spread sets both
-(``edge_clock_tree.rst``). The mbist sessions were still running when this
-was written.
+clock pins with their core clock pins in test mode.
+
+The paths across the tile edge miss by up to 246 ps in setup, from the
+top's row steering into the tiles' transmit CRC, and by up to 120 ps in
+hold on the ring, where the top's tree spread sets both
+(``edge_clock_tree.rst``). The script ends in FLAT TIMING FAIL.

@@ -193,7 +193,7 @@ the others from the flow. What a run did not reach is marked n/m.
      - `Tile ECO <tile_eco.rst>`_
    * - ``flat_timing/pass2``
      - both
-     - flat timing, every mode (mbist pending)
+     - flat timing, every mode
      - -317
      - n/m
      - -456
