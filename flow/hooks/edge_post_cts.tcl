@@ -459,6 +459,13 @@ foreach corner {slow fast} {
   }
 }
 
+# Feed each tile's clock pins through lines of delay cells
+source [file join [file dirname [info script]] edge_tile_pin_lines.tcl]
+puts "Tile pin lines: [pin_lines_build $::env(EDGE_PIN_LINE_REACH) $::env(EDGE_PIN_LINE_DEPTH)]"
+detailed_placement
+update_timing
+pin_lines_settle 2 placement
+
 # Report the tree as built
 source [file join [file dirname [info script]] edge_clock_report.tcl]
 

@@ -85,6 +85,11 @@ repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
+
+# Tune the tile pin lines on global-route parasitics
+source [file join [file dirname [info script]] edge_tile_pin_lines.tcl]
+puts "Tile pin lines found: [pin_lines_find]"
+pin_lines_settle 2 global_routing
 report_worst_slack -max
 report_worst_slack -min
 
@@ -106,6 +111,26 @@ if { [info exists ::env(EDGE_GRT_REPAIR)] && $::env(EDGE_GRT_REPAIR) eq "timing"
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt \
     -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
   estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  write_db $::env(RESULTS_DIR)/5_1_grt_second.odb
+
+  # Repair again on the second route's parasitics
+  #
+  # In the fourth pass the second global route put setup back from -47 to
+  # -168 ps on the nets that the repair had changed, and left 220 pins over
+  # the slew limit, since slew was repaired only before it. The lines are
+  # tuned, slew and timing repaired once more and the design routed a third
+  # time.
+  pin_lines_settle 1 global_routing
+  repair_design_helper
+  repair_timing_helper -setup -repair_tns 50 -skip_last_gasp
+  repair_timing_helper -hold
+  detailed_placement
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_third.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+  estimate_parasitics -global_routing
+  pin_lines_report
   report_worst_slack -max
   report_worst_slack -min
 }

@@ -85,6 +85,14 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/edge_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/edge_post_cts.tcl
 export IRL_FLOW_SDC = $(WORK_HOME)/flow.sdc
+# Tile clock pin lines (edge_tile_pin_lines.tcl): how far a line's source
+# buffer may stand from its tile's pin (um), how deep in the trunk it may
+# start, and the window of each tile's
+# flops against the top registers' mean arrival at each corner (ps)
+export EDGE_PIN_LINE_REACH = 150
+export EDGE_PIN_LINE_DEPTH = 3
+export EDGE_PIN_WINDOW_SLOW = 35 44
+export EDGE_PIN_WINDOW_FAST = -72 -20
 
 # Routing
 # Slew and load, then timing, are repaired on global-route parasitics
