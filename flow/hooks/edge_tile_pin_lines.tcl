@@ -136,12 +136,11 @@ proc pin_line_tile_latency { lib_files corner pin_name } {
 
 # Build the lines of every tile
 #
-# Each line starts at the shallowest buffer of its tile's trunk that stands
-# within reach of the tile's pin, so that it needs no long wire of its own.
-# A far tile's line would start deeper, where too little of the delay can
-# move between corners: on placement parasitics the end tiles' lines arrived
-# over 100 ps late with a single delay cell. Tiles whose line would start
-# deeper than max_depth stay on their taps.
+# Each line starts at the shallowest trunk buffer within reach of its tile's
+# pin. The end tiles, which the trunk reaches only deep down, stay on their
+# taps: on placement parasitics their lines from high on the trunk arrived
+# over 100 ps late with the fastest delay cells, and lines from deeper moved
+# too little between corners.
 proc pin_lines_build { reach max_depth } {
   lassign [::clock_arrival::measure core_clk] name pins means
   set latency [pin_line_tile_latency $::env(SLOW_LIB_FILES) slow core_clk]

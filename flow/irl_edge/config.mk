@@ -89,8 +89,8 @@ export IRL_FLOW_SDC = $(WORK_HOME)/flow.sdc
 # buffer may stand from its tile's pin (um), how deep in the trunk it may
 # start, and the window of each tile's
 # flops against the top registers' mean arrival at each corner (ps)
-export EDGE_PIN_LINE_REACH = 150
-export EDGE_PIN_LINE_DEPTH = 3
+export EDGE_PIN_LINE_REACH = 300
+export EDGE_PIN_LINE_DEPTH = 2
 export EDGE_PIN_WINDOW_SLOW = 35 44
 export EDGE_PIN_WINDOW_FAST = -72 -20
 
