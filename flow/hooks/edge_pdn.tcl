@@ -14,7 +14,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $::pdn_m5_width -spacing $::pdn_m5_spacing \
   -pitch $::pdn_m5_pitch -offset $::pdn_m5_offset
-add_pdn_stripe -grid core -layer M6 -width $::pdn_m6_width -spacing $::pdn_m6_spacing \
+
+# Widen M6 alongside the M8 mesh
+#
+# M8 is already at its 2.0 um maximum width, yet the fourth routed top lost
+# about 10 mV along it between bump columns. Wider M6 shares that horizontal
+# current. It is drawn only outside the tiles, whose own M6 is untouched.
+add_pdn_stripe -grid core -layer M6 -width 1.056 -spacing $::pdn_m6_spacing \
   -pitch $::pdn_m6_pitch -offset $::pdn_m6_offset
 
 # M7 down to the tiles' M6 pins and the lower straps
@@ -43,9 +49,13 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 #
 # The core straps land on a memory wherever their pitch falls, and one that
 # only grazes its edge gets no via, so each memory has its own denser M5.
+# Sign-off puts about 9 mW on each memory, three times the floorplan's
+# estimate. The memories then lost 6 mV between M8 and their pins, most of it
+# in narrow M5 at 2.16 um and its two-cut vias to M6, so the straps are wider
+# and twice as dense.
 define_pdn_grid -name memories -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 1.0
 
 # Stack each memory up to the mesh
 #
