@@ -43,7 +43,7 @@ $(eval $(call sdc_loader,irl_tile))
 $(eval $(call sdc_loader,irl_edge))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-final tile-eco tile-views tile-abstract tile-timing tile-check tile-image
-.PHONY: edge-synth edge-floorplan edge-bumps edge-place edge-final edge-timing edge-check edge-image
+.PHONY: edge-synth edge-floorplan edge-bumps edge-place edge-final edge-eco edge-timing edge-check edge-image
 .PHONY: flow-ci check-floorplan flow-place edge-judge FORCE
 FORCE:
 
@@ -150,6 +150,15 @@ edge-place: edge-floorplan
 # Clock tree, routing, fill and GDS
 edge-final: edge-place
 	$(orfs_edge) finish
+
+# ECO on the routed top: the tile pin lines tuned on extracted parasitics,
+# written as variant eco
+edge_eco = $(orfs_edge) FLOW_VARIANT=eco
+edge-eco: edge-final
+	$(edge_eco) RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_BASE=$(EDGE_RESULTS) ECO_SLOW_SPEF=$(EDGE_RESULTS)/6_final.spef \
+		ECO_FAST_SPEF=$(EDGE_RESULTS)/6_final.spef run
+	$(edge_eco) do-6_report do-gds
 
 edge-timing:
 	$(orfs_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \

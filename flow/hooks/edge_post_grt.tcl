@@ -86,10 +86,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 
-# Tune the tile pin lines on global-route parasitics
+# Report the tile pin lines on global-route parasitics
+#
+# They are not tuned here: global routing put the top registers about
+# 100 ps later than the placement estimate and the lines' own wires far
+# less, and a repair after swapped cells stopped with EST-0104.
 source [file join [file dirname [info script]] edge_tile_pin_lines.tcl]
 puts "Tile pin lines found: [pin_lines_find]"
-pin_lines_settle 2 global_routing
+pin_lines_report
 report_worst_slack -max
 report_worst_slack -min
 
@@ -119,11 +123,15 @@ if { [info exists ::env(EDGE_GRT_REPAIR)] && $::env(EDGE_GRT_REPAIR) eq "timing"
   #
   # In the fourth pass the second global route put setup back from -47 to
   # -168 ps on the nets that the repair had changed, and left 220 pins over
-  # the slew limit, since slew was repaired only before it. The lines are
-  # tuned, slew and timing repaired once more and the design routed a third
-  # time.
-  pin_lines_settle 1 global_routing
+  # the slew limit, since slew was repaired only before it. Slew and timing
+  # are repaired once more and the design routed a third time. The slew
+  # repair's buffers are routed before timing repair reads their nets, as in
+  # the stock flow.
   repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_second.rpt
+  estimate_parasitics -global_routing
   repair_timing_helper -setup -repair_tns 50 -skip_last_gasp
   repair_timing_helper -hold
   detailed_placement
