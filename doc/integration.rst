@@ -498,8 +498,8 @@ Not signed off
 
 The design is not signed off. The tile is: its third pass with its ECO ends
 in SIGNOFF PASS, and the views handed off are that tile's. The top's fourth
-pass is routed and was signed off in pieces (without DRC and the constraint
-audit), and every miss stands in ``signoff/pending``. The table follows that
+pass is routed and was signed off in pieces (DRC passed on its own, the
+constraint audit ran apart), and every miss stands in ``signoff/pending``. The table follows that
 list, each row with the run that gave its figure, and a row leaves it when
 the list drops it.
 
@@ -537,10 +537,6 @@ the list drops it.
      - ``runs/signoff.csv`` has no row for the top
      - a row from a whole run
      - none yet
-   * - top DRC
-     - no figure for the fourth pass (0 violations on the first routed top)
-     - clean
-     - ``flow/irl_edge`` fourth pass
    * - ``ir_total``
      - 0.276% and 2.505% add to 2.78%
      - 2.4%
