@@ -498,8 +498,8 @@ Not signed off
 
 The design is not signed off. The tile is: its third pass with its ECO ends
 in SIGNOFF PASS, and the views handed off are that tile's. The top's fourth
-pass is routed and was signed off in pieces (DRC passed on its own, the
-constraint audit ran apart), and every miss stands in ``signoff/pending``. The table follows that
+pass is routed and was signed off in pieces (DRC and the constraint audit
+ran apart), and every miss stands in ``signoff/pending``. The table follows that
 list, each row with the run that gave its figure, and a row leaves it when
 the list drops it.
 
@@ -528,11 +528,11 @@ the list drops it.
      - 0 ps
      - ``flow/irl_edge`` fourth pass, sign-off
    * - ``irl_edge:clocks``
-     - port skew 129 ps against 45 ps, clock slew 330 ps at the typical
-       corner on 354 register clock pins; not run to the end on the fourth
-       pass
-     - pass
-     - ``flow/irl_edge`` second pass, constraint audit (265 minutes)
+     - port skew 55.2 ps at the slow corner (410 of 3,654 port registers)
+       and 46.8 ps at the typical corner, clock slew 114 ps at the typical
+       corner on 38 TAP register clock pins
+     - 45 ps, 60 ps
+     - ``flow/irl_edge`` fourth pass, constraint audit (109 minutes)
    * - ``irl_edge:record``
      - ``runs/signoff.csv`` has no row for the top
      - a row from a whole run

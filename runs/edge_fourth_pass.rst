@@ -185,7 +185,44 @@ build/signoff/edge_drc_pass4b``):
          note: the deck ran on 418 of the die's 2088 windows; --seed draws others
          note: 728701 markers lie in 18 rules that stock blocks break too, and are not judged
 
-Not run to the end on this pass: the constraint audit, ``rtl`` and
-``gatesim``. The memory of the machine (47 GB) does not hold the routing
+The constraint audit of the fourth pass, also run apart (``signoff run
+signoff/irl_edge.toml -j 4 --only clocks,sdc,constrained,exceptions --out
+build/signoff/edge_audit_pass4``, patience 3), ended in 6,565 seconds
+(109 minutes with four sessions, against 265 minutes with two on the second
+pass):
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  33 of 33 items passed
+   PASS  sdc          41 of 41 items passed
+   OPEN  clocks       24 of 32 items passed
+         fail port_skew/func/SS/core_clk: 0.055244 ns (at most 0.04545),
+              u_fabric_io.fab_rx_flit[1735]$_DFF_P_/CLK at 0.657, mean 0.7123; 410 of 3654 port registers over
+         fail port_skew/func/TT/core_clk: 0.046793 ns (at most 0.04545); 12 of 3654 port registers over
+         fail slew/func/TT: 114.37 ps (at most 60), u_tap.dr_shift[13]$_DFFE_PP_/CLK; 38 of 12786 pins over
+         (mbist as func; shift and capture as func for slew)
+
+.. list-table:: Constraint audit, second and fourth pass
+   :header-rows: 1
+
+   * - Item
+     - Second pass
+     - Fourth pass
+   * - port skew, slow corner
+     - 129 ps, 1,279 of 3,678 port registers over 45 ps
+     - 55.2 ps, 410 of 3,654
+   * - port skew, typical corner
+     - n/m
+     - 46.8 ps, 12 of 3,654
+   * - clock slew, typical corner
+     - 330 ps, 354 register clock pins over 60 ps
+     - 114 ps, 38 pins (the TAP's registers)
+
+The designed distribution took most of the port skew away; what is left
+are fabric port registers up to 55 ps before the mean at the slow corner,
+and TAP register clock pins at the end of long leaves.
+
+Not run to the end on this pass: ``rtl`` and ``gatesim``. The memory of the machine (47 GB) does not hold the routing
 check, the drop analysis and flat timing at once, nor the first partial run
 beside DRC, the audit and the hand-off build.
