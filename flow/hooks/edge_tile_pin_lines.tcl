@@ -71,6 +71,16 @@ proc pin_line_arrival { inst pin clock } {
   return [dict get $found $clock]
 }
 
+# Arrival at a tile's clock pin, or at its driver where the pin keeps none
+proc pin_line_pin_arrival { tile pin_name clock } {
+  set vertex [lindex [[get_pins [$tile getName]/$pin_name] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  if { [dict exists $found $clock] } {
+    return [dict get $found $clock]
+  }
+  return [pin_line_arrival [pin_line_driver [[$tile findITerm $pin_name] getNet]] Y $clock]
+}
+
 # Build one line: a buffer beside the source node, repeaters every
 # 100 um, the delay cells and a buffer beside the pin
 proc pin_line_build { name source pin_iterm count } {
@@ -199,7 +209,7 @@ proc pin_lines_build { reach max_depth } {
 # corner; seam outputs: setup +52 ps or less, hold -86 ps or more), each
 # narrowed by 8 ps.
 proc pin_line_offsets { line means latency } {
-  set arrival [pin_line_arrival [dict get $line last] Y core_clk]
+  set arrival [pin_line_pin_arrival [$::pin_line_block findInst [dict get $line tile]] core_clk core_clk]
   set offsets {}
   foreach corner {slow fast} {
     dict set offsets $corner [expr { [dict get $arrival $corner] + [dict get $latency $corner] - [dict get $means $corner] }]
@@ -257,8 +267,9 @@ proc pin_lines_tune { domain windows } {
           set core_line $other
         }
       }
-      set ring [pin_line_arrival [dict get $line last] Y scan_clk]
-      set core [pin_line_arrival [dict get $core_line last] Y scan_clk]
+      set tile [$::pin_line_block findInst [dict get $line tile]]
+      set ring [pin_line_pin_arrival $tile ring_clk scan_clk]
+      set core [pin_line_pin_arrival $tile core_clk scan_clk]
       set now [dict create slow [expr { [dict get $ring slow] - [dict get $core slow] }] \
         fast [expr { [dict get $ring fast] - [dict get $core fast] }]]
       set line_windows [dict create slow {-2e-12 2e-12} fast {-2e-12 2e-12}]
@@ -320,9 +331,9 @@ proc pin_lines_report {} {
     set inst [$::pin_line_block findInst $tile]
     set core_driver [pin_line_driver [[$inst findITerm core_clk] getNet]]
     set ring_driver [pin_line_driver [[$inst findITerm ring_clk] getNet]]
-    set arrival [pin_line_arrival $core_driver Y core_clk]
-    set core [pin_line_arrival $core_driver Y scan_clk]
-    set ring [pin_line_arrival $ring_driver Y scan_clk]
+    set arrival [pin_line_pin_arrival $inst core_clk core_clk]
+    set core [pin_line_pin_arrival $inst core_clk scan_clk]
+    set ring [pin_line_pin_arrival $inst ring_clk scan_clk]
     set offsets {}
     foreach corner {slow fast} {
       lappend offsets [expr { ([dict get $arrival $corner] + [dict get $latency $corner] - [dict get $means $corner]) * 1e12 }]
