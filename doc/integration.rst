@@ -530,7 +530,7 @@ the list drops it.
    * - ``irl_edge:clocks``
      - port skew 55.2 ps at the slow corner (410 of 3,654 port registers)
        and 46.8 ps at the typical corner, clock slew 114 ps at the typical
-       corner on 38 TAP register clock pins
+       corner on 38 register clock pins
      - 45 ps, 60 ps
      - ``flow/irl_edge`` fourth pass, constraint audit (109 minutes)
    * - ``irl_edge:record``

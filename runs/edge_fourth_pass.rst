@@ -217,11 +217,17 @@ pass):
      - 46.8 ps, 12 of 3,654
    * - clock slew, typical corner
      - 330 ps, 354 register clock pins over 60 ps
-     - 114 ps, 38 pins (the TAP's registers)
+     - 114 ps, 38 pins (two TAP registers, 36 retry registers)
 
-The designed distribution took most of the port skew away; what is left
-are fabric port registers up to 55 ps before the mean at the slow corner,
-and TAP register clock pins at the end of long leaves.
+The designed distribution took most of the port skew away. What is left is
+one column: all 410 port registers over the bar are row 6's fabric
+registers in column 6, whose whole register tree arrives about 35 ps
+before the others (its tap 23 ps early on the lighter east branch of the
+trunk, its line and root about 13 ps faster), since every column got the
+same line length. Of the 38 slow clock pins, two are TAP registers left on
+the net that feeds a long-leaf buffer 145 um away (114 ps), and 36 are
+retry write, frame and last-frame registers on leaves of 14 to 22 loads
+(62 to 95 ps).
 
 Not run to the end on this pass: ``rtl`` and ``gatesim``. The memory of the machine (47 GB) does not hold the routing
 check, the drop analysis and flat timing at once, nor the first partial run

@@ -28,7 +28,7 @@ clock trunks, is routed (0 router violations), but setup misses by 118.6 ps
 about 124 ps short: review R19), and 220 pins are over the slew limit
 (`runs/edge_fourth_pass.rst`). The top's sign-off of the fourth pass ran in
 pieces; its DRC passes, and its constraint audit passes except for port skew
-and the clock slew of the TAP's registers. The top's figures below
+and clock slew. The top's figures below
 are those of the fourth pass unless a row says otherwise. Every miss stands
 in `signoff/pending`. Figures name the run that made them; runs are listed
 in `runs/index.rst`. The RTL is frozen at commit 6292fb6.
@@ -57,7 +57,7 @@ in `runs/index.rst`. The RTL is frozen at commit 6292fb6.
 | Top after the tree | 0 ps | fourth pass setup -27.0 ps, hold -35.4 ps with 5,780 hold buffers; third pass -49.4 ps and -31.7 ps with 5,722; second pass -67.1 ps and -54.8 ps with 8,641 | same |
 | Top global route | no overflow | 0 overflow, 23.19% of resources (fourth pass, after timing repair there); setup -168.0 ps, hold -37.0 ps there (third pass -243.7 ps and -112.4 ps) | `runs/edge_fourth_pass.rst` |
 | Top routed, sign-off | 0 ps | setup -118.6 ps (1,922 endpoints), hold -42.8 ps at the fast corner (seam inputs) and -20.0 ps at the typical corner; slew 220 pins over at the slow corner (second pass: -316.8 ps, -135.0 ps, 13 pins) | sign-off of the fourth pass |
-| Top constraint audit | pass | sdc, constrained and exceptions pass; clocks open on port skew (55.2 ps against 45 ps, 410 of 3,654 port registers; second pass 129 ps) and clock slew (114 ps against 60 ps on 38 TAP register clock pins at the typical corner; second pass 330 ps); 109 minutes with four sessions | `signoff --only clocks,sdc,constrained,exceptions` on the fourth pass, patience 3 (`runs/edge_fourth_pass.rst`) |
+| Top constraint audit | pass | sdc, constrained and exceptions pass; clocks open on port skew (55.2 ps against 45 ps, 410 of 3,654 port registers; second pass 129 ps) and clock slew (114 ps against 60 ps on 38 register clock pins at the typical corner; second pass 330 ps); 109 minutes with four sessions | `signoff --only clocks,sdc,constrained,exceptions` on the fourth pass, patience 3 (`runs/edge_fourth_pass.rst`) |
 | Flat timing, both levels | 0 ps | fourth pass: func setup -217 ps and hold -56 ps, shift and capture hold -61 ps (second pass -456 ps); across the tile edge setup -217 ps and every hold path met (+5 ps) | `scripts/timing/flat_timing.py` (`runs/flat_timing.rst`) |
 | Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the fourth pass; the shift simulation of the fourth pass's final netlists was ended by the out-of-memory killer in the hand-off build and is not yet rerun (it flushed all 32 chains of the second pass's) | routed tile and top of the fourth pass |
 | BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault is reported, and IDCODE passes, on the fourth pass's final netlists; BYPASS was ended by the out-of-memory killer in the hand-off build (it passed on the second pass's) | `make netlist-sims` and `make handoff` on the fourth pass's final netlists |
@@ -114,7 +114,7 @@ Make `build/` a link to a cache folder before long runs, for example
   yet measured after routing.
 - Top IR drop: 2.54% against 2.0% on the routed second pass. The third pass
   stacks M7 straps over every memory up to the mesh; not yet routed.
-- Top constraint audit: it finishes at patience 3 in 109 minutes with four sessions on the routed fourth pass (265 minutes with two on the second); sdc, constrained and exceptions pass, clocks fails on port skew (55.2 ps against 45 ps) and on the clock slew of 38 TAP register pins.
+- Top constraint audit: it finishes at patience 3 in 109 minutes with four sessions on the routed fourth pass (265 minutes with two on the second); sdc, constrained and exceptions pass, clocks fails on port skew (55.2 ps against 45 ps, one early column) and on the clock slew of 38 register clock pins.
 - Four-state on the final top and flat timing wait for a routed third pass;
   the total IR check fails while the top's drop is open (0.28% + 2.54%).
 - The top's own cells (48,758 at synthesis) are two and a half times the
