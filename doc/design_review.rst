@@ -41,6 +41,18 @@ flops arrive 32 ps after the tile's reference register at the fast corner.
 The tile target of R19 (25 ps setup, 17 ps hold) is not met by the signed-off
 tile (5.3 and 5.9 ps) and would not be enough.
 
+On the routed fourth pass the window is 39 ps short, not 124: with each
+tile's offset from the top registers' mean taken out, every tile's worst
+seam input misses setup by 26 to 29 ps at the slow corner and hold by 11 to
+13 ps at the fast corner. The rest of the measured misses (setup -37.8 ps
+on tile 7, hold -42.0 ps on tile 5) is the tiles' spread, 38 ps at the slow
+corner after routing against 5 ps after the tree. No single offset closes
+both sides, but the two corners can take different ones: a tile pin fed
+through delay cells moves about twice as far between corners as one fed by
+the trunk's wire-heavy stages. The fifth pass feeds tiles 1 to 6 through
+such lines (``runs/edge_fifth_pass.rst``); the end tiles, which the trunk
+reaches only deep down, stay on their taps and keep the short window.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 35 20

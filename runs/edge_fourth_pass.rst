@@ -1,5 +1,5 @@
 Top fourth pass: the third pass on the final tile, long leaves, repair at global route
-=====================================================================================
+======================================================================================
 
 Run ``flow/irl_edge`` variant ``base`` (eight threads), commits db12847 to
 eccc2f9, on the views of the signed-off tile (variant ``eco``). What changed

@@ -271,3 +271,13 @@ the others from the flow. What a run did not reach is marked n/m.
      - n/m
      - n/m
      - `Top fourth pass <edge_fourth_pass.rst>`_
+   * - ``flow/irl_edge`` fifth pass (variant ``base``), tile pin lines and a new grid
+     - top
+     - second global route; detailed routing started
+     - -219.9 (second global route)
+     - n/m
+     - -74.9 (second global route)
+     - 0
+     - n/m
+     - n/m
+     - `Top fifth pass <edge_fifth_pass.rst>`_
