@@ -1,0 +1,41 @@
+Hand-off build of the fourth pass
+=================================
+
+``make handoff EDGE_RESULTS=build/flow/irl_edge/results/asap7/irl_edge/pass4
+HANDOFF=build/handoff_pass4`` built every view of both levels from the
+signed-off tile (variant ``eco``) and the top's fourth pass (its final
+report rerun, kept as variant ``pass4``), at commit 619c656, with three
+jobs beside the fifth pass's detailed routing. It wrote a manifest of
+34 files (``MANIFEST.txt``, by ``scripts/handoff/manifest.py``). The
+views themselves are not committed.
+
+.. code-block:: text
+
+   manifest: wrote build/handoff_pass4/MANIFEST.txt with 34 files
+   irl_tile  build/flow/irl_tile/results/asap7/irl_tile/eco (6_final.odb of 2026-12-25 21:28)
+   irl_edge  build/flow/irl_edge/results/asap7/irl_edge/pass4 (6_final.odb of 2026-12-26 03:39)
+
+The netlist simulations ran on the hand-off netlists of both levels
+(Icarus for the TAP and BIST benches, Verilator for the scan shift):
+
+.. code-block:: text
+
+   bist_tb: 4703.700 ns: fault-free: status done 1 running 0 fail 00000000
+   bist_tb: memory 13 (link 3, memory 1) bit 42 of word 37 stuck at 0
+   bist_tb: 7783.700 ns: stuck bit: status done 1 running 0 fail 00002000
+   bist_tb: PASS: all 32 memories pass March C-, and only memory 13 fails with its stuck bit
+   netlist_sim: simulated in 1258 s
+
+   tap_tb: 2023.700 ns: IDCODE after trst_n reads e1d0001 as expected
+   tap_tb: PASS: idcode, 10 checks
+   tap_tb: PASS: bypass, 11 checks
+   netlist_sim: simulated in 510 s
+
+   scan_sim: 32 chains, longest 3201 elements, 6412 shift cycles, shift clock on scan_clk
+   scan_sim: chain  0 ok: 3217 bits out, 0 wrong, 0 of 3198 loaded cells wrong
+   scan_sim: PASS: 32 chains shifted 3209 bits in and out
+
+In the previous session the BYPASS and scan shift runs were ended by the
+out-of-memory killer; here they ran with the build's jobs marked first in
+line for it, and passed. The fifth pass is not handed off: it was not
+signed off in the session.
