@@ -59,8 +59,8 @@ in `runs/index.rst`. The RTL is frozen at commit 6292fb6.
 | Top routed, sign-off | 0 ps | setup -118.6 ps (1,922 endpoints), hold -42.8 ps at the fast corner (seam inputs) and -20.0 ps at the typical corner; slew 220 pins over at the slow corner (second pass: -316.8 ps, -135.0 ps, 13 pins) | sign-off of the fourth pass |
 | Top constraint audit | pass | sdc, constrained and exceptions pass; clocks open on port skew (55.2 ps against 45 ps, 410 of 3,654 port registers; second pass 129 ps) and clock slew (114 ps against 60 ps on 38 register clock pins at the typical corner; second pass 330 ps); 109 minutes with four sessions | `signoff --only clocks,sdc,constrained,exceptions` on the fourth pass, patience 3 (`runs/edge_fourth_pass.rst`) |
 | Flat timing, both levels | 0 ps | fourth pass: func setup -217 ps and hold -56 ps, shift and capture hold -61 ps (second pass -456 ps); across the tile edge setup -217 ps and every hold path met (+5 ps) | `scripts/timing/flat_timing.py` (`runs/flat_timing.rst`) |
-| Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the fourth pass; the shift simulation of the fourth pass's final netlists was ended by the out-of-memory killer in the hand-off build and is not yet rerun (it flushed all 32 chains of the second pass's) | routed tile and top of the fourth pass |
-| BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault is reported, and IDCODE passes, on the fourth pass's final netlists; BYPASS was ended by the out-of-memory killer in the hand-off build (it passed on the second pass's) | `make netlist-sims` and `make handoff` on the fourth pass's final netlists |
+| Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the fourth pass; the shift simulation of the fourth pass's hand-off netlists flushes 3,209 bits through all 32 chains | routed tile and top of the fourth pass; `make handoff` (`runs/handoff.rst`) |
+| BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported; IDCODE and BYPASS pass | `make handoff` on the fourth pass's hand-off netlists (`runs/handoff.rst`) |
 | Four-state reset | no unknown control output | passes on the fourth pass's final netlists (`scan_out` known in all 1,367 samples after reset); failed on the second pass's | `tests/netlist/netlist_sim.py fourstate` |
 
 ## Using it
