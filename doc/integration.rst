@@ -378,9 +378,10 @@ and ``trst_n`` high:
 
 Every link is held in DOWN while either BIST instruction is loaded, and the
 links come up again when you leave it. The TAP also has IDCODE (0001,
-0x0E1D0001) and BYPASS, and no boundary register. On the final netlists of
-both levels (run ``flow/irl_edge`` second pass) the BIST passes all 32
-memories and reports a fault injected in memory 13.
+0x0E1D0001) and BYPASS, and no boundary register. On the hand-off netlists of
+both levels (the top's fourth pass, ``runs/handoff.rst``) the BIST passes
+all 32 memories and reports a fault injected in memory 13, and IDCODE and
+BYPASS pass.
 
 The seam tracks are tested by the training sequence through the host port.
 Its PRBS-7 checkers set a sticky fault bit on each track that fails.
