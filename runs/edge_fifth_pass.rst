@@ -233,6 +233,139 @@ setup was -219.9 ps and hold -74.9 ps (fourth pass -168.0 ps and
    worst slack max -219.90
    worst slack min -74.90
 
+Routed
+------
+
+Detailed routing went from 29,200 violations to 0 in 55 minutes with
+fourteen threads (30 GB). On the extracted parasitics of the routed
+layout, read in one session with both corners (``6_final.spef``, which
+gives the same figures as sign-off's extraction on the fourth pass), the
+top registers' mean lies at 748.3 ps slow and 501.4 ps fast (fourth pass
+712.3 and 474.7), the worst setup is -241.5 ps and the worst hold
+-62.1 ps.
+
+.. list-table:: Tile flops against the top registers' mean on the routed fifth pass (ps)
+   :header-rows: 1
+
+   * - Tile
+     - Slow
+     - Fast
+     - Slow less fast
+     - Seam setup, estimated
+     - Seam hold, estimated
+   * - 0 (tap)
+     - -12.3
+     - -4.7
+     - 7.6
+     - -39
+     - -7
+   * - 1
+     - +2.1
+     - -23.0
+     - 25.1
+     - -25
+     - +11
+   * - 2
+     - -16.6
+     - -56.3
+     - 39.7
+     - -44
+     - +44
+   * - 3
+     - -27.3
+     - -77.4
+     - 50.1
+     - -54
+     - +65
+   * - 4
+     - -29.9
+     - -77.5
+     - 47.6
+     - -57
+     - +66
+   * - 5
+     - -9.9
+     - -51.6
+     - 41.7
+     - -37
+     - +40
+   * - 6
+     - -6.0
+     - -29.5
+     - 23.5
+     - -33
+     - +18
+   * - 7 (tap)
+     - -12.9
+     - -2.7
+     - 10.2
+     - -40
+     - -9
+
+The seam estimates add each offset to the fourth pass's window at offset 0
+(setup -27 ps, hold -12 ps). The lines deliver what they were built for,
+25 to 50 ps more between corners than the tap tiles' 8 to 10 ps, but they
+sit about 40 to 65 ps too early at the slow corner, because they were tuned
+on the placement estimate, which put the registers' mean 74 ps earlier
+than extraction does. Routed as they are, the lines move the misses from
+the hold side to the setup side.
+
+Tuned on extracted parasitics, the lines close most of the window. The
+tuning part of ``edge_eco.tcl`` was run on the routed fifth pass as a
+what-if (delay cells swapped in the session, timing read again on the same
+parasitics, nothing legalized or routed):
+
+.. code-block:: text
+
+   ECO: core lines, round 1: 11 delay cells swapped
+   ECO: core lines, round 2: 6 delay cells swapped
+   worst slack max -190.10
+   worst slack min -62.13
+
+.. list-table:: What-if: tile flops after the ECO's swaps (ps)
+   :header-rows: 1
+
+   * - Tile
+     - Slow
+     - Fast
+     - Seam setup, estimated
+     - Seam hold, estimated
+   * - 1
+     - +20.1
+     - -14.0
+     - -7
+     - +2
+   * - 2
+     - +40.5
+     - -25.4
+     - +14
+     - +13
+   * - 3
+     - +23.3
+     - -50.9
+     - -4
+     - +39
+   * - 4
+     - +25.9
+     - -49.5
+     - -1
+     - +38
+   * - 5
+     - +48.7
+     - -22.2
+     - +22
+     - +10
+   * - 6
+     - +31.1
+     - -10.8
+     - +4
+     - -1
+
+Tiles 3 and 4 have every delay cell at its largest, and tiles 0 and 7 stay
+about 40 ps short on the setup side. The ECO itself (``make edge-eco``:
+legalizing the swapped cells and routing their nets again) was not run in
+the session.
+
 Power grid
 ----------
 

@@ -273,10 +273,10 @@ the others from the flow. What a run did not reach is marked n/m.
      - `Top fourth pass <edge_fourth_pass.rst>`_
    * - ``flow/irl_edge`` fifth pass (variant ``base``), tile pin lines and a new grid
      - top
-     - second global route; detailed routing started
-     - -219.9 (second global route)
+     - routed (0 router violations); flow's extraction, sign-off below in its record
+     - -241.5 (flow's extraction)
      - n/m
-     - -74.9 (second global route)
+     - -62.1 (flow's extraction)
      - 0
      - n/m
      - n/m
