@@ -366,6 +366,71 @@ about 40 ps short on the setup side. The ECO itself (``make edge-eco``:
 legalizing the swapped cells and routing their nets again) was not run in
 the session.
 
+Sign-off
+--------
+
+``signoff run signoff/irl_edge.toml --only
+lock,design,size,structure,placement,equiv,macros,parasitics,corners,power,crossings,grid,slack,electrical,levels,goals
+--out build/signoff/irl_edge`` (7.5 minutes):
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, design, equiv, crossings, grid, macros, power, parasitics, corners, levels
+   OPEN  electrical   slew/func/SS: 281 pins over; worst place23671/A 0.5424 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.24149 ns, g_link[4].u_retry.rx_nak_q$_SDFF_PN0_/QN to g_link[4].u_tile/frm_tx_body[58];
+                      3624 of 34889 endpoints miss
+                      hold/func/SS: -0.062128 ns, g_link[3].u_retry.last_frame[117]$_DFF_P_/QN to
+                      g_link[3].u_retry.read_frame[113]$_DFF_P_/SI; 42 endpoints miss (TT -51.5 ps, FF -47.4 ps)
+                      hold/shift/FF: -0.051648 ns, u_mbist.bist_fail[5]$_SDFFE_PP0P_/QN to u_tap.dr_shift[7]$_DFFE_PP_/D
+   ERROR goals        the bench figures, which this run of pieces does not measure
+
+.. list-table:: Seam inputs by tile, sign-off of the fifth pass (ps, worst and endpoints below zero)
+   :header-rows: 1
+
+   * - Tile
+     - Setup, slow
+     - Hold, fast
+   * - 0 (tap)
+     - -42.3 (283)
+     - -10.1 (94)
+   * - 1
+     - -31.6 (242)
+     - met
+   * - 2
+     - -51.0 (288)
+     - met
+   * - 3
+     - -63.2 (288)
+     - met
+   * - 4
+     - -65.0 (288)
+     - met
+   * - 5
+     - -44.6 (287)
+     - met
+   * - 6
+     - -39.1 (274)
+     - met
+   * - 7 (tap)
+     - -42.7 (283)
+     - -12.0 (129)
+
+Every seam input meets hold at the typical corner too. Against the fourth
+pass (setup -37.8 ps, hold -42.0 ps at the fast corner and -18.9 ps at the
+typical one) the lines took the hold side, and the setup side lost what the
+estimates above say. The other classes are worse than in the fourth pass,
+since this run skipped the repair after the second global route: setup
+-241.5 ps over 3,624 endpoints (retry NAK and row-steering selects into the
+line tiles' frame body pins, which now capture up to 30 ps earlier; and the
+core reset synchroniser's fanout at -160 ps), 281 slew pins against 220,
+and hold from a retry frame register into the next one's scan input
+(-62.1 ps at the slow corner), a shift path that the first repair left
+at -51.8 ps.
+
+Own checks on the fifth pass: ``slvt.py`` passes (3,935 of 71,451 cells
+SLVT, 5.5%), ``scan_chains.py`` passes (32 chains of 3,196 or 3,197 flops,
+10 lockups at this level).
+
 Power grid
 ----------
 

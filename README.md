@@ -22,16 +22,24 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 **Not signed off.** The tile `irl_tile` is signed off: its third pass with its ECO (`runs/tile_third_pass.rst`, `runs/tile_eco.rst`) ends in SIGNOFF PASS in all four modes, with setup +5.3 ps, hold +5.9 ps and IR drop 0.28%. The top `irl_edge` is not.
 Its fourth pass, built on the signed-off tile's views with the designed
-clock trunks, is routed (0 router violations), but setup misses by 118.6 ps
-(row-steering selects into the tiles' frame body pins) and hold by 42.8 ps
-(the seam inputs, where the window that tile and top leave each other is
-about 124 ps short: review R19), and 220 pins are over the slew limit
-(`runs/edge_fourth_pass.rst`). The top's sign-off of the fourth pass ran in
-pieces; its DRC passes, and its constraint audit passes except for port skew
-and clock slew. The top's figures below
-are those of the fourth pass unless a row says otherwise. Every miss stands
-in `signoff/pending`. Figures name the run that made them; runs are listed
-in `runs/index.rst`. The RTL is frozen at commit 6292fb6.
+clock trunks, is routed and handed off (`make handoff`, `runs/handoff.rst`);
+its DRC and LVS pass, but setup misses by 118.6 ps (row-steering selects
+into the tiles' frame body pins), hold by 42.8 ps (the seam inputs, whose
+window is 39 ps short at each tile's own offset: review R19), 220 pins are
+over the slew limit, IR drop is 2.51%, and the constraint audit fails on
+port skew and clock slew (`runs/edge_fourth_pass.rst`). The fifth pass,
+which the flow now builds, feeds six tiles' clock pins through delay lines
+that move more between corners than the trunk, and widens the grid from
+the measured drop map. Routed, it passes seam hold on those six tiles but
+misses seam setup by up to 65 ps, because the lines were tuned on the
+placement estimate, and it skipped the repair after its second global
+route, so setup (-241.5 ps) and slew (281 pins) are worse than the fourth
+pass's (`runs/edge_fifth_pass.rst`). Tuned on extraction in a what-if that
+was not routed, its lines close the seam window on two tiles and come
+within 7 ps on four. The top's figures below are those of the fourth pass
+unless a row says otherwise. Every miss of the latest sign-off stands in
+`signoff/pending`. Figures name the run that made them; runs are listed in
+`runs/index.rst`. The RTL is frozen at commit 6292fb6.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,7 +52,7 @@ in `runs/index.rst`. The RTL is frozen at commit 6292fb6.
 | Tile cells | 25,000 planned (ceiling 50,000) | 40,444 at synthesis | `flow/irl_tile` |
 | Top cells of its own | 18,000 planned (ceiling 36,000, synthesis up to 1.5 times) | 48,758 at synthesis | `flow/irl_edge` second pass |
 | Tile outline | 3:2, die area at most 13,100 um2 | 140.1 x 93.4 um (1.500), 13,092 um2 | tile sign-off, third pass with its ECO |
-| SLVT | at most 25% at each level | tile 5.4% of 50,560 cells (second pass), top 4.9% of 67,543 (fourth pass) | `scripts/checks/slvt.py` on the routed layouts |
+| SLVT | at most 25% at each level | tile 5.4% of 50,560 cells (second pass), top 4.9% of 67,543 (fourth pass) and 5.5% of 71,451 (fifth pass) | `scripts/checks/slvt.py` on the routed layouts |
 | Tile setup, slow corner | 0 ps or better | +5.3 ps (-7.9 ps before the ECO) | tile sign-off, third pass with its ECO (SIGNOFF PASS) |
 | Tile hold, fast corner | 0 ps or better | +5.9 ps | same |
 | Tile slew | at most 320 ps | pass (one 115-load net split in three by the ECO) | same |
@@ -56,7 +64,7 @@ in `runs/index.rst`. The RTL is frozen at commit 6292fb6.
 | Top tile pins in test | core and ring pins together | within 2.2 ps (third pass), 505 ps apart (second pass) | same |
 | Top after the tree | 0 ps | fourth pass setup -27.0 ps, hold -35.4 ps with 5,780 hold buffers; third pass -49.4 ps and -31.7 ps with 5,722; second pass -67.1 ps and -54.8 ps with 8,641 | same |
 | Top global route | no overflow | 0 overflow, 23.19% of resources (fourth pass, after timing repair there); setup -168.0 ps, hold -37.0 ps there (third pass -243.7 ps and -112.4 ps) | `runs/edge_fourth_pass.rst` |
-| Top routed, sign-off | 0 ps | setup -118.6 ps (1,922 endpoints), hold -42.8 ps at the fast corner (seam inputs) and -20.0 ps at the typical corner; slew 220 pins over at the slow corner (second pass: -316.8 ps, -135.0 ps, 13 pins) | sign-off of the fourth pass |
+| Top routed, sign-off | 0 ps | fourth pass: setup -118.6 ps (1,922 endpoints), hold -42.8 ps at the fast corner (seam inputs) and -20.0 ps at the typical corner, slew 220 pins over at the slow corner; fifth pass: setup -241.5 ps (3,624 endpoints, seam inputs -31.6 to -65.0 ps), hold -62.1 ps (a retry frame shift path; seam inputs -12.0 ps on the end tiles only), slew 281 pins (second pass: -316.8 ps, -135.0 ps, 13 pins) | sign-off of the fourth and fifth passes |
 | Top constraint audit | pass | sdc, constrained and exceptions pass; clocks open on port skew (55.2 ps against 45 ps, 410 of 3,654 port registers; second pass 129 ps) and clock slew (114 ps against 60 ps on 38 register clock pins at the typical corner; second pass 330 ps); 109 minutes with four sessions | `signoff --only clocks,sdc,constrained,exceptions` on the fourth pass, patience 3 (`runs/edge_fourth_pass.rst`) |
 | Flat timing, both levels | 0 ps | fourth pass: func setup -217 ps and hold -56 ps, shift and capture hold -61 ps (second pass -456 ps); across the tile edge setup -217 ps and every hold path met (+5 ps) | `scripts/timing/flat_timing.py` (`runs/flat_timing.rst`) |
 | Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the fourth pass; the shift simulation of the fourth pass's hand-off netlists flushes 3,209 bits through all 32 chains | routed tile and top of the fourth pass; `make handoff` (`runs/handoff.rst`) |
@@ -99,24 +107,31 @@ Make `build/` a link to a cache folder before long runs, for example
 
 ## Open items
 
-- Top timing. The designed distribution meets its clock targets after the
-  tree, but on global-route parasitics the row-steering selects into the
-  tiles' frame pins miss setup by up to 244 ps and need the repair after
-  global routing, which the flow has skipped since the second pass; seam
-  inputs miss hold by up to 40 ps, since the tile leaves them 5 ps of setup
-  and 8 ps of hold while the top's derate on its reference takes about 23
-  and 15 (review R19); shift hold in the retry's frame registers and from
-  the BIST fail bits to the TAP (R25) is left to that repair. The top was
-  not routed in the third pass (`runs/edge_clock_tree.rst`).
-- The falling-edge memory write registers are timed on the falling edge,
-  which crosses the tree about 60 ps more slowly than the rising one; each
-  memory is now clocked two buffers after its write registers' leaf, not
-  yet measured after routing.
-- Top IR drop: 2.54% against 2.0% on the routed second pass. The third pass
-  stacks M7 straps over every memory up to the mesh; not yet routed.
-- Top constraint audit: it finishes at patience 3 in 109 minutes with four sessions on the routed fourth pass (265 minutes with two on the second); sdc, constrained and exceptions pass, clocks fails on port skew (55.2 ps against 45 ps, one early column) and on the clock slew of 38 register clock pins.
-- Four-state on the final top and flat timing wait for a routed third pass;
-  the total IR check fails while the top's drop is open (0.28% + 2.54%).
+- Seam window (review R19). With each tile's offset from the top registers'
+  mean taken out, the routed fourth pass misses seam setup by about 27 ps
+  and hold by about 12 ps on every tile. The fifth pass's tile pin lines
+  move 25 to 50 ps more between corners than the trunk, which takes the
+  hold side on six tiles, but they were tuned on the placement estimate and
+  sit 40 to 65 ps early at the slow corner. The next step is `make
+  edge-eco` (the lines tuned on extraction, then routed), which in a what-if
+  closes two tiles and brings four within 7 ps; the end tiles, on their
+  taps, stay about 40 ps short (`runs/edge_fifth_pass.rst`).
+- Top setup: the row-steering and retry selects into the tiles' frame body
+  pins (select registers up to 233 um from the tiles they feed, final
+  inverters of 1x driving the tile pins), and the core reset synchroniser's
+  fanout. The repair after the second global route is in the flow but was
+  skipped in the fifth pass to leave time for sign-off.
+- Top slew: 281 pins in the fifth pass (220 in the fourth), for the same
+  reason.
+- Hold on retry frame shift paths into scan inputs (-62.1 ps in the fifth
+  pass) and from the BIST fail bits to the TAP in test (-51.6 ps).
+- Top constraint audit: it finishes at patience 3 in 109 minutes with four
+  sessions on the routed fourth pass; sdc, constrained and exceptions pass,
+  clocks fails on port skew (55.2 ps against 45 ps, one early column whose
+  line needs one buffer more) and on the clock slew of 38 register clock
+  pins. The fifth pass was not audited.
+- Top IR drop: 2.51% on the fourth pass; the fifth pass's grid is measured
+  in `runs/edge_fifth_pass.rst`. Flat timing was not run on the fifth pass.
 - The top's own cells (48,758 at synthesis) are two and a half times the
   planned 18,000, within the ceiling that the limits allow at synthesis.
 - `SPARES` stays at 16; the planned sizes are corrected in the specification.
