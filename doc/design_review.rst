@@ -52,6 +52,11 @@ through delay cells moves about twice as far between corners as one fed by
 the trunk's wire-heavy stages. The fifth pass feeds tiles 1 to 6 through
 such lines (``runs/edge_fifth_pass.rst``); the end tiles, which the trunk
 reaches only deep down, stay on their taps and keep the short window.
+Routed, the line tiles meet seam hold but miss seam setup by 32 to 65 ps,
+because the lines were tuned on the placement estimate of the registers'
+mean, which extraction puts 74 ps later. Tuned on extraction (a what-if,
+not routed), tiles 2 and 5 close the window and tiles 1, 3, 4 and 6 come
+within 7 ps.
 
 .. list-table::
    :header-rows: 1

@@ -137,7 +137,11 @@ ring-to-core paths have only 6.7 ps of hold to spare at the fast corner
 (review finding R20), so its two pins must arrive together.
 
 The top's fourth pass, which the hand-off takes, is built with this
-distribution on the signed-off tile's views. After the tree each tile's core
+distribution on the signed-off tile's views. The fifth pass, which is not
+handed off, feeds the core and ring pins of tiles 1 to 6 through lines of
+delay cells from high on the trunk instead, so that those tiles' flops can
+sit after the top's reference at the slow corner and before it at the fast
+corner (``runs/edge_fifth_pass.rst``). After the tree each tile's core
 pin landed 3 to 8 ps before its target at the slow corner and within 4 ps
 of it at the fast corner (placement parasitics); in flat timing of the
 routed pass the worst test-mode hold inside a tile is -61 ps on a
