@@ -427,6 +427,25 @@ and hold from a retry frame register into the next one's scan input
 (-62.1 ps at the slow corner), a shift path that the first repair left
 at -51.8 ps.
 
+The drop check and the routing checks ran apart:
+
+.. code-block:: text
+
+   build/signoff/edge_ir_pass5 (--only lock,ir)
+   pass  drop/VDD: 1.4987 % (at most 2), 10.5 mV at long_leaf28844 (1054.08, 114.75)
+   pass  drop/VSS: 1.6323 % (at most 2), 11.4 mV at memory_clock_delay34936 (3.294, 124.74)
+   FAIL  ir           pending/*: nothing fails under the pending row irl_edge:ir:*: remove the row (row removed)
+
+   build/signoff/edge_route_pass5 (--only lock,routing,lvs,antenna)
+   PASS  lvs          7 of 7 items passed, 600 s
+   N/A   antenna      the kit has no antenna rules
+   (routing still running when this record was written)
+
+The worst drop has left the memories: it is now at a clock buffer on the
+die's west edge, far from any VSS bump. ``scripts/checks/ir_total.py``
+passes: 0.276% + 1.632% = 1.908% at peak against 2.4% (2.39% at 1.25 times
+peak against 3.0%).
+
 Own checks on the fifth pass: ``slvt.py`` passes (3,935 of 71,451 cells
 SLVT, 5.5%), ``scan_chains.py`` passes (32 chains of 3,196 or 3,197 flops,
 10 lockups at this level).

@@ -30,7 +30,8 @@ over the slew limit, IR drop is 2.51%, and the constraint audit fails on
 port skew and clock slew (`runs/edge_fourth_pass.rst`). The fifth pass,
 which the flow now builds, feeds six tiles' clock pins through delay lines
 that move more between corners than the trunk, and widens the grid from
-the measured drop map. Routed, it passes seam hold on those six tiles but
+the measured drop map, which brings IR drop to 1.63% (a pass, and 1.91%
+with the tile's). Routed, it passes seam hold on those six tiles but
 misses seam setup by up to 65 ps, because the lines were tuned on the
 placement estimate, and it skipped the repair after its second global
 route, so setup (-241.5 ps) and slew (281 pins) are worse than the fourth
@@ -59,7 +60,7 @@ unless a row says otherwise. Every miss of the latest sign-off stands in
 | Tile IR drop | 0.4% of the 3% share | 0.28% on VDD, 0.26% on VSS (0.556% in the second pass) | same |
 | Tile DRC, LVS, equivalence | clean | pass | same |
 | Top DRC, LVS, equivalence | clean | DRC (418 windows, 66 minutes), equivalence, LVS and routing pass on the fourth pass | sign-off of the fourth pass in pieces (`runs/edge_fourth_pass.rst`) |
-| Top IR drop | 2.0% of the 3% share | 2.51% (17.5 mV) on VSS, 2.16% on VDD, at the memories' supply pins; second pass 2.54% and 2.21%, first routed top 4.52%; with the tile's 0.28% the total is 2.78% against 2.4% (`scripts/checks/ir_total.py` fails) | sign-off of the fourth pass |
+| Top IR drop | 2.0% of the 3% share | fifth pass 1.63% (11.4 mV) on VSS and 1.50% (10.5 mV) on VDD, and with the tile's 0.28% a total of 1.91% against 2.4% (`scripts/checks/ir_total.py` passes); fourth pass 2.51% and 2.16%, second pass 2.54% and 2.21% | sign-off of the fifth pass (`runs/edge_fifth_pass.rst`) |
 | Top clock tree, slow corner | registers within about 30 ps | third pass 625 to 784 ps (ungated registers 648 to 734 ps); second pass leaves 748 to 901 ps; fourth pass: 11 long leaves buffered, TAP registers 4.9 ps before the core's in test | `runs/edge_clock_tree.rst`, `runs/edge_fourth_pass.rst` |
 | Top tile pins in test | core and ring pins together | within 2.2 ps (third pass), 505 ps apart (second pass) | same |
 | Top after the tree | 0 ps | fourth pass setup -27.0 ps, hold -35.4 ps with 5,780 hold buffers; third pass -49.4 ps and -31.7 ps with 5,722; second pass -67.1 ps and -54.8 ps with 8,641 | same |
@@ -130,8 +131,8 @@ Make `build/` a link to a cache folder before long runs, for example
   clocks fails on port skew (55.2 ps against 45 ps, one early column whose
   line needs one buffer more) and on the clock slew of 38 register clock
   pins. The fifth pass was not audited.
-- Top IR drop: 2.51% on the fourth pass; the fifth pass's grid is measured
-  in `runs/edge_fifth_pass.rst`. Flat timing was not run on the fifth pass.
+- Flat timing was not run on the fifth pass (the fourth pass's figures
+  stand in `signoff/pending`).
 - The top's own cells (48,758 at synthesis) are two and a half times the
   planned 18,000, within the ceiling that the limits allow at synthesis.
 - `SPARES` stays at 16; the planned sizes are corrected in the specification.
