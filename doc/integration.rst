@@ -502,11 +502,13 @@ Not signed off
 --------------
 
 The design is not signed off. The tile is: its third pass with its ECO ends
-in SIGNOFF PASS, and the views handed off are that tile's. The top's fourth
-pass is routed and was signed off in pieces (DRC and the constraint audit
-ran apart), and every miss stands in ``signoff/pending``. The table follows that
-list, each row with the run that gave its figure, and a row leaves it when
-the list drops it.
+in SIGNOFF PASS, and the views handed off are that tile's. The top's views
+handed off are its fourth pass (``runs/edge_fourth_pass.rst``: setup
+-118.6 ps, hold -42.8 ps, 220 slew pins, IR drop 2.51%). The flow now
+builds the fifth pass, which was signed off in pieces, and every miss of
+that sign-off stands in ``signoff/pending``. The table follows that list,
+each row with the run that gave its figure, and a row leaves it when the
+list drops it.
 
 .. list-table::
    :header-rows: 1
@@ -515,40 +517,31 @@ the list drops it.
      - Figure
      - Target
      - Run
-   * - ``irl_edge:ir``
-     - 2.51% on VSS (17.5 mV), 2.16% on VDD (15.1 mV), at the memories'
-       supply pins
-     - 2.0%
-     - ``flow/irl_edge`` fourth pass, sign-off
    * - ``irl_edge:electrical``
-     - 220 pins over 320 ps at the slow corner (worst 525 ps, scan enable
-       pins of link 5's retry registers)
+     - 281 pins over 320 ps at the slow corner (worst 542 ps)
      - 320 ps
-     - ``flow/irl_edge`` fourth pass, sign-off
+     - ``flow/irl_edge`` fifth pass, sign-off
    * - ``irl_edge:slack``
-     - setup -118.6 ps over 1,922 endpoints at the slow corner (row-steering
-       selects into the tiles' frame body pins), hold -42.8 ps at the fast
-       corner (seam inputs) and -20.0 ps at the typical corner (a retry frame
-       shift path)
+     - setup -241.5 ps over 3,624 endpoints at the slow corner (selects into
+       the tiles' frame body pins, seam inputs -31.6 to -65.0 ps, the core
+       reset synchroniser's fanout), hold -62.1 ps at the slow corner (a
+       retry frame shift path) and -12.0 ps at the fast corner on the end
+       tiles' seam inputs
      - 0 ps
-     - ``flow/irl_edge`` fourth pass, sign-off
+     - ``flow/irl_edge`` fifth pass, sign-off
    * - ``irl_edge:clocks``
      - port skew 55.2 ps at the slow corner (410 of 3,654 port registers)
        and 46.8 ps at the typical corner, clock slew 114 ps at the typical
        corner on 38 register clock pins
      - 45 ps, 60 ps
-     - ``flow/irl_edge`` fourth pass, constraint audit (109 minutes)
+     - ``flow/irl_edge`` fourth pass, constraint audit (109 minutes); the
+       fifth pass was not audited
    * - ``irl_edge:record``
      - ``runs/signoff.csv`` has no row for the top
      - a row from a whole run
      - none yet
-   * - ``ir_total``
-     - 0.276% and 2.505% add to 2.78%
-     - 2.4%
-     - ``scripts/checks/ir_total.py`` on the tile's and the fourth pass's
-       sign-off
    * - ``flat_timing``
      - ``func`` setup -217 ps and hold -56 ps, ``shift`` and ``capture``
        hold -61 ps; across the tile edge setup -217 ps, hold met
      - 0 ps
-     - ``flat_timing/pass4``
+     - ``flat_timing/pass4`` (fourth pass; not run on the fifth)
