@@ -439,7 +439,12 @@ The drop check and the routing checks ran apart:
    build/signoff/edge_route_pass5 (--only lock,routing,lvs,antenna)
    PASS  lvs          7 of 7 items passed, 600 s
    N/A   antenna      the kit has no antenna rules
-   (routing still running when this record was written)
+   PASS  routing      6 of 6 items passed, 1183 s
+
+DRC of the fifth pass (``-j 4 --only drc``, build/signoff/edge_drc_pass5)
+had worked 114 of its 418 windows after 28 minutes beside the other
+checks and CI, and was not finished when this record was written; the new
+grid's vias and wide M6 straps are therefore not yet checked.
 
 The worst drop has left the memories: it is now at a clock buffer on the
 die's west edge, far from any VSS bump. ``scripts/checks/ir_total.py``
