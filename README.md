@@ -59,7 +59,7 @@ unless a row says otherwise. Every miss of the latest sign-off stands in
 | Tile slew | at most 320 ps | pass (one 115-load net split in three by the ECO) | same |
 | Tile IR drop | 0.4% of the 3% share | 0.28% on VDD, 0.26% on VSS (0.556% in the second pass) | same |
 | Tile DRC, LVS, equivalence | clean | pass | same |
-| Top DRC, LVS, equivalence | clean | DRC (418 windows, 66 minutes), equivalence, LVS and routing pass on the fourth pass | sign-off of the fourth pass in pieces (`runs/edge_fourth_pass.rst`) |
+| Top DRC, LVS, equivalence | clean | DRC (418 windows, 66 minutes), equivalence, LVS and routing pass on the fourth pass; equivalence, LVS and routing pass on the fifth pass, whose DRC had not finished when recorded | sign-off of the fourth and fifth passes in pieces (`runs/edge_fourth_pass.rst`, `runs/edge_fifth_pass.rst`) |
 | Top IR drop | 2.0% of the 3% share | fifth pass 1.63% (11.4 mV) on VSS and 1.50% (10.5 mV) on VDD, and with the tile's 0.28% a total of 1.91% against 2.4% (`scripts/checks/ir_total.py` passes); fourth pass 2.51% and 2.16%, second pass 2.54% and 2.21% | sign-off of the fifth pass (`runs/edge_fifth_pass.rst`) |
 | Top clock tree, slow corner | registers within about 30 ps | third pass 625 to 784 ps (ungated registers 648 to 734 ps); second pass leaves 748 to 901 ps; fourth pass: 11 long leaves buffered, TAP registers 4.9 ps before the core's in test | `runs/edge_clock_tree.rst`, `runs/edge_fourth_pass.rst` |
 | Top tile pins in test | core and ring pins together | within 2.2 ps (third pass), 505 ps apart (second pass) | same |
