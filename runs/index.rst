@@ -273,10 +273,10 @@ the others from the flow. What a run did not reach is marked n/m.
      - `Top fourth pass <edge_fourth_pass.rst>`_
    * - ``flow/irl_edge`` fifth pass (variant ``base``), tile pin lines and a new grid
      - top
-     - routed (0 router violations); flow's extraction, sign-off below in its record
-     - -241.5 (flow's extraction)
-     - n/m
-     - -62.1 (flow's extraction)
+     - routed (0 router violations), sign-off in pieces without DRC and the constraint audit
+     - -241.5
+     - -121,100
+     - -47.4 (-62.1 at the slow corner)
      - 0
      - n/m
      - n/m
