@@ -28,6 +28,8 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 TILE_BASE := $(call results,irl_tile)
 TILE_RESULTS := $(FLOW_BUILD)/irl_tile/results/asap7/irl_tile/eco
 EDGE_RESULTS := $(call results,irl_edge)
+# The top's final layout: the ECO on the routed top (variant eco)
+EDGE_FINAL := $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco
 TILE_PLACED_ODB := $(TILE_BASE)/3_place.odb
 EDGE_SYNTH_V := $(EDGE_RESULTS)/1_2_yosys.v
 
@@ -151,13 +153,20 @@ edge-place: edge-floorplan
 edge-final: edge-place
 	$(orfs_edge) finish
 
-# ECO on the routed top: the tile pin lines tuned on extracted parasitics,
-# written as variant eco
-edge_eco = $(orfs_edge) FLOW_VARIANT=eco
-edge-eco: edge-final
-	$(edge_eco) RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_BASE=$(EDGE_RESULTS) ECO_SLOW_SPEF=$(EDGE_RESULTS)/6_final.spef \
-		ECO_FAST_SPEF=$(EDGE_RESULTS)/6_final.spef run
+# ECO on the routed top, written as variant eco: the tile pin lines tuned and
+# the clock drivers sized on extracted parasitics, slew, setup and hold
+# repaired on a fresh global route inside incremental routing
+# (6_eco_repair.odb), then routed in detail with the main flow's settings.
+# Detailed routing takes 14 threads and about 30 GB, as in the main flow.
+EDGE_ECO_RESULTS = $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco
+edge_eco = $(orfs_edge) FLOW_VARIANT=eco ECO_BASE=$(EDGE_RESULTS) \
+	ECO_SLOW_SPEF=$(EDGE_RESULTS)/6_final.spef ECO_FAST_SPEF=$(EDGE_RESULTS)/6_final.spef \
+	ECO_SETUP_MARGIN=10 ECO_TNS_PERCENT=50 ECO_HOLD_ITERATIONS=3000 \
+	ECO_END_LINE_DEPTH=2 ECO_END_LINE_CELLS=2 RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco.tcl
+edge-eco-repair: edge-final
+	$(edge_eco) ECO_STAGE=repair RUN_LOG_NAME_STEM=6_eco_repair run
+edge-eco: edge-eco-repair
+	$(edge_eco) NUM_CORES=14 ECO_STAGE=route RUN_LOG_NAME_STEM=6_eco_route run
 	$(edge_eco) do-6_report do-gds
 
 edge-timing:

@@ -382,3 +382,107 @@ proc pin_lines_settle { rounds parasitics } {
   }
   pin_lines_report
 }
+
+# Give a line one more delay cell, the smallest, ahead of its pin buffer
+proc pin_line_add_delay { line } {
+  set name [dict get $line name]
+  set delays [dict get $line delays]
+  set index [llength $delays]
+  set last [dict get $line last]
+  set input [[$last findITerm A] getNet]
+  lassign [[lindex $delays end] getLocation] x y
+  set delay [odb::dbInst_create $::pin_line_block [[ord::get_db] findMaster [lindex $::pin_line_delays 0]] ${name}_delay_$index]
+  $delay setLocation $x [expr { $y + round(0.54 * $::pin_line_units) }]
+  $delay setPlacementStatus PLACED
+  set net [pin_line_net ${name}_net_d$index]
+  $last setDoNotTouch 0
+  [$last findITerm A] disconnect
+  [$delay findITerm A] connect $input
+  [$delay findITerm Y] connect $net
+  [$last findITerm A] connect $net
+  $last setDoNotTouch 1
+  $delay setDoNotTouch 1
+  return $delay
+}
+
+# Lengthen the lines of each tile whose core line has every delay cell at
+# the largest size and still arrives before its window at the slow corner;
+# its ring line gets a cell too, so that the ring pin can follow. Returns
+# the number of tiles whose lines were lengthened.
+proc pin_lines_extend { windows } {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set latency [dict create]
+  foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
+    dict set latency $corner [pin_line_tile_latency $files $corner core_clk]
+  }
+  set largest [lindex $::pin_line_delays end]
+  set count 0
+  foreach line $::pin_lines {
+    if { [dict get $line domain] ne "core" } {
+      continue
+    }
+    set full 1
+    foreach delay [dict get $line delays] {
+      if { [[$delay getMaster] getName] ne $largest } {
+        set full 0
+      }
+    }
+    set offsets [pin_line_offsets $line $means $latency]
+    if { !$full || [dict get $offsets slow] >= [lindex [dict get $windows slow] 0] } {
+      continue
+    }
+    foreach other $::pin_lines {
+      if { [dict get $other tile] eq [dict get $line tile] } {
+        set delay [pin_line_add_delay $other]
+        puts [format "Tile pin line %s: at %+.1f ps slow, every cell at %s; %s added" [dict get $other name] \
+          [expr { [dict get $offsets slow] * 1e12 }] $largest [$delay getName]]
+      }
+    }
+    incr count
+  }
+  return $count
+}
+
+# Build lines for tiles that stand on their taps, from their trunk at a
+# given depth, with a given number of delay cells
+#
+# The end tiles were left on their taps after the tree, where the window
+# they need (seam setup at the slow corner, hold at the fast one) was not
+# known on routed parasitics; on the routed fifth pass they missed seam
+# setup by 42 ps with hold met by 10 ps or less. A line from the trunk
+# buffer that feeds their neighbour's line moves them the same way as that
+# neighbour.
+proc pin_lines_build_tiles { tiles depth count } {
+  set built 0
+  foreach tile $tiles {
+    set inst [$::pin_line_block findInst $tile]
+    if { $inst eq "NULL" } {
+      error "no tile $tile"
+    }
+    regexp {\[([0-9]+)} $tile -> column
+    foreach {pin_name domain} {core_clk core ring_clk ring} {
+      if { [$::pin_line_block findInst tile_${domain}_line_${column}_pin] ne "NULL" } {
+        error "$tile/$pin_name has a line already"
+      }
+      set pin_iterm [$inst findITerm $pin_name]
+      set trunk [pin_line_trunk [pin_line_driver [$pin_iterm getNet]]]
+      if { [llength $trunk] <= $depth } {
+        error "the $domain trunk above $tile has only [llength $trunk] buffers"
+      }
+      set source [lindex $trunk $depth]
+      set tap_net [$pin_iterm getNet]
+      pin_line_build tile_${domain}_line_$column $source $pin_iterm $count
+      puts "Tile pin line $tile/$pin_name: from [$source getName], trunk depth $depth, $count delay cells"
+      incr built
+
+      # Remove the tap buffer if the tile pin was its only load
+      if { [$tap_net getITermCount] == 1 && [$tap_net getBTermCount] == 0 } {
+        set tap [pin_line_driver $tap_net]
+        puts "Tile pin line $tile/$pin_name: [$tap getName] drove only the pin and is removed"
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $tap_net
+      }
+    }
+  }
+  return $built
+}
