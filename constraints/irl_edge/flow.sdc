@@ -21,5 +21,10 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# The functional clocks run only with scan_en at 0, and a scan flop takes SI
+# only while its SE pin (which follows scan_en) is high, so nothing they launch
+# reaches a scan flop through SI; the scan clock's shift paths keep their checks.
+set_false_path -from [get_clocks {core_clk ring_clk tck}] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
+
 # Scan mode is set before the clocks start and never changes while they run.
 set_false_path -from [get_ports scan_mode]

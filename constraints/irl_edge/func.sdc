@@ -12,6 +12,15 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_in*]
 
+# Scan inputs
+#
+# A scan flop takes SI only while its SE pin is high, and every SE pin of
+# this level follows scan_en through buffers (scripts/checks/scan_chains.py,
+# chains:enables), which this mode holds at 0. The flops' views check SI
+# against the clock whatever SE is, so those checks are cut here; the shift
+# mode times them.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
+
 source /opt/signoff/sdc.tcl
 
 source [file join [file dirname [info script]] functional.tcl]

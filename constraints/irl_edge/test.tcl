@@ -9,6 +9,17 @@ source [file join [file dirname [info script]] .. common.tcl]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis $scan_enable [get_ports scan_en]
 
+# Scan inputs in capture
+#
+# A scan flop takes SI only while its SE pin is high, and every SE pin of
+# this level follows scan_en through buffers (scripts/checks/scan_chains.py,
+# chains:enables), which capture holds at 0. The flops' views check SI
+# against the clock whatever SE is, so in capture those checks are cut.
+if { !$scan_enable } {
+    # Capture holds scan_en at 0, which every SE pin follows: cut the SI checks.
+    set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
+}
+
 source /opt/signoff/sdc.tcl
 
 # Every data port

@@ -329,6 +329,24 @@ on_chains = sum(1 for chain in chains for element in chain["elements"] if elemen
 scan_flops = sum(1 for inst in block.getInsts() if kind(inst.getMaster()) == "flop")
 check("chains:stitched", on_chains == scan_flops and scan_flops > 0,
       f"{on_chains} of {scan_flops} scan flops of this level on the chains")
+# Drive every scan flop's enable from scan_en, through buffers only
+#
+# The functional, capture and BIST modes hold scan_en at 0 and cut the scan
+# flops' SI checks (constraints/irl_edge/func.sdc, test.tcl), since a scan
+# flop takes SI only while SE is high. That holds only if each SE pin follows
+# the port.
+enable_tracer = Tracer(block)
+off = []
+for inst in block.getInsts():
+    if kind(inst.getMaster()) != "flop":
+        continue
+    port, where, inverted = enable_tracer.source(pin(inst, "SE").getNet())
+    if port != "scan_en" or inverted:
+        off.append(f"{inst.getName()} SE from {'inverted ' if inverted else ''}{where}")
+check("chains:enables", scan_flops > 0 and not off,
+      f"the SE pins of all {scan_flops} scan flops follow scan_en through buffers" if not off
+      else f"{len(off)} scan flops' SE pins do not follow scan_en, e.g. {off[:3]}")
+
 if args.level == "irl_edge":
     bare = [chain["index"] for chain in chains
             if not any(element["type"] == "flop" for element in chain["elements"])]

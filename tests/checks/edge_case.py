@@ -8,7 +8,8 @@ import odb
 
 out = sys.argv[1]
 fault = sys.argv[2] if len(sys.argv) > 2 else "good"
-if fault not in ("good", "unbalanced", "swapped", "bare", "gated", "gate_scan_en", "gate_tied", "gate_inverted"):
+if fault not in ("good", "unbalanced", "swapped", "bare", "gated", "gate_scan_en", "gate_tied", "gate_inverted",
+                 "enable_mode", "enable_inverted"):
     sys.exit(f"unknown case {fault}")
 root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 if "FLOW_HOME" not in os.environ:
@@ -133,7 +134,15 @@ for chain in range(32):
         flop = cell("SDFHx1_ASAP7_75t_R", f"u_top_{chain}_{position}", tile_x + (5 + 10 * (chain % 4)) * um,
                     (35 + 5 * position) * um)
         link(clock, flop, "CLK")
-        link(scan_en, flop, "SE")
+        if (fault, chain, position) == ("enable_mode", 3, 0):
+            # An enable taken from scan_mode, which the functional modes do not hold at 0 through scan_en
+            link(scan_mode, flop, "SE")
+        elif (fault, chain, position) == ("enable_inverted", 3, 0):
+            inverter = cell("INVx1_ASAP7_75t_R", "u_enable_inv", tile_x + 5 * um, 30 * um)
+            link(scan_en, inverter, "A")
+            wire("scan_en_inverted", inverter, "Y", (flop, "SE"))
+        else:
+            link(scan_en, flop, "SE")
         link(net, flop, "SI")
         if position < segment - 1 or gated:
             net = odb.dbNet.create(block, f"scan_chain_{chain}_{position}")

@@ -36,7 +36,7 @@ for def in tests/cases/checks_*.def; do
     exit 1
   fi
 done
-for variant in good unbalanced swapped bare gated gate_scan_en gate_tied gate_inverted; do
+for variant in good unbalanced swapped bare gated gate_scan_en gate_tied gate_inverted enable_mode enable_inverted; do
   if ! $openroad_python tests/checks/edge_case.py "$out/scan_edge_$variant.odb" $variant > "$out/logs/build_edge_$variant.log" 2>&1; then
     echo "FAIL: cannot build the top case $variant, see $out/logs/build_edge_$variant.log"
     exit 1
@@ -72,6 +72,12 @@ expect scan_edge_bare fail "FAIL chains:segments" \
   $scan --odb "$out/scan_edge_bare.odb" --level irl_edge --tile-odb "$out/scan_tile.odb"
 expect scan_edge_open_tile_end fail "FAIL chains:lockups" \
   $scan --odb "$out/scan_edge_good.odb" --level irl_edge --tile-odb "$out/scan_tile_open_end.odb"
+
+# Scan flop enables of the top, from scan_en through buffers only
+for variant in enable_mode enable_inverted; do
+  expect scan_edge_$variant fail "FAIL chains:enables" \
+    $scan --odb "$out/scan_edge_$variant.odb" --level irl_edge --tile-odb "$out/scan_tile.odb"
+done
 
 # Scan outputs of the top behind AND gates, opened by scan_mode alone
 expect scan_edge_gated pass "PASS scan_chains irl_edge" \
