@@ -60,14 +60,14 @@ early-edge:
 # the target fails at the end if any failed.
 signoff:
 	$(MAKE) tile-views
-	$(MAKE) TILE_VIEWS_TARGET=tile-views edge-final
+	$(MAKE) TILE_VIEWS_TARGET=tile-views edge-eco
 	@status=0; \
 	$(SIGNOFF) run signoff/irl_tile.toml --out build/signoff/irl_tile || status=1; \
 	$(SIGNOFF) run signoff/irl_edge.toml --out build/signoff/irl_edge || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) netlist-sims || status=1; \
-	$(MAKE) -C tests/unit/scan STAGE=6_final edge || status=1; \
+	$(MAKE) -C tests/unit/scan STAGE=6_final EDGE_VARIANT=eco edge || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
@@ -78,7 +78,7 @@ HANDOFF := build/handoff
 include flow/handoff.mk
 
 TILE_FINAL_ODB := $(TILE_RESULTS)/6_final.odb
-EDGE_FINAL_ODB := $(EDGE_RESULTS)/6_final.odb
+EDGE_FINAL_ODB := $(EDGE_FINAL)/6_final.odb
 
 # Hold both final layouts and their sign-off runs to the targets that signoff does not measure
 checks:
@@ -98,9 +98,9 @@ test-checks:
 # Four-state reset and memory BIST through the TAP on both final netlists
 netlist-sims:
 	@status=0; \
-	$(PYTHON) tests/netlist/netlist_sim.py fourstate --netlist $(EDGE_RESULTS)/6_final.v \
+	$(PYTHON) tests/netlist/netlist_sim.py fourstate --netlist $(EDGE_FINAL)/6_final.v \
 		--netlist $(TILE_RESULTS)/6_final.v --work build/netlist_sim/fourstate_final || status=1; \
-	$(PYTHON) tests/netlist/netlist_sim.py bist --netlist $(EDGE_RESULTS)/6_final.v \
+	$(PYTHON) tests/netlist/netlist_sim.py bist --netlist $(EDGE_FINAL)/6_final.v \
 		--netlist $(TILE_RESULTS)/6_final.v --work build/netlist_sim/bist_final || status=1; \
 	exit $$status
 

@@ -5,6 +5,7 @@
 # at most HANDOFF_THREADS threads; make -j3 handoff keeps within four cores.
 
 HANDOFF ?= build/handoff
+HANDOFF_EDGE_RESULTS ?= $(EDGE_FINAL)
 HANDOFF_THREADS ?= 1
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_CORNERS := slow typ fast
@@ -38,7 +39,7 @@ handoff-sims: $(HANDOFF_SIMS)
 # still fails on a bad case
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF)/cases.log
 	$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) --out $@ \
-		--source irl_tile=$(TILE_RESULTS) --source irl_edge=$(EDGE_RESULTS) $(HANDOFF_FILES)
+		--source irl_tile=$(TILE_RESULTS) --source irl_edge=$(HANDOFF_EDGE_RESULTS) $(HANDOFF_FILES)
 
 $(HANDOFF)/cases.log: $(call handoff_views,irl_tile) $(HANDOFF_EDGE)/irl_edge.gds scripts/handoff/cases.sh
 	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) bash scripts/handoff/cases.sh $(HANDOFF) $(HANDOFF_WORK)/cases > $@.partial 2>&1 \
@@ -74,28 +75,28 @@ $(HANDOFF_TILE)/irl_tile.v: $(TILE_RESULTS)/6_final.v
 $(HANDOFF_TILE)/irl_tile.spef: $(TILE_RESULTS)/6_final.spef
 	$(handoff_copy)
 
-$(HANDOFF_EDGE)/irl_edge.v: $(EDGE_RESULTS)/6_final.v
+$(HANDOFF_EDGE)/irl_edge.v: $(HANDOFF_EDGE_RESULTS)/6_final.v
 	$(handoff_copy)
 
-$(HANDOFF_EDGE)/irl_edge.spef: $(EDGE_RESULTS)/6_final.spef
+$(HANDOFF_EDGE)/irl_edge.spef: $(HANDOFF_EDGE_RESULTS)/6_final.spef
 	$(handoff_copy)
 
 # Top: layout with the tiles' layout checked, or merged where it is missing
-$(HANDOFF_EDGE)/irl_edge.gds: $(EDGE_RESULTS)/6_final.gds $(HANDOFF_TILE)/irl_tile.gds
+$(HANDOFF_EDGE)/irl_edge.gds: $(HANDOFF_EDGE_RESULTS)/6_final.gds $(HANDOFF_TILE)/irl_tile.gds
 	mkdir -p $(@D)
 	$(KLAYOUT_PYTHON) scripts/handoff/gds.py --top irl_edge --gds $< --macro irl_tile=$(HANDOFF_TILE)/irl_tile.gds \
 		--allow-empty fakeregfile_64x64 --out $@
 
 # Top: abstract, and a timing model at each corner in a session of its own
-$(HANDOFF_EDGE)/irl_edge.lef: $(EDGE_RESULTS)/6_final.odb scripts/handoff/write_lef.tcl
+$(HANDOFF_EDGE)/irl_edge.lef: $(HANDOFF_EDGE_RESULTS)/6_final.odb scripts/handoff/write_lef.tcl
 	mkdir -p $(@D)
 	HANDOFF_LEVEL=irl_edge HANDOFF_ODB=$< HANDOFF_LEF=$@ \
 		$(handoff_openroad) scripts/handoff/write_lef.tcl
 
-$(HANDOFF_EDGE)/irl_edge_%.lib: $(EDGE_RESULTS)/6_final.odb $(EDGE_RESULTS)/6_final.spef $(HANDOFF_TILE)/irl_tile_%.lib \
+$(HANDOFF_EDGE)/irl_edge_%.lib: $(HANDOFF_EDGE_RESULTS)/6_final.odb $(HANDOFF_EDGE_RESULTS)/6_final.spef $(HANDOFF_TILE)/irl_tile_%.lib \
 		$(wildcard constraints/irl_edge/*) constraints/common.tcl scripts/handoff/libraries.tcl scripts/handoff/write_lib.tcl
 	mkdir -p $(@D)
-	HANDOFF_LEVEL=irl_edge HANDOFF_CORNER=$* HANDOFF_ODB=$< HANDOFF_SPEF=$(EDGE_RESULTS)/6_final.spef \
+	HANDOFF_LEVEL=irl_edge HANDOFF_CORNER=$* HANDOFF_ODB=$< HANDOFF_SPEF=$(HANDOFF_EDGE_RESULTS)/6_final.spef \
 		HANDOFF_FLOW_SDC=constraints/irl_edge/flow.sdc HANDOFF_LIB=$@ \
 		HANDOFF_MACRO_LIBS=$(HANDOFF_TILE)/irl_tile_CORNER.lib \
 		$(handoff_openroad) scripts/handoff/write_lib.tcl
@@ -126,7 +127,7 @@ $(HANDOFF)/$(1)/$(1)_$(3).sdc: $(call handoff_sdc_inputs,$(1),$(2),$(3)) $(4)
 	mv $$@.written $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,irl_tile,$(TILE_RESULTS),$(mode),,)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,irl_edge,$(EDGE_RESULTS),$(mode),\
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,irl_edge,$(HANDOFF_EDGE_RESULTS),$(mode),\
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/irl_tile_$(corner).lib),$(HANDOFF_TILE)/irl_tile_CORNER.lib)))
 
 # Scan chains and test protocol, traced from the final layouts
@@ -138,7 +139,7 @@ $(HANDOFF_TILE)/irl_tile.chains $(HANDOFF_TILE)/irl_tile_chains.json $(HANDOFF_T
 	mv $(HANDOFF_WORK)/irl_tile.chains $(HANDOFF_WORK)/irl_tile_chains.json $(HANDOFF_WORK)/irl_tile_scan_protocol.txt $(@D)/
 
 $(HANDOFF_EDGE)/irl_edge.chains $(HANDOFF_EDGE)/irl_edge_chains.json $(HANDOFF_EDGE)/irl_edge_scan_protocol.txt &: \
-		$(EDGE_RESULTS)/6_final.odb $(HANDOFF_TILE)/irl_tile_chains.json scripts/scan/write_chains.py
+		$(HANDOFF_EDGE_RESULTS)/6_final.odb $(HANDOFF_TILE)/irl_tile_chains.json scripts/scan/write_chains.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/scan/write_chains.py --db $< --tile-chains $(HANDOFF_TILE)/irl_tile_chains.json \
 		--out $(HANDOFF_WORK)/irl_edge_chains.json \

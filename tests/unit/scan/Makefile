@@ -7,7 +7,8 @@ FLOW := $(ROOT)/build/flow
 OUT := $(ROOT)/build/scan
 
 TILE_DB := $(FLOW)/irl_tile/results/asap7/irl_tile/eco/$(STAGE).odb
-EDGE_DB := $(FLOW)/irl_edge/results/asap7/irl_edge/base/$(STAGE).odb
+EDGE_VARIANT ?= base
+EDGE_DB := $(FLOW)/irl_edge/results/asap7/irl_edge/$(EDGE_VARIANT)/$(STAGE).odb
 TILE_CHAINS := $(OUT)/irl_tile/scan_chains.json
 EDGE_CHAINS := $(OUT)/irl_edge/scan_chains.json
 TILE_NETLIST := $(OUT)/irl_tile/sim/$(STAGE).v
