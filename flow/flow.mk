@@ -28,8 +28,8 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 TILE_BASE := $(call results,irl_tile)
 TILE_RESULTS := $(FLOW_BUILD)/irl_tile/results/asap7/irl_tile/eco
 EDGE_RESULTS := $(call results,irl_edge)
-# The top's final layout: the ECO on the routed top (variant eco)
-EDGE_FINAL := $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco
+# The top's final layout: the second ECO on the routed top (variant eco2)
+EDGE_FINAL := $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco2
 TILE_PLACED_ODB := $(TILE_BASE)/3_place.odb
 EDGE_SYNTH_V := $(EDGE_RESULTS)/1_2_yosys.v
 
@@ -168,6 +168,21 @@ edge-eco-repair: edge-final
 edge-eco: edge-eco-repair
 	$(edge_eco) NUM_CORES=14 ECO_STAGE=route RUN_LOG_NAME_STEM=6_eco_route run
 	$(edge_eco) do-6_report do-gds
+
+# Second ECO on the routed first one, written as variant eco2: tile 0 back
+# on its taps and every other line tuned on the first ECO's extraction
+# (edge_eco_lines.tcl). On that extraction tile 0's tap put its flops at
+# -4.3 ps slow and +2.5 ps fast against the mean, while its line could reach
+# about +52 and +24 ps with the smallest cells; tile 7's tap gave -52.0 and
+# -36.3 ps, and its line about +32 and +7 ps, so tile 7 keeps its line.
+# Tap places in um, as the fifth pass had them.
+EDGE_ECO_TAPS := 0 core_clk core_trunk_0_0_0_1 core_trunk_0_0_2_net 72.090 139.590 \
+	0 ring_clk ring_trunk_0_0_0_1 ring_trunk_0_0_2_net 72.090 141.750
+edge_eco2 = $(orfs_edge) FLOW_VARIANT=eco2 ECO_BASE=$(EDGE_ECO_RESULTS) 'ECO_TAPS=$(EDGE_ECO_TAPS)' \
+	RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco_lines.tcl
+edge-eco2: edge-eco
+	$(edge_eco2) NUM_CORES=14 RUN_LOG_NAME_STEM=6_eco_lines run
+	$(edge_eco2) do-6_report do-gds
 
 edge-timing:
 	$(orfs_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \

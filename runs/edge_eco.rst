@@ -1,0 +1,308 @@
+Top ECO on the routed fifth pass
+===============================
+
+Run ``flow/irl_edge`` variant ``eco`` (``make edge-eco``, script
+``flow/hooks/edge_eco.tcl`` with ``edge_tile_pin_lines.tcl`` and
+``edge_port_skew.tcl``, commit 9aeaab2 and the fixes after it), on the routed
+fifth pass (variant ``base``) and the views of the signed-off tile. Repair
+stage with eight threads, detailed routing with fourteen.
+
+Why an ECO, and why on a fresh global route
+-------------------------------------------
+
+The fifth pass missed setup by 241.5 ps (row-steering selects into the
+tiles' frame body pins), 281 pins were over the slew limit, and the tile
+pin lines sat 40 to 65 ps early at the slow corner, because they had been
+tuned on the placement estimate. A full pass takes about four and a half
+hours (the global-route stage alone took 2 h 50 min in the fifth pass), so
+the fixes were made on the routed layout.
+
+Three probes decided how (``build/probe/eco6``, not committed):
+
+- A global route on the routed layout routes nothing (``GRT-0014 Routed
+  nets: 0``, the nets count as routed by their wires), and a global-route
+  estimate then stops on the first net whose guide misses a pin
+  (``RSZ-0074 ... found route to 19 pins, expected 20``). With every signal
+  wire removed first, the global route takes 5 minutes and reads setup at
+  -150.9 ps where extraction reads -190.1 ps on the same netlist, and hold at
+  -188.99 ps where extraction reads -62.13 ps: global-route parasitics differ
+  most on the clock nets, so a repair on them alone would put hold buffers
+  where the routed layout needs none.
+- Sizing on the extraction alone (``repair_timing -sequence
+  sizeup,swap,vt_swap`` with no estimate) stopped the timer with a
+  segmentation fault.
+- The fifth pass's own repair after global routing ran outside incremental
+  routing, so every net it changed was timed on the placement estimate; the
+  next global route put setup back from -61 ps to -220 ps.
+
+The ECO therefore removes every signal wire, routes globally afresh, and
+reads the extraction again over the global-route estimate: the repair then
+times every net that it does not change on its extracted parasitics and
+every net that it changes on its incremental global route. Read this way the
+timer gives the extraction's figures exactly (setup -241.49 ps, hold
+-62.13 ps, before any change). The unchanged nets are routed again in
+detail on guides from the same global router, so their extraction should
+stay close; the sign-off of the routed result is the measure.
+
+Tool traps met on the way, each fixed in the script:
+
+- ``EST-0104`` (inconsistent parasitics state) at the first repair after
+  cells had been swapped, also when swapped in the database rather than by
+  ``replace_cell``, and also after a new global-route estimate; a placement
+  estimate clears the pending nets, so the script estimates for placement,
+  then for global routing, then reads the extraction (``eco_parasitics``).
+- ``EST-0005`` on a database read back: the router does not take the saved
+  guides back as routes, so a resumed repair routes globally again with the
+  same settings.
+- A segmentation fault in ``PathExpanded`` when paths found before a cell
+  swap were read after it: the delay-cell step collects its cells first.
+
+What the repair stage does
+--------------------------
+
+1. Clock drivers of clock pins over 65 ps at the slow corner go up a size
+   while any stays over (33 drivers, then 32 again): the 32 memories' clock
+   buffers and the TAP register's leaf.
+2. Lines for the end tiles: tiles 0 and 7 stood on their taps and missed
+   seam setup by 42 ps. Each gets a line, like its neighbour's, from the
+   trunk buffer at depth 2 (``core_trunk_0_2`` and ``core_trunk_1_2``, and
+   the ring trunk's), with two delay cells; one tap buffer that fed only a
+   ring pin is removed.
+3. Every line is tuned on the routed parasitics (delay cells swapped among
+   four sizes, two rounds); the lines of tiles 3 and 4, whose cells were all
+   at the largest size and still early, get a fourth cell and are tuned
+   again.
+4. Fabric register clock leaves more than 42 ps early get a delay cell in
+   front of their buffer (a smaller leaf buffer made them earlier, since it
+   loads its parent less): 387 clock pins on 35 leaves, then 191 on 12, 66
+   on 6 and 33 on 3 over four rounds (56 delay cells).
+5. Delay cells on paths that miss setup step down a size while every path
+   through them keeps the hold margin (55 cells).
+6. Inside incremental routing: slew repair (742 buffers in 722 nets),
+   setup repair (50% of the violating endpoints, 10 ps margin: 473 cells
+   resized, 48 buffers, 4 clones), hold repair (223 buffers), legalization of
+   the new and changed cells only (1,892 cells moved, at most 5.1 um), and
+   the end of incremental routing.
+
+.. list-table:: Tile flops against the top registers' mean (ps)
+   :header-rows: 1
+
+   * - Tile
+     - Fifth pass routed, slow
+     - Fast
+     - ECO after repair, slow
+     - Fast
+   * - 0
+     - -12.3 (tap)
+     - -4.7
+     - +39.2
+     - -26.9
+   * - 1
+     - +2.1
+     - -23.0
+     - +16.5
+     - -15.4
+   * - 2
+     - -16.6
+     - -56.3
+     - +36.9
+     - -26.8
+   * - 3
+     - -27.3
+     - -77.4
+     - +16.7
+     - -55.7
+   * - 4
+     - -29.9
+     - -77.5
+     - +26.0
+     - -51.5
+   * - 5
+     - -9.9
+     - -51.6
+     - +45.1
+     - -23.6
+   * - 6
+     - -6.0
+     - -29.5
+     - +27.6
+     - -12.2
+   * - 7
+     - -12.9 (tap)
+     - -2.7
+     - +32.7
+     - -25.4
+
+The window at offset zero (fourth pass) asks for +27 ps or more at the slow
+corner and -12 ps or less at the fast corner. Tiles 1 and 3 stay about
+10 ps short on the setup side and tile 6 about 0 ps on the hold side: their
+lines cannot move more between corners from where they start.
+
+.. list-table:: Repair stage, timed on the extraction with the repair's nets on their global route (ps, flow constraints, slow and fast corners together)
+   :header-rows: 1
+
+   * - Step
+     - Setup
+     - Hold
+     - Setup TNS
+   * - Routed fifth pass
+     - -241.5
+     - -62.1
+     - -92,222
+   * - Clock drivers sized, lines built, tuned, fabric leaves delayed
+     - -189.6
+     - -62.1
+     - -47,494
+   * - Delay cells stepped down
+     - -189.6
+     - -62.1
+     - -46,891
+   * - Slew repaired
+     - -160.1
+     - -62.1
+     - -38,843
+   * - Setup repaired
+     - -130.7
+     - -62.1
+     - -1,782
+   * - Hold repaired, legalized
+     - -130.7
+     - -24.9
+     - -2,036
+
+The worst setup after repair, -130.7 ps, is a shift path from tile 4's
+``scan_out[0]`` into a retry BIST flag's SI pin, timed at the functional
+period because the flow's constraints leave the enable free; sign-off's
+functional modes no longer time SI pins (commit 9ce7e34: every SE pin follows
+``scan_en``, which those modes hold at 0). The worst hold left, -24.9 ps, is
+a seam input of tile 5.
+
+Routed, and measured by sign-off
+--------------------------------
+
+Detailed routing went from 29,400 violations to 0 in 54 minutes with
+fourteen threads (29 GB). Sign-off in pieces on the routed ECO
+(``signoff run signoff/irl_edge.toml --only lock,design,size,structure,placement,equiv,macros,parasitics,corners,power,crossings,grid,slack,electrical,levels``,
+copied to ``build/signoff/edge_eco1_first``): every piece but slack and
+electrical passes.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.15974 ns, u_row_steer.marker_request[3]$_SDFF_PN0_/QN to g_link[3].u_tile/frm_tx_body[214]; 2118 of 22177 endpoints miss
+   fail output_setup/func/SS: -0.1655 ns, g_link[0].u_tile/seam_tx_track[198] to seam_tx_track[198]; 576 of 4167 endpoints miss
+   fail hold/func/FF: -0.13115 ns, seam_rx_track[250] to g_link[0].u_tile/seam_rx_track[250]; 1474 of 22138 endpoints miss
+   fail hold/shift/SS: -0.17876 ns, seam_rx_track[250] to g_link[0].u_tile/seam_rx_track[250]; 923 of 34900 endpoints miss
+   fail slew/func/SS: 126 pins over; worst place22083/A 0.4482 ns (at most 0.32)
+
+Setup inside the top improved from -241.5 ps (3,624 endpoints) to
+-159.7 ps (2,118), and slew from 281 pins over to 126, but the lines came
+out far from where the repair stage had put them:
+
+.. list-table:: Tile flops against the top registers' mean, routed ECO (ps)
+   :header-rows: 1
+
+   * - Tile
+     - Repair stage, slow
+     - Fast
+     - Routed, slow
+     - Fast
+   * - 0
+     - +39.2
+     - -26.9
+     - +201.7
+     - +106.9
+   * - 1
+     - +16.5
+     - -15.4
+     - +19.0
+     - -12.8
+   * - 2
+     - +36.9
+     - -26.8
+     - +24.7
+     - -35.8
+   * - 3
+     - +16.7
+     - -55.7
+     - -26.9
+     - -79.7
+   * - 4
+     - +26.0
+     - -51.5
+     - -18.9
+     - -78.0
+   * - 5
+     - +45.1
+     - -23.6
+     - +37.7
+     - -29.9
+   * - 6
+     - +27.6
+     - -12.2
+     - +43.1
+     - -0.7
+   * - 7
+     - +32.7
+     - -25.4
+     - +157.0
+     - +76.8
+
+Cause: reading the extraction again over the global-route estimate left
+every net that the extraction does not cover with no wire at all, not with
+its estimate. The new lines of tiles 0 and 7 (three repeaters over about
+300 um each) were tuned as if they had no wire and came out about 150 ps
+late; the added cells of tiles 3 and 4 were tuned on nets that had none
+either. The tiles' seam inputs then missed hold by up to 176 ps (tiles 0
+and 7) and setup by up to 63 ps (tiles 3 and 4). The repair's own changes
+were timed on their incremental global route and are not affected.
+
+Second ECO: lines on the routed ECO's own extraction
+-----------------------------------------------------
+
+``make edge-eco2`` (``flow/hooks/edge_eco_lines.tcl``, variant ``eco2``)
+reads the routed ECO with its own extraction, puts tile 0 back on its taps
+(on that extraction the tap gives -4.3 ps slow and +2.5 ps fast, the line
+with its smallest cells about +52 and +24 ps), keeps tile 7's line (its tap
+would give -52.0 and -36.3 ps, the line +64.2 and +24.9 ps), tunes every
+line in three rounds, legalizes the swapped cells and routes only the 43
+changed nets again.
+
+.. list-table:: Tile flops against the mean after the second ECO's tuning, on the first ECO's extraction (ps)
+   :header-rows: 1
+
+   * - Tile
+     - Slow
+     - Fast
+     - Ring pin from the core pin in test, slow and fast
+   * - 0 (tap)
+     - -4.3
+     - +2.5
+     - -66.4, -54.6
+   * - 1
+     - +18.5
+     - -13.1
+     - +0.3, -7.9
+   * - 2
+     - +39.9
+     - -27.0
+     - +5.2, -2.4
+   * - 3
+     - +31.9
+     - -50.1
+     - -1.2, -7.8
+   * - 4
+     - +33.8
+     - -50.8
+     - -13.4, -3.8
+   * - 5
+     - +37.1
+     - -30.2
+     - +6.1, +7.5
+   * - 6
+     - +23.3
+     - -10.7
+     - +6.1, +6.6
+   * - 7
+     - +64.2
+     - +24.9
+     - +9.3, +9.3
