@@ -306,3 +306,78 @@ changed nets again.
      - +64.2
      - +24.9
      - +9.3, +9.3
+
+Sign-off of the second ECO (the final layout)
+---------------------------------------------
+
+The incremental route went from 346 violations to 0 in five iterations
+(about 40 minutes with fourteen threads; each iteration sweeps the whole
+die). ``signoff run signoff/irl_edge.toml --only
+lock,design,size,structure,placement,equiv,macros,parasitics,corners,power,crossings,grid,slack,electrical,levels``
+(``build/signoff/irl_edge``): 13 pass, slack and electrical open.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.15576 ns, u_mbist.mem_we$_SDFF_PN0_/QN to g_link[7].u_retry.ram_bist_we$_DFF_P_/D; 1521 of 22177 endpoints miss, by 38.55 ns in all
+   fail output_setup/func/SS: -0.019634 ns, g_link[7].u_tile/seam_tx_track[198] to seam_tx_track[2214]; 175 of 4167 endpoints miss
+   fail hold/func/FF: -0.044316 ns, seam_rx_track[2266] to g_link[7].u_tile/seam_rx_track[250]; 784 of 22138 endpoints miss
+   fail hold/shift/FF: -0.068491 ns, u_ring_master.cfg_kind[1]$_DFF_P_/QN to u_ring_master.cfg_dead[3]$_SDFFE_PN0P_/D; 917 of 34900 endpoints miss
+   fail slew/func/SS: 126 pins over; worst place22083/A 0.4482 ns (at most 0.32)
+   figures: placed_cells=72867 cell_area_um2=11149 power_mw=530.91 setup_slack_ns=-0.15576 hold_slack_ns=-0.068491
+
+.. list-table:: Seam inputs by tile, sign-off of the final layout (ps, worst and endpoints below zero)
+   :header-rows: 1
+
+   * - Tile
+     - Setup, slow
+     - Hold, fast
+     - Fifth pass, setup and hold
+   * - 0 (tap)
+     - -29.7 (229)
+     - -26.3 (288)
+     - -42.3, -10.1
+   * - 1
+     - -18.4 (141)
+     - -2.2 (6)
+     - -31.6, met
+   * - 2
+     - +4.3
+     - +7.4
+     - -51.0, met
+   * - 3
+     - -7.5 (31)
+     - +33.4
+     - -63.2, met
+   * - 4
+     - -4.3 (8)
+     - +33.9
+     - -65.0, met
+   * - 5
+     - -2.0 (4)
+     - +13.2
+     - -44.6, met
+   * - 6
+     - -11.7 (66)
+     - -6.5 (47)
+     - -39.1, met
+   * - 7 (line)
+     - +26.4
+     - -44.3 (288)
+     - -42.7, -12.0
+
+The functional hold misses of the fifth pass on SI pins (-62.1 ps) are no
+longer timed (commit 9ce7e34). What stays, by class:
+
+- setup, 1,521 endpoints: the BIST write enable, one register for 32
+  memories (review R23), the row-steering marker requests into the tiles'
+  frame body pins, the core reset synchroniser's fanout, and retry writes
+  into the memories;
+- hold: the seam inputs of tiles 0 and 7 at the fast corner (the window
+  at each tile's own offset, review R19), and ring-to-core paths of the ring
+  master in shift and capture (-68.5 ps);
+- slew: 126 pins; the first ECO's slew repair was timed on the fifth pass's
+  extraction, and the nets routed again came out longer.
+
+The project's checks on the final layout: ``slvt.py`` passes (5.8% of
+72,867 cells) and ``scan_chains.py`` passes with ``chains:enables`` (32
+chains).

@@ -281,3 +281,23 @@ the others from the flow. What a run did not reach is marked n/m.
      - n/m
      - n/m
      - `Top fifth pass <edge_fifth_pass.rst>`_
+   * - ``flow/irl_edge`` variant ``eco``: first ECO on the routed fifth pass
+     - top
+     - routed again (0 router violations), sign-off in pieces without DRC and the constraint audit
+     - -159.7
+     - -81,500
+     - -131.1 (-176.2 at the slow corner; end tiles' seam inputs)
+     - 0
+     - n/m
+     - n/m
+     - `Top ECO <edge_eco.rst>`_
+   * - ``flow/irl_edge`` variant ``eco2``: second ECO, lines on the first ECO's extraction (final layout)
+     - top
+     - 43 nets routed again (0 router violations), sign-off in pieces
+     - -155.8
+     - -38,600
+     - -44.3 (-68.5 in shift and capture)
+     - 0
+     - see `Top ECO <edge_eco.rst>`_
+     - 11,149
+     - `Top ECO <edge_eco.rst>`_

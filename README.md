@@ -8,9 +8,9 @@ hardened tile `irl_tile`, placed eight times along the seam, each steering a
 steering and hitless retire, link retry from 32 two-port memories, the ring
 master, an IEEE 1149.1 TAP and March C- memory BIST.
 
-![The routed top irl_edge, 1153 by 170 um, its eight tiles along the south edge](runs/pictures/irl_edge_routed.png)
+![The routed top irl_edge, 1153 by 170 um, its eight tiles along the south edge](runs/pictures/irl_edge_eco2_routed.png)
 
-The routed top (run `flow/irl_edge`, fourth pass) with its eight tiles along
+The routed top (run `flow/irl_edge` variant `eco2`, the fifth pass with its two ECOs) with its eight tiles along
 the seam on the south edge; the M8 and M9 mesh covers the band above them.
 The top's designed clock distribution is drawn in
 `runs/pictures/irl_edge_clock_tree.png`.
@@ -21,24 +21,20 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Status
 
 **Not signed off.** The tile `irl_tile` is signed off: its third pass with its ECO (`runs/tile_third_pass.rst`, `runs/tile_eco.rst`) ends in SIGNOFF PASS in all four modes, with setup +5.3 ps, hold +5.9 ps and IR drop 0.28%. The top `irl_edge` is not.
-Its fourth pass, built on the signed-off tile's views with the designed
-clock trunks, is routed and handed off (`make handoff`, `runs/handoff.rst`);
-its DRC and LVS pass, but setup misses by 118.6 ps (row-steering selects
-into the tiles' frame body pins), hold by 42.8 ps (the seam inputs, whose
-window is 39 ps short at each tile's own offset: review R19), 220 pins are
-over the slew limit, IR drop is 2.51%, and the constraint audit fails on
-port skew and clock slew (`runs/edge_fourth_pass.rst`). The fifth pass,
-which the flow now builds, feeds six tiles' clock pins through delay lines
-that move more between corners than the trunk, and widens the grid from
-the measured drop map, which brings IR drop to 1.63% (a pass, and 1.91%
-with the tile's). Routed, it passes seam hold on those six tiles but
-misses seam setup by up to 65 ps, because the lines were tuned on the
-placement estimate, and it skipped the repair after its second global
-route, so setup (-241.5 ps) and slew (281 pins) are worse than the fourth
-pass's (`runs/edge_fifth_pass.rst`). Tuned on extraction in a what-if that
-was not routed, its lines close the seam window on two tiles and come
-within 7 ps on four. The top's figures below are those of the fourth pass
-unless a row says otherwise. Every miss of the latest sign-off stands in
+Its final layout is the fifth pass with two scripted ECOs on the routed
+database (`make edge-eco2`, variant `eco2`, `runs/edge_eco.rst`): the
+tile pin lines tuned on extraction, slew, setup and hold repaired on a
+fresh global route with the extraction read over it, fabric clock leaves
+that came early delayed, and the scan flops' SI checks cut where `scan_en`
+is held at 0 (proved by `scan_chains.py`, `chains:enables`). Sign-off of
+that layout in pieces: every check run so far passes except slack and
+electrical. Setup misses by 155.8 ps over 1,521 endpoints (fifth pass
+-241.5 ps over 3,624), hold by 44.3 ps at the fast corner on tile 7's seam
+inputs and by 68.5 ps in test on ring-to-core paths of the ring master,
+and 126 pins are over the slew limit (281). The seam window (review R19)
+now misses by at most 29.7 ps in setup and 44.3 ps in hold, on the end
+tiles, and by under 20 ps elsewhere. The fifth pass's IR drop (1.63%,
+1.91% with the tile's) was measured before the ECOs. Every miss stands in
 `signoff/pending`. Figures name the run that made them; runs are listed in
 `runs/index.rst`. The RTL is frozen at commit 6292fb6.
 
@@ -53,7 +49,7 @@ unless a row says otherwise. Every miss of the latest sign-off stands in
 | Tile cells | 25,000 planned (ceiling 50,000) | 40,444 at synthesis | `flow/irl_tile` |
 | Top cells of its own | 18,000 planned (ceiling 36,000, synthesis up to 1.5 times) | 48,758 at synthesis | `flow/irl_edge` second pass |
 | Tile outline | 3:2, die area at most 13,100 um2 | 140.1 x 93.4 um (1.500), 13,092 um2 | tile sign-off, third pass with its ECO |
-| SLVT | at most 25% at each level | tile 5.4% of 50,560 cells (second pass), top 4.9% of 67,543 (fourth pass) and 5.5% of 71,451 (fifth pass) | `scripts/checks/slvt.py` on the routed layouts |
+| SLVT | at most 25% at each level | tile 5.4% of 50,560 cells (second pass), top 5.8% of 72,867 (after the two ECOs; fifth pass 5.5% of 71,451) | `scripts/checks/slvt.py` on the routed layouts |
 | Tile setup, slow corner | 0 ps or better | +5.3 ps (-7.9 ps before the ECO) | tile sign-off, third pass with its ECO (SIGNOFF PASS) |
 | Tile hold, fast corner | 0 ps or better | +5.9 ps | same |
 | Tile slew | at most 320 ps | pass (one 115-load net split in three by the ECO) | same |
@@ -65,10 +61,10 @@ unless a row says otherwise. Every miss of the latest sign-off stands in
 | Top tile pins in test | core and ring pins together | within 2.2 ps (third pass), 505 ps apart (second pass) | same |
 | Top after the tree | 0 ps | fourth pass setup -27.0 ps, hold -35.4 ps with 5,780 hold buffers; third pass -49.4 ps and -31.7 ps with 5,722; second pass -67.1 ps and -54.8 ps with 8,641 | same |
 | Top global route | no overflow | 0 overflow, 23.19% of resources (fourth pass, after timing repair there); setup -168.0 ps, hold -37.0 ps there (third pass -243.7 ps and -112.4 ps) | `runs/edge_fourth_pass.rst` |
-| Top routed, sign-off | 0 ps | fourth pass: setup -118.6 ps (1,922 endpoints), hold -42.8 ps at the fast corner (seam inputs) and -20.0 ps at the typical corner, slew 220 pins over at the slow corner; fifth pass: setup -241.5 ps (3,624 endpoints, seam inputs -31.6 to -65.0 ps), hold -62.1 ps (a retry frame shift path; seam inputs -12.0 ps on the end tiles only), slew 281 pins (second pass: -316.8 ps, -135.0 ps, 13 pins) | sign-off of the fourth and fifth passes |
+| Top routed, sign-off | 0 ps | after the two ECOs: setup -155.8 ps over 1,521 endpoints (func and mbist), hold -44.3 ps at the fast corner (tile 7's seam inputs) and -68.5 ps in shift and capture (ring master, ring to core), slew 126 pins over at the slow corner; fifth pass: setup -241.5 ps (3,624 endpoints), hold -62.1 ps, slew 281 pins; fourth pass: -118.6 ps, -42.8 ps, 220 pins | sign-off in pieces of variant `eco2` (`build/signoff/irl_edge`, `runs/edge_eco.rst`), of the fifth and of the fourth pass |
 | Top constraint audit | pass | sdc, constrained and exceptions pass; clocks open on port skew (55.2 ps against 45 ps, 410 of 3,654 port registers; second pass 129 ps) and clock slew (114 ps against 60 ps on 38 register clock pins at the typical corner; second pass 330 ps); 109 minutes with four sessions | `signoff --only clocks,sdc,constrained,exceptions` on the fourth pass, patience 3 (`runs/edge_fourth_pass.rst`) |
 | Flat timing, both levels | 0 ps | fourth pass: func setup -217 ps and hold -56 ps, shift and capture hold -61 ps (second pass -456 ps); across the tile edge setup -217 ps and every hold path met (+5 ps) | `scripts/timing/flat_timing.py` (`runs/flat_timing.rst`) |
-| Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the fourth pass; the shift simulation of the fourth pass's hand-off netlists flushes 3,209 bits through all 32 chains | routed tile and top of the fourth pass; `make handoff` (`runs/handoff.rst`) |
+| Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the final layout (variant `eco2`), with every scan flop's SE pin on `scan_en` through buffers (12,712 flops at the top, 11,196 in the tile); the shift simulation of the fourth pass's hand-off netlists flushes 3,209 bits through all 32 chains | routed tile and top; `make handoff` on the fourth pass (`runs/handoff.rst`) |
 | BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported; IDCODE and BYPASS pass | `make handoff` on the fourth pass's hand-off netlists (`runs/handoff.rst`) |
 | Four-state reset | no unknown control output | passes on the fourth pass's final netlists (`scan_out` known in all 1,367 samples after reset); failed on the second pass's | `tests/netlist/netlist_sim.py fourstate` |
 
@@ -108,31 +104,28 @@ Make `build/` a link to a cache folder before long runs, for example
 
 ## Open items
 
-- Seam window (review R19). With each tile's offset from the top registers'
-  mean taken out, the routed fourth pass misses seam setup by about 27 ps
-  and hold by about 12 ps on every tile. The fifth pass's tile pin lines
-  move 25 to 50 ps more between corners than the trunk, which takes the
-  hold side on six tiles, but they were tuned on the placement estimate and
-  sit 40 to 65 ps early at the slow corner. The next step is `make
-  edge-eco` (the lines tuned on extraction, then routed), which in a what-if
-  closes two tiles and brings four within 7 ps; the end tiles, on their
-  taps, stay about 40 ps short (`runs/edge_fifth_pass.rst`).
-- Top setup: the row-steering and retry selects into the tiles' frame body
-  pins (select registers up to 233 um from the tiles they feed, final
-  inverters of 1x driving the tile pins), and the core reset synchroniser's
-  fanout. The repair after the second global route is in the flow but was
-  skipped in the fifth pass to leave time for sign-off.
-- Top slew: 281 pins in the fifth pass (220 in the fourth), for the same
-  reason.
-- Hold on retry frame shift paths into scan inputs (-62.1 ps in the fifth
-  pass) and from the BIST fail bits to the TAP in test (-51.6 ps).
-- Top constraint audit: it finishes at patience 3 in 109 minutes with four
-  sessions on the routed fourth pass; sdc, constrained and exceptions pass,
-  clocks fails on port skew (55.2 ps against 45 ps, one early column whose
-  line needs one buffer more) and on the clock slew of 38 register clock
-  pins. The fifth pass was not audited.
-- Flat timing was not run on the fifth pass (the fourth pass's figures
-  stand in `signoff/pending`).
+- Seam window (review R19). After the two ECOs the seam inputs miss setup
+  by 29.7 ps on tile 0 (on its tap), 18.4 ps on tile 1 and 11.7 ps on tile 6,
+  and hold by 44.3 ps on tile 7 (on its line) and 26.3 ps on tile 0; the
+  other tiles are within 7.5 ps. The lines cannot move more between corners
+  from where they start, and the end tiles' lines need three repeaters
+  (`runs/edge_eco.rst`). Tile 0's ring pin now arrives 55 to 66 ps before
+  its core pin in test, which flat timing will show on the tile's
+  ring-to-core paths.
+- Top setup: the BIST write enable into the retry memories' BIST write
+  registers (one register for 32 memories, review R23), the row-steering
+  marker requests into the tiles' frame body pins, the core reset
+  synchroniser's fanout and retry writes into the memories.
+- Top slew: 126 pins after the ECOs (281 in the fifth pass): the first
+  ECO's slew repair was timed on the fifth pass's extraction, and the nets
+  routed again came out longer.
+- Hold in test on the ring master's ring-to-core paths (-68.5 ps at the
+  fast corner).
+- The constraint audit, DRC, IR drop, routing and LVS of the final layout
+  were running when this was written; the fourth pass's audit (clocks open
+  on port skew and clock slew) stands in `signoff/pending` until then.
+- A whole top sign-off with `--record` was not run on the final layout, so
+  `runs/signoff.csv` has no row for it.
 - The top's own cells (48,758 at synthesis) are two and a half times the
   planned 18,000, within the ceiling that the limits allow at synthesis.
 - `SPARES` stays at 16; the planned sizes are corrected in the specification.
