@@ -505,10 +505,17 @@ The design is not signed off. The tile is: its third pass with its ECO ends
 in SIGNOFF PASS, and the views handed off are that tile's. The top's views
 handed off are its fourth pass (``runs/edge_fourth_pass.rst``: setup
 -118.6 ps, hold -42.8 ps, 220 slew pins, IR drop 2.51%). The flow now
-builds the fifth pass, which was signed off in pieces, and every miss of
-that sign-off stands in ``signoff/pending``. The table follows that list,
-each row with the run that gave its figure, and a row leaves it when the
-list drops it.
+builds the fifth pass with two ECOs on the routed layout (``make
+edge-eco2``, ``runs/edge_eco.rst``), which was signed off in pieces, and
+every miss of that sign-off stands in ``signoff/pending``. The table
+follows that list, each row with the run that gave its figure, and a row
+leaves it when the list drops it.
+
+In the functional, capture and BIST modes the top's constraints cut the
+scan flops' SI checks: each SE pin follows ``scan_en`` through buffers
+(``scan_chains.py``, ``chains:enables``), and those modes hold it at 0. If
+you time the top flat with constraints of your own, do the same or expect
+shift paths timed at the functional period.
 
 .. list-table::
    :header-rows: 1
@@ -518,24 +525,25 @@ list drops it.
      - Target
      - Run
    * - ``irl_edge:electrical``
-     - 281 pins over 320 ps at the slow corner (worst 542 ps)
+     - 126 pins over 320 ps at the slow corner (worst 448 ps)
      - 320 ps
-     - ``flow/irl_edge`` fifth pass, sign-off
+     - ``flow/irl_edge`` variant ``eco2``, sign-off in pieces
    * - ``irl_edge:slack``
-     - setup -241.5 ps over 3,624 endpoints at the slow corner (selects into
-       the tiles' frame body pins, seam inputs -31.6 to -65.0 ps, the core
-       reset synchroniser's fanout), hold -62.1 ps at the slow corner (a
-       retry frame shift path) and -12.0 ps at the fast corner on the end
-       tiles' seam inputs
+     - setup -155.8 ps over 1,521 endpoints at the slow corner (the BIST
+       write enable into 32 memories' BIST write registers, row-steering
+       marker requests into the tiles' frame body pins, the core reset
+       synchroniser's fanout); seam inputs -29.7 ps in setup (tile 0) and
+       -44.3 ps in hold at the fast corner (tile 7); hold -68.5 ps in shift
+       and capture on the ring master's ring-to-core paths
      - 0 ps
-     - ``flow/irl_edge`` fifth pass, sign-off
+     - ``flow/irl_edge`` variant ``eco2``, sign-off in pieces
    * - ``irl_edge:clocks``
      - port skew 55.2 ps at the slow corner (410 of 3,654 port registers)
        and 46.8 ps at the typical corner, clock slew 114 ps at the typical
        corner on 38 register clock pins
      - 45 ps, 60 ps
      - ``flow/irl_edge`` fourth pass, constraint audit (109 minutes); the
-       fifth pass was not audited
+       audit of the final layout had not finished when this was written
    * - ``irl_edge:record``
      - ``runs/signoff.csv`` has no row for the top
      - a row from a whole run
@@ -544,4 +552,5 @@ list drops it.
      - ``func`` setup -217 ps and hold -56 ps, ``shift`` and ``capture``
        hold -61 ps; across the tile edge setup -217 ps, hold met
      - 0 ps
-     - ``flat_timing/pass4`` (fourth pass; not run on the fifth)
+     - ``flat_timing/pass4`` (fourth pass); flat timing of the final layout
+       had not finished when this was written
