@@ -24,7 +24,11 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # The functional clocks run only with scan_en at 0, and a scan flop takes SI
 # only while its SE pin (which follows scan_en) is high, so nothing they launch
 # reaches a scan flop through SI; the scan clock's shift paths keep their checks.
-set_false_path -from [get_clocks {core_clk ring_clk tck}] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
+set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == SI"]
+if { [llength $scan_inputs] } {
+    # The functional clocks never shift: cut what they launch into SI.
+    set_false_path -from [get_clocks {core_clk ring_clk tck}] -to $scan_inputs
+}
 
 # Scan mode is set before the clocks start and never changes while they run.
 set_false_path -from [get_ports scan_mode]

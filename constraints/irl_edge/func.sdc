@@ -18,8 +18,12 @@ set_case_analysis 0 [get_ports scan_in*]
 # this level follows scan_en through buffers (scripts/checks/scan_chains.py,
 # chains:enables), which this mode holds at 0. The flops' views check SI
 # against the clock whatever SE is, so those checks are cut here; the shift
-# mode times them.
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
+# mode times them. A netlist before scan insertion has no scan flop.
+set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == SI"]
+if { [llength $scan_inputs] } {
+    # This mode holds scan_en at 0, which every SE pin follows: cut the SI checks.
+    set_false_path -to $scan_inputs
+}
 
 source /opt/signoff/sdc.tcl
 
