@@ -381,3 +381,18 @@ longer timed (commit 9ce7e34). What stays, by class:
 The project's checks on the final layout: ``slvt.py`` passes (5.8% of
 72,867 cells) and ``scan_chains.py`` passes with ``chains:enables`` (32
 chains).
+
+IR drop of the final layout (``signoff --only ir``, ``build/signoff/edge_ir_eco2``, 50 minutes on a loaded machine):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 3029 s
+   drop/VDD: 1.5186 % (at most 2), 10.6 mV at long_leaf28844 (1054.08, 114.75)
+   drop/VSS: 1.667 % (at most 2), 11.7 mV at memory_clock_delay34940 (31.698, 128.52)
+   PASS ir_total: 1.943% (13.60 mV) at peak power against 2.4% (16.8 mV of 700 mV), so 2.43% at 1.25 times peak against 3.0%
+
+Runs lost to memory: with DRC, the constraint audit, IR, the routing check,
+flat timing (four sessions) and a CI run on the machine at once, the kernel
+ended a flat timing session and two processes of sign-off pieces; four
+flat timing sessions also ran past their 30-minute limit. Flat timing of
+the final layout is therefore not recorded here.

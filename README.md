@@ -33,8 +33,8 @@ electrical. Setup misses by 155.8 ps over 1,521 endpoints (fifth pass
 inputs and by 68.5 ps in test on ring-to-core paths of the ring master,
 and 126 pins are over the slew limit (281). The seam window (review R19)
 now misses by at most 29.7 ps in setup and 44.3 ps in hold, on the end
-tiles, and by under 20 ps elsewhere. The fifth pass's IR drop (1.63%,
-1.91% with the tile's) was measured before the ECOs. Every miss stands in
+tiles, and by under 20 ps elsewhere. IR drop passes: 1.67% (1.94% with
+the tile's). Every miss stands in
 `signoff/pending`. Figures name the run that made them; runs are listed in
 `runs/index.rst`. The RTL is frozen at commit 6292fb6.
 
@@ -56,7 +56,7 @@ tiles, and by under 20 ps elsewhere. The fifth pass's IR drop (1.63%,
 | Tile IR drop | 0.4% of the 3% share | 0.28% on VDD, 0.26% on VSS (0.556% in the second pass) | same |
 | Tile DRC, LVS, equivalence | clean | pass | same |
 | Top DRC, LVS, equivalence | clean | DRC (418 windows, 66 minutes), equivalence, LVS and routing pass on the fourth pass; equivalence, LVS and routing pass on the fifth pass, whose DRC had not finished when recorded | sign-off of the fourth and fifth passes in pieces (`runs/edge_fourth_pass.rst`, `runs/edge_fifth_pass.rst`) |
-| Top IR drop | 2.0% of the 3% share | fifth pass 1.63% (11.4 mV) on VSS and 1.50% (10.5 mV) on VDD, and with the tile's 0.28% a total of 1.91% against 2.4% (`scripts/checks/ir_total.py` passes); fourth pass 2.51% and 2.16%, second pass 2.54% and 2.21% | sign-off of the fifth pass (`runs/edge_fifth_pass.rst`) |
+| Top IR drop | 2.0% of the 3% share | final layout (variant `eco2`) 1.67% (11.7 mV) on VSS and 1.52% (10.6 mV) on VDD, and with the tile's 0.28% a total of 1.94% against 2.4% (`scripts/checks/ir_total.py` passes); fifth pass 1.63% and 1.50%; fourth pass 2.51% and 2.16% | `signoff --only ir` on the final layout (`build/signoff/edge_ir_eco2`, `runs/edge_eco.rst`) |
 | Top clock tree, slow corner | registers within about 30 ps | third pass 625 to 784 ps (ungated registers 648 to 734 ps); second pass leaves 748 to 901 ps; fourth pass: 11 long leaves buffered, TAP registers 4.9 ps before the core's in test | `runs/edge_clock_tree.rst`, `runs/edge_fourth_pass.rst` |
 | Top tile pins in test | core and ring pins together | within 2.2 ps (third pass), 505 ps apart (second pass) | same |
 | Top after the tree | 0 ps | fourth pass setup -27.0 ps, hold -35.4 ps with 5,780 hold buffers; third pass -49.4 ps and -31.7 ps with 5,722; second pass -67.1 ps and -54.8 ps with 8,641 | same |
@@ -121,8 +121,8 @@ Make `build/` a link to a cache folder before long runs, for example
   routed again came out longer.
 - Hold in test on the ring master's ring-to-core paths (-68.5 ps at the
   fast corner).
-- The constraint audit, DRC, IR drop, routing and LVS of the final layout
-  were running when this was written; the fourth pass's audit (clocks open
+- The constraint audit, DRC, routing and LVS of the final layout were
+  running when this was written (IR drop passes, 1.67%); the fourth pass's audit (clocks open
   on port skew and clock slew) stands in `signoff/pending` until then.
 - A whole top sign-off with `--record` was not run on the final layout, so
   `runs/signoff.csv` has no row for it.
