@@ -391,8 +391,9 @@ IR drop of the final layout (``signoff --only ir``, ``build/signoff/edge_ir_eco2
    drop/VSS: 1.667 % (at most 2), 11.7 mV at memory_clock_delay34940 (31.698, 128.52)
    PASS ir_total: 1.943% (13.60 mV) at peak power against 2.4% (16.8 mV of 700 mV), so 2.43% at 1.25 times peak against 3.0%
 
-Runs lost to memory: with DRC, the constraint audit, IR, the routing check,
-flat timing (four sessions) and a CI run on the machine at once, the kernel
-ended a flat timing session and two processes of sign-off pieces; four
-flat timing sessions also ran past their 30-minute limit. Flat timing of
-the final layout is therefore not recorded here.
+Runs lost to memory: with DRC, the constraint audit, IR, the routing and
+LVS check, flat timing (four sessions) and a CI run on the machine at once,
+the kernel's out-of-memory killer ended a flat timing session, a 10 GB
+python process and a 10 GB openroad process; the routing and LVS run ended
+with no verdict, and four flat timing sessions ran past their 30-minute
+limit. Both are to be run again on a quieter machine.
