@@ -397,3 +397,18 @@ the kernel's out-of-memory killer ended a flat timing session, a 10 GB
 python process and a 10 GB openroad process; the routing and LVS run ended
 with no verdict, and four flat timing sessions ran past their 30-minute
 limit. Both are to be run again on a quieter machine.
+
+DRC of the final layout (``signoff --only drc -j 4``, ``build/signoff/edge_drc_eco2``, 102 minutes on a loaded machine):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 6125 s
+         fail rule/M6.W.2: 88 of 'Max. vertical width of M6 : 640nm' at (575.78, 126.28) in irl_edge, (575.97, 127.43) in irl_edge, (575.78, 131.68) in irl_edge and 85 more; stock blocks have none
+         note: the deck ran on 418 of the die's 2088 windows; --seed draws others
+
+Cause: the fifth pass's grid (``flow/hooks/edge_pdn.tcl``) widened the
+core's M6 straps to 1.056 um to share the M8 mesh's horizontal current,
+above the rule's 640 nm. The fifth pass's own DRC was stopped before it
+reached them; the fourth pass, with narrower M6, passed. The ECOs did not
+touch the grid. Fix for the next pass: M6 at 640 nm or less (two straps
+where one stood) and the drop measured again (1.67% now against 2.0%).

@@ -27,8 +27,10 @@ tile pin lines tuned on extraction, slew, setup and hold repaired on a
 fresh global route with the extraction read over it, fabric clock leaves
 that came early delayed, and the scan flops' SI checks cut where `scan_en`
 is held at 0 (proved by `scan_chains.py`, `chains:enables`). Sign-off of
-that layout in pieces: every check run so far passes except slack and
-electrical. Setup misses by 155.8 ps over 1,521 endpoints (fifth pass
+that layout in pieces: every check run so far passes except slack,
+electrical and DRC. DRC fails on one rule, M6.W.2 (M6 at most 640 nm wide):
+the fifth pass's grid widened the core's M6 straps to 1.056 um, and that
+pass's DRC had not finished. Setup misses by 155.8 ps over 1,521 endpoints (fifth pass
 -241.5 ps over 3,624), hold by 44.3 ps at the fast corner on tile 7's seam
 inputs and by 68.5 ps in test on ring-to-core paths of the ring master,
 and 126 pins are over the slew limit (281). The seam window (review R19)
@@ -55,7 +57,7 @@ the tile's). Every miss stands in
 | Tile slew | at most 320 ps | pass (one 115-load net split in three by the ECO) | same |
 | Tile IR drop | 0.4% of the 3% share | 0.28% on VDD, 0.26% on VSS (0.556% in the second pass) | same |
 | Tile DRC, LVS, equivalence | clean | pass | same |
-| Top DRC, LVS, equivalence | clean | DRC (418 windows, 66 minutes), equivalence, LVS and routing pass on the fourth pass; equivalence, LVS and routing pass on the fifth pass, whose DRC had not finished when recorded | sign-off of the fourth and fifth passes in pieces (`runs/edge_fourth_pass.rst`, `runs/edge_fifth_pass.rst`) |
+| Top DRC, LVS, equivalence | clean | final layout (variant `eco2`): DRC fails M6.W.2 (88 markers in 418 windows, the fifth pass's 1.056 um M6 straps against 640 nm; 102 minutes), equivalence passes; fourth pass: DRC (418 windows), equivalence, LVS and routing pass; fifth pass: equivalence, LVS and routing pass | sign-off in pieces (`build/signoff/edge_drc_eco2`, `runs/edge_eco.rst`, `runs/edge_fourth_pass.rst`, `runs/edge_fifth_pass.rst`) |
 | Top IR drop | 2.0% of the 3% share | final layout (variant `eco2`) 1.67% (11.7 mV) on VSS and 1.52% (10.6 mV) on VDD, and with the tile's 0.28% a total of 1.94% against 2.4% (`scripts/checks/ir_total.py` passes); fifth pass 1.63% and 1.50%; fourth pass 2.51% and 2.16% | `signoff --only ir` on the final layout (`build/signoff/edge_ir_eco2`, `runs/edge_eco.rst`) |
 | Top clock tree, slow corner | registers within about 30 ps | third pass 625 to 784 ps (ungated registers 648 to 734 ps); second pass leaves 748 to 901 ps; fourth pass: 11 long leaves buffered, TAP registers 4.9 ps before the core's in test | `runs/edge_clock_tree.rst`, `runs/edge_fourth_pass.rst` |
 | Top tile pins in test | core and ring pins together | within 2.2 ps (third pass), 505 ps apart (second pass) | same |
@@ -121,8 +123,12 @@ Make `build/` a link to a cache folder before long runs, for example
   routed again came out longer.
 - Hold in test on the ring master's ring-to-core paths (-68.5 ps at the
   fast corner).
-- The constraint audit, DRC, routing and LVS of the final layout were
-  running when this was written (IR drop passes, 1.67%); the fourth pass's audit (clocks open
+- DRC of the final layout fails M6.W.2 with 88 markers in the 418 windows
+  judged: the core's M6 straps are 1.056 um wide against 640 nm. The next
+  grid needs narrower M6 (two straps where one stood) and its drop measured
+  again; the fourth pass's grid passed DRC.
+- The constraint audit, routing and LVS of the final layout were running
+  when this was written (IR drop passes, 1.67%); the fourth pass's audit (clocks open
   on port skew and clock slew) stands in `signoff/pending` until then.
 - A whole top sign-off with `--record` was not run on the final layout, so
   `runs/signoff.csv` has no row for it.
