@@ -537,6 +537,11 @@ shift paths timed at the functional period.
        and capture on the ring master's ring-to-core paths
      - 0 ps
      - ``flow/irl_edge`` variant ``eco2``, sign-off in pieces
+   * - ``irl_edge:drc``
+     - M6.W.2: 88 markers in the 418 windows judged, on the core's M6
+       straps (1.056 um against 640 nm)
+     - no marker
+     - ``flow/irl_edge`` variant ``eco2``, DRC (``build/signoff/edge_drc_eco2``)
    * - ``irl_edge:clocks``
      - port skew 55.2 ps at the slow corner (410 of 3,654 port registers)
        and 46.8 ps at the typical corner, clock slew 114 ps at the typical
