@@ -412,3 +412,27 @@ above the rule's 640 nm. The fifth pass's own DRC was stopped before it
 reached them; the fourth pass, with narrower M6, passed. The ECOs did not
 touch the grid. Fix for the next pass: M6 at 640 nm or less (two straps
 where one stood) and the drop measured again (1.67% now against 2.0%).
+
+Flat timing of the final layout (``scripts/timing/flat_timing.py --jobs 2``, ``build/flat_timing/eco2``, on the sign-off runs' netlists and extraction of both levels):
+
+.. code-block:: text
+
+   FAIL  FLAT func slow -0.216 -0.032 4057  [526 s]
+   FAIL  FLAT func fast 0.000 -0.074 2020  [547 s]
+   FAIL  FLAT shift slow 0.000 -0.072 822  [420 s]
+   FAIL  FLAT shift fast 0.000 -0.079 2175  [420 s]
+   FAIL  FLAT capture slow 0.000 -0.073 1833  [459 s]
+   FAIL  FLAT capture fast 0.000 -0.079 6433  [472 s]
+   FAIL  FLAT mbist slow -0.216 -0.032 4057  [595 s]
+   FAIL  FLAT mbist fast 0.000 -0.074 2020  [600 s]
+   FLAT TIMING FAIL
+
+- Setup, -216 ps: ``u_row_steer.marker_request[3]`` into tile 3's transmit
+  CRC body register, the same class as the top's own setup miss.
+- Hold at the fast corner, -74 ps: tile 7's seam inputs.
+- Hold in shift and capture, -79 ps: tile 0's ring-to-core path
+  (``u_regs.check`` to ``u_control.u_check_sync.stage1``). Back on its tap,
+  tile 0's ring pin arrives 55 to 66 ps before its core pin in test (the
+  second ECO's line report), and the tile keeps 6.7 ps of hold there.
+- Across the tile edge: setup -216 ps (above), hold -22 ps at the fast
+  corner from tile 3's receive CRC into the retry's field register.

@@ -65,7 +65,7 @@ the tile's). Every miss stands in
 | Top global route | no overflow | 0 overflow, 23.19% of resources (fourth pass, after timing repair there); setup -168.0 ps, hold -37.0 ps there (third pass -243.7 ps and -112.4 ps) | `runs/edge_fourth_pass.rst` |
 | Top routed, sign-off | 0 ps | after the two ECOs: setup -155.8 ps over 1,521 endpoints (func and mbist), hold -44.3 ps at the fast corner (tile 7's seam inputs) and -68.5 ps in shift and capture (ring master, ring to core), slew 126 pins over at the slow corner; fifth pass: setup -241.5 ps (3,624 endpoints), hold -62.1 ps, slew 281 pins; fourth pass: -118.6 ps, -42.8 ps, 220 pins | sign-off in pieces of variant `eco2` (`build/signoff/irl_edge`, `runs/edge_eco.rst`), of the fifth and of the fourth pass |
 | Top constraint audit | pass | sdc, constrained and exceptions pass; clocks open on port skew (55.2 ps against 45 ps, 410 of 3,654 port registers; second pass 129 ps) and clock slew (114 ps against 60 ps on 38 register clock pins at the typical corner; second pass 330 ps); 109 minutes with four sessions | `signoff --only clocks,sdc,constrained,exceptions` on the fourth pass, patience 3 (`runs/edge_fourth_pass.rst`) |
-| Flat timing, both levels | 0 ps | fourth pass: func setup -217 ps and hold -56 ps, shift and capture hold -61 ps (second pass -456 ps); across the tile edge setup -217 ps and every hold path met (+5 ps) | `scripts/timing/flat_timing.py` (`runs/flat_timing.rst`) |
+| Flat timing, both levels | 0 ps | final layout: func setup -216 ps (row-steering marker requests into tile 3), func hold -74 ps (tile 7's seam inputs), shift and capture hold -79 ps (tile 0's ring-to-core paths); across the tile edge setup -216 ps and hold -22 ps; fourth pass: -217, -56 and -61 ps | `scripts/timing/flat_timing.py` (`build/flat_timing/eco2`, `runs/edge_eco.rst`; fourth pass `runs/flat_timing.rst`) |
 | Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the final layout (variant `eco2`), with every scan flop's SE pin on `scan_en` through buffers (12,712 flops at the top, 11,196 in the tile); the shift simulation of the fourth pass's hand-off netlists flushes 3,209 bits through all 32 chains | routed tile and top; `make handoff` on the fourth pass (`runs/handoff.rst`) |
 | BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported; IDCODE and BYPASS pass | `make handoff` on the fourth pass's hand-off netlists (`runs/handoff.rst`) |
 | Four-state reset | no unknown control output | passes on the fourth pass's final netlists (`scan_out` known in all 1,367 samples after reset); failed on the second pass's | `tests/netlist/netlist_sim.py fourstate` |
@@ -112,8 +112,8 @@ Make `build/` a link to a cache folder before long runs, for example
   other tiles are within 7.5 ps. The lines cannot move more between corners
   from where they start, and the end tiles' lines need three repeaters
   (`runs/edge_eco.rst`). Tile 0's ring pin now arrives 55 to 66 ps before
-  its core pin in test, which flat timing will show on the tile's
-  ring-to-core paths.
+  its core pin in test, and flat timing shows it: shift and capture hold
+  -79 ps on the tile's ring-to-core paths.
 - Top setup: the BIST write enable into the retry memories' BIST write
   registers (one register for 32 memories, review R23), the row-steering
   marker requests into the tiles' frame body pins, the core reset
