@@ -22,12 +22,13 @@ set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # The functional clocks run only with scan_en at 0, and a scan flop takes SI
-# only while its SE pin (which follows scan_en) is high, so nothing they launch
-# reaches a scan flop through SI; the scan clock's shift paths keep their checks.
-set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == SI"]
+# only while its SE pin (which follows scan_en) is high, so the core clock's
+# paths into its own registers' SI pins are false; crossings keep their
+# bounds, and the scan clock's shift paths keep their checks.
+set scan_inputs [get_pins -quiet -of_objects [all_registers -cells -clock core_clk] -filter "name == SI"]
 if { [llength $scan_inputs] } {
-    # The functional clocks never shift: cut what they launch into SI.
-    set_false_path -from [get_clocks {core_clk ring_clk tck}] -to $scan_inputs
+    # The core clock never shifts: cut its own paths into the SI pins of its registers.
+    set_false_path -from [get_clocks core_clk] -to $scan_inputs
 }
 
 # Scan mode is set before the clocks start and never changes while they run.

@@ -17,12 +17,14 @@ set_case_analysis 0 [get_ports scan_in*]
 # A scan flop takes SI only while its SE pin is high, and every SE pin of
 # this level follows scan_en through buffers (scripts/checks/scan_chains.py,
 # chains:enables), which this mode holds at 0. The flops' views check SI
-# against the clock whatever SE is, so those checks are cut here; the shift
-# mode times them. A netlist before scan insertion has no scan flop.
-set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == SI"]
+# against the clock whatever SE is, so the core clock's own checks into the
+# SI pins of its registers are cut here; crossings into SI pins keep their
+# bounds, and the shift mode times every SI pin. A netlist before scan
+# insertion has no scan flop.
+set scan_inputs [get_pins -quiet -of_objects [all_registers -cells -clock core_clk] -filter "name == SI"]
 if { [llength $scan_inputs] } {
-    # This mode holds scan_en at 0, which every SE pin follows: cut the SI checks.
-    set_false_path -to $scan_inputs
+    # This mode holds scan_en at 0, which every SE pin follows: cut the core clock's SI checks.
+    set_false_path -from [get_clocks core_clk] -to $scan_inputs
 }
 
 source /opt/signoff/sdc.tcl

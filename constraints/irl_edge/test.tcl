@@ -9,19 +9,6 @@ source [file join [file dirname [info script]] .. common.tcl]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis $scan_enable [get_ports scan_en]
 
-# Scan inputs in capture
-#
-# A scan flop takes SI only while its SE pin is high, and every SE pin of
-# this level follows scan_en through buffers (scripts/checks/scan_chains.py,
-# chains:enables), which capture holds at 0. The flops' views check SI
-# against the clock whatever SE is, so in capture those checks are cut. A
-# netlist before scan insertion has no scan flop.
-set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == SI"]
-if { !$scan_enable && [llength $scan_inputs] } {
-    # Capture holds scan_en at 0, which every SE pin follows: cut the SI checks.
-    set_false_path -to $scan_inputs
-}
-
 source /opt/signoff/sdc.tcl
 
 # Every data port
