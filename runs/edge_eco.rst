@@ -436,3 +436,26 @@ Flat timing of the final layout (``scripts/timing/flat_timing.py --jobs 2``, ``b
   second ECO's line report), and the tile keeps 6.7 ps of hold there.
 - Across the tile edge: setup -216 ps (above), hold -22 ps at the fast
   corner from tile 3's receive CRC into the retry's field register.
+
+Constraint audit of the final layout (``signoff --only clocks,sdc,constrained,exceptions -j 4``, patience 3, ``build/signoff/edge_audit_eco2``, 142 minutes on a loaded machine), on the constraints of commit 9ce7e34:
+
+.. code-block:: text
+
+   OPEN  clocks       26 of 32 items passed, 8490 s
+         fail port_skew/func/SS/core_clk: 0.049683 ns (at most 0.04545), u_fabric_io.fab_rx_flit[1209]$_DFF_P_/CLK at 0.7049, mean 0.7546; 55 of 3654 port registers over
+         fail slew/func/TT: 106.39 ps (at most 60), g_link[6].u_retry.read_frame[1]$_DFF_P_/CLK; 12 of 12787 pins over
+   FAIL  exceptions   1 of 3 items passed, 8490 s
+         fail reasons: 1 of 27 exceptions have no reason (...): set_max_delay at constraints/irl_edge/test.tcl:38
+         fail paths: 1 of 35 exceptions match no path in any mode: set_false_path at constraints/irl_edge/test.tcl:20
+   FAIL  constrained  31 of 33 items passed, 8490 s
+         fail crossings/func: core_clk to ring_clk: no bound on the paths to u_ring_master.cfg_kind[2]$_DFF_P_/SI, ... ring_clk to core_clk: no bound on the paths to g_link...
+   PASS  sdc          41 of 41 items passed, 8505 s
+
+The fabric leaves delayed by the first ECO took port skew from 55.2 ps over
+410 registers to 49.7 ps over 55, and the sized memory clock buffers took
+clock slew from 38 pins to 12. The cut of every SI check removed the bound
+of clock crossings into SI pins, and the capture-mode cut matched no path;
+commit 30f6887 narrows the cut to the core clock's own paths into its
+registers' SI pins and takes the capture cut out (``make early-edge``
+passes). That version has not been audited: the audit takes over two
+hours.

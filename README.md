@@ -64,7 +64,7 @@ the tile's). Every miss stands in
 | Top after the tree | 0 ps | fourth pass setup -27.0 ps, hold -35.4 ps with 5,780 hold buffers; third pass -49.4 ps and -31.7 ps with 5,722; second pass -67.1 ps and -54.8 ps with 8,641 | same |
 | Top global route | no overflow | 0 overflow, 23.19% of resources (fourth pass, after timing repair there); setup -168.0 ps, hold -37.0 ps there (third pass -243.7 ps and -112.4 ps) | `runs/edge_fourth_pass.rst` |
 | Top routed, sign-off | 0 ps | after the two ECOs: setup -155.8 ps over 1,521 endpoints (func and mbist), hold -44.3 ps at the fast corner (tile 7's seam inputs) and -68.5 ps in shift and capture (ring master, ring to core), slew 126 pins over at the slow corner; fifth pass: setup -241.5 ps (3,624 endpoints), hold -62.1 ps, slew 281 pins; fourth pass: -118.6 ps, -42.8 ps, 220 pins | sign-off in pieces of variant `eco2` (`build/signoff/irl_edge`, `runs/edge_eco.rst`), of the fifth and of the fourth pass |
-| Top constraint audit | pass | sdc, constrained and exceptions pass; clocks open on port skew (55.2 ps against 45 ps, 410 of 3,654 port registers; second pass 129 ps) and clock slew (114 ps against 60 ps on 38 register clock pins at the typical corner; second pass 330 ps); 109 minutes with four sessions | `signoff --only clocks,sdc,constrained,exceptions` on the fourth pass, patience 3 (`runs/edge_fourth_pass.rst`) |
+| Top constraint audit | pass | final layout: sdc passes; clocks open on port skew (49.7 ps against 45.45 ps, 55 of 3,654 port registers) and clock slew (106.4 ps against 60 ps on 12 pins); constrained and exceptions fail on the first SI cut (since narrowed, not audited again); 142 minutes; fourth pass: port skew 55.2 ps (410), clock slew 114 ps (38 pins), sdc, constrained and exceptions pass | `signoff --only clocks,sdc,constrained,exceptions`, patience 3 (`build/signoff/edge_audit_eco2`, `runs/edge_eco.rst`) |
 | Flat timing, both levels | 0 ps | final layout: func setup -216 ps (row-steering marker requests into tile 3), func hold -74 ps (tile 7's seam inputs), shift and capture hold -79 ps (tile 0's ring-to-core paths); across the tile edge setup -216 ps and hold -22 ps; fourth pass: -217, -56 and -61 ps | `scripts/timing/flat_timing.py` (`build/flat_timing/eco2`, `runs/edge_eco.rst`; fourth pass `runs/flat_timing.rst`) |
 | Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the final layout (variant `eco2`), with every scan flop's SE pin on `scan_en` through buffers (12,712 flops at the top, 11,196 in the tile); the shift simulation of the fourth pass's hand-off netlists flushes 3,209 bits through all 32 chains | routed tile and top; `make handoff` on the fourth pass (`runs/handoff.rst`) |
 | BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported; IDCODE and BYPASS pass | `make handoff` on the fourth pass's hand-off netlists (`runs/handoff.rst`) |
