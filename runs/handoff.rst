@@ -39,3 +39,21 @@ In the previous session the BYPASS and scan shift runs were ended by the
 out-of-memory killer; here they ran with the build's jobs marked first in
 line for it, and passed. The fifth pass is not handed off: it was not
 signed off in the session.
+
+Hand-off of the final layout (variant ``eco2``)
+-----------------------------------------------
+
+``make -j3 handoff HANDOFF=build/handoff_eco2`` at commit 8470480 (its
+constraints cut every SI check of the core's registers; commit 30f6887
+narrowed that to the core clock's own paths afterwards, so the flat SDC in
+this hand-off predates it): 34 files and ``MANIFEST.txt``, exit 0, in about
+25 minutes beside other runs.
+
+.. code-block:: text
+
+   bist_tb: PASS: all 32 memories pass March C-, and only memory 13 fails with its stuck bit
+   netlist_sim: PASS: bist on build/handoff_eco2/irl_edge/irl_edge.v and build/handoff_eco2/irl_tile/irl_tile.v
+   tap_tb: PASS: idcode, 10 checks
+   tap_tb: PASS: bypass, 11 checks
+   scan_sim: PASS: 32 chains shifted 3209 bits in and out
+   manifest: wrote build/handoff_eco2/MANIFEST.txt with 34 files

@@ -67,7 +67,7 @@ the tile's). Every miss stands in
 | Top constraint audit | pass | final layout: sdc passes; clocks open on port skew (49.7 ps against 45.45 ps, 55 of 3,654 port registers) and clock slew (106.4 ps against 60 ps on 12 pins); constrained and exceptions fail on the first SI cut (since narrowed, not audited again); 142 minutes; fourth pass: port skew 55.2 ps (410), clock slew 114 ps (38 pins), sdc, constrained and exceptions pass | `signoff --only clocks,sdc,constrained,exceptions`, patience 3 (`build/signoff/edge_audit_eco2`, `runs/edge_eco.rst`) |
 | Flat timing, both levels | 0 ps | final layout: func setup -216 ps (row-steering marker requests into tile 3), func hold -74 ps (tile 7's seam inputs), shift and capture hold -79 ps (tile 0's ring-to-core paths); across the tile edge setup -216 ps and hold -22 ps; fourth pass: -217, -56 and -61 ps | `scripts/timing/flat_timing.py` (`build/flat_timing/eco2`, `runs/edge_eco.rst`; fourth pass `runs/flat_timing.rst`) |
 | Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the final layout (variant `eco2`), with every scan flop's SE pin on `scan_en` through buffers (12,712 flops at the top, 11,196 in the tile); the shift simulation of the fourth pass's hand-off netlists flushes 3,209 bits through all 32 chains | routed tile and top; `make handoff` on the fourth pass (`runs/handoff.rst`) |
-| BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported; IDCODE and BYPASS pass | `make handoff` on the fourth pass's hand-off netlists (`runs/handoff.rst`) |
+| BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported; IDCODE and BYPASS pass; the scan shift flushes 3,209 bits through all 32 chains | `make handoff` on the final layout (`build/handoff_eco2`) and on the fourth pass (`runs/handoff.rst`) |
 | Four-state reset | no unknown control output | passes on the fourth pass's final netlists (`scan_out` known in all 1,367 samples after reset); failed on the second pass's | `tests/netlist/netlist_sim.py fourstate` |
 
 ## Using it
