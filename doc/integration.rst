@@ -503,10 +503,9 @@ Not signed off
 
 The design is not signed off. The tile is: its third pass with its ECO ends
 in SIGNOFF PASS, and the views handed off are that tile's. The top's views
-handed off are its fourth pass (``runs/edge_fourth_pass.rst``: setup
--118.6 ps, hold -42.8 ps, 220 slew pins, IR drop 2.51%). The flow now
-builds the fifth pass with two ECOs on the routed layout (``make
-edge-eco2``, ``runs/edge_eco.rst``), which was signed off in pieces, and
+are built from its final layout, the fifth pass with two ECOs on the
+routed layout (``make edge-eco2``, ``runs/edge_eco.rst``; ``make handoff``,
+``runs/handoff.rst``), which was signed off in pieces, and
 every miss of that sign-off stands in ``signoff/pending``. The table
 follows that list, each row with the run that gave its figure, and a row
 leaves it when the list drops it.
