@@ -127,9 +127,16 @@ Make `build/` a link to a cache folder before long runs, for example
   judged: the core's M6 straps are 1.056 um wide against 640 nm. The next
   grid needs narrower M6 (two straps where one stood) and its drop measured
   again; the fourth pass's grid passed DRC.
-- The constraint audit, routing and LVS of the final layout were running
-  when this was written (IR drop passes, 1.67%); the fourth pass's audit (clocks open
-  on port skew and clock slew) stands in `signoff/pending` until then.
+- Constraint audit of the final layout (142 minutes at patience 3): sdc
+  passes; clocks stays open on port skew (49.7 ps against 45.45 ps, 55 of
+  3,654 port registers; 55.2 ps over 410 before the ECOs) and clock slew
+  (106.4 ps on 12 pins against 60 ps); constrained and exceptions failed on
+  this session's first SI cut, which has been narrowed since (commit
+  30f6887) and not audited again.
+- Routing and LVS of the final layout are not measured: both starts of that
+  run were ended by the out-of-memory killer beside other runs (the fifth
+  pass passed both, and the ECOs routed with 0 router violations). IR drop
+  passes (1.67%).
 - A whole top sign-off with `--record` was not run on the final layout, so
   `runs/signoff.csv` has no row for it.
 - The top's own cells (48,758 at synthesis) are two and a half times the
