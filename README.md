@@ -27,8 +27,11 @@ tile pin lines tuned on extraction, slew, setup and hold repaired on a
 fresh global route with the extraction read over it, fabric clock leaves
 that came early delayed, and the scan flops' SI checks cut where `scan_en`
 is held at 0 (proved by `scan_chains.py`, `chains:enables`). Sign-off of
-that layout in pieces: every check run so far passes except slack,
-electrical and DRC. DRC fails on one rule, M6.W.2 (M6 at most 640 nm wide):
+that layout in pieces: lock, size, design, structure, placement, equiv,
+crossings, grid, macros, power, parasitics, corners, levels, IR and sdc
+pass; slack, electrical and clocks are open; DRC fails, and constrained and
+exceptions failed on a first version of this session's SI cut (narrowed
+since, not audited again); routing and LVS were not measured. DRC fails on one rule, M6.W.2 (M6 at most 640 nm wide):
 the fifth pass's grid widened the core's M6 straps to 1.056 um, and that
 pass's DRC had not finished. Setup misses by 155.8 ps over 1,521 endpoints (fifth pass
 -241.5 ps over 3,624), hold by 44.3 ps at the fast corner on tile 7's seam
