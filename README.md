@@ -28,10 +28,10 @@ fresh global route with the extraction read over it, fabric clock leaves
 that came early delayed, and the scan flops' SI checks cut where `scan_en`
 is held at 0 (proved by `scan_chains.py`, `chains:enables`). Sign-off of
 that layout in pieces: lock, size, design, structure, placement, equiv,
-crossings, grid, macros, power, parasitics, corners, levels, IR and sdc
-pass; slack, electrical and clocks are open; DRC fails, and constrained and
+crossings, grid, macros, power, parasitics, corners, levels, IR, routing
+and sdc pass; slack, electrical and clocks are open; DRC fails, and constrained and
 exceptions failed on a first version of this session's SI cut (narrowed
-since, not audited again); routing and LVS were not measured. DRC fails on one rule, M6.W.2 (M6 at most 640 nm wide):
+since, not audited again); LVS was not measured. DRC fails on one rule, M6.W.2 (M6 at most 640 nm wide):
 the fifth pass's grid widened the core's M6 straps to 1.056 um, and that
 pass's DRC had not finished. Setup misses by 155.8 ps over 1,521 endpoints (fifth pass
 -241.5 ps over 3,624), hold by 44.3 ps at the fast corner on tile 7's seam
@@ -136,9 +136,10 @@ Make `build/` a link to a cache folder before long runs, for example
   (106.4 ps on 12 pins against 60 ps); constrained and exceptions failed on
   this session's first SI cut, which has been narrowed since (commit
   30f6887) and not audited again.
-- Routing and LVS of the final layout are not measured: both starts of that
-  run were ended by the out-of-memory killer beside other runs (the fifth
-  pass passed both, and the ECOs routed with 0 router violations). IR drop
+- LVS of the final layout is not measured: both starts of the routing and
+  LVS run were ended by the out-of-memory killer beside other runs; a
+  routing-only run then passed (6 of 6, `build/signoff/edge_route_eco2`).
+  The fifth pass passed LVS. IR drop
   passes (1.67%).
 - A whole top sign-off with `--record` was not run on the final layout, so
   `runs/signoff.csv` has no row for it.
