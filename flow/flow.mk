@@ -132,6 +132,11 @@ tile-image:
 # which takes the views of the tile after its ECO
 TILE_VIEWS_TARGET ?= tile-abstract
 orfs_edge = $(call orfs,irl_edge) TILE_VIEWS=$(if $(filter tile-views,$(TILE_VIEWS_TARGET)),$(TILE_RESULTS),$(TILE_BASE))
+# The ECOs on the routed top act on a top built on the views of the tile
+# after its ECO, whatever TILE_VIEWS_TARGET says: their reports and GDS take
+# those views (a route of eco4 run without TILE_VIEWS_TARGET=tile-views read
+# the placed tile's Liberty, and its report would have merged that tile's GDS).
+orfs_edge_eco = $(call orfs,irl_edge) TILE_VIEWS=$(TILE_RESULTS)
 edge-synth: $(TILE_VIEWS_TARGET) $(FLOW_BUILD)/irl_edge/flow.sdc
 	$(orfs_edge) synth
 
@@ -159,7 +164,7 @@ edge-final: edge-place
 # (6_eco_repair.odb), then routed in detail with the main flow's settings.
 # Detailed routing takes 14 threads and about 30 GB, as in the main flow.
 EDGE_ECO_RESULTS = $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco
-edge_eco = $(orfs_edge) FLOW_VARIANT=eco ECO_BASE=$(EDGE_RESULTS) \
+edge_eco = $(orfs_edge_eco) FLOW_VARIANT=eco ECO_BASE=$(EDGE_RESULTS) \
 	ECO_SLOW_SPEF=$(EDGE_RESULTS)/6_final.spef ECO_FAST_SPEF=$(EDGE_RESULTS)/6_final.spef \
 	ECO_SETUP_MARGIN=10 ECO_TNS_PERCENT=50 ECO_HOLD_ITERATIONS=3000 \
 	ECO_END_LINE_DEPTH=2 ECO_END_LINE_CELLS=2 RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco.tcl
@@ -178,7 +183,7 @@ edge-eco: edge-eco-repair
 # Tap places in um, as the fifth pass had them.
 EDGE_ECO_TAPS := 0 core_clk core_trunk_0_0_0_1 core_trunk_0_0_2_net 72.090 139.590 \
 	0 ring_clk ring_trunk_0_0_0_1 ring_trunk_0_0_2_net 72.090 141.750
-edge_eco2 = $(orfs_edge) FLOW_VARIANT=eco2 ECO_BASE=$(EDGE_ECO_RESULTS) 'ECO_TAPS=$(EDGE_ECO_TAPS)' \
+edge_eco2 = $(orfs_edge_eco) FLOW_VARIANT=eco2 ECO_BASE=$(EDGE_ECO_RESULTS) 'ECO_TAPS=$(EDGE_ECO_TAPS)' \
 	RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco_lines.tcl
 edge-eco2: edge-eco
 	$(edge_eco2) NUM_CORES=14 RUN_LOG_NAME_STEM=6_eco_lines run
@@ -189,7 +194,7 @@ edge-eco2: edge-eco
 # from edge_pdn.tcl as two straps a net, of 0.544 and 0.416 um (edge_pdn_eco.tcl,
 # which checks the new metal against the old grid and the signal wires)
 EDGE_ECO2_RESULTS = $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco2
-edge_eco3 = $(orfs_edge) FLOW_VARIANT=eco3 ECO_BASE=$(EDGE_ECO2_RESULTS) \
+edge_eco3 = $(orfs_edge_eco) FLOW_VARIANT=eco3 ECO_BASE=$(EDGE_ECO2_RESULTS) \
 	ECO_PYTHON=$(PYTHON_EXE) ECO_GRID_COMPARE=$(FLOW_PROJECT)/scripts/floorplan/grid_compare.py \
 	ECO_SIGNAL_SHAPES=$(FLOW_PROJECT)/scripts/floorplan/signal_shapes.py \
 	RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_pdn_eco.tcl
@@ -206,24 +211,49 @@ edge-eco3: edge-eco2
 # their nets routed again.
 EDGE_ECO3_RESULTS = $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco3
 EDGE_ECO4_RESULTS = $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco4
-edge_eco4 = $(orfs_edge) FLOW_VARIANT=eco4 ECO_BASE=$(EDGE_ECO3_RESULTS) \
+edge_eco4 = $(orfs_edge_eco) FLOW_VARIANT=eco4 ECO_BASE=$(EDGE_ECO3_RESULTS) \
 	ECO_CONSTRAINTS=$(FLOW_PROJECT)/constraints/irl_edge ECO_HOLD_MARGIN=15 ECO_SIZE_BAR=10 ECO_ROUNDS=4 ECO_PATHS=3000 \
 	RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco_sizing.tcl
 edge-eco4-size: edge-eco3
 	$(edge_eco4) NUM_CORES=4 ECO_STAGE=size RUN_LOG_NAME_STEM=6_eco_size run
-EDGE_ECO4_MODES := func shift capture mbist
-edge-eco4-hold: edge-eco4-size
-	rm -f $(addprefix $(EDGE_ECO4_RESULTS)/6_eco_hold_,$(addsuffix .txt,$(EDGE_ECO4_MODES)))
-	for mode in $(EDGE_ECO4_MODES); do \
-		$(edge_eco4) NUM_CORES=2 ECO_STAGE=hold_list ECO_MODE=$$mode RUN_LOG_NAME_STEM=6_eco_hold_$$mode run & \
+EDGE_ECO_MODES := func shift capture mbist
+# The hold stage of a sizing ECO: $(1) the variant's make command, $(2) its
+# results folder. Each mode's hold list is made in a session of its own.
+define eco_hold_stage
+	rm -f $(addprefix $(2)/6_eco_hold_,$(addsuffix .txt,$(EDGE_ECO_MODES)))
+	for mode in $(EDGE_ECO_MODES); do \
+		$(1) NUM_CORES=2 ECO_STAGE=hold_list ECO_MODE=$$mode RUN_LOG_NAME_STEM=6_eco_hold_$$mode run & \
 	done; wait
-	for mode in $(EDGE_ECO4_MODES); do \
-		test -e $(EDGE_ECO4_RESULTS)/6_eco_hold_$$mode.txt || { echo "no hold list for $$mode"; exit 1; }; \
+	for mode in $(EDGE_ECO_MODES); do \
+		test -e $(2)/6_eco_hold_$$mode.txt || { echo "no hold list for $$mode"; exit 1; }; \
 	done
-	$(edge_eco4) NUM_CORES=4 ECO_STAGE=hold_fix 'ECO_HOLD_MODES=$(EDGE_ECO4_MODES)' RUN_LOG_NAME_STEM=6_eco_hold_fix run
+	$(1) NUM_CORES=4 ECO_STAGE=hold_fix 'ECO_HOLD_MODES=$(EDGE_ECO_MODES)' RUN_LOG_NAME_STEM=6_eco_hold_fix run
+endef
+edge-eco4-hold: edge-eco4-size
+	$(call eco_hold_stage,$(edge_eco4),$(EDGE_ECO4_RESULTS))
 edge-eco4: edge-eco4-hold
 	$(edge_eco4) NUM_CORES=14 ECO_STAGE=route ECO_ROUTE_ALL=1 RUN_LOG_NAME_STEM=6_eco_size_route run
 	$(edge_eco4) do-6_report do-gds
+
+# Second sizing ECO on the routed first one, written as variant eco5: the
+# same stages on eco4's own extraction, with a clock slew stage between size
+# and hold (edge_eco_clock.tcl: clock pins over 55 ps at the slow corner get
+# a twin leaf or a larger driver), the register pins that input ports feed
+# taken into the hold stage where their setup slack allows (ECO_HOLD_PORTS),
+# and the changed nets routed incrementally first.
+EDGE_ECO5_RESULTS = $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco5
+edge_eco5 = $(orfs_edge_eco) FLOW_VARIANT=eco5 ECO_BASE=$(EDGE_ECO4_RESULTS) \
+	ECO_CONSTRAINTS=$(FLOW_PROJECT)/constraints/irl_edge ECO_HOLD_MARGIN=15 ECO_SIZE_BAR=10 ECO_ROUNDS=4 ECO_PATHS=3000 \
+	ECO_HOLD_PORTS=1 ECO_CLOCK_SLEW=55 RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco_sizing.tcl
+edge-eco5-size: edge-eco4
+	$(edge_eco5) NUM_CORES=4 ECO_STAGE=size RUN_LOG_NAME_STEM=6_eco_size run
+edge-eco5-clock: edge-eco5-size
+	$(edge_eco5) NUM_CORES=4 RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock run
+edge-eco5-hold: edge-eco5-clock
+	$(call eco_hold_stage,$(edge_eco5),$(EDGE_ECO5_RESULTS))
+edge-eco5: edge-eco5-hold
+	$(edge_eco5) NUM_CORES=14 ECO_STAGE=route RUN_LOG_NAME_STEM=6_eco_size_route run
+	$(edge_eco5) do-6_report do-gds
 
 edge-timing:
 	$(orfs_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \

@@ -38,6 +38,11 @@ set_thread_count $::env(NUM_CORES)
 set stage $::env(ECO_STAGE)
 set changed_file $::env(RESULTS_DIR)/6_eco_size_changed.txt
 set added_file $::env(RESULTS_DIR)/6_eco_hold_added.txt
+# With ECO_CLOCK_SLEW set, the clock slew stage (edge_eco_clock.tcl) runs
+# between the size and the hold stages: the hold stages then read its
+# database, and the route stage takes its new cells and nets too.
+set clock_stage [info exists ::env(ECO_CLOCK_SLEW)]
+set hold_input $::env(RESULTS_DIR)/[expr { $clock_stage ? "6_eco_clock.odb" : "6_eco_size.odb" }]
 
 proc eco_report { label } {
   puts "ECO: $label"
@@ -297,7 +302,7 @@ if { $stage eq "size" } {
   write_db $::env(RESULTS_DIR)/6_eco_size.odb
 } elseif { $stage eq "hold_list" } {
   # Hold misses of one sign-off mode at the fast corner, on the sized top
-  read_db $::env(RESULTS_DIR)/6_eco_size.odb
+  read_db $hold_input
   read_spef -corner slow $::env(ECO_BASE)/6_final.spef
   read_spef -corner fast $::env(ECO_BASE)/6_final.spef
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -331,15 +336,20 @@ if { $stage eq "size" } {
   #
   # Only misses between registers inside the top: a miss from an input port
   # or into a macro pin is a window of the port budgets or the tile's clock,
-  # which a delay cell would only move. A pin gets HB delay cells (one, or
+  # which a delay cell would only move. With ECO_HOLD_PORTS = 1, a register
+  # pin that an input port feeds is taken too, where its setup slack covers
+  # the delay cell's slow-corner delay (the fabric ports' registers on
+  # eco4's hold lists: hold -18.6 ps with +122.5 ps of setup); a tile's pin
+  # still is not. A pin gets HB delay cells (one, or
   # two in a chain) whose fast-corner delay covers its worst miss over the
   # modes plus ECO_HOLD_MARGIN, if its slow-corner delay leaves setup slack.
   # Delays at 20 ps input slew and 1.44 fF, from the RVT libraries (FF, SS).
-  read_db $::env(RESULTS_DIR)/6_eco_size.odb
+  read_db $hold_input
   set block [ord::get_db_block]
   set fast {HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 28 HB3xp67_ASAP7_75t_R 36 HB4xp67_ASAP7_75t_R 45}
   set slow {HB1xp67_ASAP7_75t_R 40 HB2xp67_ASAP7_75t_R 61 HB3xp67_ASAP7_75t_R 85 HB4xp67_ASAP7_75t_R 112}
   set worst [dict create]
+  set hold_ports [expr { [info exists ::env(ECO_HOLD_PORTS)] && $::env(ECO_HOLD_PORTS) }]
   foreach mode $::env(ECO_HOLD_MODES) {
     set handle [open $::env(RESULTS_DIR)/6_eco_hold_$mode.txt]
     foreach line [split [string trim [read $handle]] "\n"] {
@@ -347,7 +357,7 @@ if { $stage eq "size" } {
         continue
       }
       lassign $line pin hold setup start_kind end_kind
-      if { $start_kind ne "pin" || $end_kind ne "pin" } {
+      if { $end_kind ne "pin" || ($start_kind ne "pin" && !$hold_ports) } {
         continue
       }
       if { ![dict exists $worst $pin] } {
@@ -451,7 +461,11 @@ if { $stage eq "size" } {
   read_db $::env(RESULTS_DIR)/6_eco_hold.odb
   set block [ord::get_db_block]
   set changed {}
-  foreach file [list $changed_file $added_file] {
+  set files [list $changed_file $added_file]
+  if { $clock_stage } {
+    lappend files $::env(RESULTS_DIR)/6_eco_clock_changed.txt
+  }
+  foreach file $files {
     set handle [open $file]
     set changed [concat $changed [split [string trim [read $handle]] "\n"]]
     close $handle
@@ -499,6 +513,18 @@ if { $stage eq "size" } {
         lappend touched $net
       }
     }
+  }
+  # Nets whose sinks the clock stage moved to a new driver
+  if { $clock_stage } {
+    set handle [open $::env(RESULTS_DIR)/6_eco_clock_nets.txt]
+    foreach name [split [string trim [read $handle]] "\n"] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        error "no net $name"
+      }
+      lappend touched $net
+    }
+    close $handle
   }
   set touched [lsort -unique $touched]
   puts "ECO: [llength $moved] cells legalized, [llength $touched] nets routed again"
