@@ -28,8 +28,8 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 TILE_BASE := $(call results,irl_tile)
 TILE_RESULTS := $(FLOW_BUILD)/irl_tile/results/asap7/irl_tile/eco
 EDGE_RESULTS := $(call results,irl_edge)
-# The top's final layout: the grid ECO on the second ECO (variant eco3)
-EDGE_FINAL := $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco3
+# The top's final layout: the sizing ECO on the grid ECO (variant eco4)
+EDGE_FINAL := $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco4
 TILE_PLACED_ODB := $(TILE_BASE)/3_place.odb
 EDGE_SYNTH_V := $(EDGE_RESULTS)/1_2_yosys.v
 
@@ -240,7 +240,8 @@ edge-eco4: edge-eco4-hold
 # and hold (edge_eco_clock.tcl: clock pins over 55 ps at the slow corner get
 # a twin leaf or a larger driver), the register pins that input ports feed
 # taken into the hold stage where their setup slack allows (ECO_HOLD_PORTS),
-# and the changed nets routed incrementally first.
+# and every net routed again on its guides, as for eco4, on 8 threads so
+# that it fits in memory beside sign-off runs (14 threads held 31 GB).
 EDGE_ECO5_RESULTS = $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco5
 edge_eco5 = $(orfs_edge_eco) FLOW_VARIANT=eco5 ECO_BASE=$(EDGE_ECO4_RESULTS) \
 	ECO_CONSTRAINTS=$(FLOW_PROJECT)/constraints/irl_edge ECO_HOLD_MARGIN=15 ECO_SIZE_BAR=10 ECO_ROUNDS=4 ECO_PATHS=3000 \
@@ -252,7 +253,7 @@ edge-eco5-clock: edge-eco5-size
 edge-eco5-hold: edge-eco5-clock
 	$(call eco_hold_stage,$(edge_eco5),$(EDGE_ECO5_RESULTS))
 edge-eco5: edge-eco5-hold
-	$(edge_eco5) NUM_CORES=14 ECO_STAGE=route RUN_LOG_NAME_STEM=6_eco_size_route run
+	$(edge_eco5) NUM_CORES=8 ECO_STAGE=route ECO_ROUTE_ALL=1 RUN_LOG_NAME_STEM=6_eco_size_route run
 	$(edge_eco5) do-6_report do-gds
 
 edge-timing:

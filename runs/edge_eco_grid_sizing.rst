@@ -247,9 +247,25 @@ wire removed and the whole top routed on its guides with fresh pin access
 (about an hour on 14 threads, as the first ECO's route), and with
 ``ECO_ROUTE_ALL=1``, which ``make edge-eco4`` sets, it goes there at once,
 since the same inputs stop the same way. A fourth try of this kind was
-started at the end of the session (``build/eco4_route4.log``) and had not
-ended when this was written. Its result and the sign-off of ``eco4`` are
-the next step; ``eco4`` is not the final layout.
+started at the end of the session (``build/eco4_route4.log``); the
+session's end stopped it in its second detailed-routing iteration.
+
+5. The same route again in the next session (``make edge-eco4``, log
+   ``build/eco4_route5.log``): the whole top routed on its guides with
+   fresh pin access, 29,400 violations after iteration 0 and 0 at the end
+   of detailed routing (56 min 24 s on 14 threads, peak 31.2 GB), no
+   antenna violation. Two faults of my own in that run, neither in the
+   routed database: I edited ``edge_eco_sizing.tcl`` while the run was
+   reading it, and OpenROAD, which reads a script as it goes, stopped with
+   ``invalid command name "S)"`` just after ``write_db`` of
+   ``6_1_fill.odb`` (the two SDC copies that follow were already there from
+   an earlier try, and equal ``eco3``'s); and ``make edge-eco4`` without
+   ``TILE_VIEWS_TARGET=tile-views`` gave the run the placed tile's Liberty.
+   The route reads its cells from the database, not from those files, so
+   it is not affected, but the report and GDS steps would have merged the
+   placed tile's GDS: they were stopped and run again with the tile's ECO
+   views, which every ECO target now passes whatever ``TILE_VIEWS_TARGET``
+   says (``orfs_edge_eco`` in ``flow/flow.mk``).
 
 Figures of the size stage, both corners loaded with the flow's
 constraints, the sized database read afresh against ``eco3``:
@@ -291,3 +307,168 @@ Tool traps met, fixed in the script:
 - Reading a path found by ``find_timing_paths -path_delay min`` after a
   setup query crashed the timer (signal 11 in
   ``sta::Properties::getProperty(PathEnd*)``): the paths are read first.
+
+Sign-off of ``eco4``, the final layout
+--------------------------------------
+
+Sign-off in pieces of the routed ``eco4`` (a copy of ``signoff/irl_edge.toml``
+with ``eco4``'s paths, the form that the committed configuration now has):
+``build/signoff/edge_pieces_eco4`` (lock, size, structure, design,
+crossings, grid, equiv, placement, macros, power, parasitics, corners,
+levels, slack, electrical; 634 s with ``-j 6``), ``edge_ir_eco4``,
+``edge_drc_eco4``, ``edge_route_eco4`` (routing and LVS) and
+``edge_audit_eco4`` (clocks, sdc, constrained, exceptions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``eco3``
+     - ``eco4``
+   * - setup, func and mbist, slow corner
+     - -155.6 ps, 1,597 endpoints
+     - -54.9 ps, 618 endpoints (by 7.7 ns in all)
+   * - worst setup path
+     - BIST write enable into ``ram_bist_we``
+     - ``fab_tx_flit[1404]`` into ``u_fabric_io.tx_flit[1404]``
+   * - seam output setup
+     - -17.5 ps (tile 7)
+     - -16.3 ps (tile 7), 105 endpoints
+   * - hold, func and mbist, fast corner
+     - -44.2 ps (tile 7's seam inputs)
+     - -42.7 ps (tile 7's seam inputs)
+   * - hold, shift and capture, fast corner
+     - -68.4 ps (ring master ``cfg_kind`` to ``cfg_dead``)
+     - -43.7 ps (tile 7's seam inputs); the ring master's paths pass
+   * - slew over 320 ps, slow / typical / fast
+     - 125 / 59 / 49 pins
+     - 19 / 2 / 1 pins, worst 476 ps
+   * - IR drop VSS / VDD
+     - 1.734% / 1.543%
+     - 1.734% / 1.538%
+   * - DRC (418 windows)
+     - pass, 3,952 s
+     - pass, 4,254 s
+   * - routing, LVS
+     - 6 of 6, 7 of 7
+     - 6 of 6 (1,405 s), 7 of 7 (622 s)
+   * - audit: port skew, clock slew
+     - 49.6 ps (54 registers), 106.4 ps (12 pins)
+     - 51.3 ps (96 registers), 108.5 ps (12 pins)
+   * - cells placed
+     - 72,867
+     - 72,992
+
+The worst setup path now starts at a fabric input port: its input carries
+three HB4 hold delay cells (``hold41698``, ``hold30684``, ``hold30685``,
+381 ps at the slow corner) that the main flow's and the first ECO's hold
+repair put there against the port's minimum budget of 0 ps, and the
+fabric port register is clocked about 130 ps before the mean register
+that the budget counts from, the derates included. The worst slew pin,
+``u_row_steer.marker_request[0]``'s D at 476 ps at every corner, hangs
+on 211 um of wire from the repeater ``wire35052`` (x = 317 um) to the
+register (x = 106 um): a wire slew, which no size of its driver mends;
+a repeater half way does.
+
+Constraint audit of ``eco4`` (``build/signoff/edge_audit_eco4``, patience
+3, 8,020 s, beside DRC and the route of ``eco5``): sdc, constrained and
+exceptions pass; clocks stays open: port skew 51.3 ps at the slow corner
+against 45.45 ps (96 of 3,654 port registers, the earliest
+``u_fabric_io.fab_rx_flit[1209]`` at 704.7 ps against a mean of 756.0 ps;
+``eco3`` 49.6 ps over 54) and 45.96 ps at the fast corner (2 registers),
+and clock slew 108.5 ps at the typical corner on 12 register clock pins
+against 60 ps (``eco3`` 106.4 ps). At the slow corner on ``eco4``'s
+extraction (the clock stage of ``eco5`` below, the flow's timer, not
+sign-off's), 33 clock drivers have pins over 55 ps: two retry read-clock
+leaves, a BUFx24 with 14 and 16 sinks of which four or five sit 15 to
+35 um away (110.9 and 98.5 ps), three more leaves (58.5 to 69.1 ps), the
+BUFx24 ``wire28500``, which drives a long wire and a TAP data register
+beside it (79.7 ps), and 27 memory clock drivers, a BUFx10 up to about
+29 um from the memory's clock pins (55.1 to 79.5 ps).
+
+Project checks on ``eco4`` (``build/checks_eco4.log``): SLVT 6.4% (4,676
+of 72,992 cells) passes, the 32 scan chains pass, ``ir_total`` 2.010%
+passes (2.51% at 1.25 times peak). Final-netlist simulations
+(``build/netsim_eco4.log``): the four-state run (every control output known
+for 1,000 ns after reset) and BIST through the TAP (all 32 memories pass
+March C-, memory 13's planted stuck bit reported, IDCODE read) pass; the
+scan shift of the 32 chains (3,209 bits in and out) passes
+(``build/scan_eco4.log``).
+
+Electrical also fails an item that no pending row or record had named
+until now: ``port_buffers``, "4609 ports meet logic with no buffer or pad
+between". It failed the same way on ``eco3`` and ``eco2`` (the top's
+sign-off runs still on disk), under the
+pending row ``irl_edge:electrical:*``, whose reason gave only the slew.
+A count on ``eco4``'s database (probe ``build/probe/clk5/ports.tcl``)
+gives 2,304 ``seam_rx_track`` inputs and 2,304 ``seam_tx_track`` outputs
+wired straight to the tiles' pins, and ``scan_clk`` (``core_clk`` too, in
+the count) straight into the clock mux's AO22. The seam ports meet the
+tiles by design: the requirements put the seam flops at the tile's pins
+inside the seam budget, and each tile pin meets a buffer inside the tile,
+whose own ``port_buffers`` passes; a buffer at the top would cost each
+seam path its delay in a window that is already short on the end tiles
+(below). The clock ports could take a buffer each ahead of the mux. The
+item stays open, with this reason, in the pending row.
+
+Seam window of the end tiles: why no tap or line of the present trunk closes it
+-------------------------------------------------------------------------------
+
+Probe ``build/probe/seam`` (one session, ``eco3`` with its extraction, the
+functional constraints of ``constraints/irl_edge``, ``report_checks
+-format full_clock_expanded`` into tracks 0 and 250 of tiles 0, 3 and 7).
+Every seam input's budget counts from the mean register's clock
+(``g_link[5].u_retry.last_frame[88]``: 808.8 ps at the slow corner with
+the late derate, 470.3 ps at the fast corner with the early one), and the
+tile's model asks 52.6 to 70.8 ps of setup and 107.5 to 120.2 ps of hold at
+its pins. The tiles' core clock pins arrive at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Fed by
+     - slow (ps)
+     - fast (ps)
+     - slow / fast
+     - seam setup, track 0 / 250 (ps)
+     - seam hold, track 0 / 250 (ps)
+   * - 0
+     - tap ``core_trunk_0_0_0_1``
+     - 463.2
+     - 370.6
+     - 1.25
+     - -6.4 / +11.1
+     - -16.9 / -29.2
+   * - 3
+     - line from ``core_trunk_0_1`` beside the root: source buffer, three HB4 and one HB1, pin buffer
+     - 485.4
+     - 310.9
+     - 1.56
+     - +15.9 / +33.3
+     - +42.8 / +30.5
+   * - 7
+     - line from ``core_trunk_1_2``, three repeaters, two HB1
+     - 519.1
+     - 388.5
+     - 1.34
+     - +49.6 / +67.0
+     - -34.8 / -47.1
+
+Sign-off of ``eco3`` over all 288 tracks: tile 0 setup -29.7 ps and hold
+-26.3 ps, tile 7 hold -44.2 ps. Tile 3's window holds with 16 ps or more on
+both sides at 485 ps slow and 311 ps fast, on a short line of delay cells.
+Its pin needs that mix: the registers' mean path runs through
+clock gates and leaf buffers whose delay grows about 1.7 times from the fast
+to the slow corner, while wire delay is the same at both corners. The
+trunk's long segments to the west end carry about 150 ps of wire at both
+corners, so tile 0's tap arrives 60 ps late at the fast corner and 22 ps
+early at the slow one. Tile 7's line adds three repeaters and about 65 ps of
+wire to the east end (slow / fast 1.33 over the line). Neither can be moved
+into the window by delay: a pin needs to lose about 58 ps at the fast corner
+while losing at most 34 to 49 ps at the slow one, and every cell removed or
+made faster takes 1.3 to 2.5 times as much from the slow corner as from the
+fast. The cause is the composition of the path, not its length; a next
+pass would feed the end tiles from the trunk's root on a line of cells
+with few long wires (a line of BUFx24 every 100 um or so and HB4 cells,
+about 1.5 over the whole path), tuned on its own extraction.

@@ -301,7 +301,7 @@ the others from the flow. What a run did not reach is marked n/m.
      - see `Top ECO <edge_eco.rst>`_
      - 11,149
      - `Top ECO <edge_eco.rst>`_
-   * - ``flow/irl_edge`` variant ``eco3``: grid ECO, the core's M6 straps split (final layout)
+   * - ``flow/irl_edge`` variant ``eco3``: grid ECO, the core's M6 straps split
      - top
      - grid changed only (no signal wire touched), sign-off in pieces
      - -155.6
@@ -311,13 +311,13 @@ the others from the flow. What a run did not reach is marked n/m.
      - pass (418 windows)
      - 11,149
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_
-   * - ``flow/irl_edge`` variant ``eco4``: sizing ECO on ``eco3``'s extraction
+   * - ``flow/irl_edge`` variant ``eco4``: sizing ECO on ``eco3``'s extraction, every net routed again (final layout)
      - top
-     - size and hold stages; route stopped (DRT-1231), not routed
-     - -130.9 (flow constraints, both corners, before routing)
-     - -48,100 (same)
-     - n/m
-     - n/m
-     - n/m
-     - n/m
+     - GDS (0 router violations, fifth route try), sign-off in pieces
+     - -54.9
+     - -7,745
+     - -42.7 (-43.7 in shift and capture)
+     - 0
+     - pass (418 windows)
+     - 11,163
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_

@@ -23,32 +23,37 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Status
 
 **Not signed off.** The tile `irl_tile` is signed off: its third pass with its ECO (`runs/tile_third_pass.rst`, `runs/tile_eco.rst`) ends in SIGNOFF PASS in all four modes, with setup +5.3 ps, hold +5.9 ps and IR drop 0.28%. The top `irl_edge` is not.
-Its final layout is the fifth pass with three scripted ECOs on the routed
-database (`make edge-eco3`, variant `eco3`; `runs/edge_eco.rst`,
+Its final layout is the fifth pass with four scripted ECOs on the routed
+database (`make edge-eco4`, variant `eco4`; `runs/edge_eco.rst`,
 `runs/edge_eco_grid_sizing.rst`): the tile pin lines tuned on extraction,
 slew, setup and hold repaired on a fresh global route with the extraction
-read over it, fabric clock leaves that came early delayed, and the core's
-M6 straps, 1.056 um wide against the kit's 640 nm, split in place into
-0.544 and 0.416 um straps. Sign-off of that layout in pieces: lock, size,
-design, structure, placement, equiv, crossings, grid, macros, power,
-parasitics, corners, levels, IR, DRC, routing and LVS pass; slack and
-electrical are open, and so is clocks in the constraint audit (port skew
-49.6 ps against 45.45 ps on 54 of 3,654 port registers, clock slew 106.4 ps
-against 60 ps on 12 pins), where sdc, constrained and exceptions pass. Setup misses by 155.6 ps over 1,597 endpoints (fifth pass -241.5 ps
-over 3,624): the BIST write enable and the core reset synchroniser's
-fanout each run through a hold delay cell of about 100 ps that the first
-ECO put on the shared part of the net, and the row-steering marker
-requests are slow from size. Hold misses by 44.2 ps at the fast corner on
-tile 7's seam inputs and by 68.4 ps in test on ring-to-core paths of the
-ring master, and 125 pins are over the slew limit (281). The seam window
-(review R19) misses by at most 29.7 ps in setup and 44.2 ps in hold, on
-the end tiles, and by under 20 ps elsewhere. IR drop passes: 1.73% (2.01%
-with the tile's). A sizing ECO on that layout (variant `eco4`) took setup
-to -130.9 ps and the slew report to 57 lines on its extraction and put
-delay cells at the 119 register pins that miss hold in a mode, but its
-route has not finished (`runs/edge_eco_grid_sizing.rst`). Every miss stands
-in `signoff/pending`. Figures name the run that made them; runs are listed
-in `runs/index.rst`. The RTL is frozen at commit 6292fb6.
+read over it, fabric clock leaves that came early delayed, the core's M6
+straps split to the kit's 640 nm, and a sizing ECO timed on the routed
+layout's extraction (threshold swaps, hold delay cells stepped down, slew
+drivers, delay cells at the 119 register pins that missed hold in a mode),
+after which every net was routed again. Sign-off of that layout in pieces:
+lock, size, design, structure, placement, equiv, crossings, grid, macros,
+power, parasitics, corners, levels, IR, DRC, routing and LVS pass; slack
+and electrical are open, and so is clocks in the constraint audit (port skew 51.3 ps
+against 45.45 ps on 96 of 3,654 port registers, clock slew 108.5 ps
+against 60 ps on 12 pins), where sdc, constrained and exceptions pass. Setup
+misses by 54.9 ps over 618 endpoints (`eco3` -155.6 ps over 1,597; fifth
+pass -241.5 ps over 3,624): fabric inputs into their port registers through
+three hold delay cells, the port registers clocked early. Hold misses by
+43.7 ps at the fast corner on tile 7's seam inputs (the ring master's test
+paths, -68.4 ps on `eco3`, now pass), and 19 pins are over the slew limit
+(125 on `eco3`), worst 476 ps on a 211 um wire. The seam window
+(review R19) is short on the end tiles, tile 0 on both sides and tile 7 in
+hold: their clock paths carry the trunk's wire, whose delay does not grow
+from the fast to the slow corner as the registers' does
+(`runs/edge_eco_grid_sizing.rst`). Electrical also fails `port_buffers`:
+the 4,608 seam ports meet the tiles' pins with no buffer at the top (by
+design: the seam flops sit at the tile pins, each behind a buffer inside
+the tile) and `scan_clk` meets the clock mux; this item failed on `eco2`
+and `eco3` too and was not named until now. IR drop passes: 1.73% (2.01%
+with the tile's). Every miss stands in `signoff/pending`. Figures name the
+run that made them; runs are listed in `runs/index.rst`. The RTL is frozen
+at commit 6292fb6.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,24 +66,24 @@ in `runs/index.rst`. The RTL is frozen at commit 6292fb6.
 | Tile cells | 25,000 planned (ceiling 50,000) | 40,444 at synthesis | `flow/irl_tile` |
 | Top cells of its own | 18,000 planned (ceiling 36,000, synthesis up to 1.5 times) | 48,758 at synthesis | `flow/irl_edge` second pass |
 | Tile outline | 3:2, die area at most 13,100 um2 | 140.1 x 93.4 um (1.500), 13,092 um2 | tile sign-off, third pass with its ECO |
-| SLVT | at most 25% at each level | tile 5.4% of 50,560 cells (second pass), top 5.8% of 72,867 (final layout, variant `eco3`; fifth pass 5.5% of 71,451) | `scripts/checks/slvt.py` on the routed layouts (`build/checks_eco3.log`) |
+| SLVT | at most 25% at each level | tile 5.4% of 50,560 cells (second pass), top 6.4% of 72,992 (final layout, variant `eco4`; `eco3` 5.8% of 72,867) | `scripts/checks/slvt.py` on the routed layouts (`build/checks_eco4.log`) |
 | Tile setup, slow corner | 0 ps or better | +5.3 ps (-7.9 ps before the ECO) | tile sign-off, third pass with its ECO (SIGNOFF PASS) |
 | Tile hold, fast corner | 0 ps or better | +5.9 ps | same |
 | Tile slew | at most 320 ps | pass (one 115-load net split in three by the ECO) | same |
 | Tile IR drop | 0.4% of the 3% share | 0.28% on VDD, 0.26% on VSS (0.556% in the second pass) | same |
 | Tile DRC, LVS, equivalence | clean | pass | same |
-| Top DRC, LVS, equivalence | clean | final layout (variant `eco3`): DRC passes (418 windows, 3,952 s; `eco2` failed M6.W.2 with 88 markers on the fifth pass's 1.056 um M6 straps), equivalence passes, LVS (7 of 7, 551 s) and routing (6 of 6, 1,676 s) pass; fourth pass: DRC (418 windows), equivalence, LVS and routing pass; fifth pass: equivalence, LVS and routing pass | sign-off in pieces (`build/signoff/edge_drc_eco3`, `edge_pieces_eco3`, `edge_route_eco3`; `runs/edge_eco_grid_sizing.rst`) |
-| Top IR drop | 2.0% of the 3% share | final layout (variant `eco3`) 1.73% (12.1 mV) on VSS and 1.54% (10.8 mV) on VDD, and with the tile's 0.28% a total of 2.01% against 2.4% (`scripts/checks/ir_total.py` passes); `eco2` (1.056 um M6) 1.67% and 1.52%; fourth pass 2.51% and 2.16% | `signoff --only ir` on the final layout (`build/signoff/edge_ir_eco3`, `runs/edge_eco_grid_sizing.rst`) |
+| Top DRC, LVS, equivalence | clean | final layout (variant `eco4`): DRC passes (418 windows, 4,254 s), equivalence passes, LVS (7 of 7, 622 s) and routing (6 of 6, 1,405 s) pass; `eco3`: DRC (3,952 s), equivalence, LVS (7 of 7) and routing (6 of 6) pass; `eco2` failed DRC on M6.W.2 (88 markers on the fifth pass's 1.056 um M6 straps) | sign-off in pieces (`build/signoff/edge_drc_eco4`, `edge_pieces_eco4`, `edge_route_eco4`; `runs/edge_eco_grid_sizing.rst`) |
+| Top IR drop | 2.0% of the 3% share | final layout (variant `eco4`) 1.73% (12.1 mV) on VSS and 1.54% (10.8 mV) on VDD, and with the tile's 0.28% a total of 2.01% against 2.4% (`scripts/checks/ir_total.py` passes); `eco3` the same; `eco2` (1.056 um M6) 1.67% and 1.52%; fourth pass 2.51% and 2.16% | `signoff --only ir` on the final layout (`build/signoff/edge_ir_eco4`, `runs/edge_eco_grid_sizing.rst`) |
 | Top clock tree, slow corner | registers within about 30 ps | third pass 625 to 784 ps (ungated registers 648 to 734 ps); second pass leaves 748 to 901 ps; fourth pass: 11 long leaves buffered, TAP registers 4.9 ps before the core's in test | `runs/edge_clock_tree.rst`, `runs/edge_fourth_pass.rst` |
 | Top tile pins in test | core and ring pins together | within 2.2 ps (third pass), 505 ps apart (second pass) | same |
 | Top after the tree | 0 ps | fourth pass setup -27.0 ps, hold -35.4 ps with 5,780 hold buffers; third pass -49.4 ps and -31.7 ps with 5,722; second pass -67.1 ps and -54.8 ps with 8,641 | same |
 | Top global route | no overflow | 0 overflow, 23.19% of resources (fourth pass, after timing repair there); setup -168.0 ps, hold -37.0 ps there (third pass -243.7 ps and -112.4 ps) | `runs/edge_fourth_pass.rst` |
-| Top routed, sign-off | 0 ps | final layout (variant `eco3`, the same cells and signal wires as `eco2`): setup -155.6 ps over 1,597 endpoints (func and mbist), hold -44.2 ps at the fast corner (tile 7's seam inputs) and -68.4 ps in shift and capture (ring master, ring to core), slew 125 pins over at the slow corner; fifth pass: setup -241.5 ps (3,624 endpoints), hold -62.1 ps, slew 281 pins; fourth pass: -118.6 ps, -42.8 ps, 220 pins | sign-off in pieces of variant `eco3` (`build/signoff/edge_pieces_eco3`, `runs/edge_eco_grid_sizing.rst`), of `eco2`, the fifth and the fourth pass |
-| Top constraint audit | pass | `eco2` (the final layout's clock tree) on the constraints of commit 9ce7e34: sdc passes; clocks open on port skew (49.7 ps against 45.45 ps, 55 of 3,654 port registers) and clock slew (106.4 ps against 60 ps on 12 pins); constrained and exceptions fail on that commit's blanket SI cut; 142 minutes; the audit of `eco3` on the present constraints (commit 1e9f409, 121 minutes): sdc, constrained and exceptions pass, clocks open on port skew (49.6 ps, 54 port registers) and clock slew (106.4 ps, 12 pins); fourth pass: port skew 55.2 ps (410), clock slew 114 ps (38 pins), sdc, constrained and exceptions pass | `signoff --only clocks,sdc,constrained,exceptions`, patience 3 (`build/signoff/edge_audit_eco2`, `build/signoff/edge_audit_eco3`, `runs/edge_eco_grid_sizing.rst`) |
+| Top routed, sign-off | 0 ps | final layout (variant `eco4`): setup -54.9 ps over 618 endpoints (func and mbist; fabric inputs into their port registers), seam output setup -16.3 ps (tile 7), hold -42.7 ps at the fast corner (tile 7's seam inputs; -43.7 ps in shift and capture), slew 19 pins over at the slow corner (worst 476 ps), `port_buffers` 4,609 ports; `eco3`: setup -155.6 ps (1,597 endpoints), hold -44.2 ps and -68.4 ps in test, slew 125 pins; fifth pass: setup -241.5 ps (3,624 endpoints), hold -62.1 ps, slew 281 pins | sign-off in pieces of variant `eco4` (`build/signoff/edge_pieces_eco4`, `runs/edge_eco_grid_sizing.rst`), of `eco3` and of the fifth pass |
+| Top constraint audit | pass | final layout (variant `eco4`, 8,020 s at patience 3): sdc, constrained and exceptions pass; clocks open on port skew (51.3 ps against 45.45 ps at the slow corner, 96 of 3,654 port registers, and 45.96 ps on 2 at the fast corner) and clock slew (108.5 ps against 60 ps at the typical corner on 12 pins); `eco3` (7,265 s): port skew 49.6 ps (54 registers), clock slew 106.4 ps (12 pins); fourth pass: port skew 55.2 ps (410), clock slew 114 ps (38 pins) | `signoff --only clocks,sdc,constrained,exceptions`, patience 3 (`build/signoff/edge_audit_eco4`, `build/signoff/edge_audit_eco3`, `runs/edge_eco_grid_sizing.rst`) |
 | Flat timing, both levels | 0 ps | final layout (variant `eco3`): func and mbist setup -216 ps (row-steering marker requests into tile 3), hold -76 ps (tile 7's seam inputs), shift and capture hold -79 ps (tile 0's ring-to-core paths); across the tile edge setup -216 ps and hold -22 ps; `eco2` -216, -74 and -79 ps; fourth pass -217, -56 and -61 ps | `scripts/timing/flat_timing.py` (`build/flat_timing/eco3`, `runs/edge_eco_grid_sizing.rst`; fourth pass `runs/flat_timing.rst`) |
-| Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the final layout (variant `eco3`), with every scan flop's SE pin on `scan_en` through buffers (12,712 flops at the top, 11,196 in the tile); the shift simulation of the final layout's hand-off netlists flushes 3,209 bits through all 32 chains | routed tile and top; `make handoff` (`runs/handoff.rst`) |
-| BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported; IDCODE and BYPASS pass; the scan shift flushes 3,209 bits through all 32 chains | `make handoff` on the final layout (`build/handoff_eco3`), on `eco2` and on the fourth pass (`runs/handoff.rst`) |
-| Four-state reset | no unknown control output | passes on the fourth pass's final netlists (`scan_out` known in all 1,367 samples after reset); failed on the second pass's | `tests/netlist/netlist_sim.py fourstate` |
+| Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the final layout (variant `eco4`), with every scan flop's SE pin on `scan_en` through buffers (12,712 flops at the top, 11,196 in the tile); the shift simulation of the final layout flushes 3,209 bits through all 32 chains | routed tile and top (`build/checks_eco4.log`, `build/scan_eco4.log`); `make handoff` (`runs/handoff.rst`) |
+| BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported, IDCODE reads, on the final layout's netlists (variant `eco4`); BYPASS and the scan shift also pass on the `eco3` hand-off netlists | `tests/netlist/netlist_sim.py bist` (`build/netsim_eco4.log`); `make handoff` on `eco3`, `eco2` and the fourth pass (`runs/handoff.rst`) |
+| Four-state reset | no unknown control output | passes on the final layout's netlists (variant `eco4`: every control output known for 1,000 ns after reset) and on the fourth pass's; failed on the second pass's | `tests/netlist/netlist_sim.py fourstate` (`build/netsim_eco4.log`) |
 
 ## Using it
 
