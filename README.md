@@ -8,12 +8,12 @@ hardened tile `irl_tile`, placed eight times along the seam, each steering a
 steering and hitless retire, link retry from 32 two-port memories, the ring
 master, an IEEE 1149.1 TAP and March C- memory BIST.
 
-![The routed top irl_edge, 1153 by 170 um, its eight tiles along the south edge](runs/pictures/irl_edge_eco2_routed.png)
+![The routed top irl_edge, 1153 by 170 um, its eight tiles along the south edge](runs/pictures/irl_edge_eco4_routed.png)
 
-The routed top (run `flow/irl_edge` variant `eco2`, the fifth pass with its two ECOs) with its eight tiles along
-the seam on the south edge; the M8 and M9 mesh covers the band above them.
-The final layout, variant `eco3`, differs only in its M6 straps, and its picture, made the same way, is
-byte for byte the same at this size.
+The routed top (run `flow/irl_edge` variant `eco4`, the final layout: the
+fifth pass with its four ECOs) with its eight tiles along the seam on the
+south edge; the M8 and M9 mesh covers the band above them. The picture is
+made by `flow/save_image.tcl` from the final database.
 The top's designed clock distribution is drawn in
 `runs/pictures/irl_edge_clock_tree.png`.
 
