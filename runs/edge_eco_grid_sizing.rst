@@ -472,3 +472,71 @@ fast. The cause is the composition of the path, not its length; a next
 pass would feed the end tiles from the trunk's root on a line of cells
 with few long wires (a line of BUFx24 every 100 um or so and HB4 cells,
 about 1.5 over the whole path), tuned on its own extraction.
+
+Second sizing ECO (variant ``eco5``), a candidate not yet signed off
+-------------------------------------------------------------------
+
+``make edge-eco5``: the sizing ECO's stages once more on ``eco4``'s own
+extraction, with two additions.
+
+- Clock slew stage (``flow/hooks/edge_eco_clock.tcl``, between size and
+  hold): each clock driver of a register or memory clock pin over 55 ps at
+  the slow corner (a margin under sign-off's 60 ps at the typical corner)
+  gets, if it drives more than two sinks, a twin on the same input net at
+  the middle of its sinks over the bar, which take their pins from it, as
+  the tree builder splits a leaf; otherwise one drive strength more. On
+  ``eco4``'s extraction: 33 drivers, six twins (the two read-clock leaves
+  took four and five sinks) and 27 memory clock drivers from BUFx10 to
+  BUFx12; 18 nets routed again.
+- The hold stage takes register pins that an input port feeds
+  (``ECO_HOLD_PORTS=1``) where their setup slack covers the delay cell.
+
+Size stage: 38 threshold swaps, 10 delay cells faster, 16 slew drivers
+(129 cells on failing paths). Hold lists on the sized top: 725 endpoints
+in func and mbist, 743 in shift, 932 in capture, most of them the end
+tiles' seam inputs; 197 register pins got 198 delay cells (56 HB1, 93 HB2,
+45 HB3, 4 HB4). Route: 242 cells legalized (largest move 0.8 um), then
+every net routed again on its guides (``ECO_ROUTE_ALL``), on 8 threads so
+that it fitted in memory beside the sign-off of ``eco4``: 0 violations
+after 1 h 32 min, peak 29.0 GB (``build/eco5_route.log``). A first start
+on 14 threads was stopped in global routing for that reason.
+
+Sign-off in pieces (``build/signoff/edge_pieces_eco5``, the same checks as
+``eco4``'s): the 13 other checks pass; slack and electrical stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``eco4``
+     - ``eco5``
+   * - setup, func and mbist, slow corner
+     - -54.9 ps, 618 endpoints, 7.7 ns in all
+     - -54.9 ps, 597 endpoints, 6.3 ns in all
+   * - seam output setup (tile 7)
+     - -16.3 ps
+     - -16.0 ps
+   * - hold, fast corner, func / shift and capture
+     - -42.7 / -43.7 ps
+     - -41.8 / -43.2 ps
+   * - slew over 320 ps, slow / typical / fast
+     - 19 / 2 / 1 pins
+     - 6 / 1 / 1 pins (the same 476 ps wire)
+   * - clock pins over 60 ps at the slow corner (flow's timer, probe
+       ``build/probe/clk5/clk2.tcl``), worst
+     - 31, 110.9 ps
+     - 8, 76.6 ps (a memory's read clock pin behind its BUFx12)
+
+``eco5`` mends the register leaves but not all the memory clock pins, whose
+BUFx12 is still about 29 um away; the constraint audit, which judges clock
+slew at the typical corner, was not run on it (about 2 h 15 min, which did
+not fit before the end of this session). The fabric port registers'
+worst setup did not move (-54.9 ps, behind the same three HB4 cells of
+earlier hold repairs). The hold stage put delay cells at the
+``u_fabric_io.tx_flit`` registers that missed hold on ``eco4``'s
+extraction (-10.2 ps at worst), reading +133 ps as the least setup slack
+over those pins in its own timer session, where sign-off reads -54.9 ps
+at the worst fabric register of the same layout; whether the two figures
+are over the same pins was not checked, and the gap is not explained. ``eco5`` is not the final layout; its DRC and IR runs were started
+at the end of this session (``build/signoff/edge_drc_eco5``,
+``edge_ir_eco5``).

@@ -321,3 +321,13 @@ the others from the flow. What a run did not reach is marked n/m.
      - pass (418 windows)
      - 11,163
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_
+   * - ``flow/irl_edge`` variant ``eco5``: second sizing ECO on ``eco4``'s extraction, clock slew stage, every net routed again (candidate)
+     - top
+     - GDS (0 router violations, 8 threads), sign-off in pieces without DRC, IR, routing, LVS and the audit
+     - -54.9
+     - -6,309
+     - -41.8 (-43.2 in shift and capture)
+     - 0
+     - n/m
+     - 11,181
+     - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_

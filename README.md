@@ -121,40 +121,42 @@ Make `build/` a link to a cache folder before long runs, for example
 
 ## Open items
 
-- Seam window (review R19). The seam inputs miss setup by 29.7 ps on tile 0
-  (on its tap), 18.4 ps on tile 1 and 11.7 ps on tile 6, and hold by
-  44.2 ps on tile 7 (on its line) and 26.3 ps on tile 0; the other tiles
-  are within 7.5 ps. The lines cannot move more between corners from where
-  they start, and the end tiles' lines need three repeaters
-  (`runs/edge_eco.rst`). Tile 0's ring pin arrives 55 to 66 ps before its
-  core pin in test, and flat timing shows it on the tile's ring-to-core
-  paths.
-- Top setup (-155.6 ps): the BIST write enable into the retry memories'
-  BIST write registers (one register for 32 memories, review R23) and the
-  core reset synchroniser's fanout, each behind a hold delay cell of about
-  100 ps on the shared part of the net; the row-steering marker requests
-  into the tiles' frame body pins, slow from size (a SDFHx1 driving 23 fF);
-  retry writes into the memories.
-- Top slew: 125 pins over 320 ps (281 in the fifth pass).
-- Hold in test on the ring master's ring-to-core paths (-68.4 ps at the
-  fast corner); the sizing ECO's hold lists found 119 register pins that
-  miss hold in some mode, besides the seam and port windows.
-- The sizing ECO (variant `eco4`, `make edge-eco4`) addresses the three
-  items above on `eco3`'s extraction (setup -130.9 ps over 1,868
-  endpoints with the flow's constraints, slew report 57 lines, 125 delay
-  cells at the register pins that miss hold), but its route has not ended:
-  the last try stopped on DRT-1231 at a pin of an untouched net; the
-  script now routes the whole top again on that stop, as the tile's ECO
-  does. It is not signed off and not the final layout.
-- Constraint audit of the final layout (`build/signoff/edge_audit_eco3`,
-  121 minutes at patience 3): sdc, constrained and exceptions pass on the
-  present constraints; clocks stays open on port skew (49.6 ps against
-  45.45 ps, 54 of 3,654 port registers; 55.2 ps over 410 before the ECOs)
-  and clock slew (106.4 ps on 12 pins against 60 ps). The audit of `eco2`
-  had failed constrained and exceptions on commit 9ce7e34's blanket SI cut;
-  a rerun on the narrowed cut was stopped after an hour (see the last item).
+- Seam window (review R19) on the end tiles: tile 7's seam inputs miss hold
+  by 43.7 ps at the fast corner and its seam outputs setup by 16.3 ps;
+  tile 0 is short on both sides (setup -29.7 ps and hold -26.3 ps on
+  `eco3`). Cause (probe `build/probe/seam`, `runs/edge_eco_grid_sizing.rst`):
+  the end tiles' clock paths carry the trunk's long wires, whose delay is
+  the same at both corners, while the registers' paths, which the seam
+  budgets count from, grow about 1.7 times from the fast to the slow
+  corner; tile 3, fed by a short line of delay cells beside the root,
+  holds 16 ps or more on both sides. No delay on the present tap or line
+  closes it; a next pass would feed the end tiles from the root on a
+  cell-heavy line tuned on its own extraction. Attempts so far: the fifth
+  pass's lines, the first and the second ECO's retuning.
+- Top setup (-54.9 ps over 618 endpoints): fabric input ports into their
+  port registers through three HB4 hold delay cells of earlier hold
+  repairs, the port registers clocked early.
+- Top slew: 19 pins over 320 ps, worst 476 ps on 211 um of wire from the
+  repeater `wire35052` to `u_row_steer.marker_request[0]`, which needs a
+  repeater half way.
+- `port_buffers` (electrical): the 4,608 seam ports meet the tiles' pins
+  with no buffer at the top, as the seam budget and the requirements'
+  seam flops at the tile pins have it (each tile pin meets a buffer inside
+  the tile, whose own check passes), and `scan_clk` meets the clock mux.
+  It failed on `eco2` and `eco3` too, and was not named until this
+  session.
+- Clocks (constraint audit of `eco4`, 8,020 s): port skew 51.3 ps against
+  45.45 ps on 96 of 3,654 port registers (fabric port registers on early
+  leaves), clock slew 108.5 ps against 60 ps on 12 pins (two retry
+  read-clock leaves and memory read clocks).
+- Candidate `eco5` (`make edge-eco5`): a second sizing ECO with a clock
+  slew stage (twin leaves, larger memory clock drivers): slew 6 pins,
+  setup -54.9 ps over 597 endpoints, clock pins over 60 ps at the slow
+  corner 8 against 31 (the flow's timer); not audited, and its DRC and IR
+  were still running when this was written. It is not the final layout.
 - A whole top sign-off with `--record` was not run on the final layout, so
   `runs/signoff.csv` has no row for it.
+- Flat timing of the final layout: see `signoff/pending` (`flat_timing`).
 - The top's own cells (48,758 at synthesis) are two and a half times the
   planned 18,000, within the ceiling that the limits allow at synthesis.
 - `SPARES` stays at 16; the planned sizes are corrected in the specification.
