@@ -503,15 +503,12 @@ Not signed off
 
 The design is not signed off. The tile is: its third pass with its ECO ends
 in SIGNOFF PASS, and the views handed off are that tile's. The top's views
-are built from its final layout, the fifth pass with three ECOs on the
-routed layout (``make edge-eco3``, ``runs/edge_eco.rst``,
+are built from its final layout, the fifth pass with four ECOs on the
+routed layout (``make edge-eco4``, ``runs/edge_eco.rst``,
 ``runs/edge_eco_grid_sizing.rst``; ``make handoff``, ``runs/handoff.rst``),
 which was signed off in pieces, and every miss of that sign-off stands in
-``signoff/pending``. The third ECO changed only the core's M6 straps (its
-netlist is the second ECO's byte for byte); the hand-off was built again
-from it (``build/handoff_eco3``, ``runs/handoff.rst``). The table follows that list,
-each row with the run that gave its figure, and a row leaves it when the
-list drops it.
+``signoff/pending``. The table follows that list, each row with the run
+that gave its figure, and a row leaves it when the list drops it.
 
 In the functional, capture and BIST modes the top's constraints cut the
 scan flops' SI checks: each SE pin follows ``scan_en`` through buffers
@@ -527,32 +524,32 @@ shift paths timed at the functional period.
      - Target
      - Run
    * - ``irl_edge:electrical``
-     - 125 pins over 320 ps at the slow corner (worst 448 ps)
-     - 320 ps
-     - ``flow/irl_edge`` variant ``eco3``, sign-off in pieces
+     - 19 pins over 320 ps at the slow corner (worst 476 ps, a 211 um
+       wire); ``port_buffers``: the 4,608 seam ports meet the tiles' pins
+       with no buffer at the top (each tile pin meets a buffer inside the
+       tile), and ``scan_clk`` meets the clock mux
+     - 320 ps; a buffer or pad at each switching port
+     - ``flow/irl_edge`` variant ``eco4``, sign-off in pieces
    * - ``irl_edge:slack``
-     - setup -155.6 ps over 1,597 endpoints at the slow corner (the BIST
-       write enable into 32 memories' BIST write registers and the core
-       reset synchroniser's fanout, each behind a hold delay cell; the
-       row-steering marker requests into the tiles' frame body pins); seam
-       inputs -29.7 ps in setup (tile 0) and -44.2 ps in hold at the fast
-       corner (tile 7); hold -68.4 ps in shift and capture on the ring
-       master's ring-to-core paths
+     - setup -54.9 ps over 618 endpoints at the slow corner (fabric inputs
+       into their port registers); seam outputs -16.3 ps in setup (tile
+       7); seam inputs -42.7 ps in hold at the fast corner (tile 7, -43.7
+       ps in shift and capture), tile 0 short on both sides of its window
      - 0 ps
-     - ``flow/irl_edge`` variant ``eco3``, sign-off in pieces
+     - ``flow/irl_edge`` variant ``eco4``, sign-off in pieces
    * - ``irl_edge:clocks``
-     - port skew 49.6 ps at the slow corner (54 of 3,654 port registers),
-       clock slew 106.4 ps at the typical corner on 12 register clock pins
+     - port skew 51.3 ps at the slow corner (96 of 3,654 port registers),
+       clock slew 108.5 ps at the typical corner on 12 register clock pins
      - 45.45 ps, 60 ps
-     - ``flow/irl_edge`` variant ``eco3``, constraint audit (121 minutes;
+     - ``flow/irl_edge`` variant ``eco4``, constraint audit (8,020 s;
        sdc, constrained and exceptions pass)
    * - ``irl_edge:record``
      - ``runs/signoff.csv`` has no row for the top
      - a row from a whole run
      - none yet
    * - ``flat_timing``
-     - ``func`` and ``mbist`` setup -216 ps and hold -76 ps, ``shift`` and
-       ``capture`` hold -79 ps; across the tile edge setup -216 ps, hold
-       -22 ps
+     - ``func`` and ``mbist`` setup -104 ps and hold -74 ps, ``shift`` and
+       ``capture`` hold -76 ps; across the tile edge setup -104 ps, hold
+       -35 ps
      - 0 ps
-     - ``flat_timing/eco3`` (final layout)
+     - ``flat_timing/eco4`` (final layout)

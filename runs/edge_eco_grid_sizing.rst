@@ -395,6 +395,28 @@ March C-, memory 13's planted stuck bit reported, IDCODE read) pass; the
 scan shift of the 32 chains (3,209 bits in and out) passes
 (``build/scan_eco4.log``).
 
+Flat timing of ``eco4`` (``scripts/timing/flat_timing.py --top
+build/signoff/edge_pieces_eco4 --top-netlist`` the layout's netlist,
+``--jobs 1`` beside the other runs, ``build/flat_timing/eco4``)::
+
+    FAIL  FLAT func slow -0.104 -0.032 2964  [748 s]
+    FAIL  FLAT func fast 0.000 -0.074 2094  [822 s]
+    FAIL  FLAT shift slow 0.000 -0.070 710  [418 s]
+    FAIL  FLAT shift fast 0.000 -0.076 1905  [469 s]
+    FAIL  FLAT capture slow 0.000 -0.070 1816  [510 s]
+    FAIL  FLAT capture fast 0.000 -0.076 6449  [503 s]
+    FAIL  FLAT mbist slow -0.104 -0.032 2964  [853 s]
+    FAIL  FLAT mbist fast 0.000 -0.074 2094  [869 s]
+
+Setup -104 ps (``eco3`` -216 ps) on ``u_fabric_io.tx_flit[1746]`` into
+tile 6's ``u_tx_crc.body_q[210]``, across the tile edge; hold -74 ps on
+tile 7's seam inputs (``seam_rx_track[2059]`` into
+``u_rx_seam.tracks[43]``) and -76 ps in shift and capture on tile 0's
+ring-to-core paths (``u_regs.check`` into ``u_control.u_check_sync.stage1``),
+its ring pin before its core pin in test. Across the tile edge: setup
+-104 ps, hold -35 ps (tile 3's ``u_rx_crc.body[32]`` into the top's
+``rx_fields_q[32]``; ``eco3`` -22 ps).
+
 Electrical also fails an item that no pending row or record had named
 until now: ``port_buffers``, "4609 ports meet logic with no buffer or pad
 between". It failed the same way on ``eco3`` and ``eco2`` (the top's

@@ -80,7 +80,7 @@ at commit 6292fb6.
 | Top global route | no overflow | 0 overflow, 23.19% of resources (fourth pass, after timing repair there); setup -168.0 ps, hold -37.0 ps there (third pass -243.7 ps and -112.4 ps) | `runs/edge_fourth_pass.rst` |
 | Top routed, sign-off | 0 ps | final layout (variant `eco4`): setup -54.9 ps over 618 endpoints (func and mbist; fabric inputs into their port registers), seam output setup -16.3 ps (tile 7), hold -42.7 ps at the fast corner (tile 7's seam inputs; -43.7 ps in shift and capture), slew 19 pins over at the slow corner (worst 476 ps), `port_buffers` 4,609 ports; `eco3`: setup -155.6 ps (1,597 endpoints), hold -44.2 ps and -68.4 ps in test, slew 125 pins; fifth pass: setup -241.5 ps (3,624 endpoints), hold -62.1 ps, slew 281 pins | sign-off in pieces of variant `eco4` (`build/signoff/edge_pieces_eco4`, `runs/edge_eco_grid_sizing.rst`), of `eco3` and of the fifth pass |
 | Top constraint audit | pass | final layout (variant `eco4`, 8,020 s at patience 3): sdc, constrained and exceptions pass; clocks open on port skew (51.3 ps against 45.45 ps at the slow corner, 96 of 3,654 port registers, and 45.96 ps on 2 at the fast corner) and clock slew (108.5 ps against 60 ps at the typical corner on 12 pins); `eco3` (7,265 s): port skew 49.6 ps (54 registers), clock slew 106.4 ps (12 pins); fourth pass: port skew 55.2 ps (410), clock slew 114 ps (38 pins) | `signoff --only clocks,sdc,constrained,exceptions`, patience 3 (`build/signoff/edge_audit_eco4`, `build/signoff/edge_audit_eco3`, `runs/edge_eco_grid_sizing.rst`) |
-| Flat timing, both levels | 0 ps | final layout (variant `eco3`): func and mbist setup -216 ps (row-steering marker requests into tile 3), hold -76 ps (tile 7's seam inputs), shift and capture hold -79 ps (tile 0's ring-to-core paths); across the tile edge setup -216 ps and hold -22 ps; `eco2` -216, -74 and -79 ps; fourth pass -217, -56 and -61 ps | `scripts/timing/flat_timing.py` (`build/flat_timing/eco3`, `runs/edge_eco_grid_sizing.rst`; fourth pass `runs/flat_timing.rst`) |
+| Flat timing, both levels | 0 ps | final layout (variant `eco4`): func and mbist setup -104 ps (`u_fabric_io.tx_flit[1746]` into tile 6's transmit CRC), hold -74 ps (tile 7's seam inputs), shift and capture hold -76 ps (tile 0's ring-to-core paths); across the tile edge setup -104 ps and hold -35 ps; `eco3` -216, -76 and -79 ps; fourth pass -217, -56 and -61 ps | `scripts/timing/flat_timing.py --jobs 1` (`build/flat_timing/eco4`, `runs/edge_eco_grid_sizing.rst`; fourth pass `runs/flat_timing.rst`) |
 | Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the final layout (variant `eco4`), with every scan flop's SE pin on `scan_en` through buffers (12,712 flops at the top, 11,196 in the tile); the shift simulation of the final layout flushes 3,209 bits through all 32 chains | routed tile and top (`build/checks_eco4.log`, `build/scan_eco4.log`); `make handoff` (`runs/handoff.rst`) |
 | BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported, IDCODE reads, on the final layout's netlists (variant `eco4`); BYPASS and the scan shift also pass on the `eco3` hand-off netlists | `tests/netlist/netlist_sim.py bist` (`build/netsim_eco4.log`); `make handoff` on `eco3`, `eco2` and the fourth pass (`runs/handoff.rst`) |
 | Four-state reset | no unknown control output | passes on the final layout's netlists (variant `eco4`: every control output known for 1,000 ns after reset) and on the fourth pass's; failed on the second pass's | `tests/netlist/netlist_sim.py fourstate` (`build/netsim_eco4.log`) |
@@ -156,7 +156,9 @@ Make `build/` a link to a cache folder before long runs, for example
   were still running when this was written. It is not the final layout.
 - A whole top sign-off with `--record` was not run on the final layout, so
   `runs/signoff.csv` has no row for it.
-- Flat timing of the final layout: see `signoff/pending` (`flat_timing`).
+- Flat timing of the final layout (`build/flat_timing/eco4`): setup -104 ps,
+  hold -74 ps (tile 7's seam) and -76 ps in test (tile 0's ring pin before
+  its core pin); across the tile edge -104 and -35 ps.
 - The top's own cells (48,758 at synthesis) are two and a half times the
   planned 18,000, within the ceiling that the limits allow at synthesis.
 - `SPARES` stays at 16; the planned sizes are corrected in the specification.
