@@ -74,3 +74,22 @@ no make error, in about 41 minutes beside the constraint audit and flat timing.
    tap_tb: PASS: bypass, 11 checks
    scan_sim: PASS: 32 chains shifted 3209 bits in and out
    manifest: wrote build/handoff_eco3/MANIFEST.txt with 34 files
+
+Hand-off of the final layout (variant ``eco4``)
+-----------------------------------------------
+
+``make -j2 handoff HANDOFF=build/handoff_eco4`` with the flow files of commit 69480f7 (the
+final layout moved to ``eco4``, the sizing ECO routed again in full): 34
+files and ``MANIFEST.txt``, no make error, in about 52 minutes beside
+``eco5``'s DRC, IR and routing check, flat timing and CI. The views'
+checks pass (``check_views``, ``check_sdc`` on every mode's written SDC at
+both levels), and their own failing cases fail as they should.
+
+.. code-block:: text
+
+   bist_tb: PASS: all 32 memories pass March C-, and only memory 13 fails with its stuck bit
+   netlist_sim: PASS: bist on build/handoff_eco4/irl_edge/irl_edge.v and build/handoff_eco4/irl_tile/irl_tile.v
+   tap_tb: PASS: idcode, 10 checks
+   tap_tb: PASS: bypass, 11 checks
+   scan_sim: PASS: 32 chains shifted 3209 bits in and out
+   manifest: wrote build/handoff_eco4/MANIFEST.txt with 34 files

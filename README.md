@@ -82,7 +82,7 @@ at commit 6292fb6.
 | Top constraint audit | pass | final layout (variant `eco4`, 8,020 s at patience 3): sdc, constrained and exceptions pass; clocks open on port skew (51.3 ps against 45.45 ps at the slow corner, 96 of 3,654 port registers, and 45.96 ps on 2 at the fast corner) and clock slew (108.5 ps against 60 ps at the typical corner on 12 pins); `eco3` (7,265 s): port skew 49.6 ps (54 registers), clock slew 106.4 ps (12 pins); fourth pass: port skew 55.2 ps (410), clock slew 114 ps (38 pins) | `signoff --only clocks,sdc,constrained,exceptions`, patience 3 (`build/signoff/edge_audit_eco4`, `build/signoff/edge_audit_eco3`, `runs/edge_eco_grid_sizing.rst`) |
 | Flat timing, both levels | 0 ps | final layout (variant `eco4`): func and mbist setup -104 ps (`u_fabric_io.tx_flit[1746]` into tile 6's transmit CRC), hold -74 ps (tile 7's seam inputs), shift and capture hold -76 ps (tile 0's ring-to-core paths); across the tile edge setup -104 ps and hold -35 ps; `eco3` -216, -76 and -79 ps; fourth pass -217, -56 and -61 ps | `scripts/timing/flat_timing.py --jobs 1` (`build/flat_timing/eco4`, `runs/edge_eco_grid_sizing.rst`; fourth pass `runs/flat_timing.rst`) |
 | Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the final layout (variant `eco4`), with every scan flop's SE pin on `scan_en` through buffers (12,712 flops at the top, 11,196 in the tile); the shift simulation of the final layout flushes 3,209 bits through all 32 chains | routed tile and top (`build/checks_eco4.log`, `build/scan_eco4.log`); `make handoff` (`runs/handoff.rst`) |
-| BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported, IDCODE reads, on the final layout's netlists (variant `eco4`); BYPASS and the scan shift also pass on the `eco3` hand-off netlists | `tests/netlist/netlist_sim.py bist` (`build/netsim_eco4.log`); `make handoff` on `eco3`, `eco2` and the fourth pass (`runs/handoff.rst`) |
+| BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported; IDCODE and BYPASS pass; the scan shift flushes 3,209 bits through all 32 chains; on the final layout's hand-off netlists (variant `eco4`) | `make handoff` on the final layout (`build/handoff_eco4`), on `eco3`, `eco2` and the fourth pass (`runs/handoff.rst`); `tests/netlist/netlist_sim.py bist` (`build/netsim_eco4.log`) |
 | Four-state reset | no unknown control output | passes on the final layout's netlists (variant `eco4`: every control output known for 1,000 ns after reset) and on the fourth pass's; failed on the second pass's | `tests/netlist/netlist_sim.py fourstate` (`build/netsim_eco4.log`) |
 
 ## Using it
