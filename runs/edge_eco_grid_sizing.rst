@@ -559,6 +559,8 @@ earlier hold repairs). The hold stage put delay cells at the
 extraction (-10.2 ps at worst), reading +133 ps as the least setup slack
 over those pins in its own timer session, where sign-off reads -54.9 ps
 at the worst fabric register of the same layout; whether the two figures
-are over the same pins was not checked, and the gap is not explained. ``eco5`` is not the final layout; its DRC and IR runs were started
-at the end of this session (``build/signoff/edge_drc_eco5``,
-``edge_ir_eco5``).
+are over the same pins was not checked, and the gap is not explained. ``eco5`` is not the final layout. Its IR drop passes (VSS 1.735%, VDD
+1.542%; ``build/signoff/edge_ir_eco5``), routing (6 of 6, 1,430 s) and LVS
+(7 of 7, 680 s) pass (``edge_route_eco5``), and DRC passes (418 windows,
+5,116 s, ``edge_drc_eco5``). The constraint audit is what it still lacks
+to be weighed against ``eco4`` as the final layout.

@@ -152,8 +152,9 @@ Make `build/` a link to a cache folder before long runs, for example
 - Candidate `eco5` (`make edge-eco5`): a second sizing ECO with a clock
   slew stage (twin leaves, larger memory clock drivers): slew 6 pins,
   setup -54.9 ps over 597 endpoints, clock pins over 60 ps at the slow
-  corner 8 against 31 (the flow's timer); not audited, and its DRC and IR
-  were still running when this was written. It is not the final layout.
+  corner 8 against 31 (the flow's timer); DRC, IR, routing and LVS pass
+  on it, but the constraint audit (over 2 h) was not run, so it is not the
+  final layout.
 - A whole top sign-off with `--record` was not run on the final layout, so
   `runs/signoff.csv` has no row for it.
 - Flat timing of the final layout (`build/flat_timing/eco4`): setup -104 ps,
