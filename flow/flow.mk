@@ -256,6 +256,27 @@ edge-eco5: edge-eco5-hold
 	$(edge_eco5) NUM_CORES=8 ECO_STAGE=route ECO_ROUTE_ALL=1 RUN_LOG_NAME_STEM=6_eco_size_route run
 	$(edge_eco5) do-6_report do-gds
 
+# Third sizing ECO, written as variant eco6: the stages of eco5 on eco5's
+# own extraction, with the size stage timed against the mean register of the
+# layout that it reads (the mode's constraints, as sign-off reads them),
+# not the reference pin that the flow's SDC keeps from the main flow's
+# layout, and a buffer midway on a wire of 100 um or more to a pin that
+# sizing leaves over the slew limit.
+EDGE_ECO6_RESULTS = $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco6
+edge_eco6 = $(orfs_edge_eco) FLOW_VARIANT=eco6 ECO_BASE=$(EDGE_ECO5_RESULTS) \
+	ECO_CONSTRAINTS=$(FLOW_PROJECT)/constraints/irl_edge ECO_HOLD_MARGIN=15 ECO_SIZE_BAR=10 ECO_ROUNDS=4 ECO_PATHS=3000 \
+	ECO_HOLD_PORTS=1 ECO_CLOCK_SLEW=55 ECO_TIMING_SDC=$(FLOW_PROJECT)/constraints/irl_edge/func.sdc ECO_SLEW_SPLIT=100 \
+	RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco_sizing.tcl
+edge-eco6-size: edge-eco5
+	$(edge_eco6) NUM_CORES=4 ECO_STAGE=size RUN_LOG_NAME_STEM=6_eco_size run
+edge-eco6-clock: edge-eco6-size
+	$(edge_eco6) NUM_CORES=4 RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock run
+edge-eco6-hold: edge-eco6-clock
+	$(call eco_hold_stage,$(edge_eco6),$(EDGE_ECO6_RESULTS))
+edge-eco6: edge-eco6-hold
+	$(edge_eco6) NUM_CORES=8 ECO_STAGE=route ECO_ROUTE_ALL=1 RUN_LOG_NAME_STEM=6_eco_size_route run
+	$(edge_eco6) do-6_report do-gds
+
 edge-timing:
 	$(orfs_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \
 		RUN_LOG_NAME_STEM=3_placed_timing run

@@ -56,8 +56,17 @@ if { $stage eq "size" } {
   read_spef -corner slow $::env(ECO_BASE)/6_final.spef
   read_spef -corner fast $::env(ECO_BASE)/6_final.spef
   set block [ord::get_db_block]
-  read_sdc $::env(ECO_BASE)/6_final.sdc
-  set_propagated_clock [all_clocks]
+  # Time against the mean register of this layout, as sign-off does. The
+  # flow's SDC keeps the reference pin chosen on the main flow's layout:
+  # on eco5 that register (g_link[4].u_retry.echo_seq[5]) arrives 47 ps
+  # before sign-off's, so the fabric inputs' setup read 47 ps too good.
+  if { [info exists ::env(ECO_TIMING_SDC)] } {
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_TIMING_SDC)
+  } else {
+    read_sdc $::env(ECO_BASE)/6_final.sdc
+    set_propagated_clock [all_clocks]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   eco_report "routed, extracted"
   set db [ord::get_db]
@@ -278,6 +287,63 @@ if { $stage eq "size" } {
   }
   eco_report "slew"
 
+  # Split long wires that still leave a pin over the limit
+  #
+  # Sizing cannot mend a pin at the end of a long wire (u_row_steer.marker_request[0]
+  # on eco5: 211 um from its repeater, 474 ps). With ECO_SLEW_SPLIT set, a
+  # buffer goes midway between the driver and each such pin, and takes the
+  # pin from the net. Its nets are routed again in the route stage.
+  set repeaters {}
+  if { [info exists ::env(ECO_SLEW_SPLIT)] } {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner slow
+    set text [sta::redirect_string_end]
+    set units [$block getDbUnitsPerMicron]
+    set index 0
+    foreach line [split $text "\n"] {
+      if { ![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name] } {
+        continue
+      }
+      set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $pin_name]]
+      if { [llength $pin] != 1 } {
+        error "slew: pin $pin_name not found"
+      }
+      set load [sta::sta_to_db_pin $pin]
+      if { $load eq "NULL" || ![$load isInputSignal] } {
+        continue
+      }
+      set net [$load getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      if { $driver eq "" } {
+        continue
+      }
+      lassign [$driver getAvgXY] found dx dy
+      lassign [$load getAvgXY] found lx ly
+      set distance [expr { (abs($dx - $lx) + abs($dy - $ly)) / double($units) }]
+      if { $distance < $::env(ECO_SLEW_SPLIT) } {
+        puts "ECO: slew at $pin_name, [format %.1f $distance] um from its driver, left to sizing"
+        continue
+      }
+      set name eco_slew_repeater_$index
+      incr index
+      set repeater [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] $name]
+      $repeater setLocation [expr { ($dx + $lx) / 2 }] [expr { ($dy + $ly) / 2 }]
+      $repeater setPlacementStatus PLACED
+      set split [odb::dbNet_create $block ${name}_net]
+      $load disconnect
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $split
+      $load connect $split
+      lappend repeaters $name
+      puts "ECO: $name midway on [format %.1f $distance] um of [$net getName] to $pin_name"
+    }
+  }
+
   # List the changes
   set handle [open $changed_file w]
   set footprint 0
@@ -294,6 +360,9 @@ if { $stage eq "size" } {
         incr same
       }
     }
+  }
+  foreach name $repeaters {
+    puts $handle "$name - BUFx4_ASAP7_75t_R"
   }
   close $handle
   puts "ECO: [dict get $counts vt] threshold swaps, [dict get $counts delay] delay cells faster,\
