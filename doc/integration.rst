@@ -136,17 +136,27 @@ ports. In test the tile is timed with both pins switching together, and its
 ring-to-core paths have only 6.7 ps of hold to spare at the fast corner
 (review finding R20), so its two pins must arrive together.
 
-The top's fourth pass, which the hand-off takes, is built with this
-distribution on the signed-off tile's views. The fifth pass, which is not
-handed off, feeds the core and ring pins of tiles 1 to 6 through lines of
-delay cells from high on the trunk instead, so that those tiles' flops can
-sit after the top's reference at the slow corner and before it at the fast
-corner (``runs/edge_fifth_pass.rst``). After the tree each tile's core
-pin landed 3 to 8 ps before its target at the slow corner and within 4 ps
-of it at the fast corner (placement parasitics); in flat timing of the
-routed pass the worst test-mode hold inside a tile is -61 ps on a
-ring-to-core path (run ``flat_timing/pass4``), against -456 ps on the second
-pass, whose two pins arrived 505 ps apart.
+The fourth pass was built with this distribution on the signed-off tile's
+views. The fifth pass, on which the handed-off layout is built, feeds the
+core and ring pins of tiles 1 to 6 through lines of delay cells from high
+on the trunk instead, so that those tiles' flops sit after the top's
+reference at the slow corner and before it at the fast corner, and tiles 0
+and 7 from taps or lines tuned on extraction by the ECOs
+(``runs/edge_fifth_pass.rst``, ``runs/edge_eco.rst``). On the final layout
+the tile pins arrive 475 to 518 ps (early) and 540 to 596 ps (late) after
+``core_clk`` at the slow corner, and the top's reference register 707 and
+808 ps (run ``flow/irl_edge`` variant ``eco5``, ``runs/edge_seam_window.rst``).
+
+Both clock paths are long enough that their 5% derate takes most of the
+seam window at the slow corner. Of the 319 ps that the 590 ps seam budget
+leaves, the uncertainty takes 40 ps, the tile's window over its 288 seam
+pins 102 ps, and the early-to-late spread of the reference register's clock
+101 ps, which leaves 76.5 ps for the spread of the tile pin's own clock,
+65 to 83 ps. Five of the eight tiles have no window left there, which is
+why the top's seam inputs are not signed off (`Not signed off`_). If you
+time the levels flat or rebuild the top, expect the seam inputs of tiles 2
+to 5 and 7 to miss setup or hold at the slow corner by up to 8 ps whatever
+their clock arrival.
 
 Resets
 ------

@@ -558,9 +558,71 @@ earlier hold repairs). The hold stage put delay cells at the
 ``u_fabric_io.tx_flit`` registers that missed hold on ``eco4``'s
 extraction (-10.2 ps at worst), reading +133 ps as the least setup slack
 over those pins in its own timer session, where sign-off reads -54.9 ps
-at the worst fabric register of the same layout; whether the two figures
-are over the same pins was not checked, and the gap is not explained. ``eco5`` is not the final layout. Its IR drop passes (VSS 1.735%, VDD
+at the worst fabric register of the same layout (the cause was found
+afterwards, below). Its IR drop passes (VSS 1.735%, VDD
 1.542%; ``build/signoff/edge_ir_eco5``), routing (6 of 6, 1,430 s) and LVS
 (7 of 7, 680 s) pass (``edge_route_eco5``), and DRC passes (418 windows,
 5,116 s, ``edge_drc_eco5``). The constraint audit is what it still lacks
-to be weighed against ``eco4`` as the final layout.
+to be weighed against ``eco4`` as the final layout; it was then made the
+final layout (below).
+
+The reference pin in the ECOs' timer sessions
+---------------------------------------------
+
+The size stage of both sizing ECOs read the flow's SDC (``6_final.sdc``),
+which each ECO copies from the layout that it starts from. Its port budgets
+carry the reference pin that ``at_mean_arrival`` chose on the main flow's
+layout, ``g_link[4].u_retry.echo_seq[5]``, not the register at the mean of
+the layout being timed. A probe on ``eco5`` (``build/probe/s6``, the same
+fabric input into ``u_fabric_io.tx_flit[1363]``) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints
+     - reference register, late arrival at the slow corner
+     - setup slack
+   * - flow's SDC (``6_final.sdc``)
+     - ``g_link[4].u_retry.echo_seq[5]``, 760.6 ps
+     - -7.9 ps
+   * - ``constraints/irl_edge/func.sdc``, mean measured on this layout
+     - ``g_link[5].u_retry.last_frame[88]``, 809.2 ps
+     - -56.5 ps
+   * - sign-off
+     - ``u_fabric_io.fab_rx_flit[80]``, 807.6 ps
+     - -54.9 ps
+
+So every port budget in the size stage was about 47 ps easier than sign-off's
+on ``eco5``, and more on ``eco4``, where the hold stage read +133 ps. The
+size stage could not see the fabric inputs' setup miss, and did not step
+their HB4 hold cells down. The +133 ps that the hold stage printed on
+``eco4`` was the same stale figure; its choices were not affected, since it
+takes each pin's setup slack as the least over the modes' own constraints
+and the flow's SDC.
+
+Third sizing ECO (variant ``eco6``), not routed
+-----------------------------------------------
+
+``make edge-eco6`` runs the stages of ``eco5`` on ``eco5``'s extraction
+with two changes: the size stage reads the functional constraints
+(``ECO_TIMING_SDC``), so that it times against this layout's mean register
+as sign-off does, and a pin still over the slew limit at the end of a wire
+of 100 um or more gets a buffer midway (``ECO_SLEW_SPLIT``). Its stages up
+to the route ran in this session (``build/eco6_size.log``,
+``build/eco6_clock.log``, ``build/eco6_hold.log``):
+
+- size: the session read -56.5 ps before any change (sign-off -54.9 ps);
+  92 threshold swaps, 268 delay cells one size down, one cell sized up,
+  four slew drivers; -21.9 ps after, which is tile 0's seam inputs (see
+  ``edge_seam_window.rst``), TNS -7,563 to -4,357 ps;
+- slew: ``eco_slew_repeater_0`` midway on the 245 um of ``net35051`` to
+  ``u_row_steer.marker_request[0]``;
+- clock: 17 memory clock drivers one size up (pins over 55 ps at the slow
+  corner, worst 76.6 ps);
+- hold: 609 to 795 endpoints a mode miss hold at the fast corner, nearly
+  all seam inputs; 110 register pins got a delay cell (93 HB1, 14 HB2, 3 HB3).
+
+Its route (about 1 h 30 min on 8 threads and 29 GB) did not fit beside the
+whole sign-off run of the final layout in this session's memory, so it is
+not routed, and the figures above are the flow's timer on ``eco5``'s
+extraction, not sign-off's.

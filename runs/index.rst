@@ -311,7 +311,7 @@ the others from the flow. What a run did not reach is marked n/m.
      - pass (418 windows)
      - 11,149
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_
-   * - ``flow/irl_edge`` variant ``eco4``: sizing ECO on ``eco3``'s extraction, every net routed again (final layout)
+   * - ``flow/irl_edge`` variant ``eco4``: sizing ECO on ``eco3``'s extraction, every net routed again (final layout before ``eco5``)
      - top
      - GDS (0 router violations, fifth route try), sign-off in pieces
      - -54.9
@@ -321,13 +321,23 @@ the others from the flow. What a run did not reach is marked n/m.
      - pass (418 windows)
      - 11,163
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_
-   * - ``flow/irl_edge`` variant ``eco5``: second sizing ECO on ``eco4``'s extraction, clock slew stage, every net routed again (candidate)
+   * - ``flow/irl_edge`` variant ``eco5``: second sizing ECO on ``eco4``'s extraction, clock slew stage, every net routed again (final layout before ``eco5``)
      - top
-     - GDS (0 router violations, 8 threads), sign-off in pieces without DRC, IR, routing, LVS and the audit
+     - GDS (0 router violations, 8 threads), sign-off in pieces, then whole
      - -54.9
      - -6,309
      - -41.8 (-43.2 in shift and capture)
      - 0
-     - n/m
+     - pass (418 windows)
      - 11,181
+     - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_, `Seam window <edge_seam_window.rst>`_
+   * - ``flow/irl_edge`` variant ``eco6``: third sizing ECO on ``eco5``'s extraction, timed against its own mean register
+     - top
+     - hold stage (not routed); the flow's timer on ``eco5``'s extraction
+     - -21.9
+     - -4,357
+     - -46.0
+     - n/m
+     - n/m
+     - n/m
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_
