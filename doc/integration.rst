@@ -513,10 +513,11 @@ Not signed off
 
 The design is not signed off. The tile is: its third pass with its ECO ends
 in SIGNOFF PASS, and the views handed off are that tile's. The top's views
-are built from its final layout, the fifth pass with four ECOs on the
-routed layout (``make edge-eco4``, ``runs/edge_eco.rst``,
+are built from its final layout, the fifth pass with five ECOs on the
+routed layout (``make edge-eco5``, ``runs/edge_eco.rst``,
 ``runs/edge_eco_grid_sizing.rst``; ``make handoff``, ``runs/handoff.rst``),
-which was signed off in pieces, and every miss of that sign-off stands in
+which was signed off in three runs (the constraint audit, DRC and every
+other check), and every miss of that sign-off stands in
 ``signoff/pending``. The table follows that list, each row with the run
 that gave its figure, and a row leaves it when the list drops it.
 
@@ -534,32 +535,30 @@ shift paths timed at the functional period.
      - Target
      - Run
    * - ``irl_edge:electrical``
-     - 19 pins over 320 ps at the slow corner (worst 476 ps, a 211 um
-       wire); ``port_buffers``: the 4,608 seam ports meet the tiles' pins
-       with no buffer at the top (each tile pin meets a buffer inside the
-       tile), and ``scan_clk`` meets the clock mux
+     - 6 pins over 320 ps at the slow corner (worst 474 ps, at the end of a
+       211 um wire); ``port_buffers``: the 4,608 seam ports meet the tiles'
+       pins with no buffer at the top (each tile pin meets a buffer inside
+       the tile), and ``scan_clk`` meets its clock mux
      - 320 ps; a buffer or pad at each switching port
-     - ``flow/irl_edge`` variant ``eco4``, sign-off in pieces
+     - ``flow/irl_edge`` variant ``eco5``, sign-off run
+       ``build/signoff/irl_edge``
    * - ``irl_edge:slack``
-     - setup -54.9 ps over 618 endpoints at the slow corner (fabric inputs
-       into their port registers); seam outputs -16.3 ps in setup (tile
-       7); seam inputs -42.7 ps in hold at the fast corner (tile 7, -43.7
-       ps in shift and capture), tile 0 short on both sides of its window
+     - seam inputs at the slow corner: 490 miss setup (worst -20.3 ps) and
+       175 hold (-25.4 ps), with no room for both on tiles 2 to 5 and 7
+       (`Tile clock pins`_); 586 miss hold at the fast corner (-41.8 ps,
+       tile 7; -43.2 ps in shift and capture); seam outputs -16.0 ps in
+       setup (tile 7); fabric inputs into their port registers -54.9 ps
      - 0 ps
-     - ``flow/irl_edge`` variant ``eco4``, sign-off in pieces
+     - ``flow/irl_edge`` variant ``eco5``, sign-off run
+       ``build/signoff/irl_edge``; ``runs/edge_seam_window.rst``
    * - ``irl_edge:clocks``
-     - port skew 51.3 ps at the slow corner (96 of 3,654 port registers),
-       clock slew 108.5 ps at the typical corner on 12 register clock pins
+     - AUDIT_INTEGRATION
      - 45.45 ps, 60 ps
-     - ``flow/irl_edge`` variant ``eco4``, constraint audit (8,020 s;
-       sdc, constrained and exceptions pass)
-   * - ``irl_edge:record``
-     - ``runs/signoff.csv`` has no row for the top
-     - a row from a whole run
-     - none yet
+     - ``flow/irl_edge`` variant ``eco5``, constraint audit
+       (``build/signoff/edge_audit_final``)
    * - ``flat_timing``
-     - ``func`` and ``mbist`` setup -104 ps and hold -74 ps, ``shift`` and
-       ``capture`` hold -76 ps; across the tile edge setup -104 ps, hold
-       -35 ps
+     - ``func`` and ``mbist`` setup -105 ps and hold -74 ps, ``shift`` and
+       ``capture`` hold -88 and -91 ps; across the tile edge setup -105 ps,
+       hold -13 ps
      - 0 ps
-     - ``flat_timing/eco4`` (final layout)
+     - ``flat_timing/eco5`` (final layout)

@@ -566,6 +566,39 @@ afterwards, below). Its IR drop passes (VSS 1.735%, VDD
 to be weighed against ``eco4`` as the final layout; it was then made the
 final layout (below).
 
+Sign-off of the final layout (variant ``eco5``)
+-----------------------------------------------
+
+``eco5`` became the final layout in commit 02c0577. A whole
+``signoff run signoff/irl_edge.toml -j 4 --record`` was started on it and
+stopped after 80 minutes: its DRC and its constraint audit shared the four
+cores, two DRC windows and two audit sessions at a time, and at 82 of 418
+windows and 2 of 12 audit sessions the run would have ended after this
+session. Its finished checks (``build/signoff/irl_edge_whole_eco5_stopped.log``)
+agree with the runs below. The final layout's sign-off is therefore three
+runs on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+   * - ``signoff run ... --record --only`` every check but DRC and the
+       audit (``build/signoff/irl_edge``, 69 min 40 s)
+     - lock, size, structure, design, placement, equiv, crossings, bench,
+       grid, coverage, power, macros, parasitics, corners, LVS, IR,
+       gatesim, routing, rtl, mutants, levels, goals
+     - 22 pass; slack and electrical open; record failed only on its own
+       pending row, which had nothing left under it and was removed; 12
+       figures written to ``runs/signoff.csv``
+   * - DRC (``build/signoff/edge_drc_eco5``, same GDS)
+     - drc
+     - pass, 418 windows, 5,116 s
+   * - constraint audit with ``--record`` (``build/signoff/edge_audit_final``)
+     - clocks, sdc, constrained, exceptions
+     - AUDIT_RECORD
+
 The reference pin in the ECOs' timer sessions
 ---------------------------------------------
 
