@@ -552,7 +552,7 @@ shift paths timed at the functional period.
      - ``flow/irl_edge`` variant ``eco5``, sign-off run
        ``build/signoff/irl_edge``; ``runs/edge_seam_window.rst``
    * - ``irl_edge:clocks``
-     - AUDIT_INTEGRATION
+     - port skew 51.1 ps at the slow corner (84 of 3,654 port registers) and 46.8 ps at the fast corner (25); clock slew passes
      - 45.45 ps, 60 ps
      - ``flow/irl_edge`` variant ``eco5``, constraint audit
        (``build/signoff/edge_audit_final``)

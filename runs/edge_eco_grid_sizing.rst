@@ -597,7 +597,7 @@ runs on the same database:
      - pass, 418 windows, 5,116 s
    * - constraint audit with ``--record`` (``build/signoff/edge_audit_final``)
      - clocks, sdc, constrained, exceptions
-     - AUDIT_RECORD
+     - sdc, constrained and exceptions pass; clocks open on port skew alone (51.1 ps at the slow corner on 84 port registers, 45.7 and 46.8 ps at the typical and fast corners), its clock slew item passing (``eco4`` 108.5 ps on 12 pins); 4 figures written; 170 min 18 s; record failed on the same pending row
 
 The reference pin in the ECOs' timer sessions
 ---------------------------------------------
@@ -626,12 +626,14 @@ fabric input into ``u_fabric_io.tx_flit[1363]``) reads:
      - -54.9 ps
 
 So every port budget in the size stage was about 47 ps easier than sign-off's
-on ``eco5``, and more on ``eco4``, where the hold stage read +133 ps. The
-size stage could not see the fabric inputs' setup miss, and did not step
+on ``eco5`` (the gap on ``eco4`` was not measured). The size stage could not
+see the fabric inputs' setup miss, and did not step
 their HB4 hold cells down. The +133 ps that the hold stage printed on
-``eco4`` was the same stale figure; its choices were not affected, since it
-takes each pin's setup slack as the least over the modes' own constraints
-and the flow's SDC.
+``eco4`` was read with the same stale reference, over the port registers
+that missed hold, which carry fewer delay cells than the worst setup pin;
+how much of the gap each cause makes was not measured. The hold stage's
+choices were not affected, since it takes each pin's setup slack as the
+least over the modes' own constraints and the flow's SDC.
 
 Third sizing ECO (variant ``eco6``), not routed
 -----------------------------------------------

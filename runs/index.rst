@@ -323,7 +323,7 @@ the others from the flow. What a run did not reach is marked n/m.
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_
    * - ``flow/irl_edge`` variant ``eco5``: second sizing ECO on ``eco4``'s extraction, clock slew stage, every net routed again (final layout before ``eco5``)
      - top
-     - GDS (0 router violations, 8 threads), sign-off in pieces, then whole
+     - GDS (0 router violations, 8 threads), sign-off in three runs (every check but DRC and the audit, DRC, audit)
      - -54.9
      - -6,309
      - -41.8 (-43.2 in shift and capture)
