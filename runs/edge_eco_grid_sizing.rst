@@ -635,8 +635,8 @@ how much of the gap each cause makes was not measured. The hold stage's
 choices were not affected, since it takes each pin's setup slack as the
 least over the modes' own constraints and the flow's SDC.
 
-Third sizing ECO (variant ``eco6``), not routed
------------------------------------------------
+Third sizing ECO (variant ``eco6``), a candidate
+------------------------------------------------
 
 ``make edge-eco6`` runs the stages of ``eco5`` on ``eco5``'s extraction
 with two changes: the size stage reads the functional constraints
@@ -657,7 +657,18 @@ to the route ran in this session (``build/eco6_size.log``,
 - hold: 609 to 795 endpoints a mode miss hold at the fast corner, nearly
   all seam inputs; 110 register pins got a delay cell (93 HB1, 14 HB2, 3 HB3).
 
-Its route (about 1 h 30 min on 8 threads and 29 GB) did not fit beside the
-whole sign-off run of the final layout in this session's memory, so it is
-not routed, and the figures above are the flow's timer on ``eco5``'s
-extraction, not sign-off's.
+Route: every net routed again on its guides on 8 threads, 0 violations
+after 1 h 47 min 50 s, peak 29.3 GB (``build/eco6_route.log``), beside the
+final layout's constraint audit. Sign-off's slack and electrical on it
+(``build/signoff/edge_pieces_eco6``, a copy of the configuration with the
+layout's paths changed): setup -28.2 ps over
+543 endpoints, TNS 4.71 ns (``eco5`` -54.9 ps over 597, 6.31 ns). The 89
+fabric inputs' misses are gone; outside the seam only three tile pins
+(-13.0 ps) and two memory pins (-6.3 ps) miss setup, and the worst is a seam
+input of tile 0, which moved from -20.3 to -28.2 ps with the route. Hold
+-27.3 ps at the slow corner (218 seam inputs) and -42.8 ps at the fast
+corner (-45.0 ps in shift and capture), seam outputs -16.6 ps. Slew: 6 pins
+over at the slow corner only, worst 331.7 ps; the 474 ps wire is mended and
+the typical and fast corners pass. ``port_buffers`` fails as before. DRC,
+IR, routing, LVS and the constraint audit were not run on it, so it is a
+candidate for the next session, not the final layout.

@@ -333,11 +333,11 @@ the others from the flow. What a run did not reach is marked n/m.
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_, `Seam window <edge_seam_window.rst>`_
    * - ``flow/irl_edge`` variant ``eco6``: third sizing ECO on ``eco5``'s extraction, timed against its own mean register
      - top
-     - hold stage (not routed); the flow's timer on ``eco5``'s extraction
-     - -21.9
-     - -4,357
-     - -46.0
-     - n/m
+     - GDS (0 router violations, 8 threads); sign-off's slack and electrical only (candidate)
+     - -28.2
+     - -4,711
+     - -42.8 (-45.0 in shift and capture)
+     - 0
      - n/m
      - n/m
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_
