@@ -28,8 +28,8 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 TILE_BASE := $(call results,irl_tile)
 TILE_RESULTS := $(FLOW_BUILD)/irl_tile/results/asap7/irl_tile/eco
 EDGE_RESULTS := $(call results,irl_edge)
-# The top's final layout: the second sizing ECO (variant eco5)
-EDGE_FINAL := $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco5
+# The top's final layout: the third sizing ECO (variant eco6)
+EDGE_FINAL := $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco6
 TILE_PLACED_ODB := $(TILE_BASE)/3_place.odb
 EDGE_SYNTH_V := $(EDGE_RESULTS)/1_2_yosys.v
 
