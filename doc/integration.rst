@@ -142,10 +142,12 @@ core and ring pins of tiles 1 to 6 through lines of delay cells from high
 on the trunk instead, so that those tiles' flops sit after the top's
 reference at the slow corner and before it at the fast corner, and tiles 0
 and 7 from taps or lines tuned on extraction by the ECOs
-(``runs/edge_fifth_pass.rst``, ``runs/edge_eco.rst``). On the final layout
-the tile pins arrive 475 to 518 ps (early) and 540 to 596 ps (late) after
-``core_clk`` at the slow corner, and the top's reference register 707 and
-808 ps (run ``flow/irl_edge`` variant ``eco5``, ``runs/edge_seam_window.rst``).
+(``runs/edge_fifth_pass.rst``, ``runs/edge_eco.rst``). On ``eco5``, the
+layout before the final one, whose ECO left the trunk and the lines as they
+were, the tile pins arrive 475 to 518 ps (early) and 540 to 596 ps (late)
+after ``core_clk`` at the slow corner, and the top's reference register 707
+and 808 ps (run ``flow/irl_edge`` variant ``eco5``,
+``runs/edge_seam_window.rst``).
 
 Both clock paths are long enough that their 5% derate takes most of the
 seam window at the slow corner. Of the 319 ps that the 590 ps seam budget
@@ -513,8 +515,8 @@ Not signed off
 
 The design is not signed off. The tile is: its third pass with its ECO ends
 in SIGNOFF PASS, and the views handed off are that tile's. The top's views
-are built from its final layout, the fifth pass with five ECOs on the
-routed layout (``make edge-eco5``, ``runs/edge_eco.rst``,
+are built from its final layout, the fifth pass with six ECOs on the
+routed layout (``make edge-eco6``, ``runs/edge_eco.rst``,
 ``runs/edge_eco_grid_sizing.rst``; ``make handoff``, ``runs/handoff.rst``),
 which was signed off in three runs (the constraint audit, DRC and every
 other check), and every miss of that sign-off stands in
@@ -535,30 +537,34 @@ shift paths timed at the functional period.
      - Target
      - Run
    * - ``irl_edge:electrical``
-     - 6 pins over 320 ps at the slow corner (worst 474 ps, at the end of a
-       211 um wire); ``port_buffers``: the 4,608 seam ports meet the tiles'
-       pins with no buffer at the top (each tile pin meets a buffer inside
-       the tile), and ``scan_clk`` meets its clock mux
+     - 6 pins over 320 ps at the slow corner only (worst 331.7 ps);
+       ``port_buffers``: the 4,608 seam ports meet the tiles' pins with no
+       buffer at the top (each tile pin meets a buffer inside the tile),
+       and ``scan_clk`` meets its clock mux
      - 320 ps; a buffer or pad at each switching port
-     - ``flow/irl_edge`` variant ``eco5``, sign-off run
+     - ``flow/irl_edge`` variant ``eco6``, sign-off record run
        ``build/signoff/irl_edge``
    * - ``irl_edge:slack``
-     - seam inputs at the slow corner: 490 miss setup (worst -20.3 ps) and
-       175 hold (-25.4 ps), with no room for both on tiles 2 to 5 and 7
-       (`Tile clock pins`_); 586 miss hold at the fast corner (-41.8 ps,
-       tile 7; -43.2 ps in shift and capture); seam outputs -16.0 ps in
-       setup (tile 7); fabric inputs into their port registers -54.9 ps
+     - seam inputs at the slow corner: 538 miss setup (worst -28.2 ps,
+       tile 0) and 218 hold (-27.3 ps, tile 7), with no room for both on
+       most tiles (`Tile clock pins`_); 593 miss hold at the fast corner
+       (-42.8 ps, tile 7; -45.0 ps in shift and capture); seam outputs
+       -16.6 ps in setup (tile 7); off the seam 3 tile frame pins
+       (-13.0 ps) and 2 memory address pins (-6.3 ps) in setup, 3 of tile
+       7's ``scan_in`` pins (-12.6 ps) and a few retry registers (-1.7 ps)
+       in hold in shift
      - 0 ps
-     - ``flow/irl_edge`` variant ``eco5``, sign-off run
-       ``build/signoff/irl_edge``; ``runs/edge_seam_window.rst``
+     - ``flow/irl_edge`` variant ``eco6``, sign-off record run
+       ``build/signoff/irl_edge``; ``runs/edge_seam_window.rst``,
+       ``runs/edge_trunk_layers.rst``
    * - ``irl_edge:clocks``
-     - port skew 51.1 ps at the slow corner (84 of 3,654 port registers) and 46.8 ps at the fast corner (25); clock slew passes
+     - port skew 49.1 ps at the slow corner (48 of 3,654 port registers) and 46.0 ps at the fast corner (2); clock slew passes
      - 45.45 ps, 60 ps
-     - ``flow/irl_edge`` variant ``eco5``, constraint audit
-       (``build/signoff/edge_audit_final``)
+     - ``flow/irl_edge`` variant ``eco6``, constraint audit
+       (``build/signoff/edge_audit_eco6``)
    * - ``flat_timing``
-     - ``func`` and ``mbist`` setup -105 ps and hold -74 ps, ``shift`` and
-       ``capture`` hold -88 and -91 ps; across the tile edge setup -105 ps,
-       hold -13 ps
+     - ``func`` and ``mbist`` setup -110 ps and hold -73 ps, ``shift`` and
+       ``capture`` hold -69 to -76 ps; across the tile edge setup -110 ps,
+       hold -16 ps
      - 0 ps
-     - ``flat_timing/eco5`` (final layout)
+     - ``flat_timing/eco6`` (final layout)

@@ -277,6 +277,16 @@ edge-eco6: edge-eco6-hold
 	$(edge_eco6) NUM_CORES=8 ECO_STAGE=route ECO_ROUTE_ALL=1 RUN_LOG_NAME_STEM=6_eco_size_route run
 	$(edge_eco6) do-6_report do-gds
 
+# Trunk ECO, written as variant eco7: the nets that the trunk, the tile pin
+# lines and the column delay buffers drive, routed again on M6 and M7
+# (edge_eco_trunk.tcl; runs/edge_trunk_layers.rst). No cell moves.
+EDGE_ECO7_RESULTS = $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco7
+edge_eco7 = $(orfs_edge_eco) FLOW_VARIANT=eco7 ECO_BASE=$(EDGE_ECO6_RESULTS) ECO_TRUNK_LAYERS=M6-M7 ECO_TRUNK_SPAN=20 \
+	RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco_trunk.tcl
+edge-eco7: edge-eco6
+	$(edge_eco7) NUM_CORES=8 RUN_LOG_NAME_STEM=6_eco_trunk run
+	$(edge_eco7) do-6_report do-gds
+
 edge-timing:
 	$(orfs_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \
 		RUN_LOG_NAME_STEM=3_placed_timing run

@@ -635,8 +635,8 @@ how much of the gap each cause makes was not measured. The hold stage's
 choices were not affected, since it takes each pin's setup slack as the
 least over the modes' own constraints and the flow's SDC.
 
-Third sizing ECO (variant ``eco6``), a candidate
-------------------------------------------------
+Third sizing ECO (variant ``eco6``)
+-----------------------------------
 
 ``make edge-eco6`` runs the stages of ``eco5`` on ``eco5``'s extraction
 with two changes: the size stage reads the functional constraints
@@ -670,5 +670,71 @@ input of tile 0, which moved from -20.3 to -28.2 ps with the route. Hold
 corner (-45.0 ps in shift and capture), seam outputs -16.6 ps. Slew: 6 pins
 over at the slow corner only, worst 331.7 ps; the 474 ps wire is mended and
 the typical and fast corners pass. ``port_buffers`` fails as before. DRC,
-IR, routing, LVS and the constraint audit were not run on it, so it is a
-candidate for the next session, not the final layout.
+IR, routing, LVS and the constraint audit were not run on it then; the
+next section has them.
+
+Sign-off of ``eco6``, the final layout
+--------------------------------------
+
+``eco6`` became the final layout (``EDGE_FINAL``, the sign-off
+configuration, ``make signoff`` and the scan flush; commit 31e46e7) once
+the first two of its three sign-off runs had passed what they judge. All
+three ran side by side on one database with ``-j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+     - Time
+   * - ``build/signoff/irl_edge`` (``--record``)
+     - every check but DRC and the audit
+     - 22 pass; slack and electrical open; 12 figures in ``runs/signoff.csv``
+     - 71 min 47 s
+   * - ``build/signoff/edge_drc_eco6``
+     - DRC
+     - pass, 418 windows
+     - 5,776 s
+   * - ``build/signoff/edge_audit_eco6`` (``--record``)
+     - clocks, sdc, constrained, exceptions
+     - sdc, constrained, exceptions pass; clocks open on port skew alone;
+       4 figures in ``runs/signoff.csv``
+     - 10,649 s
+
+Against ``eco5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``eco5``
+     - ``eco6``
+   * - setup, slow corner
+     - -54.9 ps, 597 endpoints (89 fabric inputs)
+     - -28.2 ps, 543 endpoints (538 seam inputs, 3 tile frame pins, 2 memory address pins)
+   * - hold, fast corner (func; shift)
+     - -41.8 ps; -43.2 ps
+     - -42.8 ps; -45.0 ps
+   * - seam outputs, setup
+     - -16.0 ps (101)
+     - -16.6 ps (108)
+   * - slew over 320 ps
+     - 6 pins slow, 1 typical, 1 fast; worst 474 ps
+     - 6 pins slow only; worst 331.7 ps
+   * - port skew (slow; typical; fast)
+     - 51.1 ps (84); 45.7 ps (1); 46.8 ps (25)
+     - 49.1 ps (48); pass; 46.0 ps (2)
+   * - IR drop (VSS; VDD), ``ir_total``
+     - 1.735%; 1.542%; 2.012%
+     - 1.767%; 1.542%; 2.043%
+   * - flat timing: setup; hold; hold in test; across the edge
+     - -105; -74; -88 to -91; -105 and -13 ps
+     - -110; -73; -69 to -76; -110 and -16 ps
+
+The project's checks on ``eco6``: SLVT 6.5% of 73,307 cells, the 32 scan
+chains and ``ir_total`` pass (``build/checks_eco6_part.log``, run piece by
+piece while the record run held the cores); the four-state and BIST
+netlist simulations pass (``build/netsim_eco6.log``); the scan flush
+shifts 3,209 bits through all 32 chains (``build/scan_eco6.log``). Flat
+timing ran one session at a time (``build/flat_timing/eco6``).

@@ -321,7 +321,7 @@ the others from the flow. What a run did not reach is marked n/m.
      - pass (418 windows)
      - 11,163
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_
-   * - ``flow/irl_edge`` variant ``eco5``: second sizing ECO on ``eco4``'s extraction, clock slew stage, every net routed again (final layout before ``eco5``)
+   * - ``flow/irl_edge`` variant ``eco5``: second sizing ECO on ``eco4``'s extraction, clock slew stage, every net routed again (final layout before ``eco6``)
      - top
      - GDS (0 router violations, 8 threads), sign-off in three runs (every check but DRC and the audit, DRC, audit)
      - -54.9
@@ -331,13 +331,13 @@ the others from the flow. What a run did not reach is marked n/m.
      - pass (418 windows)
      - 11,181
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_, `Seam window <edge_seam_window.rst>`_
-   * - ``flow/irl_edge`` variant ``eco6``: third sizing ECO on ``eco5``'s extraction, timed against its own mean register
+   * - ``flow/irl_edge`` variant ``eco6``: third sizing ECO on ``eco5``'s extraction, timed against its own mean register (final layout)
      - top
-     - GDS (0 router violations, 8 threads); sign-off's slack and electrical only (candidate)
+     - GDS (0 router violations, 8 threads), sign-off in three runs (every check but DRC and the audit with ``--record``, DRC, audit with ``--record``)
      - -28.2
      - -4,711
      - -42.8 (-45.0 in shift and capture)
      - 0
-     - n/m
-     - n/m
-     - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_
+     - pass (418 windows)
+     - 11,189
+     - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_, `Trunk on the upper layers <edge_trunk_layers.rst>`_

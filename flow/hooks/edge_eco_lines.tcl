@@ -130,9 +130,20 @@ set windows [dict create]
 foreach corner {slow fast} {
   dict set windows $corner [lmap value $::env(EDGE_PIN_WINDOW_[string toupper $corner]) { expr { $value * 1e-12 } }]
 }
+# Windows of single tiles (ECO_LINE_WINDOWS: the tile's index, then the
+# low and high offset at the slow corner and at the fast corner in ps), for
+# a layout whose tiles differ in their pins' own spread
+set tile_windows [dict create]
+if { [info exists ::env(ECO_LINE_WINDOWS)] } {
+  foreach {index slow_low slow_high fast_low fast_high} $::env(ECO_LINE_WINDOWS) {
+    dict set tile_windows $index [dict create \
+      slow [list [expr { $slow_low * 1e-12 }] [expr { $slow_high * 1e-12 }]] \
+      fast [list [expr { $fast_low * 1e-12 }] [expr { $fast_high * 1e-12 }]]]
+  }
+}
 for { set round 0 } { $round < 3 } { incr round } {
   foreach domain {core ring} {
-    puts "ECO: $domain lines, round [expr { $round + 1 }]: [pin_lines_tune $domain $windows] delay cells swapped"
+    puts "ECO: $domain lines, round [expr { $round + 1 }]: [pin_lines_tune $domain $windows $tile_windows] delay cells swapped"
   }
 }
 pin_lines_report

@@ -230,7 +230,9 @@ proc pin_line_violation { offsets windows } {
 }
 
 # Choose each line's delay cells from their measured delays
-proc pin_lines_tune { domain windows } {
+# A core line takes its tile's own window from tile_windows (by the tile's
+# index) where one is given, else the common one
+proc pin_lines_tune { domain windows {tile_windows {}} } {
   lassign [::clock_arrival::measure core_clk] name pins means
   set latency [dict create]
   foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
@@ -261,6 +263,9 @@ proc pin_lines_tune { domain windows } {
     if { [dict get $line domain] eq "core" } {
       set now [pin_line_offsets $line $means $latency]
       set line_windows $windows
+      if { [regexp {_([0-9]+)$} [dict get $line name] -> index] && [dict exists $tile_windows $index] } {
+        set line_windows [dict get $tile_windows $index]
+      }
     } else {
       foreach other $::pin_lines {
         if { [dict get $other tile] eq [dict get $line tile] && [dict get $other domain] eq "core" } {

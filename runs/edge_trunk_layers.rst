@@ -1,0 +1,128 @@
+Top clock trunk on the upper layers
+===================================
+
+The seam window record (`Seam window <edge_seam_window.rst>`_) left the seam
+class open because the 5% OCV on the long clock paths takes the window at
+the slow corner, and because neither path could shorten alone. This record
+looks at where the trunk's delay goes and at a way to shorten both paths
+together.
+
+Where the trunk's delay goes
+----------------------------
+
+On ``eco6`` (the flow's DEF and extraction), the trunk spends about 445 ps
+from ``core_clk`` to a column's tap at the slow corner: the clock mux
+(53 ps), the root and six BUFx24 stages of 57 to 80 ps, each driving about
+100 um of wire. The router put that wire on M4 and M5 at the minimum width
+(``core_trunk_1_1_net``: 95 um on M4, 5 um on M5; all 1,347 clock nets:
+12,797 um on M4, 8,255 um on M5, 3,214 um on M6, 159 um on M7). By the
+kit's layer RC, M4 and M5 have 20.3 and 19.3 ohm/um and 0.189 and
+0.172 fF/um, M6 and M7 11.9 and 12.5 ohm/um and 0.176 and 0.147 fF/um.
+A column delay buffer with a short wire takes 29 ps, so about half of each
+trunk stage is wire. The platform's lowest clock layer is M4.
+
+Probe: the trunk's wire made faster, timed
+------------------------------------------
+
+``scripts/probes/trunk_layers/run.sh eco6 build/probe/t7`` sorts the clock
+nets by role from the DEF (``trunk``: the 201 nets that the trunk, the tile
+pin lines and the column delay buffers drive; ``upper``: the 498 clock nets
+with no register or memory clock pin; ``all``: 1,347), scales their
+extracted R and C as a move to M6 and M7 would, and times every tile's seam
+pins in functional mode (one timer session per case, with the mode's
+constraints, so that the mean register is measured again on each). It
+changes no layout: it tells whether the move is worth a route.
+
+Setup-plus-hold sum of the seam inputs at the slow corner (ps), the width
+of each tile's window, which moving a tile's clock cannot change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - ``eco6``
+     - trunk R x0.6, C x0.8
+     - upper R x0.6, C x0.8
+     - upper R x0.35, C x1.0
+   * - 0
+     - +6.5
+     - +34.3
+     - +37.5
+     - +44.0
+   * - 1
+     - -2.2
+     - +20.9
+     - +24.2
+     - +29.5
+   * - 2
+     - -11.7
+     - +8.6
+     - +11.8
+     - +16.2
+   * - 3
+     - -12.8
+     - +5.1
+     - +8.4
+     - +12.0
+   * - 4
+     - -12.3
+     - +5.3
+     - +8.6
+     - +12.1
+   * - 5
+     - -10.9
+     - +9.2
+     - +12.6
+     - +16.7
+   * - 6
+     - -2.5
+     - +20.8
+     - +24.0
+     - +29.2
+   * - 7
+     - -7.5
+     - +17.8
+     - +21.0
+     - +27.0
+
+The trunk alone gives 17 to 28 ps back on every tile, and every sum turns
+positive; the CTS levels below the taps add about 3 ps more. At the fast
+corner the sums are 111 to 117 ps on ``eco6`` and 131 to 138 ps with the
+trunk scaled.
+
+The window's centre moves too. With the trunk scaled, the middle tiles'
+pins sit late against the mean register: tile 3's seam inputs have setup
++75.4 ps and hold -70.3 ps at the slow corner, hold -27.3 ps at the fast
+corner, and its seam outputs setup -69.8 ps. Every one of these asks for
+the same change, the tile's pin about 70 ps earlier at the slow corner,
+which the tile pin lines give by smaller or fewer delay cells (and a
+shorter line spreads less). Tile 0, on its tap with no line, goes the
+other way at the two corners (setup -19.3 ps slow, hold -16.0 ps fast), as
+on every earlier pass, though by less than on ``eco6`` (-30.8 and
+-30.5 ps).
+
+Variant ``eco7``: the trunk routed on M6 and M7
+-----------------------------------------------
+
+``make edge-eco7`` (``flow/hooks/edge_eco_trunk.tcl``) on ``eco6``: the 198
+nets that the trunk, the tile pin lines and the column delay buffers drive
+lose their wires; 16 that reach a tile's clock pin (on M5 under the tile's
+M6 obstruction) and 92 spanning under 20 um keep theirs, and the other 90
+are routed globally on M6 and M7 alone. Every other net is then routed
+globally on the flow's layers, the 90 nets take back their own guides, and
+the whole top is routed in detail on its guides with fresh pin access. No
+cell moves.
+
+Tries before the route that ran:
+
+- the clock layer range alone (``set_routing_layers -clock M6-M7``) did not
+  reach the nets: with no constraints read, the global router counted no
+  clock net (GRT-0019 "Found 0 clock nets") and ran 265 extra iterations;
+  the signal range is raised too for that route, when no other net is
+  unwired;
+- with all 182 nets off the tiles' pins raised, a global route probe kept
+  overflow in 0.57 um cells at the delay buffers of two columns, three
+  BUFx24 side by side; nets spanning under 20 um keep their wires;
+- a detailed route of the 90 raised nets alone, every other wire kept,
+  found no way from six buffers' pins up to M6 (DRT-0255, 15 minutes), so
+  the route of every net followed.
