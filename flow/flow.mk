@@ -287,6 +287,20 @@ edge-eco7: edge-eco6
 	$(edge_eco7) NUM_CORES=8 RUN_LOG_NAME_STEM=6_eco_trunk run
 	$(edge_eco7) do-6_report do-gds
 
+# Line ECO on the trunk ECO, written as variant eco8: every tile pin line
+# tuned again by swapping its delay cells (edge_eco_lines.tcl, no tile back
+# on a tap) against each tile's own window, read off eco7's extraction: the
+# offsets of its flops from the top's mean register at which its seam
+# inputs and outputs keep 2 ps in setup and hold, slow corner then fast
+# (runs/edge_trunk_layers.rst). Only the changed nets are routed again.
+EDGE_ECO8_WINDOWS := 1 34.8 43.4 -86.5 -14.9 2 40.7 37.6 -84.9 -16.4 3 42.4 35.9 -85.0 -16.4 \
+	4 43.0 35.2 -84.4 -16.9 5 40.9 37.3 -84.9 -16.5 6 35.9 42.4 -85.6 -15.8 7 39.9 38.2 -82.0 -19.3
+edge_eco8 = $(orfs_edge_eco) FLOW_VARIANT=eco8 ECO_BASE=$(EDGE_ECO7_RESULTS) 'ECO_TAPS=' \
+	'ECO_LINE_WINDOWS=$(EDGE_ECO8_WINDOWS)' RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco_lines.tcl
+edge-eco8: edge-eco7
+	$(edge_eco8) NUM_CORES=8 RUN_LOG_NAME_STEM=6_eco_lines run
+	$(edge_eco8) do-6_report do-gds
+
 edge-timing:
 	$(orfs_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \
 		RUN_LOG_NAME_STEM=3_placed_timing run

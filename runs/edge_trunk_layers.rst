@@ -126,3 +126,120 @@ Tries before the route that ran:
 - a detailed route of the 90 raised nets alone, every other wire kept,
   found no way from six buffers' pins up to M6 (DRT-0255, 15 minutes), so
   the route of every net followed.
+
+Route: 0 violations after 1 h 52 min on 8 threads, peak 31.8 GB; with the
+report and GDS steps, ``make edge-eco7`` took 2 h 19 min
+(``build/eco7.log``).
+
+Measured on ``eco7``'s own extraction (the probe's timer session, functional
+constraints, ``build/probe/t8``; ``scripts/probes/trunk_layers/lines.sh``
+for the offsets), against ``eco6`` measured the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``eco6``
+     - ``eco7``
+   * - top registers' mean clock arrival, slow; fast
+     - 756.0; 507.6 ps
+     - 698.5; 453.2 ps
+   * - tile 0's flops from the mean (on its tap), slow; fast
+     - +4.3; +11.0 ps
+     - -4.0; +3.8 ps
+   * - tiles 2 to 5's flops from the mean, slow
+     - +35.6 to +40.2 ps
+     - +73.4 to +95.3 ps
+   * - tile 7's flops from the mean (its line), slow; fast
+     - +63.0; +24.4 ps
+     - +114.5; +68.2 ps
+
+Seam inputs by tile at the slow corner (setup, hold, their sum) and at the
+fast corner (hold), ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - ``eco6`` setup / hold / sum
+     - ``eco7`` setup / hold / sum
+     - ``eco6`` fast hold
+     - ``eco7`` fast hold
+   * - 0
+     - -30.8 / +37.3 / +6.5
+     - -30.8 / +55.3 / +24.5
+     - -30.5
+     - -15.7
+   * - 1
+     - -22.5 / +20.3 / -2.2
+     - -6.1 / +18.7 / +12.6
+     - -4.8
+     - -7.6
+   * - 2
+     - -3.9 / -7.8 / -11.7
+     - +35.0 / -34.1 / +0.9
+     - +7.4
+     - -16.0
+   * - 3
+     - -8.6 / -4.2 / -12.8
+     - +43.3 / -45.8 / -2.5
+     - +28.0
+     - -9.6
+   * - 4
+     - -8.8 / -3.5 / -12.3
+     - +54.3 / -58.1 / -3.8
+     - +31.5
+     - -18.6
+   * - 5
+     - -6.1 / -4.8 / -10.9
+     - +34.5 / -34.1 / +0.4
+     - +10.7
+     - -17.3
+   * - 6
+     - -18.5 / +16.0 / -2.5
+     - +10.9 / -0.4 / +10.5
+     - -6.6
+     - -23.9
+   * - 7
+     - +20.9 / -28.4 / -7.5
+     - +76.6 / -74.3 / +2.3
+     - -45.8
+     - -85.5
+
+The move took 57.5 ps off the mean register at the slow corner and
+widened every tile's window by 10 to 18 ps, about 60% of what the probe
+predicted for the whole trunk set (likely reasons, not measured: the 108
+nets that kept their wires, at the tiles' pins and under 20 um, and the via
+stacks down from M6). Tiles 2, 5 and 7 now have a window (+0.4 to +2.3 ps), tiles 3
+and 4 are 2.5 and 3.8 ps short of one. The tile pin lines sped up less than
+the mean register's path, so every line's tile now sits late: tiles 2 to 5
+by 35 to 55 ps, tile 7 by about 75 ps at the slow corner, which the seam
+outputs show too (setup -28.6 to -68.8 ps). Off the seam, tile 0's frame
+pins from the top's registers fell to -66.1 ps in setup (tile 0 on its tap
+is early against the faster mean).
+
+``eco7`` is therefore not a layout to sign off as it stands: its lines
+must be tuned on its own extraction first.
+
+Variant ``eco8``: the lines tuned on ``eco7``
+---------------------------------------------
+
+``make edge-eco8`` runs the second ECO's line script
+(``edge_eco_lines.tcl``) on ``eco7`` with no tile put back on a tap and with
+each tile's own window (``ECO_LINE_WINDOWS``), read off the tables above:
+the offsets of the tile's flops from the mean at which its seam inputs and
+outputs keep 2 ps in setup and hold, at each corner. The windows come out
+alike for every tile, about +36 to +43 ps at the slow corner and -85 to
+-16 ps at the fast corner, and empty at the slow corner for tiles 2 to 5
+and 7 by 1.7 to 7.8 ps. Three rounds swapped 28 core and 33 ring delay
+cells; 35 nets changed. On ``eco7``'s extraction the script predicts
+(its own timer, before the route):
+
+- tiles 2 to 5 within their windows or next to them: +35.4 to +43.9 ps at
+  the slow corner, -16.2 to -24.8 ps at the fast corner;
+- tiles 1 and 6 cannot move: their windows ask for a later pin at the slow
+  corner and an earlier one at the fast corner (+26.7 and +26.9 ps slow
+  against about +35; -5.3 and +1.2 ps fast against about -15);
+- tile 7 stays at +114.5 and +68.2 ps: its two delay cells are already the
+  smallest, and only a shorter line can bring it to its window;
+- tile 0 has no line.

@@ -145,6 +145,8 @@ Make `build/` a link to a cache folder before long runs, for example
 
 ## Open items
 
+Each class below, with its best figure, its cause and every attempt on it, is in `runs/open_misses.rst`.
+
 - Seam window (review R19; `runs/edge_seam_window.rst`,
   `runs/edge_trunk_layers.rst`): at the slow corner the uncertainty, the
   tile's 102 ps window over its seam pins and the 5% OCV on the mean
