@@ -64,8 +64,12 @@ about 1.6 times M6's and M7's; a timer probe with those nets' extracted R
 scaled by 0.6 and C by 0.8 turns every tile's sum positive (+5 to +34 ps,
 from -13 to +7 ps), and moves the middle tiles' pins late against the mean
 register, which smaller delay cells on their lines take back. The trunk
-ECO (`make edge-eco7`) routes those nets on M6 and M7; it is a candidate,
-not the final layout.
+ECO (`make edge-eco7`) routed the 90 long ones on M6 and M7 (0 router
+violations): on its extraction the mean register arrives 57.5 ps earlier
+at the slow corner and every tile's window is 10 to 18 ps wider (two
+middle tiles still 2.5 and 3.8 ps short), but the tile pin lines now sit
+35 to 75 ps late, so it needs its lines retuned (`make edge-eco8`) before
+it can be signed off; it is not the final layout.
 
 The other misses: 5 setup endpoints off the seam (3 tile frame pins,
 -13.0 ps; 2 memory address pins, -6.3 ps) and a few hold endpoints at the fast
@@ -158,8 +162,11 @@ Each class below, with its best figure, its cause and every attempt on it, is in
   trunk record finds that about half of each trunk stage is wire on M4 and
   M5; with that wire's R and C scaled as on M6 and M7 every tile's window
   opens (+5 to +34 ps at the slow corner) in a timer probe. The trunk ECO
-  (`make edge-eco7`) routes those nets on M6 and M7; its lines then need
-  retuning on its own extraction before sign-off.
+  (`make edge-eco7`), routed, widens every window by 10 to 18 ps and
+  leaves the lines late; `make edge-eco8` retunes them on its extraction.
+  The end tiles need lines of another make-up: tile 0 (on its tap) and
+  tile 7 (whose delay cells are already the smallest) cannot reach their
+  windows at both corners by swapping cells.
 - Off the seam: 5 setup endpoints (3 tile frame pins, -13.0 ps; 2 memory
   address pins, -6.3 ps) and a few hold endpoints (retry registers, -0.9 ps
   in func and -1.7 ps in shift at the fast corner; 3 of tile 7's `scan_in` pins
