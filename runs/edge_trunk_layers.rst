@@ -243,3 +243,23 @@ cells; 35 nets changed. On ``eco7``'s extraction the script predicts
 - tile 7 stays at +114.5 and +68.2 ps: its two delay cells are already the
   smallest, and only a shorter line can bring it to its window;
 - tile 0 has no line.
+
+Route: the 35 changed nets were routed in detail with every other wire
+kept (8 threads). The first two iterations left 321 and 293 violations,
+and the third stopped on a pin of a net that the ECO did not touch::
+
+   [INFO DRT-0199]   Number of violations = 321.
+   [INFO DRT-0199]   Number of violations = 293.
+   [ERROR DRT-1231] Pin g_link\[4\].u_retry.last_frame\[185\]$_DFF_P_/SI does not have access point
+   ECO: the incremental route stopped (DRT-1231); routing every net again
+
+as the sizing ECOs' incremental routes did before (``edge_eco_grid_sizing.rst``).
+The script's fallback, a route of every net (about two hours on eight
+threads, as ``eco7``'s), was stopped after its start, 67 minutes into
+``make edge-eco8``, since it could not end within the session
+(``build/eco8.log``). ``eco8`` has no routed database; its figures above are
+the line script's own predictions on ``eco7``'s extraction, not a
+measurement. Next: the same line tuning run with ``ECO_ROUTE_ALL`` set
+from the start, then the end tiles' lines (tile 7's without its delay
+cells or from a deeper trunk node, tile 0 off its tap) tuned against these
+windows.

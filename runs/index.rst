@@ -351,3 +351,13 @@ the others from the flow. What a run did not reach is marked n/m.
      - n/m
      - n/m
      - `Trunk on the upper layers <edge_trunk_layers.rst>`_
+   * - ``flow/irl_edge`` variant ``eco8``: lines retuned on ``eco7``'s extraction with per-tile windows
+     - top
+     - stopped: the incremental route stopped on DRT-1231 at an untouched pin, its route of every net stopped for time; no database
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - `Trunk on the upper layers <edge_trunk_layers.rst>`_

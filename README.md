@@ -68,8 +68,10 @@ ECO (`make edge-eco7`) routed the 90 long ones on M6 and M7 (0 router
 violations): on its extraction the mean register arrives 57.5 ps earlier
 at the slow corner and every tile's window is 10 to 18 ps wider (two
 middle tiles still 2.5 and 3.8 ps short), but the tile pin lines now sit
-35 to 75 ps late, so it needs its lines retuned (`make edge-eco8`) before
-it can be signed off; it is not the final layout.
+35 to 75 ps late, so it needs its lines retuned (`make edge-eco8`, whose
+incremental route stopped on DRT-1231 at an untouched pin; its route of
+every net did not fit into the session) before it can be signed off; it is
+not the final layout.
 
 The other misses: 5 setup endpoints off the seam (3 tile frame pins,
 -13.0 ps; 2 memory address pins, -6.3 ps) and a few hold endpoints at the fast
@@ -163,7 +165,8 @@ Each class below, with its best figure, its cause and every attempt on it, is in
   M5; with that wire's R and C scaled as on M6 and M7 every tile's window
   opens (+5 to +34 ps at the slow corner) in a timer probe. The trunk ECO
   (`make edge-eco7`), routed, widens every window by 10 to 18 ps and
-  leaves the lines late; `make edge-eco8` retunes them on its extraction.
+  leaves the lines late; `make edge-eco8` retunes them on its extraction
+  (not routed yet: its incremental route stopped on DRT-1231).
   The end tiles need lines of another make-up: tile 0 (on its tap) and
   tile 7 (whose delay cells are already the smallest) cannot reach their
   windows at both corners by swapping cells.
