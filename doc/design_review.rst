@@ -398,7 +398,10 @@ within 7 ps.
      - Route the trunk before global routing on M6, with M7 for the drop from
        the mux, under a wide and spaced rule, and mark it fixed. Check the
        eight taps against each other at both corners on the extracted layout.
-     - open
+     - open; variant ``eco7`` routes the 90 long trunk, line and column
+       delay nets on M6 and M7 by ECO, without the wide rule, and takes
+       57.5 ps off the mean register at the slow corner
+       (``runs/edge_trunk_layers.rst``); not signed off
    * - R25
      - The TAP's registers do not sit in one column. The 34 bits of its data
        register (``u_tap.dr_shift``) lie between x 250 and 553 um beside the

@@ -21,6 +21,13 @@ kit's layer RC, M4 and M5 have 20.3 and 19.3 ohm/um and 0.189 and
 A column delay buffer with a short wire takes 29 ps, so about half of each
 trunk stage is wire. The platform's lowest clock layer is M4.
 
+Review finding R24 (``doc/design_review.rst``) asked for the trunk on M6,
+with M7 for the drop from the mux, under a wide and spaced rule, because
+a BUFx24 stage over 144 um takes 61 to 67 ps at the slow corner on M6 and
+83 to 91 ps on M4. The fifth pass did not name the layers, and the router
+chose M4 and M5. ``eco7`` below applies the layer part of that fix by ECO,
+without the wide rule.
+
 Probe: the trunk's wire made faster, timed
 ------------------------------------------
 
