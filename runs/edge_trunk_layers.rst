@@ -270,3 +270,40 @@ measurement. Next: the same line tuning run with ``ECO_ROUTE_ALL`` set
 from the start, then the end tiles' lines (tile 7's without its delay
 cells or from a deeper trunk node, tile 0 off its tap) tuned against these
 windows.
+
+Sign-off's slack and electrical on ``eco7``
+-------------------------------------------
+
+``signoff run`` with a copy of the configuration pointing at ``eco7``
+(``--only parasitics,slack,electrical -j 6``, ``build/signoff/edge_pieces_eco7``,
+7 min 37 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``eco6`` (final layout)
+     - ``eco7``
+   * - setup, slow corner
+     - -28.2 ps, 543 endpoints
+     - -66.1 ps, 300 endpoints (tile 0's frame pins from the ring master)
+   * - seam outputs, setup
+     - -16.6 ps, 108
+     - -72.2 ps, 1,440
+   * - hold, slow; fast (func)
+     - -27.3 ps (218); -42.8 ps (593)
+     - -74.0 ps (1,350); -82.2 ps (1,310)
+   * - slew over 320 ps, slow; typical; fast
+     - 6; 0; 0 pins (worst 331.7 ps)
+     - 153; 76; 52 pins (worst 447.8 ps)
+
+The worst figures are the lines' late tiles, as the timer probe found. The
+slew is new, and comes from the route of every other net: the global route
+that followed the trunk's put long nets on the lower layers, where the
+sizing ECOs had sized their drivers for M6. For example ``net27483`` to
+``_55675_/A2`` was 143 um on M6 on ``eco6`` and is 225 um on M2 to M5 on
+``eco7`` (52, 76, 90 and 7 um), with 447.8 ps of slew. A trunk on the upper
+layers therefore belongs in the main flow, routed and fixed before the
+global route as R24 asks, or in an ECO that routes the trunk's nets alone;
+``eco7`` showed the window it gives, but it is not a layout to carry on
+from.

@@ -343,10 +343,10 @@ the others from the flow. What a run did not reach is marked n/m.
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_, `Trunk on the upper layers <edge_trunk_layers.rst>`_
    * - ``flow/irl_edge`` variant ``eco7``: trunk ECO on ``eco6``, 90 trunk nets routed on M6 and M7, every net routed again
      - top
-     - GDS (0 router violations, 8 threads); timer probe of the seam only (candidate, not signed off)
-     - n/m
-     - n/m
-     - n/m
+     - GDS (0 router violations, 8 threads); sign-off's slack and electrical only: worse than ``eco6`` (slew 153 pins), not carried on
+     - -72.2
+     - -4,522
+     - -82.2 (-82.9 in shift and capture)
      - 0
      - n/m
      - n/m

@@ -32,10 +32,13 @@ Attempts:
    inputs' window with delay cells, setup repaired elsewhere
    (``edge_eco_grid_sizing.rst``); setup went from -241.5 to -28.2 ps,
    the seam's own misses stayed.
-#. Trunk on M6 and M7 (``eco7``) and the lines retuned on it (``eco8``):
-   every tile's window widened by 10 to 18 ps at the slow corner, the
-   middle tiles' windows opened to within 4 ps; the end tiles still need
-   lines of another make-up (``edge_trunk_layers.rst``). Not signed off.
+#. Trunk on M6 and M7 (``eco7``, review finding R24's layers by ECO):
+   every tile's window widened by 10 to 18 ps at the slow corner, tiles 2,
+   5 and 7 got one and tiles 3 and 4 came within 4 ps; but the lines sat
+   late and the route of every other net raised slew on 153 pins, so
+   sign-off read it worse than ``eco6``. The lines' retune (``eco8``) did
+   not route. The end tiles still need lines of another make-up
+   (``edge_trunk_layers.rst``).
 
 Slew (electrical)
 -----------------

@@ -68,10 +68,13 @@ ECO (`make edge-eco7`) routed the 90 long ones on M6 and M7 (0 router
 violations): on its extraction the mean register arrives 57.5 ps earlier
 at the slow corner and every tile's window is 10 to 18 ps wider (two
 middle tiles still 2.5 and 3.8 ps short), but the tile pin lines now sit
-35 to 75 ps late, so it needs its lines retuned (`make edge-eco8`, whose
-incremental route stopped on DRT-1231 at an untouched pin; its route of
-every net did not fit into the session) before it can be signed off; it is
-not the final layout.
+35 to 75 ps late, and its route of every other net put long nets on the
+lower layers, so sign-off reads it worse than `eco6` (setup -66.1 ps, hold
+-82.2 ps, slew 153 pins; `build/signoff/edge_pieces_eco7`). It is not the
+final layout: the trunk on M6 and M7 belongs in the main flow, routed
+before the global route as review finding R24 asks, with the lines tuned
+after it (`make edge-eco8` tunes them on `eco7`; its incremental route
+stopped on DRT-1231 at an untouched pin).
 
 The other misses: 5 setup endpoints off the seam (3 tile frame pins,
 -13.0 ps; 2 memory address pins, -6.3 ps) and a few hold endpoints at the fast
@@ -164,9 +167,11 @@ Each class below, with its best figure, its cause and every attempt on it, is in
   trunk record finds that about half of each trunk stage is wire on M4 and
   M5; with that wire's R and C scaled as on M6 and M7 every tile's window
   opens (+5 to +34 ps at the slow corner) in a timer probe. The trunk ECO
-  (`make edge-eco7`), routed, widens every window by 10 to 18 ps and
-  leaves the lines late; `make edge-eco8` retunes them on its extraction
-  (not routed yet: its incremental route stopped on DRT-1231).
+  (`make edge-eco7`), routed, widens every window by 10 to 18 ps but
+  leaves the lines late and long signal nets on lower layers (slew 153
+  pins); `make edge-eco8` retunes the lines on its extraction (not routed:
+  its incremental route stopped on DRT-1231). Next: the trunk on M6 and M7
+  in the main flow before the global route (review finding R24).
   The end tiles need lines of another make-up: tile 0 (on its tap) and
   tile 7 (whose delay cells are already the smallest) cannot reach their
   windows at both corners by swapping cells.
