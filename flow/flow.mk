@@ -28,8 +28,8 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 TILE_BASE := $(call results,irl_tile)
 TILE_RESULTS := $(FLOW_BUILD)/irl_tile/results/asap7/irl_tile/eco
 EDGE_RESULTS := $(call results,irl_edge)
-# The top's final layout: the third sizing ECO (variant eco6)
-EDGE_FINAL := $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco6
+# The top's final layout: the threshold-voltage ECO (variant eco9)
+EDGE_FINAL := $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco9
 TILE_PLACED_ODB := $(TILE_BASE)/3_place.odb
 EDGE_SYNTH_V := $(EDGE_RESULTS)/1_2_yosys.v
 
@@ -300,6 +300,26 @@ edge_eco8 = $(orfs_edge_eco) FLOW_VARIANT=eco8 ECO_BASE=$(EDGE_ECO7_RESULTS) 'EC
 edge-eco8: edge-eco7
 	$(edge_eco8) NUM_CORES=8 RUN_LOG_NAME_STEM=6_eco_lines run
 	$(edge_eco8) do-6_report do-gds
+
+# Threshold-voltage ECO on the third sizing ECO, written as variant eco9:
+# every clock cell to SLVT, the column delay buffers' flavour chosen, each
+# tile's core pin brought back into its seam window, each memory's clock to
+# its registers and each ring pin to its core pin by the flavours of the
+# cells that feed that pin alone; then data paths that miss setup or hold
+# and slew drivers to another flavour (edge_eco_vt.tcl). Footprints
+# and pins stay, so no net is routed again and eco6's extraction holds.
+EDGE_ECO9_RESULTS = $(FLOW_BUILD)/irl_edge/results/asap7/irl_edge/eco9
+edge_eco9 = $(orfs_edge_eco) FLOW_VARIANT=eco9 ECO_BASE=$(EDGE_ECO6_RESULTS) \
+	ECO_CONSTRAINTS=$(FLOW_PROJECT)/constraints/irl_edge \
+	ECO_SLOW_SPEF=$(EDGE_ECO6_RESULTS)/6_final.spef ECO_FAST_SPEF=$(EDGE_ECO6_RESULTS)/6_final.spef \
+	RUN_SCRIPT=$(FLOW_PROJECT)/flow/hooks/edge_eco_vt.tcl
+edge-eco9-core: edge-eco6
+	$(edge_eco9) NUM_CORES=4 ECO_STAGE=core RUN_LOG_NAME_STEM=6_eco_vt_core run
+edge-eco9-paths: edge-eco9-core
+	$(edge_eco9) NUM_CORES=4 ECO_STAGE=paths RUN_LOG_NAME_STEM=6_eco_vt_paths run
+edge-eco9: edge-eco9-paths
+	$(edge_eco9) NUM_CORES=4 ECO_STAGE=ring RUN_LOG_NAME_STEM=6_eco_vt_ring run
+	$(edge_eco9) do-6_report do-gds
 
 edge-timing:
 	$(orfs_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \
