@@ -118,13 +118,16 @@ when you time the levels flat or rebuild the top.
      - Tile ``core_clk`` pin
      - Tile ``ring_clk`` pin
    * - ``func``, ``mbist``
-     - core clock from the column's core tap, the tile's latency ahead of
-       the top's reference register, within 10 ps at both corners
-     - ring clock from the column's ring tap
+     - core clock from the column's core tap (tile 0) or through a line of
+       its own from high on the trunk (tiles 1 to 7), tuned into the tile's
+       seam window
+     - ring clock from the column's ring tap (tile 0) or through a line of
+       its own
    * - ``shift``, ``capture``
      - ``scan_clk`` through the core mux and trunk
-     - ``scan_clk`` through the ring mux and trunk, within 5 ps of the same
-       tile's ``core_clk`` pin at the fast corner
+     - ``scan_clk`` through the ring mux and trunk, within 6.7 ps of the
+       same tile's ``core_clk`` pin at both corners for tiles 1 to 7, and
+       about 51 ps before it for tile 0
 
 The tile's port budgets count from its own reference register, and its
 timing views state that register's latency as the pin's clock tree path
@@ -142,23 +145,25 @@ core and ring pins of tiles 1 to 6 through lines of delay cells from high
 on the trunk instead, so that those tiles' flops sit after the top's
 reference at the slow corner and before it at the fast corner, and tiles 0
 and 7 from taps or lines tuned on extraction by the ECOs
-(``runs/edge_fifth_pass.rst``, ``runs/edge_eco.rst``). On ``eco5``, the
-layout before the final one, whose ECO left the trunk and the lines as they
-were, the tile pins arrive 475 to 518 ps (early) and 540 to 596 ps (late)
-after ``core_clk`` at the slow corner, and the top's reference register 707
-and 808 ps (run ``flow/irl_edge`` variant ``eco5``,
-``runs/edge_seam_window.rst``).
+(``runs/edge_fifth_pass.rst``, ``runs/edge_eco.rst``).
 
-Both clock paths are long enough that their 5% derate takes most of the
+Both clock paths are long enough that their 5% derate takes much of the
 seam window at the slow corner. Of the 319 ps that the 590 ps seam budget
-leaves, the uncertainty takes 40 ps, the tile's window over its 288 seam
-pins 102 ps, and the early-to-late spread of the reference register's clock
-101 ps, which leaves 76.5 ps for the spread of the tile pin's own clock,
-65 to 83 ps. Five of the eight tiles have no window left there, which is
-why the top's seam inputs are not signed off (`Not signed off`_). If you
-time the levels flat or rebuild the top, expect the seam inputs of tiles 2
-to 5 and 7 to miss setup or hold at the slow corner by up to 8 ps whatever
-their clock arrival.
+leaves, the uncertainty takes 40 ps and the tile's window over its 288 seam
+pins 102 ps; the rest must hold the early-to-late spread of the reference
+register's clock and of the tile pin's own clock. On ``eco6``, whose
+reference register arrives about 756 ps after ``core_clk``, that left no
+window on five of the eight tiles. The final layout (variant ``eco9``) has
+every clock cell on SLVT and its column delay buffers on RVT, which puts
+the reference register at about 671 ps and leaves every tile a window of 16
+to 33 ps there (``runs/edge_eco_vt.rst``). The lines of tiles 1 to 6 are
+tuned into those windows. Tiles 0 and 7 are not: their pins would have to
+move one way at the slow corner and the other way at the fast corner, so
+their seam inputs stay short by up to 8.0 ps in setup and 26.7 ps in hold
+(`Not signed off`_). In test, the ring pins of tiles 1 to 7 arrive within
+6.7 ps of their core pins at both corners; tile 0's ring pin, on the ring
+tap, arrives about 51 ps before its core pin at the slow corner and 46 ps
+at the fast corner.
 
 Resets
 ------
@@ -515,13 +520,15 @@ Not signed off
 
 The design is not signed off. The tile is: its third pass with its ECO ends
 in SIGNOFF PASS, and the views handed off are that tile's. The top's views
-are built from its final layout, the fifth pass with six ECOs on the
-routed layout (``make edge-eco6``, ``runs/edge_eco.rst``,
-``runs/edge_eco_grid_sizing.rst``; ``make handoff``, ``runs/handoff.rst``),
-which was signed off in three runs (the constraint audit, DRC and every
-other check), and every miss of that sign-off stands in
-``signoff/pending``. The table follows that list, each row with the run
-that gave its figure, and a row leaves it when the list drops it.
+are built from its final layout, the fifth pass with seven ECOs on the
+routed layout, the last of which moves the clock network's cells to SLVT
+and tunes the tile pin lines by flavour (``make edge-eco9``,
+``runs/edge_eco.rst``, ``runs/edge_eco_grid_sizing.rst``,
+``runs/edge_eco_vt.rst``; ``make handoff``, ``runs/handoff.rst``). It was
+signed off in three runs (the constraint audit, DRC and every other check),
+and every miss of that sign-off stands in ``signoff/pending``. The table
+follows that list, each row with the run that gave its figure, and a row
+leaves it when the list drops it.
 
 In the functional, capture and BIST modes the top's constraints cut the
 scan flops' SI checks: each SE pin follows ``scan_en`` through buffers
@@ -537,34 +544,33 @@ shift paths timed at the functional period.
      - Target
      - Run
    * - ``irl_edge:electrical``
-     - 6 pins over 320 ps at the slow corner only (worst 331.7 ps);
+     - 2 pins over 320 ps at the slow corner only (worst 331.7 ps);
        ``port_buffers``: the 4,608 seam ports meet the tiles' pins with no
        buffer at the top (each tile pin meets a buffer inside the tile),
        and ``scan_clk`` meets its clock mux
      - 320 ps; a buffer or pad at each switching port
-     - ``flow/irl_edge`` variant ``eco6``, sign-off record run
+     - ``flow/irl_edge`` variant ``eco9``, sign-off record run
        ``build/signoff/irl_edge``
    * - ``irl_edge:slack``
-     - seam inputs at the slow corner: 538 miss setup (worst -28.2 ps,
-       tile 0) and 218 hold (-27.3 ps, tile 7), with no room for both on
-       most tiles (`Tile clock pins`_); 593 miss hold at the fast corner
-       (-42.8 ps, tile 7; -45.0 ps in shift and capture); seam outputs
-       -16.6 ps in setup (tile 7); off the seam 3 tile frame pins
-       (-13.0 ps) and 2 memory address pins (-6.3 ps) in setup, 3 of tile
-       7's ``scan_in`` pins (-12.6 ps) and a few retry registers (-1.7 ps)
-       in hold in shift
+     - the end tiles' seam inputs: tile 0's miss setup at the slow corner
+       (33, worst -8.0 ps) and hold at the fast corner (288, -24.4 ps),
+       tile 7's hold at the fast corner (288, -26.7 ps) and the typical
+       corner (85, -12.3 ps); one seam input each of tiles 1 and 6 in
+       setup (-0.4 and -0.3 ps); off the seam tile 0's frame pin
+       ``frm_tx_body[15]`` (-7.5 ps) in setup and one scan input in shift
+       (-0.5 ps) in hold
      - 0 ps
-     - ``flow/irl_edge`` variant ``eco6``, sign-off record run
+     - ``flow/irl_edge`` variant ``eco9``, sign-off record run
        ``build/signoff/irl_edge``; ``runs/edge_seam_window.rst``,
-       ``runs/edge_trunk_layers.rst``
+       ``runs/edge_eco_vt.rst``
    * - ``irl_edge:clocks``
      - port skew 49.1 ps at the slow corner (48 of 3,654 port registers) and 46.0 ps at the fast corner (2); clock slew passes
      - 45.45 ps, 60 ps
      - ``flow/irl_edge`` variant ``eco6``, constraint audit
        (``build/signoff/edge_audit_eco6``)
    * - ``flat_timing``
-     - ``func`` and ``mbist`` setup -110 ps and hold -73 ps, ``shift`` and
-       ``capture`` hold -69 to -76 ps; across the tile edge setup -110 ps,
-       hold -16 ps
+     - ``func`` and ``mbist`` setup -102 ps and hold -63 ps, ``shift`` and
+       ``capture`` hold -50 to -68 ps; across the tile edge setup -102 ps,
+       hold -15 ps
      - 0 ps
-     - ``flat_timing/eco6`` (final layout)
+     - ``flat_timing/eco9`` and ``flat_timing/eco9_cm`` (final layout)

@@ -75,8 +75,27 @@ no make error, in about 41 minutes beside the constraint audit and flat timing.
    scan_sim: PASS: 32 chains shifted 3209 bits in and out
    manifest: wrote build/handoff_eco3/MANIFEST.txt with 34 files
 
-Hand-off of the final layout (variant ``eco6``)
+Hand-off of the final layout (variant ``eco9``)
 -----------------------------------------------
+
+``make -j2 handoff HANDOFF=build/handoff_eco9`` with the flow files of commit 638d346 (the
+final layout moved to ``eco9``): 34 files and ``MANIFEST.txt``, no make
+error, in 29 min 24 s beside the final layout's sign-off runs, every view
+built afresh, the tile's too. The views pass their checks (``check_views``,
+``check_sdc`` on each mode's written SDC), and the nine failing cases fail
+as they should (``cases.log``).
+
+.. code-block:: text
+
+   bist_tb: PASS: all 32 memories pass March C-, and only memory 13 fails with its stuck bit
+   netlist_sim: PASS: bist on build/handoff_eco9/irl_edge/irl_edge.v and build/handoff_eco9/irl_tile/irl_tile.v
+   tap_tb: PASS: idcode, 10 checks
+   tap_tb: PASS: bypass, 11 checks
+   scan_sim: PASS: 32 chains shifted 3209 bits in and out
+   manifest: wrote build/handoff_eco9/MANIFEST.txt with 34 files
+
+Hand-off of the layout before it (variant ``eco6``)
+---------------------------------------------------
 
 ``make -j2 handoff HANDOFF=build/handoff_eco6`` with the flow files of commit 31e46e7 (the
 final layout moved to ``eco6``): 34 files and ``MANIFEST.txt``, no make

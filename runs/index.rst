@@ -331,7 +331,7 @@ the others from the flow. What a run did not reach is marked n/m.
      - pass (418 windows)
      - 11,181
      - `Top grid and sizing ECOs <edge_eco_grid_sizing.rst>`_, `Seam window <edge_seam_window.rst>`_
-   * - ``flow/irl_edge`` variant ``eco6``: third sizing ECO on ``eco5``'s extraction, timed against its own mean register (final layout)
+   * - ``flow/irl_edge`` variant ``eco6``: third sizing ECO on ``eco5``'s extraction, timed against its own mean register (final layout before ``eco9``)
      - top
      - GDS (0 router violations, 8 threads), sign-off in three runs (every check but DRC and the audit with ``--record``, DRC, audit with ``--record``)
      - -28.2
@@ -361,3 +361,13 @@ the others from the flow. What a run did not reach is marked n/m.
      - n/m
      - n/m
      - `Trunk on the upper layers <edge_trunk_layers.rst>`_
+   * - ``flow/irl_edge`` variant ``eco9``: threshold-voltage ECO on ``eco6``, every clock cell on SLVT, lines, memory clocks, port-register leaves and ring lines tuned by flavour, no net routed again (final layout)
+     - top
+     - GDS (no route), sign-off in three runs (every check but DRC and the audit with ``--record``, DRC, audit with ``--record``)
+     - -8.0
+     - -110
+     - -26.7 (-26.4 in shift and capture)
+     - 0
+     - pass (418 windows)
+     - 11,189
+     - `Clock network on SLVT <edge_eco_vt.rst>`_

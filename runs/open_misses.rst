@@ -4,22 +4,28 @@ Open misses of the top and the attempts on each
 Each class of miss that stands in ``signoff/pending`` for ``irl_edge``,
 with its best figure, its cause as far as it is known, and every attempt
 on it, each with the record that has its tool lines and tables. Figures
-of the final layout (variant ``eco6``) come from its record run
-(``build/signoff/irl_edge``), its audit (``build/signoff/edge_audit_eco6``)
-and its flat timing (``build/flat_timing/eco6``).
+of the final layout (variant ``eco9``, the threshold-voltage ECO on
+``eco6``) come from its record run (``build/signoff/irl_edge``) and its
+audit (``build/signoff/edge_audit_eco9``); flat timing is that of ``eco6``
+(``build/flat_timing/eco6``) where not said otherwise.
 
 Seam window (slack; review R19)
 -------------------------------
 
-Best figure, final layout: setup -28.2 ps (538 seam inputs, tile 0), hold
--27.3 ps at the slow corner (218, tile 7) and -42.8 ps at the fast corner
-(593; -45.0 ps in shift and capture), seam outputs -16.6 ps in setup.
+Best figure, final layout: the end tiles alone. Tile 0's seam inputs miss
+setup by up to 8.0 ps at the slow corner (33, and one frame pin at -7.5 ps)
+and hold by 24.4 ps at the fast corner (288); tile 7's miss hold by 26.7 ps
+at the fast corner (288) and 12.3 ps at the typical corner (85); tiles 1
+and 6 have one seam input each 0.4 and 0.3 ps short in setup. Every other
+seam pin passes, the seam outputs included.
 
 Cause: the 5% OCV on the two long clock paths that the seam budgets
-compare, the mean register's and the tile pin's, takes the whole window at
-the slow corner (``edge_seam_window.rst``); the end tiles' pin paths also
-differ in their mix of wire and cells from the mean register's, so they
-move differently between corners (``edge_eco_grid_sizing.rst``).
+compare, the mean register's and the tile pin's, took the whole window at
+the slow corner on ``eco6`` (``edge_seam_window.rst``); ``eco9`` shortened
+both and every tile now has a window of 16 to 33 ps there. The end tiles'
+pins move differently between corners from the mean register's path, so
+each needs its pin later at one corner and earlier at the other, which a
+change of cells cannot give (``edge_eco_vt.rst``).
 
 Attempts:
 
@@ -39,23 +45,28 @@ Attempts:
    sign-off read it worse than ``eco6``. The lines' retune (``eco8``) did
    not route. The end tiles still need lines of another make-up
    (``edge_trunk_layers.rst``).
+#. Clock network on SLVT (``eco9``): every clock cell to SLVT, the column
+   delay buffers on RVT, each line, memory clock and early port-register
+   leaf tuned by the flavours of its own cells, no net routed again. The
+   mean register moved from 756 to 671 ps at the slow corner and setup went
+   from -28.2 to -8.0 ps, hold from -45.0 to -26.7 ps, the middle tiles
+   with 7 to 10 ps on each side (``edge_eco_vt.rst``).
 
 Slew (electrical)
 -----------------
 
-Best figure, final layout: 6 pins over 320 ps at the slow corner only,
-worst 331.7 ps; the typical and fast corners pass.
+Best figure, final layout: 2 pins over 320 ps at the slow corner only,
+worst 331.7 ps (``_56150_/A2``, and ``_55348_/A2`` at 322.7 ps); the
+typical and fast corners pass.
 
-Cause: five of the six are single-load wires of 110 to 140 um driven by a
-BUFx3 that placement's repair put in (for example ``place27154`` to
-``_56150_/A2`` over ``net27153``); the sixth is the D pin of
-``g_link[4].u_retry.rx_fields_q[12]`` on such a net. Each is 1 to 12 ps
-over at the slow corner. The sizing ECOs time slew on the layout before
-them, and these were not among the pins they repaired.
+Cause: both are single-load wires of 110 to 140 um driven by a BUFx3 that
+placement's repair put in (``place27154`` and ``place26779``), already on
+SLVT. A larger driver or a buffer midway needs a route.
 
 Attempts: ``eco4``'s size stage (slew drivers; 125 to 19 pins), ``eco5``'s
 clock slew stage (19 to 6 pins), ``eco6``'s midway buffer on long wires
-(the 474 ps pin mended; 6 pins, worst 331.7 ps).
+(the 474 ps pin mended; 6 pins, worst 331.7 ps), ``eco9``'s slew drivers to
+SLVT (6 to 2 pins).
 
 Port skew (clocks, constraint audit)
 ------------------------------------
@@ -84,11 +95,12 @@ delay and OCV to the seam paths, the class above; the row stays open.
 Flat timing (project check)
 ---------------------------
 
-Best figure, final layout: setup -110 ps (top registers into tiles 5 and 6's
-transmit CRC), hold -73 ps (tile 7's seam inputs), -69 to -76 ps in shift
-and capture (tile 0's ring pin before its core pin); across the tile edge
--110 and -16 ps. The hold misses are the seam window's. The setup misses
-cross the tile edge: sign-off, which times the tile by its Liberty view,
-reads -3.9 and -0.5 ps at those tile pins, flat timing -110 ps at the
-flops behind them. No attempt was aimed at that gap; the ECOs above were
+Best figure, final layout (``build/flat_timing/eco9`` and
+``build/flat_timing/eco9_cm``): setup -102 ps (top registers into tiles 5
+and 6's transmit CRC), hold -63 ps (tile 0's seam inputs), -50 to -68 ps in
+shift and capture; across the tile edge -102 and -15 ps. The hold misses are
+the seam window's and, in test, tile 0's ring pin, which arrives about
+51 ps before its core pin. The setup misses cross the tile edge: sign-off,
+which times the tile by its Liberty view, passes those tile pins, flat
+timing reads -102 ps at the flops behind them. No attempt was aimed at that gap; the ECOs above were
 measured flat each time (``edge_eco_grid_sizing.rst``, ``flat_timing.rst``).

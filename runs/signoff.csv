@@ -7,11 +7,11 @@ irl_edge,core_area_um2,193940
 irl_edge,die_area_um2,196778
 irl_edge,excepted_endpoints,34864
 irl_edge,exceptions,27
-irl_edge,hold_slack_ns,-0.044992
+irl_edge,hold_slack_ns,-0.026667
 irl_edge,max_delays_ns,30.727
 irl_edge,period_ns,0.909
-irl_edge,power_mw,530.962
-irl_edge,setup_slack_ns,-0.028193
+irl_edge,power_mw,536.005
+irl_edge,setup_slack_ns,-0.008012
 irl_edge,synth_cells,48758
 irl_edge,timed_endpoints,131400
 irl_edge,wire_length_um,1.72156e+06
