@@ -58,6 +58,15 @@ mean, which extraction puts 74 ps later. Tuned on extraction (a what-if,
 not routed), tiles 2 and 5 close the window and tiles 1, 3, 4 and 6 come
 within 7 ps.
 
+The final layout (variant ``eco9``, ``runs/edge_eco_vt.rst``) follows the
+row's advice to keep the insertion short with the cells alone: every clock
+cell on SLVT takes the mean register from 756 to 639 ps at the slow corner,
+and every tile's window grows by 23 to 46 ps. With the lines tuned into
+it, tiles 1 to 6 meet the seam budgets (two seam inputs short by 0.4 ps or
+less), the middle tiles with 7 to 10 ps on each side, and the end tiles
+miss by up to 8.0 ps in setup (tile 0) and 26.7 ps in hold at the fast
+corner (tile 7).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 35 20
