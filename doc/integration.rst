@@ -564,10 +564,12 @@ shift paths timed at the functional period.
        ``build/signoff/irl_edge``; ``runs/edge_seam_window.rst``,
        ``runs/edge_eco_vt.rst``
    * - ``irl_edge:clocks``
-     - port skew 49.1 ps at the slow corner (48 of 3,654 port registers) and 46.0 ps at the fast corner (2); clock slew passes
+     - port skew 46.9 ps at the slow corner and 47.2 ps at the fast corner
+       (13 of 3,654 port registers, the fabric output registers of one
+       clock leaf); clock slew passes
      - 45.45 ps, 60 ps
-     - ``flow/irl_edge`` variant ``eco6``, constraint audit
-       (``build/signoff/edge_audit_eco6``)
+     - ``flow/irl_edge`` variant ``eco9``, constraint audit
+       (``build/signoff/edge_audit_eco9``)
    * - ``flat_timing``
      - ``func`` and ``mbist`` setup -102 ps and hold -63 ps, ``shift`` and
        ``capture`` hold -50 to -68 ps; across the tile edge setup -102 ps,

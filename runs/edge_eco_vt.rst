@@ -128,9 +128,13 @@ typical and fast corners against 45.45 ps, on 14 to 29 fabric output
 registers of one column (``u_fabric_io.fab_rx_flit[1732]`` at 624.3 ps
 against a mean of 671.0 ps), with clock slew passing (``eco6``: 49.1 ps).
 The column delay buffers' RVT had moved the mean later than those leaves.
-The port skew step took 14 of the 15 early leaves to RVT or LVT in a trial
-(``test_skew.log``), with their port registers then within 39.9 to 42.4 ps
-of the mean.
+The port skew step took 14 of the 15 early leaves to RVT or LVT, with their
+port registers then within 39.9 to 42.4 ps of the mean. It left the
+fifteenth, ``clkbuf_leaf_30_core_trunk_1_1_0_1_net_regs``, as it was (the
+step logs only the leaves that it moves, so why is not on record), and the
+final layout's audit finds its 13 fabric output registers still 46.9 ps
+early at the slow corner and 47.2 ps at the fast corner
+(``u_fabric_io.fab_rx_flit[1732]``).
 
 Ring pins. Tiles 1 to 7 come within 6.7 ps of their core pins in test
 (from -85.6 to +6.5 ps). Tile 0's ring pin, on the ring tap, stays 51.4 ps
@@ -157,7 +161,7 @@ side by side with four jobs each, as for ``eco6``:
      - pass, 418 windows, 3,453 s
    * - ``build/signoff/edge_audit_eco9`` (``--record``)
      - clocks, sdc, constrained, exceptions
-     - not finished when this record was written
+     - sdc, constrained, exceptions and clock slew pass; clocks open on port skew alone; 4 figures in ``runs/signoff.csv``; 104 min 28 s
 
 Against ``eco6`` (sign-off figures; worst slack and failing endpoints):
 
@@ -187,7 +191,7 @@ Against ``eco6`` (sign-off figures; worst slack and failing endpoints):
      - 2 pins, worst 331.7 ps (drivers already SLVT; a larger driver needs a route)
    * - port skew (bar 45.45 ps)
      - 49.1 ps slow, 46.0 ps fast
-     - 46.8 ps slow, 46.7 ps typical, 47.2 ps fast before the port skew step (``build/signoff/edge_pieces_eco9``); the final layout's audit not finished when this record was written
+     - 46.9 ps slow, 46.8 ps typical, 47.2 ps fast, 13 registers at each corner, all on one leaf (before the port skew step 46.8, 46.7 and 47.2 ps on 14 to 29)
    * - IR drop, VDD; VSS; with the tile
      - 1.542%; 1.767%; 2.043%
      - 1.81%; 1.80% (the SLVT clock cells' leakage); 2.088% against 2.4%

@@ -71,16 +71,20 @@ SLVT (6 to 2 pins).
 Port skew (clocks, constraint audit)
 ------------------------------------
 
-Best figure, final layout: 49.1 ps against 45.45 ps at the slow corner on
-48 of 3,654 port registers, 46.0 ps at the fast corner on 2.
+Best figure, final layout: 46.9 ps at the slow corner, 46.8 ps at the
+typical and 47.2 ps at the fast corner against 45.45 ps, on 13 of 3,654
+port registers at each corner (``build/signoff/edge_audit_eco9``).
 
-Cause: fabric port registers on clock leaves that arrive early against
-the mean register.
+Cause: the fabric output registers of one clock leaf
+(``clkbuf_leaf_30_core_trunk_1_1_0_1_net_regs``) arrive early against the
+mean register.
 
-One attempt aimed at it: the first ECO's delay cells ahead of early
-fabric leaves (387 pins over 42 ps early, down to 33 over four rounds;
-``edge_eco.rst``). The later ECOs changed it on the way (``eco4`` 51.3 ps
-over 96, ``eco5`` 51.1 ps over 84, ``eco6`` 49.1 ps over 48).
+Attempts aimed at it: the first ECO's delay cells ahead of early fabric
+leaves (387 pins over 42 ps early, down to 33 over four rounds;
+``edge_eco.rst``); ``eco9``'s port skew step, which moved 14 of 15 early
+leaves to a slower flavour and left this one (``edge_eco_vt.rst``). The
+other ECOs changed it on the way (``eco4`` 51.3 ps over 96, ``eco5``
+51.1 ps over 84, ``eco6`` 49.1 ps over 48).
 
 ``port_buffers`` (electrical)
 -----------------------------

@@ -37,9 +37,12 @@ ring pin line tuned by the flavours of its own cells (`eco9`). Its sign-off
 is three runs on that database: every check but DRC and the constraint
 audit, with `--record` (`build/signoff/irl_edge`, figures in
 `runs/signoff.csv`), where 22 checks pass and slack and electrical are
-open; DRC (`build/signoff/edge_drc_eco9`); and the constraint audit with
-`--record` (`build/signoff/edge_audit_eco9`). A whole run in one piece does
-not fit into a session.
+open; DRC, which passes (`build/signoff/edge_drc_eco9`, 418 windows); and
+the constraint audit with `--record` (`build/signoff/edge_audit_eco9`),
+where sdc, constrained, exceptions and clock slew pass and clocks is open
+on port skew alone (46.9 ps against 45.45 ps on the 13 fabric output
+registers of one clock leaf). A whole run in one piece does not fit into a
+session.
 
 The seam window (review R19) is the main open class
 (`runs/edge_seam_window.rst`, `runs/edge_eco_vt.rst`). On `eco6` the 5% OCV
@@ -93,7 +96,7 @@ commit 6292fb6.
 | Top after the tree | 0 ps | fourth pass setup -27.0 ps, hold -35.4 ps with 5,780 hold buffers; third pass -49.4 ps and -31.7 ps with 5,722; second pass -67.1 ps and -54.8 ps with 8,641 | same |
 | Top global route | no overflow | 0 overflow, 23.19% of resources (fourth pass, after timing repair there); setup -168.0 ps, hold -37.0 ps there (third pass -243.7 ps and -112.4 ps) | `runs/edge_fourth_pass.rst` |
 | Top routed, sign-off | 0 ps | final layout (variant `eco9`): setup -8.0 ps over 36 endpoints at the slow corner (tile 0's seam inputs and one frame pin; one seam input each of tiles 1 and 6 at -0.4 and -0.3 ps), hold passes at the slow corner and misses at the typical (-12.3 ps, 86, tile 7) and fast corners (-26.7 ps, 576, tiles 0 and 7; -26.4 ps in shift and capture, and one scan input at -0.5 ps in shift), seam outputs pass; slew 2 pins over at the slow corner (331.7 ps); `port_buffers` 4,609 ports; `eco6`: setup -28.2 ps over 543, hold -27.3 ps slow and -45.0 ps fast, seam outputs -16.6 ps, slew 6 pins; `eco5`: setup -54.9 ps over 597; `eco3`: setup -155.6 ps, slew 125 pins; fifth pass: setup -241.5 ps, hold -62.1 ps, slew 281 pins | final layout's record run (`build/signoff/irl_edge`; `runs/edge_eco_vt.rst`), the record runs of `eco6` and `eco5` and the sign-off in pieces of `eco3` and the fifth pass |
-| Top constraint audit | pass | final layout (variant `eco6`, 10,649 s at patience 3): sdc, constrained, exceptions and clock slew pass; clocks is open on port skew alone, 49.1 ps against 45.45 ps at the slow corner (48 of 3,654 port registers, fabric port registers on early leaves) and 46.0 ps at the fast corner (2), the typical corner passing; `eco5` (10,215 s): 51.1 ps (84), 45.7 ps typical (1), 46.8 ps fast (25); `eco4` (8,020 s): port skew 51.3 ps (96), clock slew 108.5 ps (12 pins); `eco3`: 49.6 ps (54), 106.4 ps (12 pins); fourth pass: 55.2 ps (410), 114 ps (38 pins) | `signoff --only clocks,sdc,constrained,exceptions --record`, patience 3 (`build/signoff/edge_audit_eco6`; `eco5`: `build/signoff/edge_audit_final`; `eco4`: `build/signoff/edge_audit_eco4`) |
+| Top constraint audit | pass | final layout (variant `eco9`, 6,268 s at patience 3): sdc, constrained, exceptions and clock slew pass; clocks is open on port skew alone, 46.9 ps against 45.45 ps at the slow corner, 46.8 ps at the typical and 47.2 ps at the fast corner, on 13 of 3,654 port registers (the fabric output registers of one clock leaf); `eco6` (10,649 s): 49.1 ps (48), 46.0 ps fast (2); `eco5`: 51.1 ps (84); `eco4`: port skew 51.3 ps (96), clock slew 108.5 ps (12 pins); fourth pass: 55.2 ps (410), 114 ps (38 pins) | `signoff --only clocks,sdc,constrained,exceptions --record`, patience 3 (`build/signoff/edge_audit_eco9`; `eco6`: `build/signoff/edge_audit_eco6`) |
 | Flat timing, both levels | 0 ps | final layout (variant `eco9`): func setup -102 ps (top registers into tiles 5 and 6's transmit CRC, which sign-off passes on the tile's view), func hold -63 ps (tile 0's seam inputs), shift and capture hold -50 and -51 ps slow, -68 ps fast, mbist as func; across the tile edge setup -102 ps and hold -15 ps (tile 2's receive CRC into the top's `rx_data_q`); `eco6` -110, -73 and -69 to -76 ps (across the edge -110 and -16 ps); `eco5` -105, -74 and -88 to -91 ps; fourth pass -217, -56 and -61 ps | `scripts/timing/flat_timing.py` (`build/flat_timing/eco9`, func and shift, one session at a time; `build/flat_timing/eco9_cm`, capture and mbist; `eco6`: `build/flat_timing/eco6`) |
 | Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the final layout (variant `eco9`), with every scan flop's SE pin on `scan_en` through buffers (12,712 flops at the top, 11,196 in the tile); the shift simulation of the final layout flushes 3,209 bits through all 32 chains | routed tile and top (`build/checks_eco9_part.log`, `build/scan_eco9.log`); `make handoff` (`runs/handoff.rst`) |
 | BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported; IDCODE and BYPASS pass; the scan shift flushes 3,209 bits through all 32 chains; on the final layout's netlists (variant `eco9`) | `tests/netlist/netlist_sim.py bist` (`build/netsim_eco9.log`); `make handoff` on the final layout (`build/handoff_eco9`), on `eco6` and earlier layouts (`runs/handoff.rst`) |
@@ -157,20 +160,22 @@ Each class below, with its best figure, its cause and every attempt on it, is in
   seam flops at the tile pins have it (each tile pin meets a buffer inside
   the tile, whose own check passes), and `scan_clk` meets its clock mux,
   where a buffer needs a route of the top.
-- Clocks (constraint audit): port skew 49.1 ps against 45.45 ps at the slow
-  corner on 48 of 3,654 port registers (fabric port registers on early
-  leaves), 46.0 ps at the fast corner on 2. Clock slew passes.
+- Clocks (constraint audit): port skew 46.9 ps against 45.45 ps at the slow
+  corner (47.2 ps at the fast corner) on the 13 fabric output registers of
+  one clock leaf, which `eco9`'s port skew step left when it moved the
+  other 14 early leaves. Clock slew passes.
 - Flat timing of the final layout (`build/flat_timing/eco9`,
   `build/flat_timing/eco9_cm`): setup -102 ps (top registers into tiles 5
   and 6's transmit CRC, which sign-off passes on the tile's view), hold
   -63 ps (tile 0's seam inputs) and -50 to -68 ps in test (tile 0's seam
   inputs and its ring-to-core synchroniser, its ring pin about 51 ps before
   its core pin); across the tile edge -102 and -15 ps.
-- The whole top sign-off in one run does not fit in a session: its DRC
-  and constraint audit take about 1.6 and 3 hours on their own. The final
-  layout's figures come from a run of every other check
-  (`build/signoff/irl_edge`), the audit's run and the DRC run named in the
-  table, all three on the same database.
+- The whole top sign-off in one run does not fit in a session beside the
+  rest of the work: on the final layout its DRC took 58 min and its
+  constraint audit 104 min, run side by side with the other checks (45 min).
+  The final layout's figures come from those three runs on one database
+  (`build/signoff/irl_edge`, `build/signoff/edge_drc_eco9`,
+  `build/signoff/edge_audit_eco9`).
 - The top's own cells (48,758 at synthesis) are two and a half times the
   planned 18,000, within the ceiling that the limits allow at synthesis.
 - `SPARES` stays at 16; the planned sizes are corrected in the specification.
