@@ -130,11 +130,17 @@ against a mean of 671.0 ps), with clock slew passing (``eco6``: 49.1 ps).
 The column delay buffers' RVT had moved the mean later than those leaves.
 The port skew step took 14 of the 15 early leaves to RVT or LVT, with their
 port registers then within 39.9 to 42.4 ps of the mean. It left the
-fifteenth, ``clkbuf_leaf_30_core_trunk_1_1_0_1_net_regs``, as it was (the
-step logs only the leaves that it moves, so why is not on record), and the
-final layout's audit finds its 13 fabric output registers still 46.9 ps
+fifteenth, ``clkbuf_leaf_30_core_trunk_1_1_0_1_net_regs``, as it was, and
+the final layout's audit finds its 13 fabric output registers still 46.9 ps
 early at the slow corner and 47.2 ps at the fast corner
-(``u_fabric_io.fab_rx_flit[1732]``).
+(``u_fabric_io.fab_rx_flit[1732]``). A probe on the final database
+(``leaf30.log`` of variant ``vt_test``, the ECO's timer) reads the leaf's
+registers at -47.2 to -45.7 ps from the mean on SLVT, -46.0 to -41.4 ps on
+LVT and -43.2 to -33.4 ps on RVT, with their hold slack at 76.9 ps or more.
+RVT would have brought them inside the 45.45 ps bar, but not inside the
+step's own 42.45 ps, since the fast corner moves about a third as far, so
+the step kept SLVT. The next round of this ECO takes a flavour within the
+bar where none meets the margin.
 
 Ring pins. Tiles 1 to 7 come within 6.7 ps of their core pins in test
 (from -85.6 to +6.5 ps). Tile 0's ring pin, on the ring tap, stays 51.4 ps

@@ -82,7 +82,9 @@ mean register.
 Attempts aimed at it: the first ECO's delay cells ahead of early fabric
 leaves (387 pins over 42 ps early, down to 33 over four rounds;
 ``edge_eco.rst``); ``eco9``'s port skew step, which moved 14 of 15 early
-leaves to a slower flavour and left this one (``edge_eco_vt.rst``). The
+leaves to a slower flavour and left this one, since RVT brings it to
+43.2 ps, inside the bar but not inside the step's 3 ps margin
+(``edge_eco_vt.rst``). The
 other ECOs changed it on the way (``eco4`` 51.3 ps over 96, ``eco5``
 51.1 ps over 84, ``eco6`` 49.1 ps over 48).
 
