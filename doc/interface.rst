@@ -363,11 +363,17 @@ set, during a command and during an apply, and ``DESKEW`` reads 0 while
 override it returns the override. An override of 3 counts as 2. A command
 written while another is busy is queued. Undecoded addresses read 0.
 
-``APPLY`` takes both maps and the deskew settings into the core domain. It is
-refused, with ``MAP_ERROR`` set, when either map has more than ``SPARES`` bits
-set. ``APPLY_BUSY`` is 1 from the write until the selects are in place, at
-most 1,200 core cycles. ``APPLY_COUNT`` counts finished applies. A write to a
-map while ``APPLY_BUSY`` is 1 is taken by the next apply, not this one.
+``APPLY`` takes both maps, the deskew overrides and ``DESKEW_OVERRIDE`` into
+the core domain as they stand at the ring cycle after the ``APPLY`` write. It
+is refused, with ``MAP_ERROR`` set, when either of those maps has more than
+``SPARES`` bits set. ``APPLY_BUSY`` is 1 from the write until the selects are
+in place, at most 1,200 core cycles. A write to a map or override while
+``APPLY_BUSY`` is 1 is taken by the next apply, not this one, even while the
+core clock is stopped. An ``APPLY`` written while two earlier ones still wait
+for the core to take their maps replaces the later of the two, and those two
+count as one. ``APPLY_COUNT`` counts
+finished applies, so a ``STATUS`` read that shows ``APPLY_BUSY`` 0 counts
+every apply written before it.
 
 Top registers (target 8)
 ------------------------

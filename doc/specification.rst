@@ -628,7 +628,10 @@ select are reset asynchronously by ``trst_n`` without TCK.
    * - ``core_rst_n``
      - 16 core cycles
      - links to DOWN, sequences, retry state, credits of both the edge and its
-       fabric, applied selects and deskew to identity, BIST engine
+       fabric, applied selects and deskew to identity, BIST engine; each
+       tile's ``APPLY_COUNT``, fault bits and deskew settings as its identity
+       walk ends, not as the reset asserts, because the ring may be reading
+       them
      - ring registers keep the host's values; write ``APPLY``, ``SKIP`` and
        ``DEAD`` again
    * - ``ring_rst_n``
@@ -644,9 +647,10 @@ select are reset asynchronously by ``trst_n`` without TCK.
 A host request is not accepted (``ring_req_ready`` is 0) while the ring domain
 is in reset. While the ring domain is in reset, the core domain also takes no
 ``SKIP``, ``DEAD`` or ``LINK_UP`` write from the ring master and keeps the
-values it holds. It sees the ``ring_rst_n`` pin through its own two-stage
-synchroniser on ``core_clk``. This covers power-up, where the core reset can
-end before the ring domain has cleared its request flags. The fabric ports grant no credit
+values it holds, and each tile's core takes no command, ``TRAIN`` or ``CHECK``
+from its ring node. Each of the two sees the ``ring_rst_n`` pin through its own
+two-stage synchroniser on ``core_clk``. This covers power-up, where the core
+reset can end before the ring domain has cleared its request flags. The fabric ports grant no credit
 and deliver nothing while the core domain is in reset. An ``APPLY`` or skip
 write that is crossing into the core domain when either reset asserts is
 either taken whole or not at all; ``APPLY_BUSY`` and ``APPLY_COUNT`` show

@@ -66,9 +66,12 @@ flow-place: edge-place tile-check edge-check
 tile-synth: $(FLOW_BUILD)/irl_tile/flow.sdc
 	$(call orfs,irl_tile) synth
 
+# The outline was fixed at RTL freeze at 338 rows (140.136 x 93.42 um, 52%
+# utilization). The apply's copy of the maps and overrides later added about
+# 1,160 ring flops, which the same outline takes at a higher utilization.
 tile-floorplan: tile-synth
 	$(FLOW_PYTHON) $(FLOW_PROJECT)/scripts/floorplan/tile.py \
-		--odb $(TILE_BASE)/1_synth.odb --out $(FLOW_BUILD)/irl_tile/floorplan
+		--odb $(TILE_BASE)/1_synth.odb --out $(FLOW_BUILD)/irl_tile/floorplan --core-rows 338
 	$(call orfs,irl_tile) floorplan
 
 tile-place: tile-floorplan

@@ -78,7 +78,7 @@ reason = "lockup latches join the scan chain across clock trees"
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func", "mbist"]
-reason = "each pin enters its own domain's two-stage reset synchroniser"
+reason = "each pin enters its own domain's two-stage reset synchroniser, and ring_rst_n also the core control's two-stage copy on the core clock"
 
 [[crossing]]
 scheme = "other"
@@ -103,12 +103,12 @@ reason = "levels and handshake flags, each into a two-stage synchroniser of the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.command_apply", "u_regs.command_clear", "u_regs.command_marker", "u_regs.command_trained", "u_regs.override", "u_regs.g_map_word*", "u_regs.g_deskew_word*"]
-reason = "the ring node holds the command, maps and deskew overrides from its request until the core acknowledges, and the core takes them only on the synchronised request"
+reason = "the ring node snapshots both maps, the deskew overrides and the override flag at the first ring edge after an APPLY write and makes the spares check on those words; it moves the snapshot into the copy that the core reads only while no apply request is open, sets the command at issue, and changes neither the copy nor the command until the core has acknowledged the request, which the core does only after its last read of them. The core takes them only on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.apply_count", "u_prbs_check.fault", "u_rx_deskew.setting"]
-reason = "the ring reads the count, fault bits and trained delays only while the synchronised status shows that no apply, check or hold can change them"
+reason = "the core changes the apply count and the delays in use only during an apply or in the core cycle after applying falls, and the fault bits only while check, hold or an acknowledgement is high or in that cycle; a core reset clears all three as its identity walk ends, not as it asserts. The ring reads each only while the levels that cover it are low (its own request and CHECK, and its two-stage copies of the core's levels), at least a ring period after the last change"
 
 [power]
 workload = "test=workload"

@@ -19,7 +19,11 @@ report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -dig
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # Repair setup and hold, then legalize
-repair_timing_helper
+set limits {}
+if { [info exists ::env(REPAIR_TREE_LIMITS)] } {
+  set limits $::env(REPAIR_TREE_LIMITS)
+}
+repair_timing_helper {*}$limits
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -124,6 +124,21 @@ while { $gap > 0 } {
 foreach corner {slow fast} {
   puts "Ring registers at $corner: [ps [mean_latency $ring_pins ring_clk $corner]] ps, core registers [ps [mean_latency $core_pins core_clk $corner]] ps, $added buffers"
 }
+# Delay each scan input by one delay cell
+#
+# The chain heads can sit on the latest leaves, and hold repair on the built
+# tree did not buffer the scan input ports: it stopped at -5.1 ps on one and
+# spent the rest of its buffer allowance there. Shift allows 3 ns on these
+# inputs, so a fixed delay costs nothing.
+set index 0
+foreach port [get_ports scan_in*] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $loads \
+    -buffer_name scan_in_delay_$index -net_name scan_in_delay_net_$index
+  incr index
+}
+puts "Scan inputs: $index delay cells"
 detailed_placement
 
 source [file join [file dirname [info script]] repair_after_tree.tcl]

@@ -68,6 +68,9 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/connect_supplies.tcl
 # with the constraints read again.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/tree_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold repair on the built tree takes about 10,500 buffers since the apply
+# snapshot, over the default allowance of a fifth of the instances
+export REPAIR_TREE_LIMITS = -max_buffer_percent 40
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/tile_post_cts.tcl
 export IRL_FLOW_SDC = $(WORK_HOME)/flow.sdc
 

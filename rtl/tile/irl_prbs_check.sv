@@ -59,7 +59,6 @@ module irl_prbs_check #(
 
   logic fault_clk;
   logic fault_enable;
-  logic fault_clear;
   logic arrival_clk;
 
   irl_clock_gate u_history_gate (
@@ -202,9 +201,10 @@ module irl_prbs_check #(
     end
   end
 
-  // Set sticky fault bits
-  assign fault_clear = clear | ~rst_n;
-  assign fault_enable = judging | merge | fault_clear;
+  // Set sticky fault bits. A core reset clears them through clear at the end
+  // of its identity walk, not as it asserts, since the ring may still be
+  // reading them then.
+  assign fault_enable = judging | merge | clear;
 
   irl_clock_gate u_fault_gate (
     .clk(clk),
@@ -214,7 +214,7 @@ module irl_prbs_check #(
   );
 
   always_ff @(posedge fault_clk) begin
-    if (fault_clear) begin
+    if (clear) begin
       fault <= '0;
     end else begin
       fault <= fault | (mismatch & {TRACKS{judging}}) | (late_track & {TRACKS{merge}});

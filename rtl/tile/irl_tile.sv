@@ -56,6 +56,7 @@ module irl_tile
   logic [7:0] apply_count;
   logic train;
   logic check;
+  logic check_echo;
   logic hold_ack;
   logic clear;
   logic marker_active;
@@ -139,7 +140,7 @@ module irl_tile
     .hold_echo(hold_echo_ring),
     .acknowledge_core(acknowledge),
     .applying_core(applying),
-    .checking_core(check),
+    .checking_core(check_echo),
     .hold_core(hold),
     .marker_seen_core(marker_seen),
     .late_core(late),
@@ -154,6 +155,7 @@ module irl_tile
   ) u_control (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .ring_rst_async_n(ring_rst_n),
     .request_ring(request_ring),
     .train_ring(train_ring),
     .check_ring(check_ring),
@@ -168,6 +170,7 @@ module irl_tile
     .apply_count(apply_count),
     .train(train),
     .check(check),
+    .check_echo(check_echo),
     .hold_ack(hold_ack),
     .clear(clear),
     .marker_active(marker_active),

@@ -4,6 +4,7 @@ module irl_tile_control #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       ring_rst_async_n,
   input  logic       request_ring,
   input  logic       train_ring,
   input  logic       check_ring,
@@ -18,6 +19,7 @@ module irl_tile_control #(
   output logic [7:0] apply_count,
   output logic       train,
   output logic       check,
+  output logic       check_echo,
   output logic       hold_ack,
   output logic       clear,
   output logic       marker_active,
@@ -33,9 +35,15 @@ module irl_tile_control #(
   output logic       frames_valid
 );
 
+  logic ring_live;
+  logic request_sync;
+  logic train_sync;
+  logic check_sync;
   logic request;
   logic begin_command;
   logic last_track;
+  logic identity_done;
+  logic clear_command;
   logic [2:0] measure_pipe;
   logic [3:0] quiet_pipe;
   logic [4:0] marker_count;
@@ -44,19 +52,19 @@ module irl_tile_control #(
   irl_sync u_request_sync (
     .clk(clk),
     .async_in(request_ring),
-    .sync_out(request)
+    .sync_out(request_sync)
   );
 
   irl_sync u_train_sync (
     .clk(clk),
     .async_in(train_ring),
-    .sync_out(train)
+    .sync_out(train_sync)
   );
 
   irl_sync u_check_sync (
     .clk(clk),
     .async_in(check_ring),
-    .sync_out(check)
+    .sync_out(check_sync)
   );
 
   irl_sync u_hold_sync (
@@ -65,9 +73,38 @@ module irl_tile_control #(
     .sync_out(hold_ack)
   );
 
-  // Take a command once per request. The ring holds the command fields until the
-  // acknowledge. Maps and overrides are sampled within four cycles of the request,
-  // long before another ring write can reach this node.
+  // Copy the ring reset pin into the core domain
+  irl_sync u_ring_reset_sync (
+    .clk(clk),
+    .async_in(ring_rst_async_n),
+    .sync_out(ring_live)
+  );
+
+  // Take nothing from the ring while its reset pin is low. At power-up the core
+  // reset can end before the ring clock runs and clears the ring's flags, and
+  // the pin, unlike the ring's own synchronised reset, needs no ring clock edge
+  // to reach the core.
+  assign request = request_sync & ring_live;
+
+  // Register TRAIN and CHECK behind the same gate, so the gate adds no logic
+  // ahead of the checkers. CHECK also waits for the identity walk, whose end
+  // clears the fault bits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      train <= 1'b0;
+      check <= 1'b0;
+    end else begin
+      train <= train_sync & ring_live;
+      check <= check_sync & ring_live & ~identity;
+    end
+  end
+
+  // Echo CHECK to the ring as synchronised. It falls a core cycle ahead of the
+  // gated copy, far less than the ring's synchroniser adds.
+  assign check_echo = check_sync;
+
+  // Take a command once per request. The ring holds the command fields, and its
+  // copy of the maps and overrides, from issue until the acknowledge.
   assign begin_command = request & ~acknowledge & ~applying;
   assign last_track = track == 9'(TRACKS - 1);
 
@@ -82,7 +119,6 @@ module irl_tile_control #(
       identity <= 1'b1;
       track <= '0;
       acknowledge <= 1'b0;
-      apply_count <= '0;
       deskew_override <= 1'b0;
       deskew_trained <= 1'b0;
     end else begin
@@ -99,14 +135,36 @@ module irl_tile_control #(
         end
       end
 
+      // Acknowledge an apply once its maps and overrides are taken, so the ring
+      // can copy the maps for a queued APPLY while this one walks
       if (begin_command && !command_apply) begin
         acknowledge <= 1'b1;
-      end else if (applying && last_track && !identity) begin
+      end else if (measure_pipe[2]) begin
         acknowledge <= 1'b1;
-        apply_count <= apply_count + 1'b1;
       end else if (!request) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // Mark the end of the identity walk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      identity_done <= 1'b0;
+    end else begin
+      identity_done <= applying & identity & last_track;
+    end
+  end
+
+  // Count finished applies. A core reset clears the count, fault bits and
+  // deskew settings only as its identity walk ends, not as it asserts: the
+  // ring sees the reset through the walk's applying two ring cycles late, and
+  // must not read these while they change.
+  always_ff @(posedge clk) begin
+    if (identity_done) begin
+      apply_count <= '0;
+    end else if (rst_n && applying && last_track && !identity) begin
+      apply_count <= apply_count + 1'b1;
     end
   end
 
@@ -119,7 +177,7 @@ module irl_tile_control #(
     end
   end
 
-  assign deskew_load = measure_pipe[2] | ~rst_n;
+  assign deskew_load = measure_pipe[2] | identity_done;
 
   // Judge no frame while selects or settings move
   always_ff @(posedge clk) begin
@@ -132,14 +190,16 @@ module irl_tile_control #(
 
   assign frames_valid = &quiet_pipe & ~applying;
 
-  // Clear the fault bits
+  // Clear the fault bits on the command or at the end of the identity walk
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear <= 1'b0;
+      clear_command <= 1'b0;
     end else begin
-      clear <= begin_command & command_clear;
+      clear_command <= begin_command & command_clear;
     end
   end
+
+  assign clear = clear_command | identity_done;
 
   // Send 16 zeros, a one, then zeros until TRAIN clears
   always_ff @(posedge clk) begin

@@ -78,19 +78,35 @@ module irl_tile_regs
   logic want_apply;
   logic want_clear;
   logic want_marker;
+  logic deskew_override;
   logic trained;
   logic map_error;
   logic apply_busy;
   logic fault_readable;
   logic channel_idle;
   logic issue;
+  logic counts_legal;
+  logic copy_free;
+  logic copy_maps;
+  logic copy_clk;
+  logic snap;
+  logic snapped;
+  logic snap_legal;
+  logic snap_override;
+  logic snap_clk;
+  logic apply_copied;
   logic apply_accepted;
+  logic apply_ready;
+  logic apply_legal;
+  logic [7:0] apply_count_read;
   logic [8:0] tx_dead;
   logic [8:0] rx_dead;
   logic [31:0] map_word;
   logic [8:0] dead_change;
   logic [31:0] stored_data;
 
+  logic [TRACKS-1:0] tx_written;
+  logic [TRACKS-1:0] rx_written;
   logic [16*32-1:0] tx_words;
   logic [16*32-1:0] rx_words;
   logic [16*32-1:0] fault_words;
@@ -178,24 +194,43 @@ module irl_tile_regs
     if (!rst_n) begin
       train <= 1'b0;
       check <= 1'b0;
-      override <= 1'b0;
+      deskew_override <= 1'b0;
     end else if (write_strobe && select_ctrl) begin
       train <= write_data[0];
       check <= write_data[1];
-      override <= write_data[5];
+      deskew_override <= write_data[5];
     end
   end
 
-  // Queue commands written while one is in flight, and refuse a map with too many dead tracks
-  assign channel_idle = ~request & ~acknowledge;
-  assign issue = channel_idle & (want_apply | want_clear | want_marker);
-  assign apply_accepted = want_apply & (tx_dead <= 9'(SPARES)) & (rx_dead <= 9'(SPARES));
+  // Snapshot the maps for an APPLY at the first edge after its write, and
+  // make the spares check on the same words, so a map write from that edge
+  // on goes to the next apply. The snapshot moves to the copy that the core
+  // reads once the core has taken the earlier apply's copy, which with
+  // core_clk stopped can be any time later. An APPLY written while another
+  // still waits in the snapshot replaces it.
+  assign counts_legal = (tx_dead <= 9'(SPARES)) & (rx_dead <= 9'(SPARES));
+  assign snap = want_apply;
+  assign copy_free = ~(request & command_apply);
+  assign copy_maps = snapped & ~apply_copied & copy_free;
+
+  assign apply_ready = apply_copied;
+  assign apply_legal = apply_accepted;
+
+  // Queue commands written while one is in flight or an apply walks
+  assign channel_idle = ~request & ~acknowledge & ~applying;
+  assign issue = channel_idle & (apply_ready | want_clear | want_marker);
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       want_apply <= 1'b0;
       want_clear <= 1'b0;
       want_marker <= 1'b0;
+      snapped <= 1'b0;
+      snap_legal <= 1'b0;
+      snap_override <= 1'b0;
+      apply_copied <= 1'b0;
+      apply_accepted <= 1'b0;
+      override <= 1'b0;
       request <= 1'b0;
       command_apply <= 1'b0;
       command_clear <= 1'b0;
@@ -203,17 +238,31 @@ module irl_tile_regs
       command_trained <= 1'b0;
       map_error <= 1'b0;
     end else begin
-      if (issue) begin
+      if (copy_maps) begin
+        snapped <= 1'b0;
+        apply_copied <= 1'b1;
+        apply_accepted <= snap_legal;
+        override <= snap_override;
+      end
+
+      if (snap) begin
         want_apply <= 1'b0;
+        snapped <= 1'b1;
+        snap_legal <= counts_legal;
+        snap_override <= deskew_override;
+      end
+
+      if (issue) begin
         want_clear <= 1'b0;
         want_marker <= 1'b0;
-        command_apply <= apply_accepted;
+        command_apply <= apply_ready & apply_legal;
         command_clear <= want_clear;
         command_marker <= want_marker;
         command_trained <= trained;
-        request <= apply_accepted | want_clear | want_marker;
-        if (want_apply) begin
-          map_error <= ~apply_accepted;
+        request <= (apply_ready & apply_legal) | want_clear | want_marker;
+        if (apply_ready) begin
+          apply_copied <= 1'b0;
+          map_error <= ~apply_legal;
         end
       end else if (request && acknowledge) begin
         request <= 1'b0;
@@ -246,16 +295,23 @@ module irl_tile_regs
     end
   end
 
-  // Sample the apply count only while no apply runs
-  assign apply_busy = want_apply | ((request | acknowledge) & command_apply) | applying;
+  // Show an apply as busy from its write until its walk has ended
+  assign apply_busy = want_apply | snapped | apply_copied | ((request | acknowledge) & command_apply)
+                      | applying;
 
+  // Read the core's count while the synchronised applying is 0, and hold the
+  // last such value while it is 1. The core changes the count only as applying
+  // falls, two ring cycles before this copy of it does, so a queued APPLY hides
+  // no finished one and APPLY_BUSY never reads 0 ahead of the count.
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       apply_count <= '0;
-    end else if (!apply_busy) begin
+    end else if (!applying) begin
       apply_count <= apply_count_core;
     end
   end
+
+  assign apply_count_read = applying ? apply_count : apply_count_core;
 
   // Count dead tracks on every map write
   // The old bits come from the addressed map word, not from the read mux, so
@@ -277,6 +333,21 @@ module irl_tile_regs
     end
   end
 
+  // Gate the clocks of the snapshot and of the copy that the core takes
+  irl_clock_gate u_snap_gate (
+    .clk(ring_clk),
+    .enable(snap),
+    .test_enable(scan_en),
+    .gated_clk(snap_clk)
+  );
+
+  irl_clock_gate u_copy_gate (
+    .clk(ring_clk),
+    .enable(copy_maps),
+    .test_enable(scan_en),
+    .gated_clk(copy_clk)
+  );
+
   // Gate the clock of each map word, and load zeros in reset
   assign stored_data = rst_n ? write_data : '0;
 
@@ -287,6 +358,10 @@ module irl_tile_regs
     logic rx_clk;
     logic [SIZE-1:0] tx_word;
     logic [SIZE-1:0] rx_word;
+    logic [SIZE-1:0] tx_snap;
+    logic [SIZE-1:0] rx_snap;
+    logic [SIZE-1:0] tx_copy;
+    logic [SIZE-1:0] rx_copy;
 
     irl_clock_gate u_tx_gate (
       .clk(ring_clk),
@@ -310,8 +385,20 @@ module irl_tile_regs
       rx_word <= stored_data[SIZE-1:0];
     end
 
-    assign tx_map[LOW +: SIZE] = tx_word;
-    assign rx_map[LOW +: SIZE] = rx_word;
+    always_ff @(posedge snap_clk) begin
+      tx_snap <= tx_word;
+      rx_snap <= rx_word;
+    end
+
+    always_ff @(posedge copy_clk) begin
+      tx_copy <= tx_snap;
+      rx_copy <= rx_snap;
+    end
+
+    assign tx_written[LOW +: SIZE] = tx_word;
+    assign rx_written[LOW +: SIZE] = rx_word;
+    assign tx_map[LOW +: SIZE] = tx_copy;
+    assign rx_map[LOW +: SIZE] = rx_copy;
   end
 
   // Store overrides as thermometer pairs, the form the core loads
@@ -320,6 +407,8 @@ module irl_tile_regs
     localparam int SIZE = TRACKS - LOW < 16 ? TRACKS - LOW : 16;
     logic word_clk;
     logic [2*SIZE-1:0] word;
+    logic [2*SIZE-1:0] word_snap;
+    logic [2*SIZE-1:0] word_copy;
 
     irl_clock_gate u_gate (
       .clk(ring_clk),
@@ -335,12 +424,20 @@ module irl_tile_regs
       end
     end
 
-    assign override_delay[2*LOW +: 2*SIZE] = word;
+    always_ff @(posedge snap_clk) begin
+      word_snap <= word;
+    end
+
+    always_ff @(posedge copy_clk) begin
+      word_copy <= word_snap;
+    end
+
+    assign override_delay[2*LOW +: 2*SIZE] = word_copy;
   end
 
   // Pad the banks to whole words for reading
-  assign tx_words = (16*32)'(tx_map);
-  assign rx_words = (16*32)'(rx_map);
+  assign tx_words = (16*32)'(tx_written);
+  assign rx_words = (16*32)'(rx_written);
   assign fault_words = (16*32)'(fault_core);
 
   // Convert the core's deskew settings to delays
@@ -361,9 +458,9 @@ module irl_tile_regs
   always_comb begin
     read_value = '0;
     if (select_ctrl) begin
-      read_value = {26'd0, override, 3'd0, check, train};
+      read_value = {26'd0, deskew_override, 3'd0, check, train};
     end else if (select_status) begin
-      read_value = {16'd0, apply_count, 4'd0, marker_seen, late, map_error, apply_busy};
+      read_value = {16'd0, apply_count_read, 4'd0, marker_seen, late, map_error, apply_busy};
     end else if (select_tx_map || select_rx_map) begin
       read_value = map_word;
     end else if (select_fault) begin

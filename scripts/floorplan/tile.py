@@ -18,6 +18,7 @@ parser.add_argument("--out", required=True, help="folder for the generated files
 parser.add_argument("--utilization", type=float, default=0.52)
 parser.add_argument("--scan-growth", type=float, default=0.12)
 parser.add_argument("--aspect", type=float, default=1.5)
+parser.add_argument("--core-rows", type=int, help="hold the outline at this many rows")
 parser.add_argument("--power-mw", type=float, default=20.0)
 parser.add_argument("--vdd", type=float, default=0.70)
 parser.add_argument("--ir-budget-pct", type=float, default=0.4)
@@ -49,6 +50,8 @@ edge_sum = 2 * MARGIN_X + 2 * args.aspect * MARGIN_Y
 die_height = (math.sqrt(edge_sum ** 2 + 4 * args.aspect * (core_area - 4 * MARGIN_X * MARGIN_Y))
               + edge_sum) / (2 * args.aspect)
 core_rows = math.ceil((die_height - 2 * MARGIN_Y) / common.ROW_HEIGHT)
+if args.core_rows:
+    core_rows = args.core_rows
 core_height = core_rows * common.ROW_HEIGHT
 die_height = round(core_height + 2 * MARGIN_Y, 3)
 

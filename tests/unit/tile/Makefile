@@ -4,13 +4,15 @@ BUILD := $(ROOT)/build/unit_tile
 PYTHON ?= python3
 IVERILOG ?= iverilog -g2012
 VVP ?= vvp -n
+VERILATOR ?= verilator
+VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
 
 RTL := $(ROOT)/rtl/irl_pkg.sv $(ROOT)/rtl/irl_seed_pkg.sv $(wildcard $(ROOT)/rtl/lib/*.sv) \
        $(wildcard $(ROOT)/rtl/tile/*.sv) ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all shift rx_crc tile lint synth clean
+.PHONY: all shift rx_crc tile power_up apply_race apply_count lint synth clean
 
-all: lint shift rx_crc tile
+all: lint shift rx_crc tile power_up apply_race apply_count
 
 $(BUILD):
 	mkdir -p $@
@@ -35,6 +37,36 @@ rx_crc: $(BUILD)/tb_rx_crc.vvp
 tile: $(BUILD)/tb_tile.vvp
 	$(VVP) $< | tee $(BUILD)/tb_tile.log
 	grep -q "tb_tile: PASS" $(BUILD)/tb_tile.log
+
+# Commands against resets and clock stops, every flop from a random value
+COMMANDS := $(BUILD)/tb_tile_commands/Vtb_tile_commands
+RANDOM_START := +verilator+rand+reset+2
+
+$(COMMANDS): tb_tile_commands.sv $(RTL) | $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_tile_commands -Mdir $(BUILD)/tb_tile_commands $(RTL) $< \
+		> $(BUILD)/tb_tile_commands.compile.log 2>&1 || { cat $(BUILD)/tb_tile_commands.compile.log; exit 1; }
+
+# Power-up with ring_clk late, from eight random starts
+POWER_UP_SEEDS ?= 13 14 15 16 17 18 19 20
+
+power_up: $(COMMANDS)
+	@status=0; \
+	for seed in $(POWER_UP_SEEDS); do \
+		echo "power_up: random start $$seed"; \
+		$(COMMANDS) +test=power_up $(RANDOM_START) +verilator+seed+$$seed | tee $(BUILD)/power_up_$$seed.log; \
+		grep -q "power_up PASS" $(BUILD)/power_up_$$seed.log || status=1; \
+	done; \
+	exit $$status
+
+# Map writes while an APPLY is busy: core_clk stopped, and each ring edge from a queued APPLY past its issue
+apply_race: $(COMMANDS)
+	$(COMMANDS) +test=apply_race $(RANDOM_START) +verilator+seed+11 | tee $(BUILD)/apply_race.log
+	grep -q "apply_race PASS" $(BUILD)/apply_race.log
+
+# Finished applies in APPLY_COUNT
+apply_count: $(COMMANDS)
+	$(COMMANDS) +test=apply_count $(RANDOM_START) +verilator+seed+12 | tee $(BUILD)/apply_count.log
+	grep -q "apply_count PASS" $(BUILD)/apply_count.log
 
 lint:
 	verilator --lint-only --top-module irl_tile $(RTL)
