@@ -97,7 +97,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=tap_bist"
+      "+test=tap_bist",
+      "+test=resend_phase +fabric_depth=1 +seam_delay=1"
     ]
   },
   "spec": "doc/specification.rst",

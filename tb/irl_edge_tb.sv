@@ -247,6 +247,18 @@ module irl_edge_tb;
   int skip_link = 7;
   bit [7:0] dead_links = '0;
 
+  // Run settings: slots of our receive fabric a row, and whole cycles added to the seam both ways
+  int fabric_depth = FAB_DEPTH;
+  int seam_delay = 0;
+
+  // LOST_FLITS counts from its last clear, when our fabric's gaps stood at this
+  bit lost_flits_known = 1'b0;
+  int lost_flits_base = 0;
+
+  always @(negedge core_rst_n) begin
+    lost_flits_known = 1'b0;
+  end
+
   function automatic void fail(input string text);
     errors++;
     if (errors <= 60) begin
@@ -275,6 +287,46 @@ module irl_edge_tb;
     #(watchdog_ns);
     fail($sformatf("watchdog: %s still running after %0.0f ns", test, watchdog_ns));
     finish_run();
+  end
+
+  // A row with flits outstanding that delivers none for ROW_HANG cycles has hung
+  localparam int ROW_HANG = 600;
+  bit row_watch = 1'b0;
+  int row_moved [2][ROWS];
+  int unsigned row_count [2][ROWS];
+  bit row_hung [2][ROWS];
+
+  initial begin
+    for (int side = 0; side < 2; side++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        row_hung[side][r] = 1'b0;
+        row_count[side][r] = 0;
+        row_moved[side][r] = 0;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    int unsigned count;
+    bit waiting;
+    for (int side = 0; side < 2; side++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        count = side == 0 ? u_near.delivered[r] : u_far_fabric.delivered[r];
+        waiting = side == 0 ? u_far_fabric.sent[ROWS-1-r] > u_near.expected[r] : u_near.sent[ROWS-1-r] > u_far_fabric.expected[r];
+        if (!row_watch) begin
+          row_hung[side][r] = 1'b0;
+        end
+        if (!row_watch || !waiting || count != row_count[side][r]) begin
+          row_moved[side][r] = cycle;
+          row_count[side][r] = count;
+        end else if (cycle - row_moved[side][r] > ROW_HANG && !row_hung[side][r]) begin
+          row_hung[side][r] = 1'b1;
+          fail($sformatf("%s row %0d hung: no flit delivered for %0d cycles with %0d sent to it and waiting",
+                         side == 0 ? "our" : "far", r, ROW_HANG,
+                         side == 0 ? u_far_fabric.sent[ROWS-1-r] - u_near.expected[r] : u_near.sent[ROWS-1-r] - u_far_fabric.expected[r]));
+        end
+      end
+    end
   end
 
   // Waiting
@@ -352,6 +404,25 @@ module irl_edge_tb;
     end
     $display("%0d ns: drained in %0d cycles; delivered here %0d, there %0d; lost here %0d, there %0d", $time, waited,
              u_near.delivered_total, u_far_fabric.delivered_total, lost_sum(1'b0), lost_sum(1'b1));
+    check_lost("drain");
+  endtask
+
+  // Scoreboard: every flit lost on the way was discarded and counted by its sender, each way
+  task automatic check_lost(input string why);
+    logic [31:0] lost_flits;
+    for (int r = 0; r < ROWS; r++) begin
+      if (u_near.lost[r] > u_far.discarded[ROWS-1-r]) begin
+        fail($sformatf("%s: our row %0d lost %0d flits of far row %0d, but the far side discarded only %0d at its entries to DOWN",
+                       why, r, u_near.lost[r], ROWS - 1 - r, u_far.discarded[ROWS-1-r]));
+      end
+    end
+    if (lost_flits_known) begin
+      ring_read(TOP, TOP_LOST_FLITS, lost_flits);
+      if (lost_sum(1'b1) - lost_flits_base > int'(lost_flits[15:0])) begin
+        fail($sformatf("%s: the far fabric lost %0d of our flits since LOST_FLITS was cleared, which counts %0d",
+                       why, lost_sum(1'b1) - lost_flits_base, lost_flits[15:0]));
+      end
+    end
   endtask
 
   function automatic int lost_sum(input bit far_side);
@@ -399,6 +470,8 @@ module irl_edge_tb;
     #0.1;
     core_rst_n = 1'b1;
     far_rst_n = 1'b1;
+    lost_flits_known = 1'b1;
+    lost_flits_base = lost_sum(1'b1);
     $display("%0d ns: resets released", $time);
   endtask
 
@@ -563,7 +636,78 @@ module irl_edge_tb;
       fail($sformatf("without an injected error the far side sent %0d NAKs and %0d REPLAYs",
                      u_far.naks_sent - naks_sent, u_far.replays_sent - replays_sent));
     end
+    link_up_in_traffic();
     drain(600);
+  endtask
+
+  // Send two row links through link-up at full load, one from our host and one from the far side. Only the frames
+  // that the far side held at the DOWN may be lost, and it discards and counts them; every flit sent after is delivered.
+  task automatic link_up_in_traffic();
+    int unsigned lost_before;
+    allow_gaps(1'b1);
+    row_watch = 1'b1;
+    $display("%0d ns: our host sends link 3, carrying our row 3, through link-up at full load", $time);
+    lost_before = u_near.lost[3];
+    ring_write(TOP, TOP_LINK_UP, 32'h08);
+    wait_running(2000, "link-up of link 3 at full load");
+    core_cycles(300);
+    $display("%0d ns: our row 3 lost %0d flits; the far side has discarded %0d of its row 3", $time,
+             u_near.lost[3] - lost_before, u_far.discarded[3]);
+    check_lost("link-up of link 3 at full load");
+
+    $display("%0d ns: the far side sends our link 5, carrying our row 5, through link-up at full load", $time);
+    lost_before = u_near.lost[5];
+    u_far.link_up(LINKS - 1 - 5);
+    wait_running(2000, "far link-up of link 5 at full load");
+    core_cycles(300);
+    $display("%0d ns: our row 5 lost %0d flits; the far side has discarded %0d of its row 1", $time,
+             u_near.lost[5] - lost_before, u_far.discarded[1]);
+    check_lost("far link-up of link 5 at full load");
+    row_watch = 1'b0;
+    allow_gaps(1'b0);
+  endtask
+
+  // Behind a seam a whole cycle longer, a frame that our receiver refuses comes back after a round trip that is a
+  // multiple of three cycles, the period of a ready pattern that repeats whether frames arrive or not. The frame
+  // must still be taken: against the free slot of a shallow fabric, and after a retire's switch on a deep one.
+  task automatic run_resend_phase();
+    int naks;
+
+    // Far rows at a tenth of full load, so that a working edge drains them through one slot. The far senders send
+    // DATA straight after a REPLAY, then leave a slot between them as this edge's own sender does, which moves the
+    // resent frame by a cycle against the ready pattern.
+    for (int gap = 0; gap < 2; gap++) begin
+      $display("%0d ns: our receive fabric has %0d slots a row, seam %0d cycles longer, %0d slots after a REPLAY", $time,
+               fabric_depth, seam_delay, gap);
+      u_far_fabric.send_percent = 10;
+      u_far.replay_gap = gap;
+      bring_up(7);
+      row_watch = 1'b1;
+      core_cycles(700);
+      drain(1500);
+      row_watch = 1'b0;
+    end
+    u_far.replay_gap = 0;
+
+    // Far senders without a backlog, each leaving three slots after a MARKER, so that the last frame before a
+    // step's marker arrives while our receiver has the switch pending
+    $display("%0d ns: retire from skip link 0 to 7, far rows at three quarters load, %0d slots a row", $time, FAB_DEPTH);
+    u_near.depth = FAB_DEPTH;
+    u_far_fabric.send_percent = 75;
+    bring_up(0);
+    row_watch = 1'b1;
+    core_cycles(200);
+    naks = u_far.naks_taken;
+    u_far.check_fields = 1'b0;
+    u_far.marker_gap = 3;
+    write_skip(7);
+    wait_retire("retire from skip link 0 to 7");
+    u_far.marker_gap = 0;
+    core_cycles(200);
+    u_far.check_fields = 1'b1;
+    $display("%0d ns: our receivers asked for %0d replays in the retire's 7 steps", $time, u_far.naks_taken - naks);
+    drain(1500);
+    row_watch = 1'b0;
   endtask
 
   // Dead track sets and skew, by direction (0 toward the far side) and link
@@ -2033,7 +2177,69 @@ module irl_edge_tb;
     wait_running(2000, "after the faulty BIST");
     core_cycles(300);
     allow_gaps(1'b0);
+    tap_with_tck_stopped();
     drain(800);
+  endtask
+
+  // Stop TCK low after its next falling edge, or start it again with TMS at m for the first rising edge
+  task automatic stop_tck();
+    @(negedge tck);
+    tck_running = 1'b0;
+  endtask
+
+  task automatic start_tck(input bit m);
+    u_tap.hold_tms(m);
+    tck_running = 1'b1;
+  endtask
+
+  // IEEE 1149.1 updates the instruction on the falling edge of TCK in Update-IR and the BIST start in Update-DR,
+  // and selects IDCODE in Test-Logic-Reset, so each action must take effect with TCK stopped low after that edge
+  task automatic tap_with_tck_stopped();
+    logic [3:0] ir;
+    logic [63:0] status;
+    int downs;
+    allow_gaps(1'b1);
+
+    $display("%0d ns: TAP: BIST_CTRL shifted in, TCK stopped in Update-IR", $time);
+    downs = far_downs();
+    u_tap.shift_to_update(1'b1, 64'(IR_BIST_CTRL), 4);
+    stop_tck();
+    core_cycles(300);
+    if (far_downs() == downs) begin
+      fail("BIST_CTRL shifted in and TCK stopped low in Update-IR: no link went DOWN in 300 cycles");
+    end
+    start_tck(1'b0);
+
+    $display("%0d ns: TAP: BIST_CTRL left by five TMS ones from Shift-DR, TCK stopped in Test-Logic-Reset", $time);
+    u_tap.enter_shift_dr();
+    u_tap.tms_ones(5);
+    stop_tck();
+    wait_running(1500, "TCK stopped low in Test-Logic-Reset, entered by five TMS ones from Shift-DR of BIST_CTRL");
+    start_tck(1'b0);
+    wait_running(2000, "TCK running again after Test-Logic-Reset");
+
+    // Only done and running are shifted out of BIST_STATUS, to keep the scan short
+    $display("%0d ns: TAP: a 1 into BIST_CTRL, TCK stopped in Update-DR for longer than March C-", $time);
+    u_tap.shift_ir(IR_BIST_CTRL, ir);
+    u_tap.shift_to_update(1'b0, 64'h1, 1);
+    stop_tck();
+    core_cycles(800);
+    start_tck(1'b0);
+    u_tap.shift_ir(IR_BIST_STATUS, ir);
+    u_tap.shift_dr('0, 2, status);
+    if (status[1:0] != 2'b01) begin
+      fail($sformatf("a 1 into BIST_CTRL and TCK stopped low in Update-DR for 800 cycles: March C- not done at the next status (done %0d, running %0d)",
+                     status[0], status[1]));
+    end
+
+    $display("%0d ns: TAP: IDCODE shifted in after BIST_STATUS, TCK stopped in Update-IR", $time);
+    u_tap.shift_to_update(1'b1, 64'(IR_IDCODE), 4);
+    stop_tck();
+    wait_running(1500, "IDCODE shifted in after BIST_STATUS and TCK stopped low in Update-IR");
+    start_tck(1'b0);
+    wait_running(2000, "TCK running again after Update-IR");
+    core_cycles(100);
+    allow_gaps(1'b0);
   endtask
 
   initial begin
@@ -2043,6 +2249,17 @@ module irl_edge_tb;
       u_far.trace_link = trace;
     end
     if ($value$plusargs("test=%s", test)) begin
+    end
+    if ($value$plusargs("fabric_depth=%d", fabric_depth)) begin
+      u_near.depth = fabric_depth;
+    end
+    if ($value$plusargs("seam_delay=%d", seam_delay)) begin
+      for (int link = 0; link < LINKS; link++) begin
+        for (int i = 0; i < TRACKS; i++) begin
+          u_to_far.set_delay(link, i, seam_delay);
+          u_from_far.set_delay(link, i, seam_delay);
+        end
+      end
     end
     $display("%0d ns: test %s, core period %0.3f ns", $time, test, core_period);
     case (test)
@@ -2057,6 +2274,7 @@ module irl_edge_tb;
       "reset_ring": run_reset_ring();
       "reset_all": run_reset_all();
       "tap_bist": run_tap_bist();
+      "resend_phase": run_resend_phase();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

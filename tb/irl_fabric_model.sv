@@ -26,6 +26,7 @@ module irl_fabric_model
   bit expect_stopped = 1'b0;
   int gaps_allowed [ROWS];
   bit check_grants = 1'b1;
+  int depth = FAB_DEPTH;
 
   // Results
   int unsigned sent [ROWS];
@@ -44,6 +45,7 @@ module irl_fabric_model
   int occupancy [ROWS];
   int returnable [ROWS];
   int reset_age = 0;
+  int awake_age = 0;
   int unsigned random_state = 32'h1234_5678 ^ 32'(SIDE);
 
   initial begin
@@ -61,7 +63,7 @@ module irl_fabric_model
       held[r] = 0;
       edge_held[r] = 0;
       occupancy[r] = 0;
-      returnable[r] = FAB_DEPTH;
+      returnable[r] = depth;
     end
     tx_flit = '0;
     tx_valid = '0;
@@ -131,11 +133,12 @@ module irl_fabric_model
     int give;
     if (!rst_n) begin
       reset_age++;
+      awake_age = 0;
       for (int r = 0; r < ROWS; r++) begin
         held[r] = 0;
         edge_held[r] = 0;
         occupancy[r] = 0;
-        returnable[r] = FAB_DEPTH;
+        returnable[r] = depth;
         probe_request[r] = 1'b0;
         if (reset_age > 4 && tx_credit[CREDIT_W*r +: CREDIT_W] != '0) begin
           fail($sformatf("row %0d granted a credit during core reset", r));
@@ -149,6 +152,7 @@ module irl_fabric_model
       rx_credit <= '0;
     end else begin
       reset_age = 0;
+      awake_age++;
       for (int r = 0; r < ROWS; r++) begin
 
         // Take the edge's grants
@@ -197,7 +201,8 @@ module irl_fabric_model
           occupancy[r]--;
           returnable[r]++;
         end
-        give = credit_stall[r] ? 0 : (returnable[r] > 15 ? 15 : returnable[r]);
+        // Return slots from the fifth cycle after reset, as the edge ignores them before
+        give = credit_stall[r] || awake_age <= 4 ? 0 : (returnable[r] > 15 ? 15 : returnable[r]);
         returnable[r] -= give;
         edge_held[r] += give;
         rx_credit[CREDIT_W*r +: CREDIT_W] <= CREDIT_W'(give);

@@ -49,6 +49,10 @@ module irl_far_edge
   int tx_alias_every = 0;
   bit [7:0] rx_marker_hit = '0;
   bit [7:0] tx_marker_hit = '0;
+  // Slots left without DATA after each MARKER, as when the far receiver's NAK, ECHO and REPLAY frames take them,
+  // and after each REPLAY, as the edge's own sender leaves one while its retry memory is read
+  int marker_gap = 0;
+  int replay_gap = 0;
   bit [7:0] rx_marker_block = '0;
   bit [7:0] rx_row_marker_block = '0;
   bit rx_follow_up = 1'b0;
@@ -71,6 +75,7 @@ module irl_far_edge
   int down_events [LINKS];
   int link_mismatches [LINKS];
   int lost_frames = 0;
+  int unsigned discarded [ROWS];
   int max_fabric_to_seam = 0;
   int latency_samples = 0;
   bit skip_mismatch = 1'b0;
@@ -174,6 +179,7 @@ module irl_far_edge
   logic [31:0] filler_state [LINKS];
   frame_t tx_stage [LINKS];
   bit tx_stage_marker [LINKS];
+  int data_wait [LINKS];
   int data_sent [LINKS];
 
   // Rows
@@ -302,8 +308,21 @@ module irl_far_edge
     return flip_bits(frame, 1 + int'(next_random() % 3));
   endfunction
 
+  // Count the row flits among the frames a link discards, as LOST_FLITS does, by far row
+  function automatic void count_discarded(input int link);
+    int unsigned index;
+    bit side;
+    int source_row;
+    for (logic [5:0] s = ack_seq[link]; s != wr_seq[link]; s++) begin
+      if (flit_index(retry[link][s], index, side, source_row) && side == 1'b1) begin
+        discarded[source_row]++;
+      end
+    end
+  endfunction
+
   // Link state
   function automatic void enter_down(input int link);
+    count_discarded(link);
     if (held(link) != 0 && dead[link]) begin
       lost_frames += held(link);
     end
@@ -374,6 +393,7 @@ module irl_far_edge
       rx_stage_valid[link] = 1'b0;
       tx_stage[link] = '0;
       tx_stage_marker[link] = 1'b0;
+      data_wait[link] = 0;
       retiring[link] = 1'b0;
       filler_state[link] = 32'hACE1_0000 | 32'(link + 1);
       for (int k = 0; k < 3; k++) begin
@@ -439,6 +459,11 @@ module irl_far_edge
     for (int r = 0; r < ROWS; r++) begin
       highest_seen[r] = 0;
       tx_link_of_row[r] = r;
+      discarded[r] = 0;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      ack_seq[link] = '0;
+      wr_seq[link] = '0;
     end
     reset_model();
     seam_tx = '0;
@@ -535,6 +560,7 @@ module irl_far_edge
         tx_link_of_row[r] = b;
         queue_marker(b, 3'(r), wr_seq[b]);
         if (dead[a]) begin
+          count_discarded(a);
           lost_frames += held(a);
           ack_seq[a] = wr_seq[a];
           snd_seq[a] = wr_seq[a];
@@ -873,6 +899,13 @@ module irl_far_edge
     int slot;
     slot = cycle & 31;
     frame = pick(link, is_marker);
+    if (is_marker) begin
+      data_wait[link] = marker_gap;
+    end else if (syndrome(frame) == CTRL_MASK && unpack_control(frame[BODY_W-1:0]).kind == TYPE_REPLAY) begin
+      data_wait[link] = replay_gap;
+    end else if (data_wait[link] > 0) begin
+      data_wait[link]--;
+    end
     pipe_valid[link][slot] = link_state[link] == LINK_RUN && holdoff[link] == 0;
     pipe_seq[link][slot] = snd_seq[link];
     if (holdoff[link] > 0) begin
@@ -942,7 +975,7 @@ module irl_far_edge
       sent_once[link][wr_seq[link]] = 1'b0;
       wr_seq[link] = wr_seq[link] + 6'd1;
     end
-    if (snd_seq[link] != wr_seq[link] && !blocked) begin
+    if (snd_seq[link] != wr_seq[link] && !blocked && data_wait[link] == 0) begin
       body = retry[link][snd_seq[link]];
       frame = data_frame(body, int'(snd_seq[link]));
       if (flit_index(body, index, side, source_row)) begin

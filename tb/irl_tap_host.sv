@@ -140,6 +140,41 @@ module irl_tap_host (
     clock(1'b0, 1'b0, out);
   endtask
 
+  // Shift n bits from Run-Test/Idle and stop at the rising edge into Update-IR or Update-DR
+  task automatic shift_to_update(input bit ir, input logic [63:0] value, input int n);
+    bit out;
+    clock(1'b1, 1'b0, out);
+    if (ir) begin
+      clock(1'b1, 1'b0, out);
+    end
+    clock(1'b0, 1'b0, out);
+    clock(1'b0, 1'b0, out);
+    for (int k = 0; k < n; k++) begin
+      clock(k == n - 1, value[k], out);
+    end
+    clock(1'b1, 1'b0, out);
+  endtask
+
+  // Run-Test/Idle to Shift-DR
+  task automatic enter_shift_dr();
+    bit out;
+    clock(1'b1, 1'b0, out);
+    clock(1'b0, 1'b0, out);
+    clock(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tms_ones(input int n);
+    bit out;
+    for (int k = 0; k < n; k++) begin
+      clock(1'b1, 1'b0, out);
+    end
+  endtask
+
+  // Set TMS for the first rising edge of a TCK that starts again
+  task automatic hold_tms(input bit m);
+    tms <= m;
+  endtask
+
   // Capture-DR straight to Exit1-DR and Update-DR, with no bit shifted
   task automatic empty_dr_scan();
     bit out;

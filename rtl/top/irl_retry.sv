@@ -50,6 +50,7 @@ module irl_retry
   output logic [2:0]          rx_row_now,
   output logic [2:0]          rx_row_next,
   output logic                rx_row_unsure,
+  output logic                rx_dropping,
   output logic                far_update,
   output logic [2:0]          far_skip,
   output logic                far_skip_valid,
@@ -212,7 +213,13 @@ module irl_retry
   logic              pending_now;
   logic              pending_one;
   logic              pending_two;
-  logic              ready_d1;
+  logic              rx_replay;
+  logic              drop_q;
+  logic              judged_ready;
+  logic              resend_taken;
+  logic              resend_wait;
+  logic              resend_count_odd;
+  logic              resend_late;
 
   // CONTROL body
   logic [3:0]        ctrl_type;
@@ -651,7 +658,9 @@ module irl_retry
       pending_row <= ROW_NONE;
       pending_seq <= '0;
     end else begin
-      if (frm_rx_data) begin
+      // Take a delivery only while the link runs. The tile's outputs trail its run input by a
+      // cycle, so in the cycle after an entry to DOWN they still report the last frame of RUN.
+      if (frm_rx_data && run) begin
         deliver_seq <= frm_rx_seq + 6'd1;
       end
       if (pending_now) begin
@@ -667,18 +676,50 @@ module irl_retry
     end
   end
 
+  // Follow the tile's drop flag from its NAK requests and the REPLAY that clears it. A frame
+  // judged while the flag is set is never delivered, so a ready given for it holds no credit.
+  assign rx_replay = frm_rx_ctrl && frm_rx_fields[CF_TYPE_LO +: 4] == TYPE_REPLAY;
+  assign rx_dropping = frm_rx_nak || (drop_q && !rx_replay);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_d1 <= 1'b0;
+      drop_q <= 1'b0;
     end else begin
-      ready_d1 <= frm_rx_ready;
+      drop_q <= run && rx_dropping;
     end
   end
 
-  // Tell the steering which row the next judged frame belongs to
+  // Learn whether the far sender's resent DATA came an odd number of slots after its REPLAY.
+  // Ready can only alternate when a row holds one credit, so without this a sender whose gap
+  // falls on the wrong phase would be refused on every resend.
+  assign resend_taken = frm_rx_data || (frm_rx_nak && !frm_rx_bad);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resend_wait <= 1'b0;
+      resend_count_odd <= 1'b0;
+      resend_late <= 1'b0;
+    end else if (!run || frm_rx_bad) begin
+      resend_wait <= 1'b0;
+    end else if (rx_replay) begin
+      resend_wait <= 1'b1;
+      resend_count_odd <= 1'b0;
+    end else if (resend_wait && resend_taken) begin
+      resend_wait <= 1'b0;
+      resend_late <= resend_count_odd;
+    end else if (resend_wait) begin
+      resend_count_odd <= !resend_count_odd;
+    end
+  end
+
+  // Tell the steering which row the next judged frame belongs to. The frame judged last cycle is
+  // known delivered or not, and only the one judged now is open, so a ready that cannot lead to
+  // a delivery never holds the switch off. After a late resend, ready is held low while the
+  // tile drops, so that the slot after the REPLAY claims nothing and the next one is ready.
+  assign judged_ready = frm_rx_ready && !rx_dropping;
   assign rx_row_now = effective_row;
   assign rx_row_next = pending_now ? pending_row : effective_row;
-  assign rx_row_unsure = (pending_one && (frm_rx_ready || ready_d1)) || (pending_two && frm_rx_ready && ready_d1);
+  assign rx_row_unsure = (rx_dropping && resend_late) || (pending_one && (frm_rx_data || judged_ready)) || (pending_two && frm_rx_data && judged_ready);
 
   // Pass the far skip link to the steering
   assign far_update = ctrl_good;

@@ -39,6 +39,7 @@ module irl_row_steer
   input  logic [LINKS*3-1:0]        rx_row_now,
   input  logic [LINKS*3-1:0]        rx_row_next,
   input  logic [LINKS-1:0]          rx_row_unsure,
+  input  logic [LINKS-1:0]          rx_dropping,
   output logic [LINKS-1:0]          frm_rx_ready,
   input  logic [LINKS-1:0]          far_update,
   input  logic [LINKS*3-1:0]        far_skip,
@@ -397,10 +398,13 @@ module irl_row_steer
     end
   end
 
-  // Count a credit for every frame that may be in flight to the row
+  // Count a credit for every frame that may still reach the row: the flit delivered now, whose
+  // credit the count takes at the next edge, and a frame judged now against a ready. A ready
+  // for a frame that the tile judges while it drops is void, so a refused frame sent again finds
+  // the credit free however the far side's resend period falls.
   for (genvar r = 0; r < ROWS; r++) begin : g_credit_ok
-    logic [2:0] inflight;
-    assign inflight = 3'(to_same_q[r]) + 3'(to_same_d1[r]) + 3'(to_below_q[r+1]) + 3'(to_below_d1[r+1]);
+    logic [1:0] inflight;
+    assign inflight = 2'(to_same_q[r] && !rx_dropping[r]) + 2'(to_below_q[r+1] && !rx_dropping[r+1]) + 2'(rx_valid[r]);
     assign credit_ok[r] = credit[r] > 8'(inflight);
   end
 

@@ -87,8 +87,9 @@ module irl_tap (
     end
   end
 
-  // Update the instruction and the BIST select together
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update the instruction and the BIST select together on the falling edge, which lies inside
+  // Update-IR or Test-Logic-Reset, so the new instruction holds while TCK stays low
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir <= IR_IDCODE;
       bist_select <= 1'b0;
@@ -139,8 +140,8 @@ module irl_tap (
     end
   end
 
-  // Toggle the start request on a 1 at Update-DR of BIST_CTRL
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Toggle the start request on a 1, on the falling edge in Update-DR of BIST_CTRL
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start <= 1'b0;
     end else if (state == UPDATE_DR && select_ctrl && dr_shift[0]) begin

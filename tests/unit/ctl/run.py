@@ -85,11 +85,15 @@ def icarus(name, files, plusargs):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="Lint the control and test modules and run their unit benches.")
     parser.add_argument("benches", nargs="*", help=f"benches to run, from {', '.join(BENCHES)} (default: all)")
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs for Verilator")
     parser.add_argument("--wrong", action="store_true", help="run each bench with one wrong expectation; each must fail")
+    parser.add_argument("--out", type=pathlib.Path, help=f"build and log folder (default: {BUILD.relative_to(ROOT)})")
     args = parser.parse_args()
+    if args.out:
+        BUILD = args.out.resolve()
     benches = args.benches or list(BENCHES)
     unknown = [name for name in benches if name not in BENCHES]
     if unknown:
@@ -124,7 +128,7 @@ def main():
             else:
                 ok = passed
                 verdict = "PASS" if ok else "FAIL"
-            print(f"{simulator} {name}: {verdict} ({seconds:.1f} s, log in {BUILD.relative_to(ROOT)})", flush=True)
+            print(f"{simulator} {name}: {verdict} ({seconds:.1f} s, log in {BUILD})", flush=True)
             failures += not ok
 
     print(f"{'PASS' if failures == 0 else 'FAIL'}: {failures} failures")

@@ -163,6 +163,42 @@ module tb_tap;
     move(1'b0);
   endtask
 
+  // Shift from Run-Test/Idle and stop in Update-IR or Update-DR, after its falling edge
+  task automatic shift_ir_to_update(input logic [3:0] value);
+    logic bit_out;
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      clock(i == 3, value[i], bit_out);
+    end
+    move(1'b1);
+  endtask
+
+  task automatic shift_dr_to_update(input int length, input logic [63:0] value);
+    logic bit_out;
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      clock(i == length - 1, value[i], bit_out);
+    end
+    move(1'b1);
+  endtask
+
+  // Hold TCK low after the falling edge just passed, then start it with TMS at tms_value for the first rising edge
+  task automatic stop_tck();
+    tck_run = 1'b0;
+    #200ns;
+  endtask
+
+  task automatic start_tck(input logic tms_value);
+    tms = tms_value;
+    tck_run = 1'b1;
+    @(negedge tck);
+  endtask
+
   // Measure the DR length: flush with zeros, then count the cycles a single 1 takes to come out
   task automatic dr_length(output int length);
     logic bit_out;
@@ -320,6 +356,53 @@ module tb_tap;
     shift_dr(32, 64'd0, captured_dr);
     if (captured_dr[31:0] !== IDCODE) begin
       fail($sformatf("IDCODE after trst_n %08h", captured_dr[31:0]));
+    end
+
+    // IEEE 1149.1 acts on the falling edge of TCK in Update-IR, Update-DR and Test-Logic-Reset
+    $display("tb_tap: instruction update on the falling edge of TCK in Update-IR");
+    shift_ir_to_update(4'b1000);
+    stop_tck();
+    if (bist_select !== 1'b1) begin
+      fail($sformatf("BIST_CTRL shifted in and TCK stopped low in Update-IR: bist_select %b", bist_select));
+    end
+    start_tck(1'b0);
+    shift_ir_to_update(4'b0001);
+    stop_tck();
+    if (bist_select !== 1'b0) begin
+      fail($sformatf("IDCODE shifted in after BIST_CTRL and TCK stopped low in Update-IR: bist_select %b", bist_select));
+    end
+    start_tck(1'b0);
+
+    $display("tb_tap: BIST start on the falling edge of TCK in Update-DR");
+    shift_ir(4'b1000, captured_ir);
+    start_before = bist_start;
+    shift_dr_to_update(1, 64'd1);
+    stop_tck();
+    if (bist_start === start_before) begin
+      fail("a 1 shifted into BIST_CTRL and TCK stopped low in Update-DR: bist_start did not toggle");
+    end
+    start_tck(1'b0);
+
+    $display("tb_tap: IDCODE in Test-Logic-Reset, reached by TMS ones and TCK stopped there");
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    repeat (5) move(1'b1);
+    stop_tck();
+    if (bist_select !== 1'b0) begin
+      fail($sformatf("five TMS ones from Shift-DR of BIST_CTRL and TCK stopped low in Test-Logic-Reset: bist_select %b", bist_select));
+    end
+    start_tck(1'b0);
+    shift_ir(4'b1001, captured_ir);
+    repeat (3) move(1'b1);
+    stop_tck();
+    if (bist_select !== 1'b0) begin
+      fail($sformatf("three TMS ones from Run-Test/Idle with BIST_STATUS and TCK stopped low in Test-Logic-Reset: bist_select %b", bist_select));
+    end
+    start_tck(1'b0);
+    shift_dr(32, 64'd0, captured_dr);
+    if (captured_dr[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE after Test-Logic-Reset with TCK stopped %08h", captured_dr[31:0]));
     end
 
     $display("tb_tap: random TMS walk against the bench's controller");

@@ -12,7 +12,7 @@ CELL_MODELS := -v $(CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(CELLS)/asap7sc7p5
 EDGE := $(PKG) $(ROOT)/tb/irl_mem_fault_pkg.sv $(ROOT)/models/fakeregfile_64x64.sv $(wildcard $(ROOT)/rtl/lib/*.sv) $(wildcard $(ROOT)/rtl/tile/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv)
 STEER := $(RETRY) $(ROOT)/rtl/top/irl_fabric_io.sv $(ROOT)/rtl/top/irl_row_steer.sv tb_side.sv tb_fabric.sv
 
-.PHONY: all retry retry-wrong restart restart-wrong steer steer-wrong edge edge-wrong lint
+.PHONY: all retry retry-wrong restart restart-wrong steer steer-wrong resend edge edge-wrong lint
 
 all: lint retry restart steer edge
 
@@ -58,6 +58,13 @@ steer:
 steer-wrong:
 	mkdir -p $(OUT)
 	$(call run_bench,tb_steer,$(STEER) tb_steer.sv,+wrong,_wrong)
+
+# Frames sent again against a shallow fabric and across a retire's switch, at seam lengths of each phase.
+# Out of all while its depth-1 part fails: the row ready pattern still locks out a frame sent again
+# after REPLAY and one idle slot (issue 24 case 2, open).
+resend:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_resend,$(STEER) tb_resend.sv,,)
 
 # Lint the whole edge with the other units and the kit's cell models
 lint:

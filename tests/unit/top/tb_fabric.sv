@@ -16,7 +16,8 @@ module tb_fabric
   output logic [ROWS*CREDIT_W-1:0]    rx_credit
 );
 
-  // Controls, set by the test
+  // Controls, set by the test; depth is taken at reset
+  int  depth = DEPTH;
   int  send_percent [ROWS];
   bit  rx_stall [ROWS];
   bit  gap_allowed [ROWS];
@@ -86,7 +87,7 @@ module tb_fabric
     for (int r = 0; r < ROWS; r++) begin
       if (!rst_n) begin
         occupancy[r] = 0;
-        returnable[r] = DEPTH;
+        returnable[r] = depth;
         edge_held[r] = 0;
         rx_credit[CREDIT_W*r +: CREDIT_W] <= '0;
       end else begin

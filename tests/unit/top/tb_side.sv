@@ -53,6 +53,7 @@ module tb_side
   logic [LINKS*3-1:0]           rx_row_now;
   logic [LINKS*3-1:0]           rx_row_next;
   logic [LINKS-1:0]             rx_row_unsure;
+  logic [LINKS-1:0]             rx_dropping;
   logic [LINKS-1:0]             far_update;
   logic [LINKS*3-1:0]           far_skip;
   logic [LINKS-1:0]             far_skip_valid;
@@ -118,6 +119,7 @@ module tb_side
     .rx_row_now(rx_row_now),
     .rx_row_next(rx_row_next),
     .rx_row_unsure(rx_row_unsure),
+    .rx_dropping(rx_dropping),
     .frm_rx_ready(frm_rx_ready),
     .far_update(far_update),
     .far_skip(far_skip),
@@ -170,6 +172,7 @@ module tb_side
       .rx_row_now(rx_row_now[3*t +: 3]),
       .rx_row_next(rx_row_next[3*t +: 3]),
       .rx_row_unsure(rx_row_unsure[t]),
+      .rx_dropping(rx_dropping[t]),
       .far_update(far_update[t]),
       .far_skip(far_skip[3*t +: 3]),
       .far_skip_valid(far_skip_valid[t]),

@@ -230,6 +230,7 @@ module tb_steer;
   endfunction
 
   int unsigned before_near, before_far, base, gap_row;
+  logic [15:0] lost_near_before, lost_far_before;
   int unsigned credit_seen;
   logic near_busy_seen = 1'b0;
   logic far_busy_seen = 1'b0;
@@ -336,6 +337,8 @@ module tb_steer;
     run_cycles(500);
     u_far_fabric.gap_allowed[3] = 1'b1;
     u_near_fabric.gap_allowed[3] = 1'b1;
+    lost_near_before = near_lost;
+    lost_far_before = far_lost;
     @(negedge clk);
     near_link_up = 8'b0001_0000;
     @(negedge clk);
@@ -352,6 +355,9 @@ module tb_steer;
     $display("  flits lost in the link-up: %0d toward far, %0d toward near", u_far_fabric.gaps[3], u_near_fabric.gaps[3]);
     check(u_near_fabric.errors == 0 && u_far_fabric.errors == 0 && all_arrived(), "link-up: no duplicate or reorder, other rows lose nothing");
     check(total(u_far_fabric.gaps) == u_far_fabric.gaps[3] && total(u_near_fabric.gaps) == u_near_fabric.gaps[3], "link-up: only the link's row lost flits");
+    $display("  LOST_FLITS of the link-up: %0d here, %0d far", near_lost - lost_near_before, far_lost - lost_far_before);
+    check(u_near_fabric.gaps[3] <= far_lost - lost_far_before && u_far_fabric.gaps[3] <= near_lost - lost_near_before,
+          "link-up: every flit lost is counted in LOST_FLITS of its sender, none taken after the DOWN is lost");
 
     // Skip mismatch stops the rows
     all_rows(100);
