@@ -69,8 +69,18 @@ in shift (-0.5 ps); two pins over the 320 ps slew limit at the slow corner
 seam ports, which meet the tiles' pins with no buffer at the top (each tile
 pin meets a buffer inside the tile), and on `scan_clk`, which meets its
 clock mux. Every miss stands in `signoff/pending`. Figures name the run
-that made them; runs are listed in `runs/index.rst`. The RTL is frozen at
-commit 6292fb6.
+that made them; runs are listed in `runs/index.rst`.
+
+The figures above are of layouts built from the RTL of commit 781067c. The
+RTL has since been mended for issue 24 (commits f11bd66 for the tile and
+8daeab5 for the top), and neither level has been signed off on it yet: the
+tile was built again from synthesis to its views (`make tile-views`, with
+10,531 hold buffers after the tree) but not signed off, and the top was not
+built again, so its layout and every top figure here still belong to the
+old RTL. The ECO scripts of the top (`flow/hooks/edge_eco*.tcl`) run at
+commit 781067c. One case of the issue stays open in the RTL: a frame sent
+again after REPLAY and one idle slot is refused for ever with a one-slot
+receive fabric (`signoff/pending`, `make -C tests/unit/top resend`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
