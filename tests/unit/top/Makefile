@@ -60,8 +60,8 @@ steer-wrong:
 	$(call run_bench,tb_steer,$(STEER) tb_steer.sv,+wrong,_wrong)
 
 # Frames sent again against a shallow fabric and across a retire's switch, at seam lengths of each phase.
-# Out of all while its depth-1 part fails: the row ready pattern still locks out a frame sent again
-# after REPLAY and one idle slot (issue 24 case 2, open).
+# Out of all while its depth-1 part fails: at a 13-cycle seam 28 far flits are still outstanding
+# after the drain, although no row waits 600 cycles (issue 24 case 2, open).
 resend:
 	mkdir -p $(OUT)
 	$(call run_bench,tb_resend,$(STEER) tb_resend.sv,,)

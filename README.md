@@ -78,9 +78,10 @@ tile was built again from synthesis to its views (`make tile-views`, with
 10,531 hold buffers after the tree) but not signed off, and the top was not
 built again, so its layout and every top figure here still belong to the
 old RTL. The ECO scripts of the top (`flow/hooks/edge_eco*.tcl`) run at
-commit 781067c. One case of the issue stays open in the RTL: a frame sent
-again after REPLAY and one idle slot is refused for ever with a one-slot
-receive fabric (`signoff/pending`, `make -C tests/unit/top resend`).
+commit 781067c. One test of the issue stays failing: with a one-slot
+receive fabric and a 13-cycle seam, `make -C tests/unit/top resend` finds
+28 far flits still outstanding after its drain, although no row hangs; the
+sign-off bench's `resend_phase` run passes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
