@@ -114,6 +114,7 @@ module irl_edge
   logic                         bist_select;
   logic                         bist_start;
   logic                         bist_active;
+  logic                         mem_select;
   logic                         mem_we;
   logic                         mem_re;
   logic [5:0]                   mem_addr;
@@ -273,6 +274,7 @@ module irl_edge
       .link_mismatch(link_mismatch[t]),
       .lost_valid(lost_valid[t]),
       .lost_count(lost_count[SEQ_W*t +: SEQ_W]),
+      .bist_select(mem_select),
       .bist_we(mem_we),
       .bist_re(mem_re),
       .bist_addr(mem_addr),
@@ -364,6 +366,7 @@ module irl_edge
     .bist_select_tck(bist_select),
     .bist_start_tck(bist_start),
     .bist_active(bist_active),
+    .mem_select(mem_select),
     .mem_we(mem_we),
     .mem_re(mem_re),
     .mem_addr(mem_addr),

@@ -5,6 +5,7 @@ module irl_mbist (
   input  logic        bist_select_tck,
   input  logic        bist_start_tck,
   output logic        bist_active,
+  output logic        mem_select,
   output logic        mem_we,
   output logic        mem_re,
   output logic [5:0]  mem_addr,
@@ -117,14 +118,17 @@ module irl_mbist (
     end
   end
 
-  // Register the broadcast to the memories, dropping it in the same cycle as bist_active
+  // Register the broadcast to the memories, dropping it in the same cycle as bist_active. The
+  // memories are taken from their links only from a start to the last compare.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      mem_select <= 1'b0;
       mem_we <= 1'b0;
       mem_re <= 1'b0;
       mem_check <= 1'b0;
       mem_clear <= 1'b1;
     end else begin
+      mem_select <= select_active && (start || sweeping || draining);
       mem_we <= select_active && sweeping && !start && write_op;
       mem_re <= select_active && sweeping && !start && !write_op;
       mem_check <= select_active && sweeping && !start && !write_op;

@@ -59,6 +59,7 @@ module irl_retry
   output logic [SEQ_W-1:0]    lost_count,
 
   // Memory BIST
+  input  logic                bist_select,
   input  logic                bist_we,
   input  logic                bist_re,
   input  logic [5:0]          bist_addr,
@@ -135,6 +136,9 @@ module irl_retry
 
   // BIST broadcast beside the memories
   logic              bist_selected;
+  logic              bist_entered;
+  logic              bist_testing;
+  logic              ram_bist_select;
   logic              ram_bist_we;
   logic              ram_bist_re;
   logic [5:0]        ram_bist_addr;
@@ -216,10 +220,6 @@ module irl_retry
   logic              rx_replay;
   logic              drop_q;
   logic              judged_ready;
-  logic              resend_taken;
-  logic              resend_wait;
-  logic              resend_count_odd;
-  logic              resend_late;
 
   // CONTROL body
   logic [3:0]        ctrl_type;
@@ -263,8 +263,12 @@ module irl_retry
   // Decide the link state
   assign run = state == LINK_RUN;
   assign hold_down = bist_selected || cfg_dead;
-  assign enter_down = link_up || bist_selected || (cfg_dead && state != LINK_DOWN) || (run && ctrl_good && rx_state == LINK_DOWN);
-  assign clear = enter_down || discard_request;
+  assign bist_entered = bist_selected && state != LINK_DOWN;
+  assign enter_down = link_up || bist_entered || (cfg_dead && state != LINK_DOWN) || (run && ctrl_good && rx_state == LINK_DOWN);
+
+  // Empty the buffer in every cycle that the BIST engine holds its memories, which a run overwrites
+  assign bist_testing = ram_bist_select;
+  assign clear = enter_down || discard_request || bist_testing;
 
   always_comb begin
     state_next = state;
@@ -419,7 +423,7 @@ module irl_retry
   assign macro_to_read = macro_valid && (send_read || !read_valid);
   assign macro_free = !macro_valid || macro_to_read;
   assign fetch_ready = !fetch_at_wr && !(fetch_at_last && (pipe_empty || store));
-  assign issue = macro_free && fetch_ready && !bist_selected;
+  assign issue = macro_free && fetch_ready && !bist_testing;
 
   // Advance the sequences
   assign wr_next = clear ? 6'd0 : wr_seq + SEQ_W'(write_new);
@@ -529,12 +533,13 @@ module irl_retry
     store_seq <= wr_seq;
   end
 
-  // Copy the BIST broadcast beside the memories, one cycle behind the engine. The link is held
-  // down from the same copy, so it leaves and regains its memories in step with them. Synthesis
-  // would merge the eight copies into one flop for the whole die, so they are kept.
+  // Copy the BIST broadcast beside the memories, one cycle behind the engine. The buffer is
+  // emptied from the same copy of the select, so it leaves and regains its memories in step with
+  // them. Synthesis would merge the eight copies into one flop for the whole die, so they are kept.
   (* keep *)
   always_ff @(posedge clk) begin
     bist_selected <= bist_active;
+    ram_bist_select <= bist_select;
     ram_bist_we <= bist_we;
     ram_bist_re <= bist_re;
     ram_bist_addr <= bist_addr;
@@ -624,7 +629,7 @@ module irl_retry
       lost_valid <= 1'b0;
       lost_count <= '0;
     end else begin
-      lost_valid <= discard_request || (enter_down && (row_held || new_valid));
+      lost_valid <= discard_request || ((enter_down || bist_testing) && (row_held || new_valid));
       lost_count <= held + SEQ_W'(new_valid);
     end
   end
@@ -689,37 +694,13 @@ module irl_retry
     end
   end
 
-  // Learn whether the far sender's resent DATA came an odd number of slots after its REPLAY.
-  // Ready can only alternate when a row holds one credit, so without this a sender whose gap
-  // falls on the wrong phase would be refused on every resend.
-  assign resend_taken = frm_rx_data || (frm_rx_nak && !frm_rx_bad);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      resend_wait <= 1'b0;
-      resend_count_odd <= 1'b0;
-      resend_late <= 1'b0;
-    end else if (!run || frm_rx_bad) begin
-      resend_wait <= 1'b0;
-    end else if (rx_replay) begin
-      resend_wait <= 1'b1;
-      resend_count_odd <= 1'b0;
-    end else if (resend_wait && resend_taken) begin
-      resend_wait <= 1'b0;
-      resend_late <= resend_count_odd;
-    end else if (resend_wait) begin
-      resend_count_odd <= !resend_count_odd;
-    end
-  end
-
   // Tell the steering which row the next judged frame belongs to. The frame judged last cycle is
   // known delivered or not, and only the one judged now is open, so a ready that cannot lead to
-  // a delivery never holds the switch off. After a late resend, ready is held low while the
-  // tile drops, so that the slot after the REPLAY claims nothing and the next one is ready.
+  // a delivery never holds the switch off.
   assign judged_ready = frm_rx_ready && !rx_dropping;
   assign rx_row_now = effective_row;
   assign rx_row_next = pending_now ? pending_row : effective_row;
-  assign rx_row_unsure = (rx_dropping && resend_late) || (pending_one && (frm_rx_data || judged_ready)) || (pending_two && frm_rx_data && judged_ready);
+  assign rx_row_unsure = (pending_one && (frm_rx_data || judged_ready)) || (pending_two && frm_rx_data && judged_ready);
 
   // Pass the far skip link to the steering
   assign far_update = ctrl_good;
@@ -735,7 +716,7 @@ module irl_retry
       .func_wdata(last_frame[64*m +: 64]),
       .func_re(issue),
       .func_raddr(fetch_seq),
-      .bist_sel(bist_selected),
+      .bist_sel(ram_bist_select),
       .bist_we(ram_bist_we),
       .bist_re(ram_bist_re),
       .bist_addr(ram_bist_addr),

@@ -119,6 +119,9 @@ module irl_row_steer
   logic [LINKS-1:0]        to_below_d1;
   logic [ROWS-1:0]         from_lower;
   logic [ROWS-1:0]         from_upper;
+  logic [ROWS-1:0]         arrive;
+  logic [ROWS-1:0]         held_valid;
+  logic [BODY_W-1:0]       held_flit [ROWS];
 
   // Counters
   logic [6:0]              lost_pair [LINKS/2];
@@ -398,14 +401,17 @@ module irl_row_steer
     end
   end
 
-  // Count a credit for every frame that may still reach the row: the flit delivered now, whose
-  // credit the count takes at the next edge, and a frame judged now against a ready. A ready
-  // for a frame that the tile judges while it drops is void, so a refused frame sent again finds
-  // the credit free however the far side's resend period falls.
+  // Room for a frame judged next is a credit or the row's empty holding slot, less every frame
+  // that may still reach the row: the flit delivered now, whose room the count takes at the next
+  // edge, and a frame judged now against a ready. Whether that frame is DATA is known only a
+  // cycle later, so the holding slot lets a row with one credit stay ready in every cycle. A ready
+  // for a frame that the tile judges while it drops is void.
   for (genvar r = 0; r < ROWS; r++) begin : g_credit_ok
     logic [1:0] inflight;
-    assign inflight = 2'(to_same_q[r] && !rx_dropping[r]) + 2'(to_below_q[r+1] && !rx_dropping[r+1]) + 2'(rx_valid[r]);
-    assign credit_ok[r] = credit[r] > 8'(inflight);
+    logic [8:0] room_now;
+    assign inflight = 2'(to_same_q[r] && !rx_dropping[r]) + 2'(to_below_q[r+1] && !rx_dropping[r+1]) + 2'(arrive[r]);
+    assign room_now = {1'b0, credit[r]} + 9'(!held_valid[r]);
+    assign credit_ok[r] = room_now > 9'(inflight);
   end
 
   // Decide ready for the frame each link judges next
@@ -443,12 +449,32 @@ module irl_row_steer
     end
   end
 
-  // Deliver each row from the link that was ready for it
+  // Deliver each row from the link that was ready for it, through the holding slot while the
+  // row has no credit or the slot is full
   for (genvar r = 0; r < ROWS; r++) begin : g_deliver
+    logic [BODY_W-1:0] arrive_flit;
+    logic              has_credit;
     assign from_lower[r] = frm_rx_data[r] && to_same_d1[r];
     assign from_upper[r] = frm_rx_data[r+1] && to_below_d1[r+1];
-    assign rx_valid[r] = from_lower[r] || from_upper[r];
-    assign rx_flit[BODY_W*r +: BODY_W] = to_below_d1[r+1] ? frm_rx_body[BODY_W*(r+1) +: BODY_W] : frm_rx_body[BODY_W*r +: BODY_W];
+    assign arrive[r] = from_lower[r] || from_upper[r];
+    assign arrive_flit = to_below_d1[r+1] ? frm_rx_body[BODY_W*(r+1) +: BODY_W] : frm_rx_body[BODY_W*r +: BODY_W];
+    assign has_credit = credit[r] != 8'd0;
+    assign rx_valid[r] = (held_valid[r] || arrive[r]) && has_credit;
+    assign rx_flit[BODY_W*r +: BODY_W] = held_valid[r] ? held_flit[r] : arrive_flit;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid[r] <= 1'b0;
+      end else if (held_valid[r] ? has_credit : arrive[r] && !has_credit) begin
+        held_valid[r] <= arrive[r];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arrive[r] && (held_valid[r] || !has_credit)) begin
+        held_flit[r] <= arrive_flit;
+      end
+    end
 
     logic [8:0] total;
     assign total = {1'b0, credit[r]} + 9'(rx_credit[CREDIT_W*r +: CREDIT_W]) - 9'(rx_valid[r]);

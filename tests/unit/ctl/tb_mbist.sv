@@ -18,6 +18,7 @@ module tb_mbist;
   logic        bist_select;
   logic        bist_start;
   logic        bist_active;
+  logic        mem_select;
   logic        mem_we;
   logic        mem_re;
   logic [5:0]  mem_addr;
@@ -93,6 +94,7 @@ module tb_mbist;
     .bist_select_tck(bist_select),
     .bist_start_tck(bist_start),
     .bist_active(bist_active),
+    .mem_select(mem_select),
     .mem_we(mem_we),
     .mem_re(mem_re),
     .mem_addr(mem_addr),
@@ -113,7 +115,7 @@ module tb_mbist;
       .func_wdata(func_wdata ^ 64'(memory)),
       .func_re(func_re),
       .func_raddr(func_raddr),
-      .bist_sel(bist_active),
+      .bist_sel(mem_select),
       .bist_we(mem_we),
       .bist_re(mem_re),
       .bist_addr(mem_addr),
@@ -393,13 +395,40 @@ module tb_mbist;
       fail($sformatf("run after trst_n: fail %08h, %0d accesses", fail_word, operation));
     end
 
-    $display("tb_mbist: functional writes are ignored while BIST is selected");
+    $display("tb_mbist: functional writes are ignored while a run holds the memories");
+    fork
+      begin
+        wait (bist_running);
+        repeat (100) @(posedge core_clk);
+        func_we <= 1'b1;
+        func_waddr <= 6'd7;
+        func_wdata <= 64'hFFFF_FFFF_FFFF_FFF0;
+        @(posedge core_clk);
+        func_we <= 1'b0;
+      end
+    join_none
+    start_run();
+    wait_done(fail_word, saw_running);
+    if (fail_word != 32'd0 || !saw_running) begin
+      fail($sformatf("run with a functional write in it: fail %08h, running seen %0d", fail_word, saw_running));
+    end
+
+    $display("tb_mbist: the memories return to their links when a run is done");
     @(posedge core_clk);
     func_we <= 1'b1;
-    func_waddr <= 6'd7;
-    func_wdata <= 64'hFFFF_FFFF_FFFF_FFF0;
+    func_waddr <= 6'd9;
+    func_wdata <= 64'h0F0F_0F0F_1234_5678;
     @(posedge core_clk);
     func_we <= 1'b0;
+    repeat (2) @(posedge core_clk);
+    func_re <= 1'b1;
+    func_raddr <= 6'd9;
+    @(posedge core_clk);
+    func_re <= 1'b0;
+    @(posedge core_clk);
+    if (!bist_active || rdata[0] != 64'h0F0F_0F0F_1234_5678) begin
+      fail($sformatf("word 9 holds %016h after a run with the instruction loaded (select %0d)", rdata[0], bist_active));
+    end
 
     $display("tb_mbist: leaving the instruction returns the memories");
     shift_ir(4'b1111);
@@ -414,7 +443,7 @@ module tb_mbist;
     func_re <= 1'b0;
     @(posedge core_clk);
     if (rdata[0] != 64'd0) begin
-      fail($sformatf("word 7 holds %016h, the functional write reached a selected memory", rdata[0]));
+      fail($sformatf("word 7 holds %016h, the functional write reached a memory during a run", rdata[0]));
     end
 
     $display("tb_mbist: functional read timing");
