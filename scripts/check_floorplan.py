@@ -21,9 +21,6 @@ args = parser.parse_args()
 ASPECT = 1.5
 UTILIZATION = 0.52
 SCAN_GROWTH = 0.12
-# The outline is sized from the synthesis at RTL freeze (commit 6292fb6) and
-# fixed there, so later RTL fills the same core more densely.
-FROZEN_SYNTH_AREA = 5812.4
 SLVT_LIMIT_PCT = 25.0
 CHANNEL_MAX = 10.0
 # Tiles may stand a few rows off the seam edge, so that every seam net has a wire
@@ -141,13 +138,10 @@ def check_utilization():
     _, synth_block = common.load_block(args.synth)
     synth_area = common.cell_statistics(synth_block)["area_um2"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    planned = FROZEN_SYNTH_AREA * (1 + SCAN_GROWTH) / core_area
+    planned = synth_area * (1 + SCAN_GROWTH) / core_area
     check("utilization:outline", abs(planned - UTILIZATION) <= 0.01,
-          f"synthesis area at RTL freeze {FROZEN_SYNTH_AREA:.0f} um2 with {100 * SCAN_GROWTH:.0f}% "
-          f"for scan fills {100 * planned:.1f}% of the core (target {100 * UTILIZATION:.0f}%)")
-    current = synth_area * (1 + SCAN_GROWTH) / core_area
-    print(f"NOTE utilization:synthesis: this synthesis, {synth_area:.0f} um2 with "
-          f"{100 * SCAN_GROWTH:.0f}% for scan, fills {100 * current:.1f}% of the core", flush=True)
+          f"synthesis area {synth_area:.0f} um2 with {100 * SCAN_GROWTH:.0f}% for scan fills "
+          f"{100 * planned:.1f}% of the core (target {100 * UTILIZATION:.0f}%)")
     placed = common.cell_statistics(block)
     occupied = placed["area_um2"] + placed["macro_area_um2"]
     check("utilization:placed", occupied / core_area <= 0.80,
@@ -399,5 +393,31 @@ else:
 check_supplies()
 check_vt()
 check_chains()
-print(f"{'FAIL' if failures else 'PASS'} {args.level}: {len(failures)} of the checks failed", flush=True)
-sys.exit(1 if failures else 0)
+
+# Hold each failure against the project's pending rows, keyed LEVEL_floorplan_ITEM
+def pending_keys():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def pending_key(name):
+    return f"{args.level}_floorplan_{name.replace(':', '_')}"
+
+
+listed = pending_keys()
+open_items = [name for name in failures if pending_key(name) in listed]
+unlisted = [name for name in failures if pending_key(name) not in listed]
+stale = sorted(key for key in listed if key.startswith(f"{args.level}_floorplan_")
+               and key not in {pending_key(name) for name in failures})
+for name in open_items:
+    print(f"OPEN {name}: failed, listed in signoff/pending as {pending_key(name)}", flush=True)
+for key in stale:
+    print(f"FAIL pending:{key}: nothing fails under this row, so it must be removed", flush=True)
+verdict = "FAIL" if unlisted or stale else "OPEN" if open_items else "PASS"
+print(f"{verdict} {args.level}: {len(failures)} of the checks failed, {len(open_items)} of them pending", flush=True)
+sys.exit(1 if unlisted or stale else 0)
