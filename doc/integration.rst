@@ -95,13 +95,14 @@ while the clocks are stopped.
      - not used
      - as in ``func``, with a BIST instruction loaded
 
-``core_clk`` must come from the same source as the far block's core clock.
-The two blocks then run at the same frequency with an unknown but fixed phase
-(the specification, Clocks and modes). ``ring_clk`` and ``tck`` are
-asynchronous to it and to each other. Every clock is timed with 30 ps of
-setup and 10 ps of hold uncertainty and a 5% early and late derate. The
-top's timing models state the insertion delay of each clock pin's tree (see
-`Hand-off views`_), so that you can balance your tree against it.
+``core_clk`` must come from the same source as the far block's core clock,
+and the same edge must clock the two blocks' reference registers to within
+``min(w, 271 - w)`` ps of each other, where ``w`` is the delay of the stitched
+wire (the specification, Clocks and modes). ``ring_clk`` and ``tck`` are
+asynchronous to ``core_clk`` and to each other. Every clock is timed with
+30 ps of setup and 10 ps of hold uncertainty and a 5% early and late
+derate. The top's timing models state the insertion delay of each clock pin's
+tree (see `Hand-off views`_), so that you can balance your tree against it.
 
 Tile clock pins
 ~~~~~~~~~~~~~~~
@@ -200,10 +201,13 @@ Note these rules at the pins:
 
 * ``core_rst_n`` is shared with the fabric's own edge interface, whose credit
   state it must clear as well.
-* ``fab_tx_credit`` and ``fab_rx_valid`` are 0 during core reset. The edge
-  leaves reset four core cycles after ``core_rst_n`` rises and ignores
-  ``fab_rx_credit`` and ``fab_tx_valid`` until then, so your fabric returns
-  credits from the fifth cycle.
+* ``fab_tx_credit`` and ``fab_rx_valid`` are 0 from the third ``core_clk``
+  edge after ``core_rst_n`` falls, since the reset asserts through the edge's
+  two-stage synchroniser, and stay 0 until the edge leaves reset.
+* The edge may take ``fab_rx_credit`` and ``fab_tx_valid`` from the third
+  ``core_clk`` edge after ``core_rst_n`` rises. Hold both at 0 during core
+  reset and for four core cycles after ``core_rst_n`` rises, and have your
+  fabric return credits from the fifth cycle.
 * ``ring_req_ready`` is 0 during ring reset, and the host port's outputs are
   not defined in the first three ring cycles of a reset.
 * The core reset may end before the ring reset. The core domain takes no
@@ -493,10 +497,11 @@ Known limitations
 Flits that a link held when it is declared dead are lost (review finding S5).
 A dead link never leaves DOWN, and its sender discards the frames it holds
 and counts them in ``LOST_FLITS``, so the far fabric sees a gap in that row.
-The same count is made on every entry to DOWN, whatever its cause, so it
-also covers a far block that sets ``DEAD`` first and sends this link to DOWN
-(review finding R16). A core reset, a ``LINK_UP`` request and a BIST
-instruction take links down in the same way. ``LOST_FLITS`` counts frames
+The same count is made on every entry to DOWN but a core reset, so it also
+covers a far block that sets ``DEAD`` first and sends this link to DOWN
+(review finding R16). A ``LINK_UP`` request and a BIST instruction take links
+down in the same way, and a March C- run empties the buffers again when it
+starts and while it runs, since it overwrites the retry memories. ``LOST_FLITS`` counts frames
 that were delivered but not yet acknowledged as well, so it can exceed the
 gap that the far fabric sees by up to a round trip of frames. It has 16 bits,
 saturates and is cleared by a core reset.
@@ -505,11 +510,6 @@ Each direction of each tile repairs at most 16 dead tracks (``SPARES``), and
 each block has one spare link. A track whose training marker arrives more
 than two cycles after the earliest sets ``LATE`` and must be marked dead
 before training again.
-
-The seam budgets count, in each block, from its own reference register on the
-same clock edge. The specification allows any fixed phase between the two
-blocks' core clocks, and neither it nor the constraints say how a phase other
-than zero is shared between the budgets and the stitched wire.
 
 The retry memories (``fakeregfile_64x64``) have only a typical timing view,
 derated by 10% early and late in every corner, so every figure that rests

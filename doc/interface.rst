@@ -163,11 +163,17 @@ the cycle after a request is taken through its response cycle, and is 1 again
 in the cycle after the response. It is 0 while the ring domain is in reset, and the host port's outputs are
 not defined in the first three ring cycles of a reset. A
 response comes within 40 ring cycles. A write to ``SKIP``, ``DEAD`` or
-``LINK_UP`` is answered once the core domain has taken it; if the core clock
-does not take it within 31 ring cycles the answer is an error, and a write
-already sent to the core is still taken whole when its clock runs. A packet
-that comes back from the ring unserved is answered with an error. Writes to
-read-only registers are ignored without an error.
+``LINK_UP`` is answered once the core domain has taken it, and a read of
+``LINK_STATE``, ``LOST_FLITS`` or ``FAB_OVERRUN`` once the core domain has
+answered it. If the core clock does not do so within 31 ring cycles the
+answer is an error, and a write already sent to the core is still taken whole
+when its clock runs. A ``SKIP``, ``DEAD`` or ``LINK_UP`` write that finds an
+earlier one still waiting for the core domain is sent only once that one is
+taken, so if the earlier one still waits after the 31 ring cycles, the write
+is not sent and is answered with an error. ``SKIP`` and ``DEAD`` read the
+last value sent to the core domain. A packet that comes back from the ring
+unserved is answered with an error. Writes to read-only registers are ignored
+without an error.
 
 Fabric rules:
 
@@ -177,11 +183,13 @@ Fabric rules:
   ``fab_rx_credit``. The fabric must not return more than 255 credits a row.
 * Flits of a row leave in the order they came, on both sides of the seam.
   Row ``r`` here is row ``6 - r`` of the far block.
-* During core reset ``fab_tx_credit`` and ``fab_rx_valid`` are 0 and inputs
-  are ignored. The edge leaves reset four core cycles after ``core_rst_n``
-  rises, through its synchroniser; ``fab_rx_credit`` and ``fab_tx_valid`` are
-  ignored until then, so the fabric starts returning credits from the fifth
-  cycle.
+* ``fab_tx_credit`` and ``fab_rx_valid`` are 0 from the third ``core_clk``
+  edge after ``core_rst_n`` falls until the edge leaves reset, because the
+  reset asserts through the same two-stage synchroniser that releases it.
+* The edge may take ``fab_rx_credit`` and ``fab_tx_valid`` from the third
+  ``core_clk`` edge after ``core_rst_n`` rises. The fabric must hold both at
+  0 during core reset and for four core cycles after ``core_rst_n`` rises,
+  and starts returning credits from the fifth cycle.
 
 Tile ports (``irl_tile``)
 -------------------------
@@ -360,7 +368,8 @@ Map, fault and deskew registers have as many words as ``TRACKS`` needs, so
 their last address grows with ``SPARES``. ``FAULT`` reads 0 while ``CHECK`` is
 set, during a command and during an apply, and ``DESKEW`` reads 0 while
 ``APPLY_BUSY`` is 1; otherwise ``DESKEW`` reads the delay in use, so after an
-override it returns the override. An override of 3 counts as 2. A command
+override it returns the override. An override of 3 counts as 2 and reads
+back as 2. A command
 written while another is busy is queued. Undecoded addresses read 0.
 
 ``APPLY`` takes both maps, the deskew overrides and ``DESKEW_OVERRIDE`` into
@@ -373,7 +382,7 @@ core clock is stopped. An ``APPLY`` written while two earlier ones still wait
 for the core to take their maps replaces the later of the two, and those two
 count as one. ``APPLY_COUNT`` counts
 finished applies, so a ``STATUS`` read that shows ``APPLY_BUSY`` 0 counts
-every apply written before it.
+every apply written before it, counting two merged applies as one.
 
 Top registers (target 8)
 ------------------------
@@ -405,18 +414,20 @@ Top registers (target 8)
    * - 0x004
      - ``STATUS``
      - RO
-     - bit 0 ``RETIRE_BUSY``, bit 1 ``SKIP_MISMATCH``, bits 15:8
-       ``LINK_MISMATCH`` (a bit a link, sticky until the link runs)
+     - bit 0 ``RETIRE_BUSY``, bit 1 ``SKIP_MISMATCH`` (0 while the far side
+       has not written its skip link), bits 15:8 ``LINK_MISMATCH`` (a bit a
+       link, sticky until the link runs)
    * - 0x005
      - ``LOST_FLITS``
      - RO
      - frames discarded from retry buffers that held row flits, on every entry
-       to DOWN and at a dead link's retire step, 16 bits, saturating, cleared by
-       a core reset
+       to DOWN but a core reset and at a dead link's retire step, 16 bits,
+       saturating, cleared by a core reset
    * - 0x006
      - ``FAB_OVERRUN``
      - RO
-     - flits sent by the fabric without a credit, 16 bits, saturating
+     - flits sent by the fabric without a credit, 16 bits, saturating,
+       cleared by a core reset
    * - 0x007
      - ``ID``
      - RO
@@ -439,7 +450,8 @@ boundary register, so EXTEST and SAMPLE are not provided.
      - 32 bits, 0x0E1D0001
    * - 1000
      - ``BIST_CTRL``
-     - 1 bit; a 1 at Update-DR starts a March C- run
+     - 1 bit; a 1 at Update-DR starts a March C- run, and restarts one that
+       is running
    * - 1001
      - ``BIST_STATUS``
      - 34 bits, captured: bit 0 ``done``, bit 1 ``running``, bits 33:2 fail
@@ -451,10 +463,10 @@ boundary register, so EXTEST and SAMPLE are not provided.
      - ``BYPASS``
      - 1 bit
 
-While ``BIST_CTRL`` or ``BIST_STATUS`` is the instruction, the memories are on
-the BIST engine and every link is held in DOWN. A March C- run takes about
-700 core cycles. ``done`` stays 1 until the next start or the end of the
-instruction.
+While ``BIST_CTRL`` or ``BIST_STATUS`` is the instruction, every link is held
+in DOWN. The memories are on the BIST engine from a start until ``done``. A
+March C- run takes about 700 core cycles. ``done`` stays 1 until the next start, the end of the
+instruction or a core reset.
 
 Retry memories
 --------------
@@ -464,7 +476,7 @@ frame bits ``[64*m +: 64]`` at address ``seq``. Each is a
 ``fakeregfile_64x64``: synchronous write on ``wclk`` with a bit mask,
 synchronous read on ``rclk`` with the data 218 ps after the edge (typical-only
 view). All its inputs come from registers clocked on the falling edge of
-``core_clk``. A functional write and a BIST access never meet, because BIST
-selection holds the links down. A frame is written to the memory one cycle after it
+``core_clk``. A functional write and a BIST access never meet, because the
+buffer is emptied and written nowhere while a run holds the memories. A frame is written to the memory one cycle after it
 is taken, and a read of the frame written in the previous cycle waits one
 cycle, so a read and a write to the same address never meet.

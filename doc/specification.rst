@@ -111,8 +111,16 @@ Clocks and modes
      - every domain in shift and capture
 
 The core clock is mesochronous across the seam: both blocks run at the same
-frequency with an unknown but fixed phase. Ring and TCK are asynchronous to it
-and to each other.
+frequency from one source. The seam budgets assume that both blocks' reference
+registers (below) are clocked by the same edge, because each seam flop samples
+at one place and deskew corrects whole cycles only. A seam output changes 0 to
+319 ps (909 - 590) after its own block's reference edge, and a seam input may
+change 0 to 590 ps after the receiving block's, so a stitched wire of delay
+``w`` needs ``0 <= w + p <= 271`` ps in one direction and
+``0 <= w - p <= 271`` ps in the other, where ``p`` is the phase between the
+two reference registers' clocks. The budgets therefore allow a phase of at
+most ``min(w, 271 - w)`` ps either way, and never more than 135 ps. Ring and
+TCK are asynchronous to the core clock and to each other.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +253,8 @@ and are ignored by the receiver.
      - first DATA sequence of that assignment
    * - 30:28
      - ``rx_row``
-     - row that the sender's receiver delivers from this link, 7 for none
+     - row that the sender's receiver delivers from this link, in the
+       sender's own row numbering, 7 for none
    * - 36:31
      - ``rx_row_seq``
      - first DATA sequence of the receiver's assignment
@@ -294,15 +303,20 @@ Training is run by the host over the ring while the link is held down.
    when ``CHECK`` falls while ``TRAIN`` is set, so run ``CHECK`` first. The far
    tracks then send 16 cycles of 0, one
    cycle of 1 and 0 until ``TRAIN`` clears. Each receive checker records the
-   cycle in which its marker arrived, counted from the earliest marker of the
-   tile. The delay of track ``i`` is set to ``latest - arrival(i)``, where the
-   latest is taken over tracks that are live in the receive map. A track whose
-   marker arrives more than two cycles after the earliest sets its fault bit
-   and ``LATE``; you must mark it dead and train again.
+   cycle in which its marker arrived, counted from the earliest marker over
+   the tracks without a fault bit. At each ``APPLY`` the delay of track ``i``
+   is set to ``latest - arrival(i)`` from the recorded arrivals, where the
+   latest is taken over the tracks that are live in the receive map of that
+   ``APPLY``. A track whose marker arrives more than two cycles after the
+   earliest sets its fault bit and ``LATE``, even when it is dead in the
+   receive map. Mark it dead and train again, and judge the new training by
+   the fault bits of the live tracks, not by ``LATE``. A second ``MARKER``
+   sends the pattern again from its start.
 #. Clear ``TRAIN`` and write ``APPLY`` on both sides. The selects are derived
    by one walk over both maps, a track a cycle (``TRACKS + 1`` cycles), during
-   which ``APPLY_BUSY`` reads 1, every track sends PRBS and every frame is
-   judged bad. A core reset starts the same walk over an empty map, so a link
+   which ``APPLY_BUSY`` reads 1. At the pins the walk sends PRBS on every track
+   for ``TRACKS`` cycles, and the receiver judges ``TRACKS + 4`` frames bad.
+   A core reset starts the same walk over an empty map, so a link
    can come up after a core reset with no training at all.
 #. Start the link (``LINK_UP``).
 
@@ -354,11 +368,14 @@ register, a link in DOWN ignores every frame it receives, so the first frame
 it can take is the answer to that DOWN frame. A SYNC frame that arrives
 earlier may come from a far side that has gone to RUN on this side's earlier
 frames without seeing the DOWN, and a link that took it would run while the
-far side never restarted. The hold applies to every entry to DOWN, including
-a core reset, and the link sends DOWN frames for at least ``RT_ACK`` cycles,
-so one lost frame cannot hide the DOWN from the far side.
+far side never restarted. After every entry to DOWN but a core reset, the
+link sends DOWN frames for at least ``RT_ACK`` cycles, so one lost frame
+cannot hide the DOWN from the far side. After a core reset the hold runs out
+during the identity walk (see `Training and deskew`_), which hides the first
+DOWN frames on the seam and is far longer than a round trip, and DOWN frames
+follow the walk until the far side answers.
 
-On every entry to DOWN, whatever its cause, the frames that the retry buffer
+On every entry to DOWN but a core reset, the frames that the retry buffer
 held are counted in ``LOST_FLITS`` when row flits are among them, together
 with a flit taken from the fabric in the same cycle. Frames that were
 delivered but not yet acknowledged are counted too, so ``LOST_FLITS`` can
@@ -419,7 +436,9 @@ themselves at the sender. A good CONTROL frame other than a REPLAY leaves
 ``check_seq`` and ``miss`` as they are. A NAK
 carries ``deliver_seq``. "Before ``deliver_seq``" means from 1 to 63 behind
 it, modulo 64. "Ready" is the top's ``frm_rx_ready``: the row of the link has
-a fabric credit for this frame and is not waiting for a retire (see
+room for this frame, a fabric credit or its empty holding register (see
+`Credits`_), after every frame that may still be delivered to it, and is not
+waiting for a retire (see
 `Retire`_). A link that carries no row is always ready, and its DATA frames
 are accepted and not delivered. The receiver reports every bad frame to the
 top, whether it drops or not, and passes no DATA before RUN.
@@ -530,9 +549,11 @@ fabric only.
   every other cycle, and never more than the free slots less the credits that
   are granted and not yet spent.
 * Receive: the fabric returns buffer slots on ``fab_rx_credit``. The edge
-  delivers a flit on ``fab_rx_valid`` only against a credit. A frame that
-  arrives when the row has no credit is dropped and sent again by the far
-  side.
+  delivers a flit on ``fab_rx_valid`` only against a credit. Each row has one
+  holding register at the top for a flit that the tile delivers while the row
+  has no credit, and it is emptied first when a credit returns. A frame that
+  arrives when the row has neither a credit nor an empty holding register is
+  dropped and sent again by the far side.
 
 A core reset clears the credit state of both the edge and its adjoining
 fabric, which shares ``core_rst_n``: after it the edge grants 63 credits for
@@ -556,8 +577,10 @@ the link that carries no row:
 #. Each sender sends no DATA at or after its marker's ``seq`` until the far
    side shows the marker, and sends the MARKER again every ``RT_ACK + 5``
    cycles (33) until it does. The far side shows it when any good CONTROL frame
-   from it, an ECHO or any other, carries ``rx_row`` and ``rx_row_seq`` equal to
-   the marker's row and sequence; ``rx_row`` reports a pending assignment. The
+   from it, an ECHO or any other, carries ``rx_row_seq`` equal to the marker's
+   ``seq`` and ``rx_row`` equal to 6 minus the marker's ``tx_row`` (the row in
+   the far side's own numbering, or 7 for a marker of no row); ``rx_row``
+   reports a pending assignment. The
    ECHO's ``seq`` alone is not enough, since one step can reuse a sequence.
 #. The far receiver, on a MARKER, records the new assignment to take effect
    when its ``deliver_seq`` reaches the marker's ``seq``, and sends an ECHO. It
@@ -659,13 +682,18 @@ which.
 Memory BIST
 -----------
 
-Loading the BIST instruction into the TAP selects every retry memory onto the
-BIST engine and holds every link in DOWN. The host writes ``start`` in the BIST
-data register. March C- then runs on all 32 memories in parallel at
+Loading the BIST instruction into the TAP holds every link in DOWN. The host
+writes ``start`` in the BIST data register. The BIST engine then takes every
+retry memory from its link and runs March C- on all 32 in parallel at
 ``core_clk``: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
 down (r0), with all-zero and all-one words. Each memory has its own fail bit,
-and ``done`` rises at the end. Leaving the instruction returns the memories to
-their links, which then link up.
+and ``done`` rises at the end, when the memories return to their links.
+Leaving the instruction lets the links come up.
+
+Outside a run, a link held by the instruction takes flits from the fabric into
+its buffer as in any other DOWN, and sends them once it runs. A run overwrites
+every word, so the frames that the buffers hold when it starts, and every flit
+taken from the fabric while it runs, are lost and counted in ``LOST_FLITS``.
 
 Test
 ----
