@@ -12,9 +12,9 @@ CELL_MODELS := -v $(CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(CELLS)/asap7sc7p5
 EDGE := $(PKG) $(ROOT)/tb/irl_mem_fault_pkg.sv $(ROOT)/models/fakeregfile_64x64.sv $(wildcard $(ROOT)/rtl/lib/*.sv) $(wildcard $(ROOT)/rtl/tile/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv)
 STEER := $(RETRY) $(ROOT)/rtl/top/irl_fabric_io.sv $(ROOT)/rtl/top/irl_row_steer.sv tb_side.sv tb_fabric.sv
 
-.PHONY: all retry retry-wrong restart restart-wrong steer steer-wrong resend edge edge-wrong lint
+.PHONY: all retry retry-wrong restart restart-wrong steer steer-wrong resend resend-wrong edge edge-wrong bist bist-wrong lint
 
-all: lint retry restart steer edge
+all: lint retry restart steer resend edge bist
 
 # Build and run one bench; its log must hold the bench's PASS line
 define run_bench
@@ -59,12 +59,17 @@ steer-wrong:
 	mkdir -p $(OUT)
 	$(call run_bench,tb_steer,$(STEER) tb_steer.sv,+wrong,_wrong)
 
-# Frames sent again against a shallow fabric and across a retire's switch, at seam lengths of each phase.
-# Out of all while its depth-1 part fails: at a 13-cycle seam 28 far flits are still outstanding
-# after the drain, although no row waits 600 cycles (issue 24 case 2, open).
+# Frames refused by a fabric of one or two slots and sent again, at seam lengths of each phase. Every
+# flit must arrive in order after a drain, and with one slot each way, given back 1 to 30 cycles after
+# each delivery, random load, bit errors and a retire, no row may wait 400 cycles on a free credit.
 resend:
 	mkdir -p $(OUT)
 	$(call run_bench,tb_resend,$(STEER) tb_resend.sv,,)
+
+# Must fail: a row with a free credit expected to wait at most 8 cycles
+resend-wrong:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_resend,$(STEER) tb_resend.sv,+wrong,_wrong)
 
 # Lint the whole edge with the other units and the kit's cell models
 lint:
@@ -73,6 +78,19 @@ lint:
 edge:
 	mkdir -p $(OUT)
 	$(call run_bench,tb_edge,-Wno-TIMESCALEMOD -Wno-SPECIFYIGN $(EDGE) $(CELL_MODELS) tb_fabric.sv tb_edge.sv,,)
+
+# Links held down by the BIST instructions at full load, with and without a March C- run. Only the frames
+# held at the entry to DOWN may be lost, and LOST_FLITS counts them.
+bist:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_bist_hold,-Wno-TIMESCALEMOD -Wno-SPECIFYIGN $(EDGE) $(CELL_MODELS) tb_fabric.sv tb_bist_hold.sv,,)
+	$(OUT)/tb_bist_hold/Vtb_bist_hold +march | tee $(OUT)/tb_bist_hold_march.log
+	grep -q "^tb_bist_hold PASS" $(OUT)/tb_bist_hold_march.log
+
+# Must fail: no flit expected to be lost at the DOWN
+bist-wrong:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_bist_hold,-Wno-TIMESCALEMOD -Wno-SPECIFYIGN $(EDGE) $(CELL_MODELS) tb_fabric.sv tb_bist_hold.sv,+wrong,_wrong)
 
 # Must fail: fabric to seam expected within 4 cycles
 edge-wrong:

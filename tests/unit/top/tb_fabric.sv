@@ -18,6 +18,7 @@ module tb_fabric
 
   // Controls, set by the test; depth is taken at reset
   int  depth = DEPTH;
+  int  return_delay = 0;
   int  send_percent [ROWS];
   bit  rx_stall [ROWS];
   bit  gap_allowed [ROWS];
@@ -32,6 +33,8 @@ module tb_fabric
   int          edge_held [ROWS];
   int          occupancy [ROWS];
   int          returnable [ROWS];
+  int          slot_due [ROWS][256];
+  int          slots_pending [ROWS];
 
   initial begin
     for (int r = 0; r < ROWS; r++) begin
@@ -88,6 +91,7 @@ module tb_fabric
       if (!rst_n) begin
         occupancy[r] = 0;
         returnable[r] = depth;
+        slots_pending[r] = 0;
         edge_held[r] = 0;
         rx_credit[CREDIT_W*r +: CREDIT_W] <= '0;
       end else begin
@@ -97,7 +101,21 @@ module tb_fabric
           $display("[%0d] side %0d row %0d: flit delivered without a credit", cycle, SIDE, r);
         end
         occupancy[r] = occupancy[r] + int'(rx_valid[r]);
-        if (!rx_stall[r] && occupancy[r] > 0) begin
+        if (return_delay > 0) begin
+          // Return each slot on the pins 1 to return_delay cycles after its delivery
+          if (rx_valid[r] && slots_pending[r] < 256) begin
+            slot_due[r][slots_pending[r]] = cycle + int'($urandom_range(return_delay, 1)) - 1;
+            slots_pending[r] = slots_pending[r] + 1;
+          end
+          for (int i = slots_pending[r] - 1; i >= 0; i--) begin
+            if (slot_due[r][i] <= cycle) begin
+              slots_pending[r] = slots_pending[r] - 1;
+              slot_due[r][i] = slot_due[r][slots_pending[r]];
+              occupancy[r] = occupancy[r] - 1;
+              returnable[r] = returnable[r] + 1;
+            end
+          end
+        end else if (!rx_stall[r] && occupancy[r] > 0) begin
           occupancy[r] = occupancy[r] - 1;
           returnable[r] = returnable[r] + 1;
         end
