@@ -267,6 +267,21 @@ that frame is still pending, so the read must wait a cycle. The phase requires
 this case at both link ends and no stale read, at seam delays of 6, 9 and 13
 cycles. The ``errors`` run of the top-level bench reaches the same case.
 
+``tb_resend`` runs two edges into receive fabrics of one and two slots a
+row. With one slot each way, given back 1 to 30 cycles after each delivery,
+90% random load, about 2 bit errors in 10,000 frames and a retire during
+traffic, no row may go 400 cycles without a delivery while it holds a free
+credit and the far row has a flit outstanding, and every flit must arrive in
+order after a drain. ``tb_bist_hold`` loads ``BIST_CTRL`` through the TAP of
+one of two edges at full load and later leaves it. Without a run it requires
+that only the frames held at the entry to DOWN and the flit of that cycle
+are lost, that ``LOST_FLITS`` counts them, and that flits sent during the
+hold reach the far fabric. With a March C- run it requires a clean run, no
+flit corrupted, duplicated or reordered, full rate afterwards, and
+``LOST_FLITS`` at least the frames held at the entry. The bound of 400 cycles is the bench's own,
+since the specification gives none; it allows a few round trips of replay
+and a marker resend.
+
 Readings of the specification
 -----------------------------
 

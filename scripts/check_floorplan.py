@@ -10,6 +10,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan"))
 
 import common  # noqa: E402
+import odb  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True, choices=["irl_tile", "irl_edge"])
@@ -148,6 +149,33 @@ def check_utilization():
           f"cells and macros fill {100 * occupied / core_area:.1f}% of the core")
 
 
+def chain_sink(net):
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster()
+        pin = iterm.getMTerm().getName()
+        if pin == "SI" or (re.match(r"^D[HL]Lx", master.getName()) and pin == "D"):
+            return True
+        if master.isBlock() and re.match(r"^scan_in(\[\d+\])?$", pin):
+            return True
+    return False
+
+
+def buffer_to_chain(net, depth=3):
+    """The buffer on a net through which the chain goes on, found within a few buffers."""
+    if depth == 0:
+        return None
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if not iterm.isInputSignal() or not re.match(r"^(BUF|HB)", inst.getMaster().getName()):
+            continue
+        out = [pin for pin in inst.getITerms() if pin.isOutputSignal()]
+        if not out or out[0].getNet() is None:
+            continue
+        if chain_sink(out[0].getNet()) or buffer_to_chain(out[0].getNet(), depth - 1) is not None:
+            return inst
+    return None
+
+
 def check_chains():
     scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     if not scan:
@@ -162,15 +190,22 @@ def check_chains():
         seen = set()
         while net is not None and net.getId() not in seen:
             seen.add(net.getId())
-            # Step to the next scan input, or through a lockup latch
+            # Step to the next scan input, through a buffer or lockup latch, or through a tile's chain
             step = None
             for iterm in net.getITerms():
                 master = iterm.getInst().getMaster().getName()
-                if iterm.getMTerm().getName() == "SI" or (
-                        re.match(r"^D[HL]Lx", master) and iterm.getMTerm().getName() == "D"):
+                pin = iterm.getMTerm().getName()
+                if pin == "SI" or (re.match(r"^D[HL]Lx", master) and pin == "D"):
                     step = iterm.getInst()
+                elif iterm.getInst().getMaster().isBlock() and re.match(r"^scan_in(\[\d+\])?$", pin):
+                    step = iterm.getInst().findITerm(pin.replace("scan_in", "scan_out"))
+            if step is None:
+                step = buffer_to_chain(net)
             if step is None:
                 break
+            if isinstance(step, odb.dbITerm):
+                net = step.getNet()
+                continue
             if step.getMaster().getName().startswith("SDF"):
                 length += 1
             out = [iterm for iterm in step.getITerms() if iterm.isOutputSignal()]
