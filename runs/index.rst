@@ -371,3 +371,13 @@ the others from the flow. What a run did not reach is marked n/m.
      - pass (418 windows)
      - 11,189
      - `Clock network on SLVT <edge_eco_vt.rst>`_
+   * - ``flow/irl_tile`` variant ``eco`` on the fourth pass (RTL f11bd66, the APPLY snapshot)
+     - tile
+     - ECO routed, SIGNOFF PASS
+     - +6.6
+     - 0
+     - +10.3
+     - 0
+     - pass
+     - 9,356
+     - `Tile fourth pass <tile_fourth_pass.rst>`_
