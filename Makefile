@@ -60,14 +60,14 @@ early-edge:
 # the target fails at the end if any failed.
 signoff:
 	$(MAKE) tile-views
-	$(MAKE) TILE_VIEWS_TARGET=tile-views edge-eco9
+	$(MAKE) -o tile-views TILE_VIEWS_TARGET=tile-views edge-final
 	@status=0; \
 	$(SIGNOFF) run signoff/irl_tile.toml --out build/signoff/irl_tile || status=1; \
 	$(SIGNOFF) run signoff/irl_edge.toml --out build/signoff/irl_edge || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) netlist-sims || status=1; \
-	$(MAKE) -C tests/unit/scan STAGE=6_final EDGE_VARIANT=eco9 edge || status=1; \
+	$(MAKE) -C tests/unit/scan STAGE=6_final TILE_STAGE=6_final EDGE_VARIANT=base edge || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

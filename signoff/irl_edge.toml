@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/flow/irl_edge/results/asap7/irl_edge/base/1_2_yosys.v"
-odb = "build/flow/irl_edge/results/asap7/irl_edge/eco9/6_final.odb"
-gds = "build/flow/irl_edge/results/asap7/irl_edge/eco9/6_final.gds"
+odb = "build/flow/irl_edge/results/asap7/irl_edge/base/6_final.odb"
+gds = "build/flow/irl_edge/results/asap7/irl_edge/base/6_final.gds"
 
 # Modes
 [[mode]]
