@@ -185,6 +185,7 @@ module irl_edge
   irl_row_steer u_row_steer (
     .clk(core_clock),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .cfg_skip(cfg_skip),
     .cfg_skip_valid(cfg_skip_valid),
     .cfg_dead(cfg_dead),

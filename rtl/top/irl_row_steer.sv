@@ -4,6 +4,7 @@ module irl_row_steer
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // Configuration
   input  logic [2:0]                cfg_skip,
@@ -121,7 +122,6 @@ module irl_row_steer
   logic [ROWS-1:0]         from_upper;
   logic [ROWS-1:0]         arrive;
   logic [ROWS-1:0]         held_valid;
-  logic [BODY_W-1:0]       held_flit [ROWS];
 
   // Counters
   logic [6:0]              lost_pair [LINKS/2];
@@ -454,13 +454,15 @@ module irl_row_steer
   for (genvar r = 0; r < ROWS; r++) begin : g_deliver
     logic [BODY_W-1:0] arrive_flit;
     logic              has_credit;
+    logic              hold_clock;
+    logic [BODY_W-1:0] held_flit;
     assign from_lower[r] = frm_rx_data[r] && to_same_d1[r];
     assign from_upper[r] = frm_rx_data[r+1] && to_below_d1[r+1];
     assign arrive[r] = from_lower[r] || from_upper[r];
     assign arrive_flit = to_below_d1[r+1] ? frm_rx_body[BODY_W*(r+1) +: BODY_W] : frm_rx_body[BODY_W*r +: BODY_W];
     assign has_credit = credit[r] != 8'd0;
     assign rx_valid[r] = (held_valid[r] || arrive[r]) && has_credit;
-    assign rx_flit[BODY_W*r +: BODY_W] = held_valid[r] ? held_flit[r] : arrive_flit;
+    assign rx_flit[BODY_W*r +: BODY_W] = held_valid[r] ? held_flit : arrive_flit;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -470,10 +472,16 @@ module irl_row_steer
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (arrive[r] && (held_valid[r] || !has_credit)) begin
-        held_flit[r] <= arrive_flit;
-      end
+    // Gate the holding register's clock rather than give each bit a load mux
+    irl_clock_gate u_hold_gate (
+      .clk(clk),
+      .enable(arrive[r] && (held_valid[r] || !has_credit)),
+      .test_enable(scan_en),
+      .gated_clk(hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      held_flit <= arrive_flit;
     end
 
     logic [8:0] total;

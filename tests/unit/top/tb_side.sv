@@ -93,6 +93,7 @@ module tb_side
   irl_row_steer u_row_steer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .cfg_skip(cfg_skip),
     .cfg_skip_valid(cfg_skip_valid),
     .cfg_dead(cfg_dead),
