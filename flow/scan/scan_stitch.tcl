@@ -119,24 +119,54 @@ proc scan::lend_rising { strips info } {
   return $strips
 }
 
-# Order a chain's flops domain by domain, rising before falling, each along a snake
+# Order a chain's flops domain by domain, each clock's falling-edge flops
+# ahead of its rising-edge ones, each group along a snake. A rising-edge flop
+# then takes the bit that the falling-edge flop ahead of it took half a cycle
+# before. Behind a rising-edge flop of its own clock, a falling-edge flop
+# would take that flop's new bit in the same cycle and hold no bit of its own.
 proc scan::order { flops info domain_rank start end } {
   set groups {}
   foreach flop $flops {
     set rank [dict get $domain_rank [dict get $info $flop domain]]
-    set edge [expr { [dict get $info $flop edge] eq "rise" ? 0 : 1 }]
+    set edge [expr { [dict get $info $flop edge] eq "fall" ? 0 : 1 }]
     dict lappend groups [list $rank $edge] $flop
   }
   set keys [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $groups]]]
 
-  # Lead with a rising group where there is one
-  set first [lsearch -integer -index 1 $keys 0]
-  if { $first > 0 } {
-    set keys [linsert [lreplace $keys $first $first] 0 [lindex $keys $first]]
+  # Lead with the rising flop nearest the start, of the first group's clock
+  # where it has one. A tile's last lockup and the tester's input delay leave
+  # a falling edge too little time, so this one flop goes first and shares its
+  # bit with the falling-edge flop behind it.
+  set ordered {}
+  if { [lindex $keys 0 1] == 0 } {
+    set best ""
+    foreach key $keys {
+      if { [lindex $key 1] != 1 } {
+        continue
+      }
+      set preferred [expr { [lindex $key 0] == [lindex $keys 0 0] ? 0 : 1 }]
+      foreach flop [dict get $groups $key] {
+        set distance [expr { abs([dict get $info $flop x] - [lindex $start 0]) + abs([dict get $info $flop y] - [lindex $start 1]) }]
+        if { $best eq "" || $preferred < [lindex $best 0] || ($preferred == [lindex $best 0] && $distance < [lindex $best 1]) } {
+          set best [list $preferred $distance $key $flop]
+        }
+      }
+    }
+    if { $best ne "" } {
+      lassign $best preferred distance key lead
+      set rest [lsearch -all -inline -not -exact [dict get $groups $key] $lead]
+      if { [llength $rest] > 0 } {
+        dict set groups $key $rest
+      } else {
+        dict unset groups $key
+        set keys [lsearch -all -inline -not -exact $keys $key]
+      }
+      lappend ordered $lead
+      set start [list [dict get $info $lead x] [dict get $info $lead y]]
+    }
   }
 
   # Start each group where the one before it ended
-  set ordered {}
   foreach key $keys {
     lappend ordered {*}[scan::snake [dict get $groups $key] $info $start $end]
     set last [lindex $ordered end]

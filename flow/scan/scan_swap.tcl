@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
 
 # Swap plain flops for scan flops of the same drive and threshold
 set swapped {}
+set asynchronous {}
 set area_added 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -36,6 +37,10 @@ foreach inst [$block getInsts] {
     error "SCAN: [$inst getName] is $master_name, which has no scan twin"
   }
   if { ![regexp {^DFF([HL])QNx([0-9]+)_(ASAP7_75t_.*)$} $master_name -> edge drive suffix] } {
+    # Keep asynchronous set and reset flops out, since no scan flop has either pin
+    if { [regexp {^DFFASR} $master_name] } {
+      dict set asynchronous $inst $master_name
+    }
     continue
   }
   set name [$inst getName]
@@ -89,8 +94,8 @@ foreach key [lsort [dict keys $swapped]] {
   puts $report_file $line
 }
 set area_um2 [expr { double($area_added) / $dbu / $dbu }]
-set summary [format "swapped %d flops, area added %.2f um2, %d synchroniser stages kept out" \
-  $total $area_um2 [dict size $excluded]]
+set summary [format "swapped %d flops, area added %.2f um2, %d synchroniser stages and %d asynchronous-reset flops kept out" \
+  $total $area_um2 [dict size $excluded] [dict size $asynchronous]]
 puts "SCAN: $summary"
 puts $report_file $summary
 set names {}
@@ -99,6 +104,13 @@ foreach inst [dict keys $excluded] {
 }
 foreach name [lsort $names] {
   puts $report_file "kept out: $name"
+}
+set names {}
+dict for {inst master_name} $asynchronous {
+  lappend names "[$inst getName] $master_name"
+}
+foreach name [lsort $names] {
+  puts $report_file "kept out, asynchronous reset: $name"
 }
 close $report_file
 

@@ -39,6 +39,12 @@ module irl_tap (
   logic [3:0]  state;
   logic [3:0]  state_next;
   logic [3:0]  ir;
+  logic [3:0]  ir_held;
+  logic        bist_select_held;
+  logic        bist_start_held;
+  logic        tdo_held;
+  logic        left_reset;
+  logic        in_reset;
   logic [3:0]  ir_shift;
   logic [33:0] dr_shift;
   logic        done_sync;
@@ -73,10 +79,16 @@ module irl_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
+      left_reset <= 1'b1;
     end else begin
       state <= state_next;
+      left_reset <= state == TEST_LOGIC_RESET;
     end
   end
+
+  // Hold the falling-edge registers' reset values from trst_n, through
+  // Test-Logic-Reset, until the falling edge after the controller leaves it
+  assign in_reset = state == TEST_LOGIC_RESET || left_reset;
 
   // Shift the instruction
   always_ff @(posedge tck) begin
@@ -89,18 +101,18 @@ module irl_tap (
 
   // Update the instruction and the BIST select together on the falling edge, which lies inside
   // Update-IR or Test-Logic-Reset, so the new instruction holds while TCK stays low
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      ir <= IR_IDCODE;
-      bist_select <= 1'b0;
-    end else if (state == TEST_LOGIC_RESET) begin
-      ir <= IR_IDCODE;
-      bist_select <= 1'b0;
+  always_ff @(negedge tck) begin
+    if (in_reset) begin
+      ir_held <= IR_IDCODE;
+      bist_select_held <= 1'b0;
     end else if (state == UPDATE_IR) begin
-      ir <= ir_shift;
-      bist_select <= ir_shift == IR_BIST_CTRL || ir_shift == IR_BIST_STATUS;
+      ir_held <= ir_shift;
+      bist_select_held <= ir_shift == IR_BIST_CTRL || ir_shift == IR_BIST_STATUS;
     end
   end
+
+  assign ir = in_reset ? IR_IDCODE : ir_held;
+  assign bist_select = bist_select_held && !in_reset;
 
   assign select_idcode = ir == IR_IDCODE;
   assign select_ctrl = ir == IR_BIST_CTRL;
@@ -141,25 +153,27 @@ module irl_tap (
   end
 
   // Toggle the start request on a 1, on the falling edge in Update-DR of BIST_CTRL
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      bist_start <= 1'b0;
+  always_ff @(negedge tck) begin
+    if (in_reset) begin
+      bist_start_held <= 1'b0;
     end else if (state == UPDATE_DR && select_ctrl && dr_shift[0]) begin
-      bist_start <= !bist_start;
+      bist_start_held <= !bist_start_held;
     end
   end
 
+  assign bist_start = bist_start_held && !in_reset;
+
   // Drive TDO from the falling edge, 0 outside the shift states
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      tdo <= 1'b0;
-    end else if (state == SHIFT_IR) begin
-      tdo <= ir_shift[0];
+  always_ff @(negedge tck) begin
+    if (state == SHIFT_IR) begin
+      tdo_held <= ir_shift[0];
     end else if (state == SHIFT_DR) begin
-      tdo <= dr_shift[0];
+      tdo_held <= dr_shift[0];
     end else begin
-      tdo <= 1'b0;
+      tdo_held <= 1'b0;
     end
   end
+
+  assign tdo = tdo_held && !in_reset;
 
 endmodule
