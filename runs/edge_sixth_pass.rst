@@ -1,0 +1,80 @@
+Top sixth pass: the mended RTL through the main flow
+===================================================
+
+Run ``flow/irl_edge`` variant ``base`` (eight threads), on the tile of the
+fourth pass (variant ``eco``, its views written one corner a session) and
+the top RTL of commits 14492ce, e5953b2 and the TAP's falling-edge
+registers without an asynchronous reset. The floorplan, grid, tree, tile
+pin lines and repair hooks are those of the fifth pass. None of the ECOs
+that followed the fifth pass is run (their targets are in
+``flow/edge_eco_781067c.mk`` and run at commit 781067c).
+
+Size
+----
+
+The holding register of each row first came with a load mux on each bit.
+Sign-off's size check failed on that synthesis:
+
+.. code-block:: text
+
+   FAIL  size         1 of 2 items passed, 30 s
+           fail cells: 54487 cells (at most 54000), buffers and ties aside; 36000 planned
+
+Each row's holding register now takes a gated clock (an ICG with its test
+enable on ``scan_en``), as the retry's frame registers do, and the check
+passes with 51,109 cells (``build/signoff/edge_size``). A first run of the
+flow on the mux version was stopped during hold repair at global route
+(below), since its RTL could not be signed off.
+
+First run (load muxes), stopped
+-------------------------------
+
+Figures from the flow's own reports, one corner session with both corners
+loaded, so they only guide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - after the tree, before repair
+     - -87.0
+     - -117.7
+     -
+   * - after the tree's repair
+     - -12.8
+     - -25.1
+     - 6,193 hold buffers
+   * - global route, before repair
+     - -188.4
+     - -76.5
+     - no overflow, 24.3% of resources
+   * - global route, after setup repair
+     - -35.8
+     - n/m
+     - worst a seam input of tile 4; the new path from the tile's
+       ``frm_rx_nak`` to ``frm_rx_ready`` was at -67.7 ps during repair
+
+Hold repair at global route then stayed at -23.4 ps on tile 0's seam input
+``seam_rx_track[250]`` for over 3,000 iterations while its total fell slowly
+(-4,407 to -4,134 ps), the seam window of the end tiles that the ECOs of
+the fifth pass met only in part. Its database was not kept.
+
+Placement checks
+----------------
+
+On the first run's placed database: ``scripts/check_floorplan.py`` passes
+every item (14,527 scan flops on 32 chains, 453 to 454 each, SLVT 3.5% of
+67,200 cells) once its chain trace follows the top's port buffers, repair
+buffers and the tiles' chains. The scan shift simulation with the routed
+tile (``make -C tests/unit/scan STAGE=3_place TILE_STAGE=6_final edge``)
+shifts 3,844 bits through all 32 chains. The TAP's seven falling-edge
+registers sit in chain 16 behind a lockup latch.
+
+Second run
+----------
+
+Started from synthesis on the gated version. Its results are in the closing
+note of the session and, once routed, in the run table.

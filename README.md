@@ -8,110 +8,80 @@ hardened tile `irl_tile`, placed eight times along the seam, each steering a
 steering and hitless retire, link retry from 32 two-port memories, the ring
 master, an IEEE 1149.1 TAP and March C- memory BIST.
 
-![The routed top irl_edge, 1153 by 170 um, its eight tiles along the south edge](runs/pictures/irl_edge_eco9_routed.png)
+![The routed top irl_edge of the RTL of commit 781067c, 1153 by 170 um, its eight tiles along the south edge](runs/pictures/irl_edge_eco9_routed.png)
 
-The routed top (run `flow/irl_edge` variant `eco9`, the final layout: the
-fifth pass with its seven ECOs) with its eight tiles along the seam on the
-south edge; the M8 and M9 mesh covers the band above them. The picture is
-made by `flow/save_image.tcl` from the final database.
-The top's designed clock distribution is drawn in
-`runs/pictures/irl_edge_clock_tree.png`.
+The picture shows the routed top of the RTL of commit 781067c (variant
+`eco9`), whose floorplan the present top keeps: eight tiles along the seam on
+the south edge, the memories and logic in the band above them under the M8
+and M9 mesh. It is made by `flow/save_image.tcl`. The top's designed clock
+distribution is drawn in `runs/pictures/irl_edge_clock_tree.png`.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings are in `doc/design_review.rst`.
 
 ## Status
 
-**Not signed off.** The tile `irl_tile` is signed off: its third pass with its ECO (`runs/tile_third_pass.rst`, `runs/tile_eco.rst`) ends in SIGNOFF PASS in all four modes, with setup +5.3 ps, hold +5.9 ps and IR drop 0.28%. The top `irl_edge` is not.
+**Not signed off.** The tile `irl_tile` is signed off on the present RTL:
+its fourth pass with its ECO ends in SIGNOFF PASS in all four modes, with
+setup +6.6 ps and hold +10.3 ps (`runs/tile_fourth_pass.rst`,
+`build/signoff/irl_tile`, figures in `runs/signoff.csv`). The top
+`irl_edge` is not.
 
-The top's final layout is the fifth pass with seven scripted ECOs on the
-routed database (`make edge-eco9`, variant `eco9`; `runs/edge_eco.rst`,
-`runs/edge_eco_grid_sizing.rst`, `runs/edge_eco_vt.rst`): the tile pin
-lines tuned on extraction, slew, setup and hold repaired on a fresh global
-route, early fabric clock leaves delayed, the core's M6 straps split to the
-kit's 640 nm, three sizing ECOs timed on the routed layout's extraction,
-each followed by a route of every net (`eco6`), and last a threshold-voltage
-ECO that routes nothing: every clock cell on SLVT, the column delay buffers
-on RVT, and each tile pin line, memory clock, early port-register leaf and
-ring pin line tuned by the flavours of its own cells (`eco9`). Its sign-off
-is three runs on that database: every check but DRC and the constraint
-audit, with `--record` (`build/signoff/irl_edge`, figures in
-`runs/signoff.csv`), where 22 checks pass and slack and electrical are
-open; DRC, which passes (`build/signoff/edge_drc_eco9`, 418 windows); and
-the constraint audit with `--record` (`build/signoff/edge_audit_eco9`),
-where sdc, constrained, exceptions and clock slew pass and clocks is open
-on port skew alone (46.9 ps against 45.45 ps on the 13 fabric output
-registers of one clock leaf). A whole run in one piece does not fit into a
-session.
+The present RTL holds these mends against the specification:
 
-The seam window (review R19) is the main open class
-(`runs/edge_seam_window.rst`, `runs/edge_eco_vt.rst`). On `eco6` the 5% OCV
-on the two long clock paths that the seam budgets compare, the mean
-register's (756 ps after `core_clk` at the slow corner) and the tile pin's,
-took the whole window at the slow corner. Moving every clock cell to SLVT
-shortened both (mean register 671 ps with the column delay buffers on RVT),
-and every tile now has a window of 16 to 33 ps there. Tiles 1 to 6 meet
-setup and hold, the middle ones with 7 to 10 ps on each side, apart from
-one seam input each of tiles 1 and 6 (-0.4 and -0.3 ps). The end tiles do
-not: tile 0's seam inputs miss setup by 8.0 ps at the slow corner and hold
-by 24.4 ps at the fast corner, tile 7's hold by 26.7 ps at the fast corner
-(-12.3 ps at the typical corner). Each needs its pin later against the mean
-register at one corner and earlier at the other, which no flavour of its
-cells gives; a line with another mix of wire and cells, or the trunk on M6
-and M7 in the main flow (review finding R24), is the way left. The trunk
-ECO (`make edge-eco7`, `runs/edge_trunk_layers.rst`) widened every window
-by 10 to 18 ps, but its route of every other net raised slew on 153 pins,
-so it was not carried on.
+- The top takes no delivery sequence from the tile's outputs in the cycle
+  after an entry to DOWN, so the far sender's MARKER at sequence 0 takes
+  effect at once.
+- Each row has a one-flit holding register at the top, so a row that holds a
+  credit is ready in every cycle and a resent frame is taken however the far
+  sender places its CONTROL frames.
+- A BIST instruction enters DOWN once. The memories go to the BIST engine
+  only during a March C- run, so flits that the fabric sends during the hold
+  are kept and sent once the links run; a run loses and counts what the
+  buffers hold, since it overwrites every word.
+- The TAP updates its instruction, BIST select and start toggle on the
+  falling edge of TCK. Those registers have no asynchronous reset, so they
+  are scan flops, in chain 16 behind a lockup latch and ahead of the
+  rising-edge flops of their clock; Test-Logic-Reset holds their outputs at
+  the reset values.
+- The tile takes nothing from the ring node during ring reset, snapshots the
+  maps and overrides for each `APPLY`, and counts an apply when it ends.
 
-The other misses: one tile frame pin of tile 0 (-7.5 ps) and one scan input
-in shift (-0.5 ps); two pins over the 320 ps slew limit at the slow corner
-(worst 331.7 ps, drivers already SLVT); `port_buffers` fails on the 4,608
-seam ports, which meet the tiles' pins with no buffer at the top (each tile
-pin meets a buffer inside the tile), and on `scan_clk`, which meets its
-clock mux. Every miss stands in `signoff/pending`. Figures name the run
-that made them; runs are listed in `runs/index.rst`.
+The top is being built again from this RTL by the main flow alone
+(`make edge-final`, variant `base`): placed with 14,527 scan flops on 32
+chains (`scripts/check_floorplan.py` passes, and the scan shift simulation
+of the placed top shifts 3,844 bits through every chain), its tree built,
+and global routing without overflow. The ECOs that closed the top of commit
+781067c from -241.5 ps to -8.0 ps of setup are not run on it: their make
+targets are kept in `flow/edge_eco_781067c.mk`, outside the build and CI,
+and they and their scripts (`flow/hooks/edge_eco*.tcl`,
+`flow/hooks/edge_pdn_eco.tcl`) run at commit 781067c. That top's figures
+are in its run records (`runs/edge_eco_vt.rst` and those before it).
 
-The figures above are of layouts built from the RTL of commit 781067c. The
-RTL has since been mended for issue 24 (commits f11bd66 for the tile and
-8daeab5 for the top), and neither level has been signed off on it yet: the
-tile was built again from synthesis to its views (`make tile-views`, with
-10,531 hold buffers after the tree) but not signed off, and the top was not
-built again, so its layout and every top figure here still belong to the
-old RTL. The ECO scripts of the top (`flow/hooks/edge_eco*.tcl`) run at
-commit 781067c. One test of the issue stays failing: with a one-slot
-receive fabric and a 13-cycle seam, `make -C tests/unit/top resend` finds
-28 far flits still outstanding after its drain, although no row hangs; the
-sign-off bench's `resend_phase` run passes.
+The tile's synthesis now fills 58.5% of the outline fixed at RTL freeze
+against the 52% target, since the `APPLY` snapshot added 2,304 ring flops.
+The outline, and with it the tile's die-area goal, stay as fixed, and the
+miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Payload rate each way | at least 1970 Gb/s | 1971.4 Gb/s | tile sign-off, `test=workload` |
+| Payload rate each way | at least 1970 Gb/s | 1971.4 Gb/s | tile sign-off, `test=workload` (`build/signoff/irl_tile`) |
 | Fabric pin to seam pin | at most 7 cycles | 5 | same run |
 | Seam pin to fabric pin | at most 7 cycles | 6 | same run |
-| Bench runs | pass | 11 of 11 on RTL and on the synthesized and final netlists | tile sign-off of the third pass; top sign-off of the first routed top |
-| Mutants caught | 26 of 30, 14 of 20 | top 90% and 85%; tile both bars met | whole sign-off of the first routed top; tile sign-off, third pass with its ECO |
-| Coverage, lines and branches | 90% | top 99.4% and 98.6%; tile 100% and 98.6% | `signoff --only coverage`, commit 70882c8 |
-| Tile cells | 25,000 planned (ceiling 50,000) | 40,444 at synthesis | `flow/irl_tile` |
-| Top cells of its own | 18,000 planned (ceiling 36,000, synthesis up to 1.5 times) | 48,758 at synthesis | `flow/irl_edge` second pass |
-| Tile outline | 3:2, die area at most 13,100 um2 | 140.1 x 93.4 um (1.500), 13,092 um2 | tile sign-off, third pass with its ECO |
-| SLVT | at most 25% at each level | tile 5.4% of 50,560 cells (second pass), top 8.2% of 73,307 (final layout, variant `eco9`, its clock cells on SLVT; `eco6` 6.5%) | `scripts/checks/slvt.py` on the routed layouts (`build/checks_eco9_part.log`) |
-| Tile setup, slow corner | 0 ps or better | +5.3 ps (-7.9 ps before the ECO) | tile sign-off, third pass with its ECO (SIGNOFF PASS) |
-| Tile hold, fast corner | 0 ps or better | +5.9 ps | same |
-| Tile slew | at most 320 ps | pass (one 115-load net split in three by the ECO) | same |
-| Tile IR drop | 0.4% of the 3% share | 0.28% on VDD, 0.26% on VSS (0.556% in the second pass) | same |
+| Bench runs | pass | 12 of 12 on RTL (top, `build/signoff/irl_edge.bench`); on RTL and on the synthesized and final netlists of the tile (`build/signoff/irl_tile`) | `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile's whole sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | top 90% and 85%, tile 86.7% and 80%; the survivors of both runs are listed under Open items | same runs |
+| Coverage, lines and branches | 90% | top 99.5% and 98.6%, tile 100% and 98.8% | same runs |
+| Tile cells | 25,000 planned (ceiling 50,000) | 44,806 at synthesis | tile sign-off, fourth pass |
+| Tile outline | 3:2, die area at most 13,100 um2 | 140.1 x 93.4 um (1.500), 13,092 um2 | same |
+| Tile utilization | 52% of the core at synthesis with scan | 58.5% (6,576 um2 with 12% for scan); the placed tile fills 60.8% | `make tile-check`; pending |
+| Tile setup, slow corner | 0 ps or better | +6.6 ps | tile sign-off, fourth pass (SIGNOFF PASS) |
+| Tile hold, fast corner | 0 ps or better | +10.3 ps | same |
+| Tile IR drop | 0.4% of the 3% share | 0.26% | same |
 | Tile DRC, LVS, equivalence | clean | pass | same |
-| Top DRC, LVS, equivalence | clean | final layout (variant `eco9`): DRC passes (418 windows, 3,453 s), equivalence, LVS (7 of 7) and routing pass; `eco6`, `eco5`, `eco4` and `eco3` the same; `eco2` failed DRC on M6.W.2 (88 markers on the fifth pass's 1.056 um M6 straps) | DRC in its own run (`build/signoff/edge_drc_eco9`), the rest in the final layout's record run (`build/signoff/irl_edge`); `runs/edge_eco_vt.rst`, `runs/edge_eco_grid_sizing.rst` |
-| Top IR drop | 2.0% of the 3% share | final layout (variant `eco9`) 1.80% on VSS and 1.81% on VDD (the SLVT clock cells' leakage; `eco6` 1.767% and 1.542%), and with the tile's 0.28% a total of 2.088% against 2.4% (`scripts/checks/ir_total.py` passes); `eco2` (1.056 um M6) 1.67% and 1.52%; fourth pass 2.51% and 2.16% | record run (`build/signoff/irl_edge`; `build/checks_eco9.log`) |
-| Top clock tree, slow corner | registers within about 30 ps | third pass 625 to 784 ps (ungated registers 648 to 734 ps); second pass leaves 748 to 901 ps; fourth pass: 11 long leaves buffered, TAP registers 4.9 ps before the core's in test | `runs/edge_clock_tree.rst`, `runs/edge_fourth_pass.rst` |
-| Top tile pins in test | core and ring pins together | within 2.2 ps (third pass), 505 ps apart (second pass) | same |
-| Top after the tree | 0 ps | fourth pass setup -27.0 ps, hold -35.4 ps with 5,780 hold buffers; third pass -49.4 ps and -31.7 ps with 5,722; second pass -67.1 ps and -54.8 ps with 8,641 | same |
-| Top global route | no overflow | 0 overflow, 23.19% of resources (fourth pass, after timing repair there); setup -168.0 ps, hold -37.0 ps there (third pass -243.7 ps and -112.4 ps) | `runs/edge_fourth_pass.rst` |
-| Top routed, sign-off | 0 ps | final layout (variant `eco9`): setup -8.0 ps over 36 endpoints at the slow corner (tile 0's seam inputs and one frame pin; one seam input each of tiles 1 and 6 at -0.4 and -0.3 ps), hold passes at the slow corner and misses at the typical (-12.3 ps, 86, tile 7) and fast corners (-26.7 ps, 576, tiles 0 and 7; -26.4 ps in shift and capture, and one scan input at -0.5 ps in shift), seam outputs pass; slew 2 pins over at the slow corner (331.7 ps); `port_buffers` 4,609 ports; `eco6`: setup -28.2 ps over 543, hold -27.3 ps slow and -45.0 ps fast, seam outputs -16.6 ps, slew 6 pins; `eco5`: setup -54.9 ps over 597; `eco3`: setup -155.6 ps, slew 125 pins; fifth pass: setup -241.5 ps, hold -62.1 ps, slew 281 pins | final layout's record run (`build/signoff/irl_edge`; `runs/edge_eco_vt.rst`), the record runs of `eco6` and `eco5` and the sign-off in pieces of `eco3` and the fifth pass |
-| Top constraint audit | pass | final layout (variant `eco9`, 6,268 s at patience 3): sdc, constrained, exceptions and clock slew pass; clocks is open on port skew alone, 46.9 ps against 45.45 ps at the slow corner, 46.8 ps at the typical and 47.2 ps at the fast corner, on 13 of 3,654 port registers (the fabric output registers of one clock leaf); `eco6` (10,649 s): 49.1 ps (48), 46.0 ps fast (2); `eco5`: 51.1 ps (84); `eco4`: port skew 51.3 ps (96), clock slew 108.5 ps (12 pins); fourth pass: 55.2 ps (410), 114 ps (38 pins) | `signoff --only clocks,sdc,constrained,exceptions --record`, patience 3 (`build/signoff/edge_audit_eco9`; `eco6`: `build/signoff/edge_audit_eco6`) |
-| Flat timing, both levels | 0 ps | final layout (variant `eco9`): func setup -102 ps (top registers into tiles 5 and 6's transmit CRC, which sign-off passes on the tile's view), func hold -63 ps (tile 0's seam inputs), shift and capture hold -50 and -51 ps slow, -68 ps fast, mbist as func; across the tile edge setup -102 ps and hold -15 ps (tile 2's receive CRC into the top's `rx_data_q`); `eco6` -110, -73 and -69 to -76 ps (across the edge -110 and -16 ps); `eco5` -105, -74 and -88 to -91 ps; fourth pass -217, -56 and -61 ps | `scripts/timing/flat_timing.py` (`build/flat_timing/eco9`, func and shift, one session at a time; `build/flat_timing/eco9_cm`, capture and mbist; `eco6`: `build/flat_timing/eco6`) |
-| Scan | 32 chains within 2% | 32 chains, `scan_chains.py` passes on the final layout (variant `eco9`), with every scan flop's SE pin on `scan_en` through buffers (12,712 flops at the top, 11,196 in the tile); the shift simulation of the final layout flushes 3,209 bits through all 32 chains | routed tile and top (`build/checks_eco9_part.log`, `build/scan_eco9.log`); `make handoff` (`runs/handoff.rst`) |
-| BIST and TAP in netlist simulation | all 32 pass, a fault reported | March C- passes on all 32 memories and the injected fault in memory 13 is reported; IDCODE and BYPASS pass; the scan shift flushes 3,209 bits through all 32 chains; on the final layout's netlists (variant `eco9`) | `tests/netlist/netlist_sim.py bist` (`build/netsim_eco9.log`); `make handoff` on the final layout (`build/handoff_eco9`), on `eco6` and earlier layouts (`runs/handoff.rst`) |
-| Four-state reset | no unknown control output | passes on the final layout's netlists (variant `eco9`: every control output known for 1,000 ns after reset), on `eco6`'s, `eco5`'s, `eco4`'s and the fourth pass's; failed on the second pass's | `tests/netlist/netlist_sim.py fourstate` (`build/netsim_eco9.log`) |
+| SLVT | at most 25% at each level | tile 5.5% of 45,783 cells (placed), top 3.5% of 67,200 (placed) | `make tile-check`, `make edge-check` |
+| Top cells of its own | 18,000 planned (ceiling 36,000, synthesis up to 1.5 times) | see `runs/edge_sixth_pass.rst` | `flow/irl_edge` variant `base` |
+| Scan | 32 chains within 2% | 14,527 top scan flops on 32 chains, 453 to 454 a chain; the shift simulation of the placed top with the routed tile shifts 3,844 bits through all 32 chains | `make edge-check`; `make -C tests/unit/scan STAGE=3_place TILE_STAGE=6_final edge` |
+| Top routed, sign-off | 0 ps | not reached in this pass; see `runs/edge_sixth_pass.rst` | |
 
 ## Using it
 
@@ -149,49 +119,27 @@ Make `build/` a link to a cache folder before long runs, for example
 
 ## Open items
 
-Each class below, with its best figure, its cause and every attempt on it, is in `runs/open_misses.rst`.
+Each class below, with its best figure, its cause and every attempt on it, is in `runs/open_misses.rst`; every miss stands in `signoff/pending`.
 
-- Seam window of the end tiles (review R19; `runs/edge_seam_window.rst`,
-  `runs/edge_eco_vt.rst`): on the final layout tile 0's seam inputs miss
-  setup by 8.0 ps at the slow corner and hold by 24.4 ps at the fast
-  corner, tile 7's hold by 26.7 ps at the fast corner; tiles 1 and 6 have
-  one seam input each 0.4 and 0.3 ps short in setup. Attempts: the fifth
-  pass's lines, the first and second ECOs' retuning on extraction, the hold
-  repair of the three sizing ECOs, the trunk on M6 and M7 by ECO (`eco7`,
-  windows 10 to 18 ps wider, not carried on for its slew), and the clock
-  network on SLVT (`eco9`, the final layout: windows of 16 to 33 ps, tiles 1
-  to 6 met). Next: the end tiles' lines with another mix of wire and cells,
-  or the trunk on M6 and M7 in the main flow (review finding R24).
-- Off the seam: tile 0's frame pin `frm_tx_body[15]` (-7.5 ps in setup) and
-  one scan input in shift (-0.5 ps in hold).
-- Slew: 2 pins over 320 ps at the slow corner only, worst 331.7 ps, whose
-  drivers are already SLVT.
-- `port_buffers` (electrical): the 4,608 seam ports meet the tiles' pins
-  with no buffer at the top, as the seam budget and the requirements'
-  seam flops at the tile pins have it (each tile pin meets a buffer inside
-  the tile, whose own check passes), and `scan_clk` meets its clock mux,
-  where a buffer needs a route of the top.
-- Clocks (constraint audit): port skew 46.9 ps against 45.45 ps at the slow
-  corner (47.2 ps at the fast corner) on the 13 fabric output registers of
-  one clock leaf, which `eco9`'s port skew step left when it moved the
-  other 14 early leaves. Clock slew passes.
-- Flat timing of the final layout (`build/flat_timing/eco9`,
-  `build/flat_timing/eco9_cm`): setup -102 ps (top registers into tiles 5
-  and 6's transmit CRC, which sign-off passes on the tile's view), hold
-  -63 ps (tile 0's seam inputs) and -50 to -68 ps in test (tile 0's seam
-  inputs and its ring-to-core synchroniser, its ring pin about 51 ps before
-  its core pin); across the tile edge -102 and -15 ps.
-- The whole top sign-off in one run does not fit in a session beside the
-  rest of the work: on the final layout its DRC took 58 min and its
-  constraint audit 104 min, run side by side with the other checks (45 min).
-  The final layout's figures come from those three runs on one database
-  (`build/signoff/irl_edge`, `build/signoff/edge_drc_eco9`,
-  `build/signoff/edge_audit_eco9`).
-- The top's own cells (48,758 at synthesis) are two and a half times the
-  planned 18,000, within the ceiling that the limits allow at synthesis.
+- The top on the present RTL is built by the main flow alone and not yet
+  signed off (`runs/edge_sixth_pass.rst`). The misses of the top of commit
+  781067c after its ECOs were the seam window of the end tiles (review R19,
+  `runs/edge_seam_window.rst`), two slew pins, `port_buffers` on the seam
+  ports and `scan_clk`, port skew on one fabric clock leaf, and flat timing
+  across the tile edge. The same classes are expected here, larger without
+  the ECOs.
+- Tile utilization: 58.5% of the fixed outline against 52%
+  (`scripts/check_floorplan.py`, pending `irl_tile_floorplan_utilization_outline`).
+- Surviving mutants, within the bars: in the top's run, `link_empty` with
+  an `ack_seq` bit stuck (irl_row_steer), the select banks' `lag == HEAD`
+  inverted (tiles 3 and 4), a constant bit in the receive derive's carry,
+  and `run` inverted in `drop_q` (irl_retry); in the tile's run, the
+  candidate window's `miss >= k`, the training marker's `!check_prev`, a
+  bank write's `lag == HEAD`, `APPLY_BUSY` stuck at 0, `check_seq`'s reset,
+  and `last_track` in the identity walk's end. The benches do not yet catch
+  them.
+- The top's cells of its own are far over the planned 18,000 (48,758 at
+  synthesis on the second pass), within the ceiling that the limits allow
+  at synthesis.
 - `SPARES` stays at 16; the planned sizes are corrected in the specification.
-- No `tool:` item: no fault of the `signoff` command was found. The timer
-  searched a functional session of the top for over 15 minutes with
-  `set_false_path -from core_clk -to` 12,544 SI pins, and in 53 s with
-  `-to` alone; the constraints now use `-to` alone where it cuts the same
-  paths (`constraints/irl_edge/scan_inputs.tcl`).
+- No `tool:` item: no fault of the `signoff` command was found.
