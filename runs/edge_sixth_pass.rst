@@ -76,5 +76,31 @@ registers sit in chain 16 behind a lockup latch.
 Second run
 ----------
 
-Started from synthesis on the gated version. Its results are in the closing
-note of the session and, once routed, in the run table.
+Started from synthesis on the gated version (``build/logs/edge_final.log``).
+Placement passes ``scripts/check_floorplan.py`` (14,527 scan flops on 32
+chains, SLVT 4.0% of 63,282 cells), and the scan shift simulation of the
+placed top with the routed tile shifts 3,844 bits through all 32 chains
+(``build/logs/scan_placed2.log``). After the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - after the tree, before repair
+     - -121.9
+     - -110.7
+     -
+   * - after the tree's repair
+     - -21.3
+     - -30.2
+     - 316 hold buffers; repair stopped with RSZ-0064 on tile 0's seam
+       input ``seam_rx_track[250]``, hold total -11,826 ps
+
+The first run had placed 6,193 hold buffers at this step and reached
+-25.1 ps. Where its 7,941 hold endpoints went, and why the repair stopped
+so early here, was not looked into. Global routing was running when this
+record was written; its figures and those of the route, if it ends, belong
+in the next version of this record.
