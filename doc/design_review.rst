@@ -139,8 +139,11 @@ corner (tile 7).
      - The TAP reset was synchronised to TCK, so with TCK stopped the BIST
        select kept its power-up value.
      - medium
-     - TAP controller, instruction and BIST select are asynchronous-reset
-       flops on ``trst_n``, outside the scan chains.
+     - TAP controller is made of asynchronous-reset flops on ``trst_n``,
+       outside the scan chains. The instruction, BIST select, start toggle
+       and TDO registers have no asynchronous reset and sit on the chains;
+       Test-Logic-Reset and the flop after it hold their outputs at the reset
+       values.
      - four-state simulation, ``test=tap_bist``
    * - R10
      - A 17-to-1 mux a track took the tile to about 29,000 cells and over its
