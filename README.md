@@ -141,5 +141,12 @@ Each class below, with its best figure, its cause and every attempt on it, is in
 - The top's cells of its own are far over the planned 18,000 (48,758 at
   synthesis on the second pass), within the ceiling that the limits allow
   at synthesis.
+- The TAP's BIST select and start reach the core's synchronisers through an
+  AND with the Test-Logic-Reset hold, so a gate stands ahead of each
+  synchroniser; the crossings check has not yet judged it on a routed top.
+  At two rising-to-falling steps in the chains (each chain's lead flop and
+  the first falling-edge flop behind it, and `bist_start_held` behind its
+  lockup) two cells take the same bit in one shift cycle; the shift
+  simulation models this, and a pattern generator must be told.
 - `SPARES` stays at 16; the planned sizes are corrected in the specification.
 - No `tool:` item: no fault of the `signoff` command was found.
