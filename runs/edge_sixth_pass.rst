@@ -99,8 +99,10 @@ placed top with the routed tile shifts 3,844 bits through all 32 chains
      - 316 hold buffers; repair stopped with RSZ-0064 on tile 0's seam
        input ``seam_rx_track[250]``, hold total -11,826 ps
 
-The first run had placed 6,193 hold buffers at this step and reached
+Global routing then had no overflow (24.8% of the resources, 855 s) and
+found 821 pins over the slew limit, which repair_design took 1,292 s on.
+The first run had placed 6,193 hold buffers at the tree's step and reached
 -25.1 ps. Where its 7,941 hold endpoints went, and why the repair stopped
-so early here, was not looked into. Global routing was running when this
-record was written; its figures and those of the route, if it ends, belong
+so early here, was not looked into. Timing repair at global route was running
+when this record was written; its figures and those of the route, if it ends, belong
 in the next version of this record.

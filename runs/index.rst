@@ -381,3 +381,13 @@ the others from the flow. What a run did not reach is marked n/m.
      - pass
      - 9,356
      - `Tile fourth pass <tile_fourth_pass.rst>`_
+   * - ``flow/irl_edge`` sixth pass (variant ``base``), the mended RTL through the main flow, no ECO
+     - top
+     - global route (timing repair running)
+     - -21.3 (after the tree)
+     - n/m
+     - -30.2 (after the tree)
+     - 0
+     - n/m
+     - n/m
+     - `Top sixth pass <edge_sixth_pass.rst>`_
