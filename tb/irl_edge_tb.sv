@@ -667,6 +667,60 @@ module irl_edge_tb;
     allow_gaps(1'b0);
   endtask
 
+  // Every row loses its credits and fills its holding register, so each link refuses every frame, and the far side
+  // resends from the refused one again and again, with DATA straight after each REPLAY. A slot that the fabric then
+  // frees takes the held flit, which leaves room for one frame. The REPLAY is judged while the receiver drops, so it
+  // takes no room, and the frame after it must be taken: the link's NAKs move on by exactly one sequence. Each row
+  // frees a slot twice, one cycle apart against the NAK that the far side has just taken, so that the REPLAY meets
+  // the free slot at both parities of the ready pattern.
+  task automatic free_one_slot(input int r, input int delay);
+    int naks;
+    int waited;
+    logic [5:0] first_seq;
+    naks = u_far.naks_on[LINKS-1-r];
+    waited = 0;
+    while (u_far.naks_on[LINKS-1-r] == naks && waited < 100) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(delay);
+    first_seq = u_far.nak_seq[LINKS-1-r];
+    naks = u_far.naks_on[LINKS-1-r];
+    u_near.credit_stall[r] = 1'b0;
+    core_cycles(1);
+    u_near.credit_stall[r] = 1'b1;
+    core_cycles(70);
+    if (u_far.naks_on[LINKS-1-r] - naks < 2 || u_far.nak_seq[LINKS-1-r] != first_seq + 6'd1) begin
+      fail($sformatf("link %0d with room for one flit: NAKs moved from sequence %0d to %0d in %0d NAKs; one frame must be taken",
+                     r, first_seq, u_far.nak_seq[LINKS-1-r], u_far.naks_on[LINKS-1-r] - naks));
+    end
+  endtask
+
+  task automatic free_two_slots(input int r);
+    free_one_slot(r, 2);
+    free_one_slot(r, 3);
+  endtask
+
+  task automatic check_one_slot();
+    for (int r = 0; r < ROWS; r++) begin
+      u_near.credit_stall[r] = 1'b1;
+    end
+    core_cycles(100);
+    fork
+      free_two_slots(0);
+      free_two_slots(1);
+      free_two_slots(2);
+      free_two_slots(3);
+      free_two_slots(4);
+      free_two_slots(5);
+      free_two_slots(6);
+    join
+    for (int r = 0; r < ROWS; r++) begin
+      u_near.credit_stall[r] = 1'b0;
+    end
+    $display("%0d ns: two single free slots checked on every row", $time);
+  endtask
+
   // Behind a seam a whole cycle longer, a frame that our receiver refuses comes back after a round trip that is a
   // multiple of three cycles, the period of a ready pattern that repeats whether frames arrive or not. The frame
   // must still be taken: against the free slot of a shallow fabric, and after a retire's switch on a deep one.
@@ -684,6 +738,11 @@ module irl_edge_tb;
       bring_up(7);
       row_watch = 1'b1;
       core_cycles(700);
+      if (gap == 0) begin
+        row_watch = 1'b0;
+        check_one_slot();
+        row_watch = 1'b1;
+      end
       drain(1500);
       row_watch = 1'b0;
     end
@@ -1303,6 +1362,28 @@ module irl_edge_tb;
     end
   endtask
 
+  // A tile reports a far marker about 25 core cycles after it takes it, once a handshake with its ring node has
+  // passed. A CHECK written in that time must not lose the arrivals that the marker recorded, so the APPLY that
+  // follows, whose write also clears CHECK, still sets the trained delays. Each far marker starts at a falling ring
+  // edge, and the CHECK write to its tile a ring cycle later, so that CHECK reaches the core about 13 cycles after
+  // the tile takes the marker and 11 before it reports it. MARKER_SEEN then depends on the order of the two and is
+  // not judged in this round.
+  task automatic check_during_report();
+    for (int t = 0; t < LINKS; t++) begin
+      @(negedge ring_clk);
+      fork
+        begin
+          ring_cycles(1);
+          ring_write(t, TILE_CTRL, CTRL_TRAIN | CTRL_CHECK);
+        end
+        begin
+          ring_cycles(t);
+          u_far.start_marker(LINKS - 1 - t);
+        end
+      join
+    end
+  endtask
+
   // Repair rounds: maps of every size, skews, markers, APPLY, DESKEW and frames over the maps
   task automatic run_repair();
     tracks_t tx_dead [LINKS];
@@ -1359,13 +1440,18 @@ module irl_edge_tb;
         end
       end
 
-      // Markers both ways
+      // Markers both ways; in round 1 the far markers wait for the CHECK writes below
       for (int link = 0; link < LINKS; link++) begin
         u_far.clear_arrivals(link);
-        u_far.start_marker(link);
+        if (round != 1) begin
+          u_far.start_marker(link);
+        end
       end
       for (int t = 0; t < LINKS; t++) begin
         ring_write(t, TILE_CTRL, CTRL_TRAIN | CTRL_MARKER);
+      end
+      if (round == 1) begin
+        check_during_report();
       end
       core_cycles(80);
       for (int link = 0; link < LINKS; link++) begin
@@ -1376,7 +1462,8 @@ module irl_edge_tb;
         end
       end
       for (int t = 0; t < LINKS; t++) begin
-        expect_reg(t, TILE_STATUS, 32'hC, 32'h8, $sformatf("tile %0d MARKER_SEEN and LATE in repair round %0d", t, round));
+        expect_reg(t, TILE_STATUS, round == 1 ? 32'h4 : 32'hC, round == 1 ? 32'h0 : 32'h8,
+                   $sformatf("tile %0d MARKER_SEEN and LATE in repair round %0d", t, round));
       end
 
       // Apply both sides and check the delays in use
@@ -1413,6 +1500,24 @@ module irl_edge_tb;
       end
       drain(800);
     end
+  endtask
+
+  // Three bad frames in a row on every link. The receiver still finds the fourth frame at its sequence, so it asks
+  // for a NAK on each bad frame and on no later one; a fourth NAK is allowed for the 24-cycle repeat, although the
+  // far REPLAY comes back within RT_ACK.
+  task automatic check_three_bad();
+    int naks [LINKS];
+    for (int t = 0; t < LINKS; t++) begin
+      naks[t] = u_far.naks_on[LINKS-1-t];
+      u_far.tx_burst[LINKS-1-t] = 3;
+    end
+    core_cycles(80);
+    for (int t = 0; t < LINKS; t++) begin
+      if (u_far.naks_on[LINKS-1-t] - naks[t] < 3 || u_far.naks_on[LINKS-1-t] - naks[t] > 4) begin
+        fail($sformatf("link %0d: three bad frames in a row gave %0d NAKs from this block, not 3 or 4", t, u_far.naks_on[LINKS-1-t] - naks[t]));
+      end
+    end
+    $display("%0d ns: three bad frames in a row on every link, %0d NAKs taken by the far side", $time, u_far.naks_taken);
   endtask
 
   // Bit errors both ways under full load
@@ -1476,6 +1581,7 @@ module irl_edge_tb;
     if (far_downs() != downs) begin
       fail($sformatf("bit errors took links down %0d times", far_downs() - downs));
     end
+    check_three_bad();
     drain(1500);
   endtask
 
@@ -1591,12 +1697,27 @@ module irl_edge_tb;
     int polls;
     int filler_start;
     int watched;
+    int downs;
     bring_up(7);
     u_near.send_enable[5] = 1'b0;
     u_far_fabric.send_enable[1] = 1'b0;
+    u_near.send_enable[4] = 1'b0;
+    u_far_fabric.send_enable[2] = 1'b0;
     core_cycles(300);
 
-    // Skip 7 to 3: rows 3 to 6 move, row 5 idle, first markers corrupted each way
+    // Restart link 4 with both of its rows idle, so that its buffer is empty at sequence 0 when the retire first
+    // waits for it, as the old link of row 4 and then as the new link of row 3
+    downs = u_far.down_events[LINKS-1-4];
+    ring_write(TOP, TOP_LINK_UP, 32'h10);
+    polls = 0;
+    while (u_far.down_events[LINKS-1-4] == downs && polls < 200) begin
+      core_cycles(1);
+      polls++;
+    end
+    wait_running(2000, "link-up of the idle link 4");
+    u_far_fabric.send_enable[2] = 1'b1;
+
+    // Skip 7 to 3: rows 3 to 6 move, rows 4 and 5 idle, first markers corrupted each way
     $display("%0d ns: retire of link 3", $time);
     u_far.retire_watch = 1'b1;
     u_far.check_fields = 1'b0;
@@ -1615,6 +1736,7 @@ module irl_edge_tb;
     core_cycles(200);
     u_far.check_fields = 1'b1;
     u_near.send_enable[5] = 1'b1;
+    u_near.send_enable[4] = 1'b1;
     u_far_fabric.send_enable[1] = 1'b1;
     filler_start = u_far.data_taken[LINKS-1-3];
     core_cycles(300);
@@ -1774,10 +1896,15 @@ module irl_edge_tb;
 
     // Stop the core clock: core writes and reads end in errors, and only the write that reached the core acts later
     $display("%0d ns: core clock stopped", $time);
+    ring_read(0, TILE_STATUS, status);
     for (int link = 0; link < LINKS; link++) begin
       downs[link] = u_far.down_events[link];
     end
     core_running = 1'b0;
+
+    // Check that an APPLY shows busy from its write, although the core cannot start its walk
+    ring_write(0, TILE_CTRL, CTRL_APPLY);
+    expect_reg(0, TILE_STATUS, 32'h1, 32'h1, "tile 0 APPLY_BUSY after an APPLY with the core clock stopped");
     u_ring.access(1'b1, TOP, TOP_LINK_UP, 32'h80, rdata, error);
     if (!error) begin
       fail("LINK_UP with the core clock stopped answered without an error");
@@ -1795,6 +1922,7 @@ module irl_edge_tb;
     core_running = 1'b1;
     core_cycles(150);
     wait_running(1000, "after the core clock ran again");
+    wait_apply(0, int'(status[15:8]) + 1, 1'b0);
     for (int link = 0; link < LINKS; link++) begin
       if (u_far.down_events[link] - downs[link] != (link == 0 ? 1 : 0)) begin
         fail($sformatf("after LINK_UP writes with the core clock stopped, far link %0d went down %0d times", link,
@@ -1847,11 +1975,31 @@ module irl_edge_tb;
     end
   endtask
 
+  // A core reset clears APPLY_COUNT as its identity walk ends, so a read while the walk still shows APPLY_BUSY gives
+  // the count from before the reset
+  int walk_reads;
+
+  task automatic check_count_in_walk(input int count, input string why);
+    logic [31:0] status;
+    ring_read(0, TILE_STATUS, status);
+    if (status[0]) begin
+      walk_reads++;
+    end
+    if (status[0] && int'(status[15:8]) != count) begin
+      fail($sformatf("%s: tile 0 STATUS %h during the identity walk; APPLY_COUNT must stay %0d until the walk ends", why, status, count));
+    end
+    if (!status[0] && status[15:8] != 8'd0) begin
+      fail($sformatf("%s: tile 0 STATUS %h after the identity walk; APPLY_COUNT must be 0", why, status));
+    end
+  endtask
+
   // Core resets: ours and the far one in mid-traffic, then across a LINK_UP crossing
   task automatic run_reset_core();
     int start;
     int span;
     int downs;
+    int applies;
+    logic [31:0] status;
     bring_up(7);
     core_cycles(300);
 
@@ -1900,13 +2048,23 @@ module irl_edge_tb;
     span = cycle - start;
     $display("%0d ns: LINK_UP reaches the far side %0d core cycles after its take", $time, span);
     wait_running(1000, "after the timed LINK_UP");
+    ring_read(0, TILE_STATUS, status);
+    applies = int'(status[15:8]);
+    walk_reads = 0;
     for (int offset = 0; offset <= span; offset++) begin
       link_up_across_reset(1'b1, offset);
+      check_count_in_walk(applies, $sformatf("core reset %0d cycles into a LINK_UP", offset));
+
+      // The one APPLY below is the tile's only one since the reset, so the next walk starts from a count of 1
+      applies = 1;
       core_cycles(20);
       apply_all(1'b0);
       write_skip(7);
       wait_running(2000, $sformatf("core reset %0d cycles into a LINK_UP", offset));
       link_up_once($sformatf("after a core reset %0d cycles into a LINK_UP", offset));
+    end
+    if (walk_reads <= span / 2) begin
+      fail($sformatf("only %0d of %0d reads of STATUS fell in the identity walk after a core reset", walk_reads, span + 1));
     end
     for (int t = 0; t < LINKS; t++) begin
       expect_reg(t, TILE_STATUS, 32'h3, 32'h0, $sformatf("tile %0d APPLY_BUSY and MAP_ERROR after the sweep", t));

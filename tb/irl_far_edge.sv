@@ -66,6 +66,8 @@ module irl_far_edge
   int data_taken [LINKS];
   int last_good [LINKS];
   int naks_taken = 0;
+  int naks_on [LINKS];
+  logic [5:0] nak_seq [LINKS];
   int replays_taken = 0;
   int naks_sent = 0;
   int replays_sent = 0;
@@ -444,6 +446,8 @@ module irl_far_edge
       silent[link] = '0;
       down_events[link] = 0;
       link_mismatches[link] = 0;
+      naks_on[link] = 0;
+      nak_seq[link] = '0;
       data_sent[link] = 0;
       near_skip_seen[link] = -1;
       near_skip_since[link] = 0;
@@ -791,6 +795,8 @@ module irl_far_edge
         case (c.kind)
           TYPE_NAK: begin
             naks_taken++;
+            naks_on[link]++;
+            nak_seq[link] = c.seq;
             nak = 1'b1;
             take_nak(link, c.seq);
           end
