@@ -570,7 +570,11 @@ skip link move by one link each, one row at a time, starting next to the old
 skip link. A step moves row ``r`` from link ``A`` to link ``B``, where ``B`` is
 the link that carries no row:
 
-#. ``B`` stops sending filler and waits until its retry buffer is empty.
+#. ``B`` stops sending filler and waits until its retry buffer is empty, and
+   the step waits until the far side shows ``A``'s MARKER. A link that has
+   entered DOWN holds a MARKER of its row at sequence 0 until it is shown, so
+   the far receiver learns that the flits ``A`` takes after the DOWN belong to
+   the row before it learns of the move.
 #. The row's next flits go to ``B``. ``A`` queues a MARKER with ``tx_row`` 7
    and ``seq`` its ``wr_seq``; ``B`` queues a MARKER with ``tx_row`` ``r`` and
    ``seq`` its ``wr_seq``.

@@ -174,6 +174,19 @@ Runs
        none is sent again, and ``LOST_FLITS`` must cover the gap and exceed it
        by no more than ``RT_ACK + 2``.
      - Retire, Link state; R3, R7, R16
+   * - ``retire_down``
+     - Skip link 7 to 6 with every row busy. As soon as this block's retire
+       starts, the far host writes ``LINK_UP`` for far link 1, so link 6
+       enters DOWN at both ends just before the step moves the row it carries
+       (row 6 here, row 0 on the far side). Each end then takes flits of the
+       row while in DOWN. Each retire must be running while its link holds
+       such flits and before the far side has shown its DOWN MARKER (here
+       before the MARKER is sent). In each direction the row may lose only
+       flits that its sender held at the DOWN, in one gap that ends before the
+       first flit taken after the DOWN. ``LOST_FLITS`` must cover what the far
+       fabric lost of row 6, and the far model's discarded frames must cover
+       what this block lost of far row 0.
+     - Retire, Link state
    * - ``skip_mismatch``
      - With the far skip link 2 against this side's 7 nothing is delivered and
        no credit granted, and ``SKIP_MISMATCH`` is set; a wrong link number on
@@ -244,8 +257,8 @@ behavioural models of the three kit cells that the RTL instantiates, use:
 
 It prints one line for each run with its simulation time and ends with an
 error when any run fails. To make only some runs, name them after the
-directory. The eleven runs take about 22 seconds together, of which
-``repair`` takes 9. ``BENCH_JOBS`` sets the build threads (3 by default).
+directory. The twelve runs took 22 to 37 seconds together, the more the
+busier the machine, of which ``repair`` took 9 to 17. ``BENCH_JOBS`` sets the build threads (3 by default).
 
 A run is chosen with ``+test=NAME``. ``reset_all`` adds
 ``+verilator+rand+reset+2`` so that it starts from random state. For a trace
@@ -281,6 +294,18 @@ flit corrupted, duplicated or reordered, full rate afterwards, and
 ``LOST_FLITS`` at least the frames held at the entry. The bound of 400 cycles is the bench's own,
 since the specification gives none; it allows a few round trips of replay
 and a marker resend.
+
+``tb_down_step`` connects two sides, each with its own fabric ports, row
+steering and retry units over a tile model, across a seam of 12 cycles, and
+loads every row both ways. It then writes ``LINK_UP`` for the link that
+carries row 6 here (row 0 on the far side) a few cycles before or after the
+new skip links (7 to 6 here, 0 to 1 there), on either side and at full or
+60% load. The retire must be running while the link holds flits taken
+after its DOWN and has not yet sent its DOWN MARKER, and the step's MARKER
+request must come after the DOWN. Every flit taken after the
+DOWN must then arrive in order, and the row's gap must be no longer than the
+growth of ``LOST_FLITS``. No other row may lose a flit. ``make -C
+tests/unit/top downstep-wrong`` expects no loss at the DOWN and must fail.
 
 Readings of the specification
 -----------------------------

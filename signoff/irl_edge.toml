@@ -105,7 +105,7 @@ reason = "IEEE 1149.1 clears the TAP without TCK; TMS is held high as TRST rises
 # Ring and core, TAP and core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_master.cfg_req", "u_ring_master.cfg_seen", "u_ring_master.snap_req", "u_ring_master.snap_seen", "u_row_steer.retire_busy", "u_row_steer.skip_mismatch", "g_link*.u_retry.link_mismatch", "u_tap.bist_select_held", "u_tap.bist_start_held", "u_mbist.bist_done", "u_mbist.bist_running"]
+from = ["u_ring_master.cfg_req", "u_ring_master.cfg_seen", "u_ring_master.snap_req", "u_ring_master.snap_seen", "u_row_steer.retire_busy", "u_row_steer.skip_mismatch", "g_link*.u_retry.link_mismatch", "u_tap.bist_select", "u_tap.bist_start", "u_mbist.bist_done", "u_mbist.bist_running"]
 reason = "toggles, handshake flags and status levels, each into a two-stage synchroniser of the other domain"
 
 [[crossing]]

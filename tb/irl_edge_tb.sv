@@ -1832,6 +1832,150 @@ module irl_edge_tb;
     end
   endtask
 
+  // Our link 6 sent to DOWN by the far side as a retire starts to move our row 6 onto link 7, so
+  // that the link takes flits of the row while DOWN and gets the step's MARKER request before its
+  // DOWN MARKER is sent. Far fabric row 0 receives our row 6. The far model's own DOWN and step on
+  // far link 1 do the same to far row 0, which our row 6 receives.
+  bit down_step_watch = 1'b0;
+  bit down_step_open = 1'b0;
+  bit down_step_marker_sent = 1'b0;
+  bit down_step_reached = 1'b0;
+  bit down_step_requested = 1'b0;
+  int down_step_entry = -1;
+  int down_step_first = -1;
+  int down_step_taken = 0;
+  int down_step_gap_end = -1;
+  int down_step_previous = -1;
+  logic [1:0] down_step_state_d1 = LINK_RUN;
+  bit far_step_open = 1'b0;
+  bit far_step_held = 1'b0;
+  int far_step_first = -1;
+  int far_step_gap_end = -1;
+  int far_step_previous = -1;
+
+  always @(posedge core_clk) begin
+    int unsigned index;
+    bit side;
+    int row;
+    if (down_step_watch) begin
+      if (dut.g_link[6].u_retry.link_state == LINK_DOWN && down_step_state_d1 != LINK_DOWN && down_step_entry < 0) begin
+        down_step_entry = cycle;
+        down_step_open = 1'b1;
+        $display("%0d ns: our link 6 enters DOWN", $time);
+      end
+      if (down_step_open && !down_step_requested && dut.g_link[6].u_retry.new_valid) begin
+        if (flit_index(dut.g_link[6].u_retry.new_flit, index, side, row) && down_step_first < 0) begin
+          down_step_first = int'(index);
+        end
+        down_step_taken++;
+      end
+      if (down_step_open && !dut.g_link[6].u_retry.frm_tx_data && dut.g_link[6].u_retry.frm_tx_body[3:0] == TYPE_MARKER
+          && !down_step_marker_sent) begin
+        down_step_marker_sent = 1'b1;
+        $display("%0d ns: our link 6 sends its first MARKER since the DOWN", $time);
+      end
+      if (dut.retire_busy && down_step_open && !down_step_marker_sent && dut.g_link[6].u_retry.wr_seq != '0) begin
+        down_step_reached = 1'b1;
+      end
+      if (dut.g_link[6].u_retry.marker_request && down_step_open && !down_step_requested) begin
+        down_step_requested = 1'b1;
+        $display("%0d ns: step MARKER request on our link 6 with wr_seq %0d, %0d flits taken since the DOWN, DOWN MARKER sent %0d",
+                 $time, dut.g_link[6].u_retry.wr_seq, down_step_taken, down_step_marker_sent);
+      end
+      if (far_fab_rx_valid[0] && flit_index(far_fab_rx_flit[0 +: BODY_W], index, side, row)) begin
+        if (down_step_previous >= 0 && int'(index) > down_step_previous + 1 && int'(index) > down_step_gap_end) begin
+          down_step_gap_end = int'(index);
+        end
+        down_step_previous = int'(index);
+      end
+
+      // Far link 1 after its DOWN, and our row 6, which receives far row 0
+      if (far_step_open && far_step_first < 0 && u_far.wr_seq[1] != '0 && flit_index(u_far.retry[1][0], index, side, row)) begin
+        far_step_first = int'(index);
+      end
+      if (far_step_open && u_far.retire_busy && u_far.step_phase == 0 && u_far.step_from[u_far.step_index] == 1
+          && !u_far.marker_shown[1] && u_far.wr_seq[1] != '0) begin
+        far_step_held = 1'b1;
+      end
+      if (fab_rx_valid[6] && flit_index(fab_rx_flit[6*BODY_W +: BODY_W], index, side, row)) begin
+        if (far_step_previous >= 0 && int'(index) > far_step_previous + 1 && int'(index) > far_step_gap_end) begin
+          far_step_gap_end = int'(index);
+        end
+        far_step_previous = int'(index);
+      end
+    end
+    down_step_state_d1 <= dut.g_link[6].u_retry.link_state;
+  end
+
+  task automatic run_retire_down();
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    int lost_far_row;
+    int lost_our_row;
+    int discarded_before;
+    bring_up(7);
+    ring_read(TOP, TOP_LOST_FLITS, lost_before);
+    core_cycles(500);
+
+    // Skip 7 to 6 here and 0 to 1 there; take far link 1 down as our retire begins
+    $display("%0d ns: retire of link 6 with its far end going DOWN as the retire starts", $time);
+    u_far_fabric.gaps_allowed[0] = 1;
+    u_near.gaps_allowed[6] = 1;
+    u_far.check_fields = 1'b0;
+    down_step_previous = int'(u_far_fabric.expected[0]) - 1;
+    far_step_previous = int'(u_near.expected[6]) - 1;
+    discarded_before = int'(u_far.discarded[0]);
+    down_step_watch = 1'b1;
+    fork
+      begin
+        while (!dut.retire_busy) begin
+          @(posedge core_clk);
+        end
+        u_far.link_up(LINKS - 1 - 6);
+        far_step_open = 1'b1;
+        $display("%0d ns: far link 1 taken DOWN, %0d flits of far row 0 discarded", $time, int'(u_far.discarded[0]) - discarded_before);
+      end
+    join_none
+    write_skip(6);
+    wait_retire("retire of link 6");
+    wait_running(2000, "after the retire");
+    core_cycles(300);
+    u_far.check_fields = 1'b1;
+    core_cycles(300);
+    drain(1500);
+    down_step_watch = 1'b0;
+    far_step_open = 1'b0;
+
+    // Only the frames held at the DOWN may be lost, and LOST_FLITS counts them
+    ring_read(TOP, TOP_LOST_FLITS, lost_after);
+    lost_far_row = int'(u_far_fabric.lost[0]);
+    $display("our link 6: DOWN at cycle %0d, first flit taken after it %0d; far row 0 lost %0d flits, the last gap ending at %0d; LOST_FLITS grew by %0d",
+             down_step_entry, down_step_first, lost_far_row, down_step_gap_end, int'(lost_after[15:0]) - int'(lost_before[15:0]));
+    if (!down_step_reached) begin
+      fail("the retire did not run while our link 6 held flits taken after its DOWN with its DOWN MARKER unsent");
+    end
+    if (down_step_first < 0 || down_step_gap_end > down_step_first) begin
+      fail($sformatf("far row 0 lost flits up to %0d; our link 6 took flit %0d and later ones after its DOWN", down_step_gap_end - 1, down_step_first));
+    end
+    if (lost_far_row > int'(lost_after[15:0]) - int'(lost_before[15:0])) begin
+      fail($sformatf("far row 0 lost %0d flits of our row 6, LOST_FLITS counts %0d", lost_far_row, int'(lost_after[15:0]) - int'(lost_before[15:0])));
+    end
+
+    // The same of far row 0, lost only as far as the far model discarded it at its DOWN
+    lost_our_row = int'(u_near.lost[6]);
+    $display("far link 1: first flit of far row 0 taken after its DOWN %0d; our row 6 lost %0d flits, the last gap ending at %0d; the far model discarded %0d",
+             far_step_first, lost_our_row, far_step_gap_end, int'(u_far.discarded[0]) - discarded_before);
+    if (!far_step_held) begin
+      fail("the far step did not wait while far link 1 held flits taken after its DOWN with its DOWN MARKER not shown");
+    end
+    if (far_step_first < 0 || far_step_gap_end > far_step_first) begin
+      fail($sformatf("our row 6 lost flits up to %0d; far link 1 took flit %0d and later ones after its DOWN", far_step_gap_end - 1, far_step_first));
+    end
+    if (lost_our_row > int'(u_far.discarded[0]) - discarded_before) begin
+      fail($sformatf("our row 6 lost %0d flits of far row 0, the far model discarded %0d", lost_our_row, int'(u_far.discarded[0]) - discarded_before));
+    end
+  endtask
+
   // Mismatched skip links and a wrong link number
   task automatic run_skip_mismatch();
     logic [31:0] status;
@@ -2427,6 +2571,7 @@ module irl_edge_tb;
       "errors": run_errors();
       "credits": run_credits();
       "retire": run_retire();
+      "retire_down": run_retire_down();
       "skip_mismatch": run_skip_mismatch();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();

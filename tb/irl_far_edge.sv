@@ -546,21 +546,31 @@ module irl_far_edge
     int a;
     int b;
     int r;
+    bit a_shown;
     if (!retire_busy) begin
       return;
     end
     r = step_row[step_index];
     a = step_from[step_index];
     b = step_to[step_index];
+    a_shown = dead[a] || !marker_active[a] || marker_shown[a];
     case (step_phase)
+
+      // Wait for an empty B and for A's MARKER, which after a DOWN names the row from sequence 0
       0: begin
         retiring[b] = 1'b1;
         retiring[a] = 1'b1;
-        if (held(b) == 0) begin
+        if (held(b) == 0 && a_shown) begin
           step_phase = 1;
         end
       end
+
+      // Move the row, or wait again if A went DOWN since
       1: begin
+        if (!a_shown) begin
+          step_phase = 0;
+          return;
+        end
         tx_link_of_row[r] = b;
         queue_marker(b, 3'(r), wr_seq[b]);
         if (dead[a]) begin

@@ -96,6 +96,7 @@ module irl_row_steer
   logic [LINKS-1:0]        take_below;
   logic [LINKS-1:0]        has_row_next;
   logic                    step_done;
+  logic                    link_a_shown;
   logic                    wait_done;
   logic                    busy_next;
 
@@ -216,17 +217,24 @@ module irl_row_steer
           link_a_next = skip_q < empty_link ? empty_link - 3'd1 : empty_link + 3'd1;
         end
       end
+      // Move a row only once the far side has been shown its link's MARKER. A link that entered
+      // DOWN has a MARKER of the row at sequence 0 waiting, and a switch before it is shown would
+      // let the far side take the row from B ahead of the flits that A took after the DOWN.
       R_DRAIN: begin
-        if (link_empty[link_b] || dead_q[link_b]) begin
+        if ((link_empty[link_b] || dead_q[link_b]) && link_a_shown) begin
           phase_next = R_SWITCH;
         end
       end
       R_SWITCH: begin
-        empty_next = link_a;
-        marker_next[link_b] = 1'b1;
-        marker_next[link_a] = !dead_q[link_a];
-        discard_next[link_a] = dead_q[link_a];
-        phase_next = R_GAP;
+        if (link_a_shown) begin
+          empty_next = link_a;
+          marker_next[link_b] = 1'b1;
+          marker_next[link_a] = !dead_q[link_a];
+          discard_next[link_a] = dead_q[link_a];
+          phase_next = R_GAP;
+        end else begin
+          phase_next = R_DRAIN;
+        end
       end
       R_GAP: begin
         phase_next = R_WAIT;
@@ -245,6 +253,7 @@ module irl_row_steer
   // End a step a cycle after both links are seen ready. The check is registered, because it
   // selects among links across the die, and the busy flag, which each link copies beside it,
   // then depends on the phase alone.
+  assign link_a_shown = dead_q[link_a] || !marker_wait[link_a];
   assign step_done = (dead_q[link_a] || (!marker_wait[link_a] && link_empty[link_a])) && (dead_q[link_b] || !marker_wait[link_b]);
   assign busy_next = phase == R_DRAIN || phase == R_SWITCH || phase == R_GAP || (phase == R_WAIT && !wait_done) || (assigned_next && skip_valid_q && skip_q != empty_next);
 

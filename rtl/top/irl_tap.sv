@@ -99,20 +99,32 @@ module irl_tap (
     end
   end
 
-  // Update the instruction and the BIST select together on the falling edge, which lies inside
-  // Update-IR or Test-Logic-Reset, so the new instruction holds while TCK stays low
+  // Update the instruction on the falling edge, which lies inside Update-IR or Test-Logic-Reset,
+  // so the new instruction holds while TCK stays low
   always_ff @(negedge tck) begin
     if (in_reset) begin
       ir_held <= IR_IDCODE;
-      bist_select_held <= 1'b0;
     end else if (state == UPDATE_IR) begin
       ir_held <= ir_shift;
-      bist_select_held <= ir_shift == IR_BIST_CTRL || ir_shift == IR_BIST_STATUS;
     end
   end
 
   assign ir = in_reset ? IR_IDCODE : ir_held;
-  assign bist_select = bist_select_held && !in_reset;
+
+  // Drive the core's BIST select and start synchronisers straight from falling-edge registers,
+  // which trst_n clears without TCK. A gate with the controller state ahead of a synchroniser
+  // could pulse while the state bits settle.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bist_select_held <= 1'b0;
+    end else if (in_reset) begin
+      bist_select_held <= 1'b0;
+    end else if (state == UPDATE_IR) begin
+      bist_select_held <= ir_shift == IR_BIST_CTRL || ir_shift == IR_BIST_STATUS;
+    end
+  end
+
+  assign bist_select = bist_select_held;
 
   assign select_idcode = ir == IR_IDCODE;
   assign select_ctrl = ir == IR_BIST_CTRL;
@@ -153,15 +165,17 @@ module irl_tap (
   end
 
   // Toggle the start request on a 1, on the falling edge in Update-DR of BIST_CTRL
-  always_ff @(negedge tck) begin
-    if (in_reset) begin
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bist_start_held <= 1'b0;
+    end else if (in_reset) begin
       bist_start_held <= 1'b0;
     end else if (state == UPDATE_DR && select_ctrl && dr_shift[0]) begin
       bist_start_held <= !bist_start_held;
     end
   end
 
-  assign bist_start = bist_start_held && !in_reset;
+  assign bist_start = bist_start_held;
 
   // Drive TDO from the falling edge, 0 outside the shift states
   always_ff @(negedge tck) begin

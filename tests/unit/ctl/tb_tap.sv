@@ -114,6 +114,28 @@ module tb_tap;
     end
   end
 
+  // The BIST select and start feed the core's synchronisers, so each may change only on a falling
+  // edge of TCK or as trst_n asserts. A change at a rising edge means a gate with the controller state.
+  time         last_reset = 0;
+
+  always @(negedge trst_n) begin
+    last_reset = $time;
+  end
+
+  always @(bist_select) begin
+    if ($time != last_fall && $time != last_reset) begin
+      fail($sformatf("bist_select changed to %b away from a falling edge of tck or the assertion of trst_n (tck %b, state %0h)",
+                     bist_select, tck, u_dut.state));
+    end
+  end
+
+  always @(bist_start) begin
+    if ($time != last_fall && $time != last_reset) begin
+      fail($sformatf("bist_start changed to %b away from a falling edge of tck or the assertion of trst_n (tck %b, state %0h)",
+                     bist_start, tck, u_dut.state));
+    end
+  end
+
   // Drive TMS and TDI after the falling edge; sample TDO at the rising edge
   task automatic clock(input logic tms_value, input logic tdi_value, output logic tdo_value);
     tms = tms_value;
@@ -362,14 +384,14 @@ module tb_tap;
     $display("tb_tap: instruction update on the falling edge of TCK in Update-IR");
     shift_ir_to_update(4'b1000);
     stop_tck();
-    if (bist_select !== 1'b1) begin
-      fail($sformatf("BIST_CTRL shifted in and TCK stopped low in Update-IR: bist_select %b", bist_select));
+    if (bist_select !== 1'b1 || u_dut.ir !== 4'b1000) begin
+      fail($sformatf("BIST_CTRL shifted in and TCK stopped low in Update-IR: bist_select %b ir %b", bist_select, u_dut.ir));
     end
     start_tck(1'b0);
     shift_ir_to_update(4'b0001);
     stop_tck();
-    if (bist_select !== 1'b0) begin
-      fail($sformatf("IDCODE shifted in after BIST_CTRL and TCK stopped low in Update-IR: bist_select %b", bist_select));
+    if (bist_select !== 1'b0 || u_dut.ir !== 4'b0001) begin
+      fail($sformatf("IDCODE shifted in after BIST_CTRL and TCK stopped low in Update-IR: bist_select %b ir %b", bist_select, u_dut.ir));
     end
     start_tck(1'b0);
 
@@ -389,15 +411,17 @@ module tb_tap;
     move(1'b0);
     repeat (5) move(1'b1);
     stop_tck();
-    if (bist_select !== 1'b0) begin
-      fail($sformatf("five TMS ones from Shift-DR of BIST_CTRL and TCK stopped low in Test-Logic-Reset: bist_select %b", bist_select));
+    if (bist_select !== 1'b0 || bist_start !== 1'b0 || u_dut.ir !== 4'b0001) begin
+      fail($sformatf("five TMS ones from Shift-DR of BIST_CTRL and TCK stopped low in Test-Logic-Reset: bist_select %b bist_start %b ir %b",
+                     bist_select, bist_start, u_dut.ir));
     end
     start_tck(1'b0);
     shift_ir(4'b1001, captured_ir);
     repeat (3) move(1'b1);
     stop_tck();
-    if (bist_select !== 1'b0) begin
-      fail($sformatf("three TMS ones from Run-Test/Idle with BIST_STATUS and TCK stopped low in Test-Logic-Reset: bist_select %b", bist_select));
+    if (bist_select !== 1'b0 || u_dut.ir !== 4'b0001) begin
+      fail($sformatf("three TMS ones from Run-Test/Idle with BIST_STATUS and TCK stopped low in Test-Logic-Reset: bist_select %b ir %b",
+                     bist_select, u_dut.ir));
     end
     start_tck(1'b0);
     shift_dr(32, 64'd0, captured_dr);

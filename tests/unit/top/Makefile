@@ -12,9 +12,9 @@ CELL_MODELS := -v $(CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(CELLS)/asap7sc7p5
 EDGE := $(PKG) $(ROOT)/tb/irl_mem_fault_pkg.sv $(ROOT)/models/fakeregfile_64x64.sv $(wildcard $(ROOT)/rtl/lib/*.sv) $(wildcard $(ROOT)/rtl/tile/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv)
 STEER := $(RETRY) $(ROOT)/rtl/top/irl_fabric_io.sv $(ROOT)/rtl/top/irl_row_steer.sv tb_side.sv tb_fabric.sv
 
-.PHONY: all retry retry-wrong restart restart-wrong steer steer-wrong resend resend-wrong edge edge-wrong bist bist-wrong lint
+.PHONY: all retry retry-wrong restart restart-wrong steer steer-wrong downstep downstep-wrong resend resend-wrong edge edge-wrong bist bist-wrong lint
 
-all: lint retry restart steer resend edge bist
+all: lint retry restart steer downstep resend edge bist
 
 # Build and run one bench; its log must hold the bench's PASS line
 define run_bench
@@ -58,6 +58,22 @@ steer:
 steer-wrong:
 	mkdir -p $(OUT)
 	$(call run_bench,tb_steer,$(STEER) tb_steer.sv,+wrong,_wrong)
+
+# A link sent to DOWN by LINK_UP, on either side, just before a retire step moves its row and
+# before its DOWN MARKER is sent. Every flit taken after the DOWN must arrive in order, and only
+# the frames held at the DOWN may be lost, each counted in LOST_FLITS.
+downstep:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_down_step,$(STEER) tb_down_step.sv,+lead=4,_near)
+	$(OUT)/tb_down_step/Vtb_down_step +side=far +lead=-10 | tee $(OUT)/tb_down_step_far.log
+	grep -q "^tb_down_step PASS" $(OUT)/tb_down_step_far.log
+	$(OUT)/tb_down_step/Vtb_down_step +lead=12 +percent=60 | tee $(OUT)/tb_down_step_light.log
+	grep -q "^tb_down_step PASS" $(OUT)/tb_down_step_light.log
+
+# Must fail: no flit expected to be lost at the DOWN
+downstep-wrong:
+	mkdir -p $(OUT)
+	$(call run_bench,tb_down_step,$(STEER) tb_down_step.sv,+lead=4 +wrong,_wrong)
 
 # Frames refused by a fabric of one or two slots and sent again, at seam lengths of each phase. Every
 # flit must arrive in order after a drain, and with one slot each way, given back 1 to 30 cycles after

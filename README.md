@@ -45,10 +45,16 @@ The present RTL holds these mends against the specification:
   are kept and sent once the links run; a run loses and counts what the
   buffers hold, since it overwrites every word.
 - The TAP updates its instruction, BIST select and start toggle on the
-  falling edge of TCK. Those registers have no asynchronous reset, so they
-  are scan flops, in chain 16 behind a lockup latch and ahead of the
-  rising-edge flops of their clock; Test-Logic-Reset holds their outputs at
-  the reset values.
+  falling edge of TCK. The instruction register has no asynchronous reset,
+  so it is a scan flop, in chain 16 behind a lockup latch and ahead of the
+  rising-edge flops of its clock; Test-Logic-Reset holds its output at
+  IDCODE. The BIST select and start registers drive the core's
+  synchronisers with no gate between: `trst_n` clears them without TCK and
+  the falling edge in Test-Logic-Reset clears them, so they are flops with
+  an asynchronous clear and stand on no scan chain.
+- A retire step moves a row only once the far side has been shown the
+  MARKER of the link that gives it up, so a link that entered DOWN just
+  before the step delivers the flits that it took after the DOWN.
 - The tile takes nothing from the ring node during ring reset, snapshots the
   maps and overrides for each `APPLY`, and counts an apply when it ends.
 
@@ -164,15 +170,9 @@ Each class below, with its best figure on the top of commit 781067c, its cause a
 - The top's cells of its own are far over the planned 18,000 (51,109 at
   synthesis of the present RTL, sign-off's size check), within the 54,000
   that the limits allow at synthesis.
-- The TAP's BIST select and start reach the core's synchronisers through an
-  AND with the Test-Logic-Reset hold, so a gate stands ahead of each
-  synchroniser. Sign-off's `crossings` fails on it on the routed top: the
-  synchronisers' inputs can glitch, and `u_tap.left_reset` and
-  `u_tap.state[0]` cross unlisted. The mend is a TCK register after the
-  gate, a change of the top's RTL that is not made.
-  At two rising-to-falling steps in the chains (each chain's lead flop and
-  the first falling-edge flop behind it, and `bist_start_held` behind its
-  lockup) two cells take the same bit in one shift cycle; the shift
-  simulation models this, and a pattern generator must be told.
+- At the rising-to-falling step in the chains (each chain's lead flop and
+  the first falling-edge flop behind it) two cells take the same bit in one
+  shift cycle; the shift simulation models this, and a pattern generator
+  must be told.
 - `SPARES` stays at 16; the planned sizes are corrected in the specification.
 - No `tool:` item: no fault of the `signoff` command was found.
