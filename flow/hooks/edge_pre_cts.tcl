@@ -14,31 +14,33 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "fakeregfile_64x64" } {
     continue
   }
+  # Pick the register nearest the write clock pin for both clock pins, which
+  # the route's clock delay buffers drive together
+  set pin [$inst findITerm wclk]
+  set net [$pin getNet]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 0
+  set wrapper [string range [$inst getName] 0 end-[string length u_macro]]
+  foreach sink [$net getITerms] {
+    set other [$sink getInst]
+    if { ![regexp {^(SDFL|DFFL)} [[$other getMaster] getName]]
+         || [string first $wrapper [$other getName]] != 0 } {
+      continue
+    }
+    lassign [$sink getAvgXY] found x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $nearest eq "" || $distance < $best } {
+      set nearest $other
+      set best $distance
+    }
+  }
+  if { $nearest eq "" } {
+    error "no register shares the clock of [$inst getName]/wclk"
+  }
   foreach pin_name {wclk rclk} {
-    set pin [$inst findITerm $pin_name]
-    set net [$pin getNet]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set nearest ""
-    set best 0
-    set wrapper [string range [$inst getName] 0 end-[string length u_macro]]
-    foreach sink [$net getITerms] {
-      set other [$sink getInst]
-      if { ![regexp {^(SDFL|DFFL)} [[$other getMaster] getName]]
-           || [string first $wrapper [$other getName]] != 0 } {
-        continue
-      }
-      lassign [$sink getAvgXY] found x y
-      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-      if { $nearest eq "" || $distance < $best } {
-        set nearest $other
-        set best $distance
-      }
-    }
-    if { $nearest eq "" } {
-      error "no register shares the clock of [$inst getName]/$pin_name"
-    }
     lappend ::irl_memory_clocks [list $inst $pin_name $nearest]
-    $pin disconnect
+    [$inst findITerm $pin_name] disconnect
   }
 }
 puts "Memory clock pins taken off the clock: [llength $::irl_memory_clocks]"
