@@ -45,7 +45,7 @@ $(eval $(call sdc_loader,irl_tile))
 $(eval $(call sdc_loader,irl_edge))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-final tile-eco tile-views tile-abstract tile-timing tile-check tile-image
-.PHONY: edge-synth edge-floorplan edge-bumps edge-place edge-final edge-timing edge-check edge-image
+.PHONY: edge-synth edge-floorplan edge-bumps edge-place edge-final edge-final-placed-views edge-timing edge-check edge-image
 .PHONY: flow-ci check-floorplan flow-place edge-judge FORCE
 FORCE:
 
@@ -155,6 +155,16 @@ edge-place: edge-floorplan
 # Clock tree, routing, fill and GDS
 edge-final: edge-place
 	$(orfs_edge) finish
+
+# Clock tree, routing, fill and GDS on the views of the tile after its ECO,
+# for a top placed on the placed tile's views (make edge-place beside the
+# tile's route). The routed tile's abstract must equal the placed one's; the
+# flow judges stages by file dates, and the views are newer than the top's
+# placement, so its results are kept as they are.
+EDGE_PLACED_KEEP := $(addprefix -o $(EDGE_RESULTS)/,3_place.odb 3_place.sdc)
+edge-final-placed-views:
+	cmp $(TILE_BASE)/irl_tile.lef $(TILE_RESULTS)/irl_tile.lef
+	$(call orfs,irl_edge) TILE_VIEWS=$(TILE_RESULTS) $(EDGE_PLACED_KEEP) finish
 
 edge-timing:
 	$(orfs_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \

@@ -160,3 +160,19 @@ if { [info exists ::env(EDGE_GRT_REPAIR)] && $::env(EDGE_GRT_REPAIR) eq "timing"
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# Slew and load once more after the last global route (EDGE_GRT_FINAL_SLEW = 1)
+#
+# With one round, slew was repaired only before timing repair, and the
+# second global route's wires left 223 pins over the limit in the sixth
+# pass's sign-off. The repair is made inside incremental routing, in the
+# order of the first repair above, which has not stopped in any pass.
+if { $grt_rounds == 1 && [info exists ::env(EDGE_GRT_FINAL_SLEW)] && $::env(EDGE_GRT_FINAL_SLEW) } {
+  global_route -start_incremental
+  repair_design_helper
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_final.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}

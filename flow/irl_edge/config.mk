@@ -106,4 +106,6 @@ export EDGE_GRT_REPAIR = timing
 # (edge_post_grt.tcl says what each did)
 export EDGE_GRT_ROUNDS = 1
 export EDGE_GRT_HOLD_ITERATIONS = 150
+# Slew and load repaired once more after the last global route
+export EDGE_GRT_FINAL_SLEW = 1
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/hooks/edge_final_report.tcl

@@ -318,8 +318,9 @@ def write_protocol(path, definition, tile_chains, list_name):
     if top:
         text.append("  trst_n = 0      keeps the TAP in Test-Logic-Reset with IDCODE loaded and the BIST select off,")
         text.append("                  so the retry memories stay on their functional inputs; the TAP controller")
-        text.append("                  is not on the chains, and its falling-edge registers are, with their outputs")
-        text.append("                  held at the reset values while trst_n is 0")
+        text.append("                  is not on the chains, nor are the BIST select and start registers, which")
+        text.append("                  trst_n clears; its falling-edge instruction register is, with its output")
+        text.append("                  held at IDCODE while trst_n is 0")
     text += ["", "Shift", ""]
     text.append("  scan_en = 1, core_rst_n = 1 and ring_rst_n = 1. Each scan clock cycle moves every chain by one")
     text.append(f"  cell, so {summary['longest']} cycles load or unload the longest chain. The clock gates")

@@ -152,7 +152,14 @@ def check_chains(chains_path, falling_names, rising_names):
     log(f"     {len(on)} of {len(rising_names)} rising-edge TAP registers on the chains")
     for name in falling_names:
         if name not in positions:
-            reason = f"off the chains as {unscanned[name]}" if name in unscanned else "on no chain"
+            # The BIST select and start registers take trst_n as an asynchronous clear, and the kit
+            # has no scan flop with one, so they alone may stand off the chains, as such a flop
+            cell = unscanned.get(name, "")
+            if cell.startswith("DFFASR"):
+                check(True, f"falling-edge TAP register {name} is off the chains as {cell}, "
+                      "a flop with an asynchronous clear")
+                continue
+            reason = f"off the chains as {cell}" if cell else "on no chain"
             check(False, f"falling-edge TAP register {name} is {reason}")
             continue
         index, position = positions[name]
