@@ -93,7 +93,6 @@
       "+test=errors",
       "+test=credits",
       "+test=retire",
-      "+test=retire_down",
       "+test=skip_mismatch",
       "+test=reset_core",
       "+test=reset_ring",

@@ -156,7 +156,24 @@ Runs
        then idle some rows while holding credits.
      - Credits, interface fabric rules; R1
    * - ``retire``
-     - Skip link 7 to 3 with one moving row idle and the others busy. The far
+     - Skip link 7 to 6 with every row busy. As soon as this block's spare
+       link 7 stops its filler at the seam pins, which marks the start of the
+       retire, the far host writes ``LINK_UP`` for far link 1, so link 6
+       enters DOWN at both ends just before the step moves the row it carries
+       (row 6 here, row 0 on the far side). Each end then takes flits of the
+       row while in DOWN. Each retire must be running while its link holds
+       such flits and before the far side has shown its DOWN MARKER (here
+       before the MARKER is sent). This block is observed at its pins only.
+       Its frames are decoded at the seam pins and its flits are timed at the
+       fabric pins, and where the pins leave a cycle in doubt the window is
+       taken to open later and close earlier. In each direction the row may
+       lose only flits that its sender held at the DOWN, in one gap that ends
+       before the first flit taken after the DOWN (here the flit that link 6
+       sends at sequence 0). ``LOST_FLITS`` must cover what the far fabric
+       lost of row 6, and the far model's discarded frames must cover what
+       this block lost of far row 0. ``+test=retire_down`` makes this part
+       alone. After a second power-on, skip link 7 to 3 with one moving row
+       idle and the others busy. The far
        model corrupts the first three copies of each of this block's markers,
        which must come again every ``RT_ACK + 4`` cycles on each of the five
        links that move, then the next MARKER each way and the frame before it.
@@ -174,19 +191,6 @@ Runs
        none is sent again, and ``LOST_FLITS`` must cover the gap and exceed it
        by no more than ``RT_ACK + 2``.
      - Retire, Link state; R3, R7, R16
-   * - ``retire_down``
-     - Skip link 7 to 6 with every row busy. As soon as this block's retire
-       starts, the far host writes ``LINK_UP`` for far link 1, so link 6
-       enters DOWN at both ends just before the step moves the row it carries
-       (row 6 here, row 0 on the far side). Each end then takes flits of the
-       row while in DOWN. Each retire must be running while its link holds
-       such flits and before the far side has shown its DOWN MARKER (here
-       before the MARKER is sent). In each direction the row may lose only
-       flits that its sender held at the DOWN, in one gap that ends before the
-       first flit taken after the DOWN. ``LOST_FLITS`` must cover what the far
-       fabric lost of row 6, and the far model's discarded frames must cover
-       what this block lost of far row 0.
-     - Retire, Link state
    * - ``skip_mismatch``
      - With the far skip link 2 against this side's 7 nothing is delivered and
        no credit granted, and ``SKIP_MISMATCH`` is set; a wrong link number on
@@ -257,8 +261,11 @@ behavioural models of the three kit cells that the RTL instantiates, use:
 
 It prints one line for each run with its simulation time and ends with an
 error when any run fails. To make only some runs, name them after the
-directory. The twelve runs took 22 to 37 seconds together, the more the
-busier the machine, of which ``repair`` took 9 to 17. ``BENCH_JOBS`` sets the build threads (3 by default).
+directory. The script's eleven runs leave out ``resend_phase``, which needs
+its own plusargs. The twelve runs of the bench took 49 to 51 seconds
+together on a machine busy with flow runs (load 8 to 9), of which
+``repair`` took 19. That is over the 40 seconds that sign-off allows
+the bench, and is not yet measured on a quiet machine. ``BENCH_JOBS`` sets the build threads (3 by default).
 
 A run is chosen with ``+test=NAME``. ``reset_all`` adds
 ``+verilator+rand+reset+2`` so that it starts from random state. For a trace

@@ -1665,7 +1665,7 @@ module irl_edge_tb;
     $display("%0d ns: %s finished after %0d polls", $time, why, polls);
   endtask
 
-  // Retire a live link, then a dead one
+  // Retire a link that goes DOWN as its step begins, a live link, then a dead one
   // While every copy of a marker is corrupted, it is sent again every RT_ACK + 4 cycles. The edge's registered
   // timer adds one cycle to the gap, which is allowed, since a later copy still waits for the far side to answer.
   function automatic void check_marker_repeat();
@@ -1698,6 +1698,11 @@ module irl_edge_tb;
     int filler_start;
     int watched;
     int downs;
+
+    // Start with a link that goes DOWN as the step that moves its row begins
+    run_retire_down();
+
+    // Power on again for the retires of a live link and a dead one
     bring_up(7);
     u_near.send_enable[5] = 1'b0;
     u_far_fabric.send_enable[1] = 1'b0;
@@ -1833,55 +1838,104 @@ module irl_edge_tb;
   endtask
 
   // Our link 6 sent to DOWN by the far side as a retire starts to move our row 6 onto link 7, so
-  // that the link takes flits of the row while DOWN and gets the step's MARKER request before its
-  // DOWN MARKER is sent. Far fabric row 0 receives our row 6. The far model's own DOWN and step on
-  // far link 1 do the same to far row 0, which our row 6 receives.
+  // that the link takes flits of the row while DOWN and while its DOWN MARKER is unsent, with the
+  // step running. Far fabric row 0 receives our row 6. The far model's own DOWN and step on far
+  // link 1 do the same to far row 0, which our row 6 receives.
   bit down_step_watch = 1'b0;
-  bit down_step_open = 1'b0;
-  bit down_step_marker_sent = 1'b0;
-  bit down_step_reached = 1'b0;
-  bit down_step_requested = 1'b0;
+  bit skip_taken = 1'b0;
+  bit spare_stopped = 1'b0;
+  int spare_last_filler = -1;
+  int down_step_stop = -1;
   int down_step_entry = -1;
+  int down_step_marker = -1;
+  int down_step_switch = -1;
   int down_step_first = -1;
-  int down_step_taken = 0;
+  int down_step_latency = -1;
+  int unsigned down_step_highest = 0;
+  int taken_at [int unsigned];
   int down_step_gap_end = -1;
   int down_step_previous = -1;
-  logic [1:0] down_step_state_d1 = LINK_RUN;
+  int seam_bad = 0;
   bit far_step_open = 1'b0;
   bit far_step_held = 1'b0;
   int far_step_first = -1;
   int far_step_gap_end = -1;
   int far_step_previous = -1;
 
+  // Note the skip write taken at the host port
+  always @(posedge ring_clk) begin
+    if (down_step_watch && ring_req_valid && ring_req_ready && ring_req_write && ring_req_addr == {4'(TOP), 10'(TOP_SKIP)}) begin
+      skip_taken = 1'b1;
+    end
+  end
+
+  // Our side is seen at the pins alone. Frames of links 6 and 7 are decoded as they leave the seam
+  // pins (the maps are zero after power-on), so the DOWN, each MARKER and the end of filler all
+  // show the same number of stages after the top decides them, and are compared in pin cycles.
   always @(posedge core_clk) begin
+    frame_t frame;
+    logic [15:0] s;
+    ctrl_t c;
     int unsigned index;
     bit side;
     int row;
     if (down_step_watch) begin
-      if (dut.g_link[6].u_retry.link_state == LINK_DOWN && down_step_state_d1 != LINK_DOWN && down_step_entry < 0) begin
-        down_step_entry = cycle;
-        down_step_open = 1'b1;
-        $display("%0d ns: our link 6 enters DOWN", $time);
+
+      // Record when each flit of our row 6 is taken at the fabric pins
+      if (fab_tx_valid[6] && flit_index(fab_tx_flit[6*BODY_W +: BODY_W], index, side, row)) begin
+        taken_at[index] = cycle;
       end
-      if (down_step_open && !down_step_requested && dut.g_link[6].u_retry.new_valid) begin
-        if (flit_index(dut.g_link[6].u_retry.new_flit, index, side, row) && down_step_first < 0) begin
+
+      // Follow filler on spare link 7 until the step's MARKER moves row 6 onto it. The spare link
+      // sends filler in every free slot and a retire stops it at once, so the cycle after the last
+      // filler is the retire's first at the pins.
+      frame = seam_tx_track[TRACKS*7 +: FRAME_W];
+      s = syndrome(frame);
+      c = unpack_control(frame[BODY_W-1:0]);
+      if (s != CTRL_MASK && seq_of_syndrome[s] == 7'd64) begin
+        seam_bad++;
+      end else if (s != CTRL_MASK && !flit_index(frame[BODY_W-1:0], index, side, row)) begin
+        if (down_step_switch < 0) begin
+          spare_last_filler = cycle;
+        end
+      end else if (skip_taken && spare_last_filler >= 0 && !spare_stopped) begin
+        spare_stopped = 1'b1;
+        $display("%0d ns: spare link 7 stops its filler", $time);
+      end
+      if (s == CTRL_MASK && c.kind == TYPE_MARKER && c.tx_row == 3'd6 && skip_taken && down_step_switch < 0) begin
+        down_step_switch = cycle;
+        down_step_stop = spare_last_filler + 1;
+        $display("%0d ns: link 7 sends the step's MARKER of row 6 at sequence %0d", $time, c.seq);
+      end
+
+      // Follow our link 6: its DOWN, its first MARKER since, and the flit it sends at sequence 0
+      frame = seam_tx_track[TRACKS*6 +: FRAME_W];
+      s = syndrome(frame);
+      c = unpack_control(frame[BODY_W-1:0]);
+      if (s == CTRL_MASK) begin
+        if (c.state == LINK_DOWN && down_step_entry < 0) begin
+          down_step_entry = cycle;
+          $display("%0d ns: our link 6 sends its first DOWN frame", $time);
+        end
+        if (c.kind == TYPE_MARKER && down_step_entry >= 0 && down_step_marker < 0) begin
+          down_step_marker = cycle;
+          $display("%0d ns: our link 6 sends its first MARKER since the DOWN, row %0d at sequence %0d", $time, c.tx_row, c.seq);
+        end
+      end else if (seq_of_syndrome[s] == 7'd64) begin
+        seam_bad++;
+      end else if (flit_index(frame[BODY_W-1:0], index, side, row)) begin
+        if (down_step_entry < 0 && index >= down_step_highest && taken_at.exists(index)) begin
+          down_step_highest = index + 1;
+          if (down_step_latency < 0 || cycle - taken_at[index] < down_step_latency) begin
+            down_step_latency = cycle - taken_at[index];
+          end
+        end
+        if (down_step_entry >= 0 && down_step_first < 0 && seq_of_syndrome[s] == 7'd0) begin
           down_step_first = int'(index);
         end
-        down_step_taken++;
       end
-      if (down_step_open && !dut.g_link[6].u_retry.frm_tx_data && dut.g_link[6].u_retry.frm_tx_body[3:0] == TYPE_MARKER
-          && !down_step_marker_sent) begin
-        down_step_marker_sent = 1'b1;
-        $display("%0d ns: our link 6 sends its first MARKER since the DOWN", $time);
-      end
-      if (dut.retire_busy && down_step_open && !down_step_marker_sent && dut.g_link[6].u_retry.wr_seq != '0) begin
-        down_step_reached = 1'b1;
-      end
-      if (dut.g_link[6].u_retry.marker_request && down_step_open && !down_step_requested) begin
-        down_step_requested = 1'b1;
-        $display("%0d ns: step MARKER request on our link 6 with wr_seq %0d, %0d flits taken since the DOWN, DOWN MARKER sent %0d",
-                 $time, dut.g_link[6].u_retry.wr_seq, down_step_taken, down_step_marker_sent);
-      end
+
+      // Gaps of far fabric row 0, which receives our row 6
       if (far_fab_rx_valid[0] && flit_index(far_fab_rx_flit[0 +: BODY_W], index, side, row)) begin
         if (down_step_previous >= 0 && int'(index) > down_step_previous + 1 && int'(index) > down_step_gap_end) begin
           down_step_gap_end = int'(index);
@@ -1904,8 +1958,27 @@ module irl_edge_tb;
         far_step_previous = int'(index);
       end
     end
-    down_step_state_d1 <= dut.g_link[6].u_retry.link_state;
   end
+
+  // Judge the window in seam pin cycles, taking the late side of each pin view, so that a window
+  // missed by a cycle or two is never counted as reached. The DOWN dates from its first DOWN frame.
+  // A flit counts as held one cycle after the earliest cycle in which it could have reached the
+  // seam pins, since the sender can send a flit in the cycle that writes it.
+  function automatic bit down_step_reached(output int opened, output int closed);
+    int held;
+    opened = -1;
+    closed = -1;
+    if (down_step_entry < 0 || down_step_marker < 0 || down_step_switch < 0 || down_step_first < 0 || down_step_latency < 0
+        || !taken_at.exists(down_step_first)) begin
+      return 1'b0;
+    end
+    opened = down_step_entry;
+    opened = down_step_stop > opened ? down_step_stop : opened;
+    held = taken_at[down_step_first] + down_step_latency + 1;
+    opened = held > opened ? held : opened;
+    closed = down_step_marker - 1 < down_step_switch ? down_step_marker - 1 : down_step_switch;
+    return opened <= closed;
+  endfunction
 
   task automatic run_retire_down();
     logic [31:0] lost_before;
@@ -1913,11 +1986,13 @@ module irl_edge_tb;
     int lost_far_row;
     int lost_our_row;
     int discarded_before;
+    int opened;
+    int closed;
     bring_up(7);
     ring_read(TOP, TOP_LOST_FLITS, lost_before);
     core_cycles(500);
 
-    // Skip 7 to 6 here and 0 to 1 there; take far link 1 down as our retire begins
+    // Skip 7 to 6 here and 0 to 1 there; take far link 1 down once our spare link stops its filler
     $display("%0d ns: retire of link 6 with its far end going DOWN as the retire starts", $time);
     u_far_fabric.gaps_allowed[0] = 1;
     u_near.gaps_allowed[6] = 1;
@@ -1925,12 +2000,11 @@ module irl_edge_tb;
     down_step_previous = int'(u_far_fabric.expected[0]) - 1;
     far_step_previous = int'(u_near.expected[6]) - 1;
     discarded_before = int'(u_far.discarded[0]);
+    taken_at.delete();
     down_step_watch = 1'b1;
     fork
       begin
-        while (!dut.retire_busy) begin
-          @(posedge core_clk);
-        end
+        wait (spare_stopped);
         u_far.link_up(LINKS - 1 - 6);
         far_step_open = 1'b1;
         $display("%0d ns: far link 1 taken DOWN, %0d flits of far row 0 discarded", $time, int'(u_far.discarded[0]) - discarded_before);
@@ -1945,15 +2019,29 @@ module irl_edge_tb;
     drain(1500);
     down_step_watch = 1'b0;
     far_step_open = 1'b0;
+    u_far_fabric.gaps_allowed[0] = 0;
+    u_near.gaps_allowed[6] = 0;
+
+    // Prove the window: our link 6 held flits taken after its DOWN, with its DOWN MARKER unsent, while the step ran
+    $display("our link 6 at its seam pins: filler of link 7 stopped at cycle %0d, DOWN at %0d, first MARKER since at %0d, row 6 on link 7 at %0d",
+             down_step_stop, down_step_entry, down_step_marker, down_step_switch);
+    $display("our row 6: first flit taken after the DOWN %0d, at the fabric pins in cycle %0d, seam pins at least %0d cycles later",
+             down_step_first, taken_at.exists(down_step_first) ? taken_at[down_step_first] : -1, down_step_latency);
+    if (seam_bad != 0) begin
+      fail($sformatf("%0d frames at the seam pins of links 6 and 7 were neither CONTROL nor DATA", seam_bad));
+    end
+    if (!down_step_reached(opened, closed)) begin
+      fail($sformatf("the retire did not run while our link 6 held flits taken after its DOWN with its DOWN MARKER unsent (window %0d to %0d)",
+                     opened, closed));
+    end else begin
+      $display("window reached from cycle %0d to %0d", opened, closed);
+    end
 
     // Only the frames held at the DOWN may be lost, and LOST_FLITS counts them
     ring_read(TOP, TOP_LOST_FLITS, lost_after);
     lost_far_row = int'(u_far_fabric.lost[0]);
-    $display("our link 6: DOWN at cycle %0d, first flit taken after it %0d; far row 0 lost %0d flits, the last gap ending at %0d; LOST_FLITS grew by %0d",
-             down_step_entry, down_step_first, lost_far_row, down_step_gap_end, int'(lost_after[15:0]) - int'(lost_before[15:0]));
-    if (!down_step_reached) begin
-      fail("the retire did not run while our link 6 held flits taken after its DOWN with its DOWN MARKER unsent");
-    end
+    $display("far row 0 lost %0d flits, the last gap ending at %0d; LOST_FLITS grew by %0d",
+             lost_far_row, down_step_gap_end, int'(lost_after[15:0]) - int'(lost_before[15:0]));
     if (down_step_first < 0 || down_step_gap_end > down_step_first) begin
       fail($sformatf("far row 0 lost flits up to %0d; our link 6 took flit %0d and later ones after its DOWN", down_step_gap_end - 1, down_step_first));
     end

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=${1:-build/bench/rtl/obj}
 shift $(( $# > 0 ? 1 : 0 ))
-runs=${*:-workload training repair errors credits retire retire_down skip_mismatch reset_core reset_ring reset_all tap_bist}
+runs=${*:-workload training repair errors credits retire skip_mismatch reset_core reset_ring reset_all tap_bist}
 
 # Build the bench with Verilator as sign-off does, with local cell models
 rtl="rtl/irl_pkg.sv rtl/irl_seed_pkg.sv rtl/lib/irl_sync.sv rtl/lib/irl_reset_sync.sv rtl/lib/irl_clock_gate.sv rtl/lib/irl_clock_mux.sv $(ls rtl/tile/*.sv) $(ls rtl/top/*.sv)"
