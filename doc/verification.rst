@@ -264,8 +264,8 @@ error when any run fails. To make only some runs, name them after the
 directory. The script's eleven runs leave out ``resend_phase``, which needs
 its own plusargs. The twelve runs of the bench took 49 to 51 seconds
 together on a machine busy with flow runs (load 8 to 9), of which
-``repair`` took 19. That is over the 40 seconds that sign-off allows
-the bench, and is not yet measured on a quiet machine. ``BENCH_JOBS`` sets the build threads (3 by default).
+``repair`` took 19. Over 40 seconds, sign-off's gate-level simulations
+and mutants run slowly. ``BENCH_JOBS`` sets the build threads (3 by default).
 
 A run is chosen with ``+test=NAME``. ``reset_all`` adds
 ``+verilator+rand+reset+2`` so that it starts from random state. For a trace

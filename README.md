@@ -8,10 +8,10 @@ hardened tile `irl_tile`, placed eight times along the seam, each steering a
 steering and hitless retire, link retry from 32 two-port memories, the ring
 master, an IEEE 1149.1 TAP and March C- memory BIST.
 
-![The routed top irl_edge of the present RTL, 1153 by 170 um, its eight tiles along the south edge](runs/pictures/irl_edge_base_routed.png)
+![The routed top irl_edge of the sixth pass, 1153 by 170 um, its eight tiles along the south edge](runs/pictures/irl_edge_base_routed.png)
 
-The picture shows the routed top of the present RTL (sixth pass, variant
-`base`): eight tiles along the seam on the south edge, the memories and
+The picture shows the last routed top, the sixth pass (variant `base`, on the
+RTL of commit 620e730, before the mends of commit 002d66f): eight tiles along the seam on the south edge, the memories and
 logic in the band above them under the M8 and M9 mesh. It is made by
 `flow/save_image.tcl`. The top's designed clock
 distribution is drawn in `runs/pictures/irl_edge_clock_tree.png`.
@@ -24,13 +24,21 @@ The specification is `doc/specification.rst`, the ports and registers are in
 **Not signed off.** The tile `irl_tile` is signed off on the present RTL:
 its fourth pass with its ECO ends in SIGNOFF PASS in all four modes, with
 setup +6.6 ps and hold +10.3 ps (`runs/tile_fourth_pass.rst`, figures in
-`runs/signoff.csv`), and again after the top's last RTL change
-(`build/signoff/irl_tile`, `runs/edge_sixth_pass.rst`). The top
-`irl_edge` is routed on the present RTL but not signed off: its sign-off
-(`build/signoff/irl_edge`, `runs/edge_sixth_pass.rst`) ends in SIGNOFF FAIL,
-with setup -194.7 ps at the slow corner, hold -41.2 ps at the fast corner,
-slew over the limit on 223 pins, IR drop on VSS 2.17% against 2%, and the
-TAP's gate ahead of the core's BIST synchronisers failing `crossings`.
+`runs/signoff.csv`). The top `irl_edge` is not signed off. Its present RTL (commit
+002d66f, with the bench of commit 18070bc) is being laid out as the
+seventh pass (`runs/edge_seventh_pass.rst`), which had not finished when
+this was written; its RTL checks pass in sign-off
+(`build/signoff/edge_rtl_s18`: bench 1,971.4 Gb/s, 5 and 6 cycles,
+coverage 99.5% of lines and 98.7% of branches, mutants 93.3% and 95%).
+
+The last top that was routed and signed off is the sixth pass, on the RTL
+of commit 620e730, which is the RTL before the mends of commit 002d66f
+(`runs/edge_sixth_pass.rst`). Its sign-off (`build/signoff/irl_edge` of
+that run) ended in SIGNOFF FAIL, with setup -194.7 ps at the slow corner,
+hold -41.2 ps at the fast corner, slew over the limit on 223 pins, IR drop
+on VSS 2.17% against 2%, and the TAP's gate ahead of the core's BIST
+synchronisers failing `crossings`. DRC passed, and its constraint audit
+was never judged.
 
 The present RTL holds these mends against the specification:
 
@@ -58,16 +66,18 @@ The present RTL holds these mends against the specification:
 - The tile takes nothing from the ring node during ring reset, snapshots the
   maps and overrides for each `APPLY`, and counts an apply when it ends.
 
-The top is built from this RTL by the main flow alone (`make edge-final`,
+The sixth pass was built by the main flow alone (`make edge-final`,
 variant `base`, one round of timing repair at global route): placed with
 14,527 scan flops on 32 chains (`scripts/check_floorplan.py` passes), routed
 without a router violation, and its scan shift simulation on the routed
-layout shifts 3,844 bits through every chain. The ECOs that closed the top of commit
-781067c from -241.5 ps to -8.0 ps of setup are not run on it: their make
-targets are kept in `flow/edge_eco_781067c.mk`, outside the build and CI,
-and they and their scripts (`flow/hooks/edge_eco*.tcl`,
-`flow/hooks/edge_pdn_eco.tcl`) run at commit 781067c. That top's figures
-are in its run records (`runs/edge_eco_vt.rst` and those before it).
+layout shifts 3,844 bits through every chain. The present flow adds one
+slew repair after the last global route (`EDGE_GRT_FINAL_SLEW`). The ECOs
+that closed the top of commit 781067c from -241.5 ps to -8.0 ps of setup
+are not run on either pass: their make targets are kept in
+`flow/edge_eco_781067c.mk`, outside the build and CI, and they and their
+scripts (`flow/hooks/edge_eco*.tcl`, `flow/hooks/edge_pdn_eco.tcl`) run at
+commit 781067c. That top's figures are in its run records
+(`runs/edge_eco_vt.rst` and those before it).
 
 The tile's synthesis now fills 58.5% of the outline fixed at RTL freeze
 against the 52% target, since the `APPLY` snapshot added 2,304 ring flops.
@@ -79,9 +89,9 @@ miss stands in `signoff/pending`.
 | Payload rate each way | at least 1970 Gb/s | 1971.4 Gb/s | tile sign-off, `test=workload` (`build/signoff/irl_tile`) |
 | Fabric pin to seam pin | at most 7 cycles | 5 | same run |
 | Seam pin to fabric pin | at most 7 cycles | 6 | same run |
-| Bench runs | pass | 12 of 12 on RTL (top, `build/signoff/irl_edge.bench`); on RTL and on the synthesized and final netlists of the tile (`build/signoff/irl_tile`) | `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile's whole sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | top 93.3% and 95%, tile 96.7% and 85%, on the strengthened bench | clean-clone CI run of commit 57469ce (`build/signoff/irl_edge.bench`, `build/signoff/irl_tile.bench` in that clone) |
-| Coverage, lines and branches | 90% | top 99.5% and 98.6%, tile 100% and 98.8% | same runs |
+| Bench runs | pass | 12 of 12 on the top's RTL (`build/signoff/edge_rtl_s18`); on RTL and on the synthesized and final netlists of the tile (tile fourth pass) | `signoff run --only lock,design,size,bench,coverage,mutants` on the top at commit 18070bc, the tile's whole sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | top 93.3% and 95% (`build/signoff/edge_rtl_s18`); tile 96.7% and 85% (clean-clone CI run of commit 57469ce, `build/signoff/irl_tile.bench` in that clone) | as stated |
+| Coverage, lines and branches | 90% | top 99.5% and 98.7% (`build/signoff/edge_rtl_s18`); tile 100% and 98.8% (CI run of 57469ce) | as stated |
 | Tile cells | 25,000 planned (ceiling 50,000) | 44,806 at synthesis | tile sign-off, fourth pass |
 | Tile outline | 3:2, die area at most 13,100 um2 | 140.1 x 93.4 um (1.500), 13,092 um2 | same |
 | Tile utilization | 52% of the core at synthesis with scan | 58.5% (6,576 um2 with 12% for scan); the placed tile fills 60.8% | `make tile-check`; pending |
@@ -136,9 +146,10 @@ Make `build/` a link to a cache folder before long runs, for example
 
 Each class below, with its best figure on the top of commit 781067c, its cause and every attempt on it, is in `runs/open_misses.rst`, which also lists the classes that the present top adds; every miss stands in `signoff/pending`.
 
-- The top on the present RTL is routed by the main flow alone and not
-  signed off (`runs/edge_sixth_pass.rst`); each failing item of its
-  sign-off is a row of `signoff/pending` with its figure:
+- The last routed top, the sixth pass on the RTL of commit 620e730, was
+  routed by the main flow alone and not signed off
+  (`runs/edge_sixth_pass.rst`); each failing item of its sign-off is a row
+  of `signoff/pending` with its figure:
   - setup at the slow and typical corners (-194.7 and -40.9 ps), first on
     the core reset synchroniser, one flop whose output fans out across the
     die, then on the row steering's selects into the tiles;
@@ -151,13 +162,26 @@ Each class below, with its best figure on the top of commit 781067c, its cause a
   - `port_buffers` on the seam ports and `scan_clk`, by design of the seam;
   - IR drop on VSS, 2.17% against 2%, not looked into;
   - `crossings`: the gate ahead of the core's BIST select and start
-    synchronisers (below).
+    synchronisers, which the RTL of commit 002d66f removes; no layout of
+    that RTL has been judged yet.
   - flat timing with the tiles linked from their netlists
     (`scripts/timing/flat_timing.py`): setup -244.4 ps, hold -91.7 ps.
   None of the ECOs that took the top of commit 781067c to setup -8.0 ps and
-  hold -26.7 ps is run on it. The constraint audit (clocks, sdc,
-  constrained, exceptions) had not ended on this layout when the README was
-  written.
+  hold -26.7 ps is run on it. Its constraint audit (clocks, sdc,
+  constrained, exceptions) was started and never judged.
+- The bench's twelve runs took 51 s together in sign-off's bench check on
+  a machine busy with flow runs (`build/signoff/edge_rtl_s18`), which
+  passes with a note that over 40 s makes gatesim and mutants slow.
+- The retire case with a link that enters DOWN as the step begins (bench
+  run `retire`, unit test `tests/unit/top/tb_down_step.sv`) reaches the
+  window only through `LINK_UP` and a far DOWN, not through a BIST
+  instruction or a cleared `DEAD` bit, and for one row and one timing. The
+  bench sees it at the pins alone: it decodes the seam frames of links 6
+  and 7 with the maps at zero, which holds only right after power-on, and
+  dates the retire's start by the spare link's last filler.
+- The TAP's BIST select and start registers have an asynchronous clear and
+  stand on no scan chain. A glitch of the gate that they replace could not
+  be simulated, only a change away from a TCK edge.
 - Tile utilization: 58.5% of the fixed outline against 52%
   (`scripts/check_floorplan.py`, pending `irl_tile_floorplan_utilization_outline`).
 - Surviving mutants, within the bars: the bench now catches the top's
