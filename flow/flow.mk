@@ -44,7 +44,7 @@ endef
 $(eval $(call sdc_loader,irl_tile))
 $(eval $(call sdc_loader,irl_edge))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-final tile-eco tile-views tile-abstract tile-timing tile-check tile-image
+.PHONY: tile-synth tile-floorplan tile-place tile-final tile-eco tile-views tile-views-routed tile-abstract tile-timing tile-check tile-image
 .PHONY: edge-synth edge-floorplan edge-bumps edge-place edge-final edge-final-placed-views edge-timing edge-check edge-image
 .PHONY: flow-ci check-floorplan flow-place edge-judge FORCE
 FORCE:
@@ -110,6 +110,19 @@ tile-abstract: tile-place
 		$(call orfs,irl_tile) CORNERS=typ do-generate_abstract; \
 	fi
 
+# Views of the routed tile before its ECO, as variant routed, one corner a
+# session. The ECO routes the whole tile again, about 80 minutes, and
+# changes only seam-input delay cells, so the top's tree and routing can
+# start on these views while it runs.
+TILE_ROUTED := $(FLOW_BUILD)/irl_tile/results/asap7/irl_tile/routed
+tile-views-routed: tile-final
+	mkdir -p $(TILE_ROUTED)
+	cp $(addprefix $(TILE_BASE)/6_final.,odb spef sdc gds) $(TILE_ROUTED)/
+	for corner in slow fast typ; do \
+		$(call orfs,irl_tile) FLOW_VARIANT=routed CORNERS=$$corner RUN_SCRIPT=$(FLOW_PROJECT)/flow/views.tcl \
+			RUN_LOG_NAME_STEM=6_views_$$corner run || exit 1; \
+	done
+
 # Views of the tile after its ECO for the top, one corner a session
 tile-views: tile-eco
 	for corner in slow fast typ; do \
@@ -156,15 +169,18 @@ edge-place: edge-floorplan
 edge-final: edge-place
 	$(orfs_edge) finish
 
-# Clock tree, routing, fill and GDS on the views of the tile after its ECO,
-# for a top placed on the placed tile's views (make edge-place beside the
-# tile's route). The routed tile's abstract must equal the placed one's; the
-# flow judges stages by file dates, and the views are newer than the top's
-# placement, so its results are kept as they are.
+# Clock tree, routing, fill and GDS on the views of the routed tile, for a
+# top placed on the placed tile's views (make edge-place beside the tile's
+# route). EDGE_ROUTE_VIEWS is the tile after its ECO unless given
+# EDGE_ROUTE_VIEWS=$(TILE_ROUTED) (make tile-views-routed). The routed
+# tile's abstract must equal the placed one's; the flow judges stages by
+# file dates, and the views are newer than the top's placement, so its
+# results are kept as they are.
+EDGE_ROUTE_VIEWS ?= $(TILE_RESULTS)
 EDGE_PLACED_KEEP := $(addprefix -o $(EDGE_RESULTS)/,3_place.odb 3_place.sdc)
 edge-final-placed-views:
-	cmp $(TILE_BASE)/irl_tile.lef $(TILE_RESULTS)/irl_tile.lef
-	$(call orfs,irl_edge) TILE_VIEWS=$(TILE_RESULTS) $(EDGE_PLACED_KEEP) finish
+	cmp $(TILE_BASE)/irl_tile.lef $(EDGE_ROUTE_VIEWS)/irl_tile.lef
+	$(call orfs,irl_edge) TILE_VIEWS=$(EDGE_ROUTE_VIEWS) $(EDGE_PLACED_KEEP) finish
 
 edge-timing:
 	$(orfs_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \
