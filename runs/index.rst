@@ -391,3 +391,13 @@ the others from the flow. What a run did not reach is marked n/m.
      - pass
      - 12,015
      - `Top sixth pass <edge_sixth_pass.rst>`_
+   * - ``flow/irl_edge`` seventh pass (variant ``base``), the RTL of 002d66f through the main flow with a slew repair after the last global route, tree and routing on the routed tile's views before its ECO
+     - top
+     - in global routing when recorded; not routed, not signed off
+     - -198.6 (tree stage, placement parasitics)
+     - -346,862
+     - -93.3 (tree stage, placement parasitics)
+     - n/m
+     - n/m
+     - n/m
+     - `Top seventh pass <edge_seventh_pass.rst>`_

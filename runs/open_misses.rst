@@ -9,9 +9,11 @@ of the final layout (variant ``eco9``, the threshold-voltage ECO on
 audit (``build/signoff/edge_audit_eco9``); flat timing is that of ``eco6``
 (``build/flat_timing/eco6``) where not said otherwise.
 
-The present RTL's top (sixth pass, variant ``base``, routed by the main
-flow with no ECO, ``edge_sixth_pass.rst``) stands in ``signoff/pending``
-item by item. Its sign-off (``build/signoff/irl_edge`` of that run) adds
+The last routed top (sixth pass, variant ``base``, on the RTL of commit
+620e730, routed by the main flow with no ECO, ``edge_sixth_pass.rst``)
+stands in ``signoff/pending`` item by item. The present RTL's top, the
+seventh pass (``edge_seventh_pass.rst``), was not routed when this was
+written. Its sign-off (``build/signoff/irl_edge`` of that run) adds
 classes that the figures below, of the top of commit 781067c, do not have:
 setup on the core reset synchroniser's fan-out (-194.7 ps at the slow
 corner), hold on the TAP's data register scan path (-41.2 ps at the fast

@@ -26,8 +26,11 @@ its fourth pass with its ECO ends in SIGNOFF PASS in all four modes, with
 setup +6.6 ps and hold +10.3 ps (`runs/tile_fourth_pass.rst`, figures in
 `runs/signoff.csv`). The top `irl_edge` is not signed off. Its present RTL (commit
 002d66f, with the bench of commit 18070bc) is being laid out as the
-seventh pass (`runs/edge_seventh_pass.rst`), which had not finished when
-this was written; its RTL checks pass in sign-off
+seventh pass (`runs/edge_seventh_pass.rst`), which had reached global
+routing, with no overflow, when this was written. Its tree stage judged
+-198.6 ps of setup at the slow corner on placement parasitics, on the row
+steering's selects into the tiles, and -93.3 ps of hold at the fast
+corner, on the tiles' outputs into the retry registers. Its RTL checks pass in sign-off
 (`build/signoff/edge_rtl_s18`: bench 1,971.4 Gb/s, 5 and 6 cycles,
 coverage 99.5% of lines and 98.7% of branches, mutants 93.3% and 95%).
 
@@ -182,6 +185,17 @@ Each class below, with its best figure on the top of commit 781067c, its cause a
 - The TAP's BIST select and start registers have an asynchronous clear and
   stand on no scan chain. A glitch of the gate that they replace could not
   be simulated, only a change away from a TCK edge.
+- The seventh pass, the top of the present RTL, had not been routed when
+  this was written (`runs/edge_seventh_pass.rst`). From an empty build the
+  tile with its ECO takes about five hours, since the ECO routes the whole
+  tile again, and the top about four more from its tree to GDS before a
+  sign-off of one to three hours, so both levels do not fit one session.
+- The top's flow loads both corners in one session, so its hold repair
+  reads the tiles' fast views with the slow clock-to-output. At the seventh
+  pass's tree the fast corner, judged one corner a session, reads -93.3 ps
+  on the tiles' outputs into the retry registers against the flow's own
+  -29.9 ps. This is the likely cause of the hold misses at the tile
+  outputs, and it is not yet mended.
 - Tile utilization: 58.5% of the fixed outline against 52%
   (`scripts/check_floorplan.py`, pending `irl_tile_floorplan_utilization_outline`).
 - Surviving mutants, within the bars: the bench now catches the top's
