@@ -100,11 +100,10 @@ At the fast corner (``edge-judge-func.fast``) the tree stage reads
      -87.4    115  g_link[*].u_tile -> g_link[*].u_retry.rx_fields_q[*]/D
      -62.6   1018  g_link[*].u_tile -> u_fabric_io.fab_rx_flit[*]/D
 
-The worst hold paths leave the tiles' outputs. The flow loads both corners
-in one session, and with several corners loaded the fast view of a block
-takes the slow clock-to-output, so the flow's hold repair does not see
-these paths as sign-off does. That is the likely cause of the gap. It was
-not tested in this pass.
+The worst hold paths leave the tiles' outputs. Why the flow's repair,
+which reads the same views of the tile at each corner, saw far less on
+them was not looked into. The judge reads the mode's own constraints,
+and the flow reads its SDC, so the two differ in more than parasitics.
 
 The worst path starts at ``u_row_steer.take_below[4]``, whose clock
 arrives at 848.3 ps against 423.3 ps at tile 4's clock pin, and crosses

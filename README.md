@@ -190,12 +190,10 @@ Each class below, with its best figure on the top of commit 781067c, its cause a
   tile with its ECO takes about five hours, since the ECO routes the whole
   tile again, and the top about four more from its tree to GDS before a
   sign-off of one to three hours, so both levels do not fit one session.
-- The top's flow loads both corners in one session, so its hold repair
-  reads the tiles' fast views with the slow clock-to-output. At the seventh
-  pass's tree the fast corner, judged one corner a session, reads -93.3 ps
-  on the tiles' outputs into the retry registers against the flow's own
-  -29.9 ps. This is the likely cause of the hold misses at the tile
-  outputs, and it is not yet mended.
+- At the seventh pass's tree the fast corner, judged one corner a session
+  with the mode's constraints, reads -93.3 ps of hold on the tiles' outputs
+  into the retry registers, while the flow's own repair stopped at
+  -29.9 ps. The cause of the gap was not looked into.
 - Tile utilization: 58.5% of the fixed outline against 52%
   (`scripts/check_floorplan.py`, pending `irl_tile_floorplan_utilization_outline`).
 - Surviving mutants, within the bars: the bench now catches the top's
