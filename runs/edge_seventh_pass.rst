@@ -133,6 +133,28 @@ before the tile's ECO views existed.
 to six cores beside the flow runs, passed in 84 minutes
 (``build/logs/ci_s18.log``).
 
+Early constraint checks
+-----------------------
+
+Once the tile's ECO views existed, sign-off's size check passed on the
+top's synthesis (``build/signoff/edge_size_s18``), and its early run on
+the placed top (``signoff run signoff/irl_edge.toml --early
+.../3_place.odb``, ``build/signoff/irl_edge.early``, ideal clocks, no
+parasitics) read three of the audit's four checks:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 48 s
+   FAIL  exceptions   2 of 3 items passed, 262 s
+           fail paths: 1 of 27 exceptions match no path in any mode: set_false_path at constraints/irl_edge/func.sdc:35
+   PASS  constrained  33 of 33 items passed, 266 s
+   PASS  sdc          41 of 41 items passed, 287 s
+
+The exception that matches no path is the core clock's cut into the scan
+inputs that a tile's scan output also drives. Why it matches nothing on
+this placement was not looked into, and the whole audit, with ``clocks``,
+has not run on this pass.
+
 Where it stands
 ---------------
 

@@ -30,8 +30,12 @@ seventh pass (`runs/edge_seventh_pass.rst`), which had reached global
 routing, with no overflow, when this was written. Its tree stage judged
 -198.6 ps of setup at the slow corner on placement parasitics, on the row
 steering's selects into the tiles, and -93.3 ps of hold at the fast
-corner, on the tiles' outputs into the retry registers. Its RTL checks pass in sign-off
-(`build/signoff/edge_rtl_s18`: bench 1,971.4 Gb/s, 5 and 6 cycles,
+corner, on the tiles' outputs into the retry registers. Sign-off's early
+run on its placement passes `sdc` and `constrained` and fails
+`exceptions`: the core clock's cut into the scan inputs that a tile's scan
+output drives (`constraints/irl_edge/func.sdc`) matches no path. Its RTL
+checks and size pass in sign-off
+(`build/signoff/edge_rtl_s18` and `build/signoff/edge_size_s18`: bench 1,971.4 Gb/s, 5 and 6 cycles,
 coverage 99.5% of lines and 98.7% of branches, mutants 93.3% and 95%).
 
 The last top that was routed and signed off is the sixth pass, on the RTL
