@@ -44,8 +44,8 @@ endef
 $(eval $(call sdc_loader,irl_tile))
 $(eval $(call sdc_loader,irl_edge))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-final tile-eco tile-views tile-views-routed tile-abstract tile-timing tile-check tile-image
-.PHONY: edge-synth edge-floorplan edge-bumps edge-place edge-final edge-final-placed-views edge-timing edge-check edge-image
+.PHONY: tile-synth tile-floorplan tile-place tile-final tile-eco tile-views tile-views-routed tile-grt tile-views-early tile-abstract tile-timing tile-check tile-image
+.PHONY: edge-synth edge-floorplan edge-bumps edge-place edge-final edge-final-placed-views edge-route-early-views edge-timing edge-check edge-image
 .PHONY: flow-ci check-floorplan flow-place edge-judge FORCE
 FORCE:
 
@@ -123,6 +123,26 @@ tile-views-routed: tile-final
 			RUN_LOG_NAME_STEM=6_views_$$corner run || exit 1; \
 	done
 
+# Early views of the tile, as variant early, one corner a session
+# (views.tcl, VIEW_SOURCE): the tile after global routing, on global-route
+# parasitics. The top's tree and routing can start on them about an hour and
+# a half before the tile is routed; the top's finish and sign-off take the
+# views of the tile after its ECO. Views of the tree alone (TILE_EARLY_SOURCE
+# 4_cts, placement parasitics) put the tile's registers 29 ps later at the
+# typical corner than the routed tile's views do.
+TILE_EARLY_SOURCE ?= 5_1_grt
+TILE_EARLY := $(FLOW_BUILD)/irl_tile/results/asap7/irl_tile/early
+tile-grt: tile-place
+	$(call orfs,irl_tile) grt
+
+tile-views-early: tile-grt
+	mkdir -p $(TILE_EARLY)
+	cp $(TILE_BASE)/$(TILE_EARLY_SOURCE).odb $(TILE_EARLY)/
+	for corner in slow fast typ; do \
+		$(call orfs,irl_tile) FLOW_VARIANT=early VIEW_SOURCE=$(TILE_EARLY_SOURCE) CORNERS=$$corner \
+			RUN_SCRIPT=$(FLOW_PROJECT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
 # Views of the tile after its ECO for the top, one corner a session
 tile-views: tile-eco
 	for corner in slow fast typ; do \
@@ -181,6 +201,15 @@ EDGE_PLACED_KEEP := $(addprefix -o $(EDGE_RESULTS)/,3_place.odb 3_place.sdc)
 edge-final-placed-views:
 	cmp $(TILE_BASE)/irl_tile.lef $(EDGE_ROUTE_VIEWS)/irl_tile.lef
 	$(call orfs,irl_edge) TILE_VIEWS=$(EDGE_ROUTE_VIEWS) $(EDGE_PLACED_KEEP) finish
+
+# Clock tree and routing of the placed top on the tile's early views
+# (make tile-views-early), stopping before fill and GDS (EDGE_ROUTE_STAGE grt
+# stops after global routing); make edge-final-placed-views then finishes
+# it on the views of the tile after its ECO.
+EDGE_ROUTE_STAGE ?= route
+edge-route-early-views:
+	cmp $(TILE_BASE)/irl_tile.lef $(TILE_EARLY)/irl_tile.lef
+	$(call orfs,irl_edge) TILE_VIEWS=$(TILE_EARLY) $(EDGE_PLACED_KEEP) $(EDGE_ROUTE_STAGE)
 
 edge-timing:
 	$(orfs_edge) CORNERS=slow RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_placed.tcl \

@@ -2,8 +2,9 @@
 
 # Load the routed tile and its parasitics
 #
-# VIEW_SOURCE = 4_cts gives early views of the built tree, with placement
-# parasitics, so that the top's tree can start before the tile is routed.
+# VIEW_SOURCE gives early views, so that the top's tree can start before the
+# tile is routed: 5_1_grt on global-route parasitics, 4_cts on placement
+# parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -11,6 +12,9 @@ set source [expr { [info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_f
 read_db $::env(RESULTS_DIR)/$source.odb
 if { $source eq "6_final" } {
   read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif { $source eq "5_1_grt" } {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
