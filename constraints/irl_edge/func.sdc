@@ -23,16 +23,16 @@ set_case_analysis 0 [get_ports scan_in*]
 # insertion has no scan flop.
 # The pins that only the core clock's registers reach are cut with -to
 # alone, which cuts the same paths there and keeps the timer fast
-# (scan_inputs.tcl).
+# (scan_inputs.tcl). The other SI pins of the core clock's registers are the
+# 32 that the tiles' scan outputs drive, and each tile's chains end on ring
+# clock registers, so no core clock path reaches them (flow/probes/
+# scan_inputs_mixed.tcl): their ring clock crossings keep their bounds and
+# need no cut.
 source [file join [file dirname [info script]] scan_inputs.tcl]
 lassign [core_clock_scan_inputs] own_scan_inputs mixed_scan_inputs
 if { [llength $own_scan_inputs] } {
     # This mode holds scan_en at 0, which every SE pin follows: cut the SI checks that only the core clock reaches.
     set_false_path -to $own_scan_inputs
-}
-if { [llength $mixed_scan_inputs] } {
-    # This mode holds scan_en at 0, which every SE pin follows: cut the core clock's SI checks where other clocks reach too.
-    set_false_path -from [get_clocks core_clk] -to $mixed_scan_inputs
 }
 
 source /opt/signoff/sdc.tcl
