@@ -226,7 +226,8 @@ edge-check:
 		--synth $(EDGE_RESULTS)/1_synth.odb
 
 # Judge a saved stage of the top as sign-off reads it: one corner and one
-# mode a session (JUDGE_VARIANT, JUDGE_ODB, JUDGE_PARASITICS)
+# mode a session (JUDGE_VARIANT, JUDGE_ODB, JUDGE_PARASITICS; JUDGE_TILE_VIEWS
+# names the tile's views, for example $(TILE_EARLY))
 JUDGE_VARIANT ?= base
 JUDGE_ODB ?= 5_1_grt.odb
 JUDGE_PARASITICS ?= global_routing
@@ -237,8 +238,9 @@ edge-judge: $(addprefix edge-judge-,$(JUDGE_RUNS))
 edge-judge-%:
 	mkdir -p $(JUDGE_DIR)
 	$(call orfs,irl_edge) FLOW_VARIANT=$(JUDGE_VARIANT) NUM_CORES=2 \
-		TILE_VIEWS=$(if $(filter tile-views,$(TILE_VIEWS_TARGET)),$(TILE_RESULTS),$(TILE_BASE)) \
+		TILE_VIEWS=$(or $(JUDGE_TILE_VIEWS),$(if $(filter tile-views,$(TILE_VIEWS_TARGET)),$(TILE_RESULTS),$(TILE_BASE))) \
 		CORNERS=$(word 2,$(subst ., ,$*)) JUDGE_MODE=$(word 1,$(subst ., ,$*)) \
 		JUDGE_ODB=$(JUDGE_ODB) JUDGE_PARASITICS=$(JUDGE_PARASITICS) JUDGE_PROBE=$(JUDGE_PROBE) \
+		JUDGE_CLOCK_LAYER=$(JUDGE_CLOCK_LAYER) \
 		JUDGE_CONSTRAINTS=$(FLOW_PROJECT)/constraints/irl_edge JUDGE_REPORT=$(JUDGE_DIR)/$*.rpt \
 		RUN_SCRIPT=$(FLOW_PROJECT)/flow/judge_modes.tcl RUN_LOG_NAME_STEM=judge_$* run

@@ -15,6 +15,13 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(JUDGE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# JUDGE_CLOCK_LAYER estimates clock nets as that layer's wire, as the flow's
+# tree and repair do (tree_setup.tcl); without it the platform's average of
+# 51 ohm/um stands
+if { [info exists ::env(JUDGE_CLOCK_LAYER)] && $::env(JUDGE_CLOCK_LAYER) ne "" } {
+  set_wire_rc -clock -layer $::env(JUDGE_CLOCK_LAYER)
+  puts "Clock nets estimated as $::env(JUDGE_CLOCK_LAYER) wire"
+}
 
 set corner [lindex $::env(CORNERS) 0]
 set check [expr { $corner eq "fast" ? "min" : "max" }]
