@@ -100,9 +100,10 @@ At the fast corner (``edge-judge-func.fast``) the tree stage reads
      -87.4    115  g_link[*].u_tile -> g_link[*].u_retry.rx_fields_q[*]/D
      -62.6   1018  g_link[*].u_tile -> u_fabric_io.fab_rx_flit[*]/D
 
-The worst hold paths leave the tiles' outputs. Why the flow's repair,
-which reads the same views of the tile at each corner, saw far less on
-them was not looked into. The judge reads the mode's own constraints,
+The worst hold paths leave the tiles' outputs. The eighth pass found why
+the flow's repair saw far less on them (``runs/edge_eighth_pass.rst``):
+the judge estimated clock wires at the platform's 51 ohm/um, and the flow's
+tree and repair at M5's 19 (``tree_setup.tcl``). The judge reads the mode's own constraints,
 and the flow reads its SDC, so the two differ in more than parasitics.
 
 The worst path starts at ``u_row_steer.take_below[4]``, whose clock

@@ -1,0 +1,131 @@
+Top eighth pass: the present RTL from an empty build, on early tile views
+==========================================================================
+
+Run ``flow/irl_edge`` variant ``base`` on the top RTL of commit 002d66f
+(bench of commit 18070bc), the RTL that holds the retire mend
+(``rtl/top/irl_row_steer.sv``) and the TAP mend (``rtl/top/irl_tap.sv``).
+The seventh pass of the same RTL (``runs/edge_seventh_pass.rst``) did not
+finish in its session, and its build folder is gone. The tile is not
+touched by the mends; it was built again by its own flow, which repeats
+(eight threads pinned).
+
+Schedule
+--------
+
+The build folder was empty at the start. Both levels from an empty build
+take longer than a session if each waits for the other, so the top's tree
+and routing start on early views of the tile:
+
+- ``make FLOW_CORES=8 tile-abstract``, then ``make FLOW_CORES=8 tile-final``
+  (15:35 to ...), then ``make FLOW_CORES=8 -o tile-final tile-views``, the
+  tile's ECO and its views (...).
+- ``make FLOW_CORES=6 TILE_VIEWS_TARGET=FORCE edge-place`` on the placed
+  tile's abstract (15:48 to 16:30).
+- ``make FLOW_CORES=8 -o tile-grt tile-views-early`` (commit 0ae754a):
+  views of the tile after its global route, on global-route parasitics,
+  one corner a session (16:23 to 16:30).
+- ``make FLOW_CORES=7 EDGE_ROUTE_STAGE=grt edge-route-early-views``: the
+  top's tree and global route on those views (from 16:38).
+
+The tile's clock latency in the views, against the routed tile's views of
+the seventh pass (the same tile, 200.3 ps for ``core_clk`` and 205.6 ps for
+``ring_clk`` at the typical corner):
+
+.. code-block:: text
+
+   source                           slow    fast    typ    (core_clk, ps)
+   4_cts, placement parasitics      290.5   194.9   229.5
+   5_1_grt, global-route parasitics 277.7   179.0   214.5
+
+Views of the tree alone would have put the tile's registers 29 ps later
+than the routed tile does at the typical corner, the global-route views
+14 ps later; the top's tree lines are sized to these latencies, so the top
+was built on the global-route views.
+
+Floorplan check
+---------------
+
+``make edge-check`` on the placed top passes every item
+(``build/logs/edge_check_s19.log``): 14,525 scan flops on 32 chains of
+453 to 454, SLVT 2,967 of 64,044 cells (4.6%).
+
+The exceptions failure
+----------------------
+
+Sign-off's early run on the seventh pass's placement failed ``exceptions``:
+``set_false_path -from core_clk -to`` the SI pins that
+``constraints/irl_edge/scan_inputs.tcl`` counts as reached by more than the
+core clock matched no path in any mode. The probe
+``flow/probes/scan_inputs_mixed.tcl``, through the judge on this pass's
+placement (``make JUDGE_ODB=3_place.odb JUDGE_PARASITICS=placement
+JUDGE_PROBE=$PWD/flow/probes/scan_inputs_mixed.tcl edge-judge-func.slow``),
+found 14,320 SI pins that only the core clock reaches and 32 others. All 32
+are driven by a tile's ``scan_out``, which ``ring_clk`` alone launches,
+since each tile's chains end on ring clock registers; no core clock path
+reaches any of them. The cut had nothing to cut and went (commit 337270b).
+Sign-off's early run on this placement then passed (``signoff run
+signoff/irl_edge.toml --early .../3_place.odb``,
+``build/signoff/irl_edge.early_s19``):
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 50 s
+   PASS  exceptions   3 of 3 items passed, 318 s
+   PASS  sdc          41 of 41 items passed, 388 s
+   PASS  constrained  20 of 20 items passed, 388 s
+
+``constrained`` judged 20 items, not 33, since the tile's ECO views did not
+exist yet; the routed run below judges all.
+
+The tile's arcs with two corners loaded
+---------------------------------------
+
+The seventh pass left a gap between the flow's hold (-29.9 ps) and the
+judged hold (-93.3 ps) on the tiles' outputs at the fast corner. The probe
+``flow/probes/tile_arc_corners.tcl`` reports the hold path from tile 0's
+``frm_rx_seq[0]`` into ``g_link[0].u_retry.deliver_seq[0]`` at the fast
+corner, once with both corners loaded as the flow loads them and once with
+the fast corner alone as sign-off does:
+
+- On the placement (ideal clocks), the tile's arc reads 53.8 ps alone and
+  -44.9 ps with both corners loaded: the fast corner then takes the slow
+  view's clock tree latency (277.7 ps against 179.0 ps) off the arc, 98.7 ps.
+- On the built tree before repair (``4_1_tree.odb``, propagated clocks),
+  both sessions read the same path: arc 232.8 ps, slack +68.9 ps.
+
+So the mixing touches ideal clocks only, which the flow does not repair
+hold on, and does not explain the seventh pass's gap.
+
+Tree
+----
+
+The tree's stage (``4_1_cts``) took 50 minutes at seven threads. Its
+repair left setup at -154.25 ps and inserted 8,067 hold buffers, stopping
+with RSZ-0064 at -31.15 ps on tile 0's seam input ``seam_rx_track[202]``
+(the flow's own figures, both corners loaded).
+
+Judged one corner a session with the mode's constraints on placement
+parasitics (``make JUDGE_ODB=4_1_cts.odb JUDGE_PARASITICS=placement
+JUDGE_TILE_VIEWS=.../irl_tile/early edge-judge-func.{slow,fast}``), the
+stage reads very differently with the platform's clock wire estimate
+(51 ohm/um) and with the one that the flow's tree and repair use
+(``JUDGE_CLOCK_LAYER=M5``, as ``tree_setup.tcl``):
+
+.. code-block:: text
+
+   clock wire        slow setup   fast hold   worst hold group
+   platform 51 ohm   -193.4 ps    -95.5 ps    tiles' outputs into u_retry.deliver_seq
+   M5                -156.0 ps    -53.8 ps    seam inputs into tile 0
+
+The worst setup groups are the same with both estimates: the row
+steering's ``filler_stop``, ``take_below`` and ``take_same`` into the
+tiles' ``frm_tx_body``, and the memories' shared write enable into their
+mask pins.
+
+With the platform's estimate the tile's clock pins arrive 366 ps before
+the retry registers at the fast corner (255.1 against 621.0 ps on tile 3);
+with M5 the tiles' outputs meet hold, as the flow saw. This is the gap that
+the seventh pass left unexplained. Which estimate the routed layout follows
+is for its extraction to say. The seam inputs' hold is judged here on the
+tile's views before its ECO, which adds delay cells to exactly those
+inputs.
