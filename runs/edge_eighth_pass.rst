@@ -129,3 +129,24 @@ the seventh pass left unexplained. Which estimate the routed layout follows
 is for its extraction to say. The seam inputs' hold is judged here on the
 tile's views before its ECO, which adds delay cells to exactly those
 inputs.
+
+Global route
+------------
+
+The first global route (``make FLOW_CORES=7 EDGE_ROUTE_STAGE=grt
+edge-route-early-views``, the flow's settings, ``EDGE_GRT_REPAIR =
+timing``) started at 17:37. Global routing took 630 s and slew repair
+1,274 s; on global-route parasitics setup read -372.4 ps (tile 6's
+``frm_tx_body``), against the tree stage's -154.25 ps on placement
+parasitics. Setup repair had taken it to -254.3 ps by 19:37 (2,650
+iterations, 4,587 endpoints failing), with hold repair, a second global
+route and detailed routing still to come. At that rate the layout would
+have reached GDS after about 22:30, and its sign-off, about two hours,
+would not have ended within the session. The run was stopped at 19:39 and
+the stage run again without timing repair at global route, so that the
+layout reaches sign-off within the session: ``make FLOW_CORES=7
+EDGE_ROUTE_STAGE=grt EDGE_GRT_REPAIR=none EDGE_GRT_FINAL_SLEW=0
+edge-route-early-views`` (slew and load repaired once, inside incremental
+routing, as in every pass; with no timing repair there is no second global
+route for the final slew repair to follow). Setup and hold are then those
+of the tree stage's repair on the routed wires.

@@ -26,17 +26,21 @@ its fourth pass with its ECO ends in SIGNOFF PASS in all four modes, with
 setup +6.6 ps and hold +10.3 ps (`runs/tile_fourth_pass.rst`, figures in
 `runs/signoff.csv`). The top `irl_edge` is not signed off. Its present RTL (commit
 002d66f, with the bench of commit 18070bc) is being laid out as the
-seventh pass (`runs/edge_seventh_pass.rst`), which had reached global
-routing, with no overflow, when this was written. Its tree stage judged
--198.6 ps of setup at the slow corner on placement parasitics, on the row
-steering's selects into the tiles, and -93.3 ps of hold at the fast
-corner, on the tiles' outputs into the retry registers. Sign-off's early
-run on its placement passes `sdc` and `constrained` and fails
-`exceptions`: the core clock's cut into the scan inputs that a tile's scan
-output drives (`constraints/irl_edge/func.sdc`) matches no path. Its RTL
-checks and size pass in sign-off
-(`build/signoff/edge_rtl_s18` and `build/signoff/edge_size_s18`: bench 1,971.4 Gb/s, 5 and 6 cycles,
-coverage 99.5% of lines and 98.7% of branches, mutants 93.3% and 95%).
+eighth pass (`runs/edge_eighth_pass.rst`), whose tree and routing start on
+early views of the tile from its global route (`make tile-views-early`,
+`make edge-route-early-views`) and whose finish and sign-off take the tile
+after its ECO; the record states how far it got. Its tree stage, judged
+one corner a session with the flow's clock wire estimate, reads -156.0 ps
+of setup at the slow corner on the row steering's selects into the tiles,
+and -53.8 ps of hold at the fast corner on the seam inputs, which the tile's
+ECO views change. Sign-off's early run on its placement passes
+`placement`, `sdc`, `constrained` and `exceptions`
+(`build/signoff/irl_edge.early_s19`), once the functional mode's cut of
+the core clock into the 32 SI pins that the tiles' scan outputs drive went:
+only `ring_clk` reaches those pins, so the cut matched no path. Its RTL
+checks pass in sign-off at commit 3deb20a, whose RTL and bench are today's (`build/signoff/edge_rtl_s19`:
+bench 1,971.4 Gb/s, 5 and 6 cycles, coverage 99.5% of lines and 98.7% of
+branches, mutants 93.3% and 95%).
 
 The last top that was routed and signed off is the sixth pass, on the RTL
 of commit 620e730, which is the RTL before the mends of commit 002d66f
@@ -176,8 +180,8 @@ Each class below, with its best figure on the top of commit 781067c, its cause a
   None of the ECOs that took the top of commit 781067c to setup -8.0 ps and
   hold -26.7 ps is run on it. Its constraint audit (clocks, sdc,
   constrained, exceptions) was started and never judged.
-- The bench's twelve runs took 51 s together in sign-off's bench check on
-  a machine busy with flow runs (`build/signoff/edge_rtl_s18`), which
+- The bench's twelve runs took 62 s together in sign-off's bench check on
+  a machine busy with flow runs (`build/signoff/edge_rtl_s19`), which
   passes with a note that over 40 s makes gatesim and mutants slow.
 - The retire case with a link that enters DOWN as the step begins (bench
   run `retire`, unit test `tests/unit/top/tb_down_step.sv`) reaches the
@@ -189,15 +193,18 @@ Each class below, with its best figure on the top of commit 781067c, its cause a
 - The TAP's BIST select and start registers have an asynchronous clear and
   stand on no scan chain. A glitch of the gate that they replace could not
   be simulated, only a change away from a TCK edge.
-- The seventh pass, the top of the present RTL, had not been routed when
-  this was written (`runs/edge_seventh_pass.rst`). From an empty build the
-  tile with its ECO takes about five hours, since the ECO routes the whole
-  tile again, and the top about four more from its tree to GDS before a
-  sign-off of one to three hours, so both levels do not fit one session.
-- At the seventh pass's tree the fast corner, judged one corner a session
-  with the mode's constraints, reads -93.3 ps of hold on the tiles' outputs
-  into the retry registers, while the flow's own repair stopped at
-  -29.9 ps. The cause of the gap was not looked into.
+- From an empty build, both levels do not fit one session one after the
+  other: the tile with its ECO takes about four and a half hours, since
+  the ECO routes the whole tile again, and the top about four more from
+  its tree to GDS with the flow's timing repair at global route, before a
+  sign-off of about two hours. The eighth pass starts the top's tree on
+  the tile's early views and left out the timing repair at global route
+  (`runs/edge_eighth_pass.rst` says how far it got).
+- Judged with the platform's clock wire estimate (51 ohm/um), the tree
+  stage reads about 40 ps more hold on the tiles' outputs into the retry
+  registers than with the M5 estimate that the flow's tree and repair use;
+  that was the gap between the flow's and the judged hold of the seventh
+  pass. Only the routed layout's extraction says which holds.
 - Tile utilization: 58.5% of the fixed outline against 52%
   (`scripts/check_floorplan.py`, pending `irl_tile_floorplan_utilization_outline`).
 - Surviving mutants, within the bars: the bench now catches the top's
