@@ -90,10 +90,14 @@ estimate_parasitics -global_routing
 #
 # They are not tuned here: global routing put the top registers about
 # 100 ps later than the placement estimate and the lines' own wires far
-# less, and a repair after swapped cells stopped with EST-0104.
+# less, and a repair after swapped cells stopped with EST-0104. The report
+# took over 20 minutes in the eighth pass, so EDGE_GRT_PIN_REPORT = 0
+# leaves it out; the tree stage's log reports the lines as built.
 source [file join [file dirname [info script]] edge_tile_pin_lines.tcl]
 puts "Tile pin lines found: [pin_lines_find]"
-pin_lines_report
+if { ![info exists ::env(EDGE_GRT_PIN_REPORT)] || $::env(EDGE_GRT_PIN_REPORT) } {
+  pin_lines_report
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -119,13 +123,20 @@ set hold_limit {}
 if { [info exists ::env(EDGE_GRT_HOLD_ITERATIONS)] } {
   set hold_limit [list -max_iterations $::env(EDGE_GRT_HOLD_ITERATIONS)]
 }
+# EDGE_GRT_SETUP_ITERATIONS bounds setup repair likewise: in the eighth
+# pass it ran about 73 iterations a minute and took setup from -372.4 ps
+# to -254.3 ps in 2,650 iterations, unfinished after 50 minutes.
+set setup_limit {}
+if { [info exists ::env(EDGE_GRT_SETUP_ITERATIONS)] } {
+  set setup_limit [list -max_iterations $::env(EDGE_GRT_SETUP_ITERATIONS)]
+}
 set grt_rounds 2
 if { [info exists ::env(EDGE_GRT_ROUNDS)] } {
   set grt_rounds $::env(EDGE_GRT_ROUNDS)
 }
 if { [info exists ::env(EDGE_GRT_REPAIR)] && $::env(EDGE_GRT_REPAIR) eq "timing" } {
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-  repair_timing_helper -setup -repair_tns 20 -skip_last_gasp
+  repair_timing_helper -setup -repair_tns 20 -skip_last_gasp {*}$setup_limit
   repair_timing_helper -hold {*}$hold_limit
   detailed_placement
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt \

@@ -106,6 +106,9 @@ export EDGE_GRT_REPAIR = timing
 # (edge_post_grt.tcl says what each did)
 export EDGE_GRT_ROUNDS = 1
 export EDGE_GRT_HOLD_ITERATIONS = 150
+# The tile pin line report after global routing is left out: it took over
+# 20 minutes in the eighth pass (edge_post_grt.tcl)
+export EDGE_GRT_PIN_REPORT = 0
 # Slew and load repaired once more after the last global route
 export EDGE_GRT_FINAL_SLEW = 1
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/hooks/edge_final_report.tcl
