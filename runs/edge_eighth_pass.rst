@@ -36,11 +36,17 @@ the seventh pass (the same tile, 200.3 ps for ``core_clk`` and 205.6 ps for
    source                           slow    fast    typ    (core_clk, ps)
    4_cts, placement parasitics      290.5   194.9   229.5
    5_1_grt, global-route parasitics 277.7   179.0   214.5
+   6_final after the ECO (this pass) 260.7  166.6   200.4
 
 Views of the tree alone would have put the tile's registers 29 ps later
 than the routed tile does at the typical corner, the global-route views
 14 ps later; the top's tree lines are sized to these latencies, so the top
-was built on the global-route views.
+was built on the global-route views. The tile's views after its ECO
+(``make -o tile-final tile-views``, 21:06) put them 17.0, 12.4 and 14.1 ps
+earlier than the global-route views at the slow, fast and typical corners:
+against the views that sign-off reads, the top's registers stand that much
+late on the tiles' registers, which costs setup into the tiles and hold out
+of them.
 
 Floorplan check
 ---------------
@@ -150,3 +156,13 @@ edge-route-early-views`` (slew and load repaired once, inside incremental
 routing, as in every pass; with no timing repair there is no second global
 route for the final slew repair to follow). Setup and hold are then those
 of the tree stage's repair on the routed wires.
+
+The stage without timing repair ended at 21:10. The tile pin line report,
+which the flow then still ran after slew repair, took from 20:23 to about
+21:09 (commit aa901e0 now leaves it out). On global-route parasitics, with
+both corners loaded, the flow reads setup -372.38 ps and hold -95.42 ps:
+the layout goes to detailed routing with the tree stage's repair alone.
+Detailed routing started at 21:10 on 14 threads (``make FLOW_CORES=14
+EDGE_GRT_REPAIR=none EDGE_GRT_FINAL_SLEW=0 edge-route-early-views``), beside
+the tile's sign-off (``signoff run signoff/irl_tile.toml -j 3``), which
+the top's ``levels`` check reads.
