@@ -166,3 +166,35 @@ Detailed routing started at 21:10 on 14 threads (``make FLOW_CORES=14
 EDGE_GRT_REPAIR=none EDGE_GRT_FINAL_SLEW=0 edge-route-early-views``), beside
 the tile's sign-off (``signoff run signoff/irl_tile.toml -j 3``), which
 the top's ``levels`` check reads.
+
+Where the pass stopped
+----------------------
+
+At 22:05 detailed routing was in its first pass, 90% through with 19,310
+violations, 55 minutes in; the earlier passes routed for about another
+hour after that. Fill, GDS, the top's sign-off and its constraint audit
+could not end within the session and were not run on this pass. The
+sixth pass (RTL of 620e730) stays the last routed top with a sign-off.
+
+The tile's whole sign-off on the rebuilt tile (``build/signoff/irl_tile``,
+started 21:07) had passed lock, placement, size, structure, grid, design,
+lvs and equiv by 22:05.
+
+What the next pass can take from this one
+-----------------------------------------
+
+- From an empty build: ``make FLOW_CORES=8 tile-abstract``, then
+  ``make FLOW_CORES=8 tile-final`` and ``make FLOW_CORES=8 -o tile-final
+  tile-views`` beside ``make FLOW_CORES=6 TILE_VIEWS_TARGET=FORCE
+  edge-place``; ``make FLOW_CORES=8 -o tile-grt tile-views-early`` once
+  the tile's global route ends (about 50 minutes in); the top's tree and
+  global route on those views; its detailed route once the tile's ECO has
+  freed its 20 GB; ``make edge-final-placed-views`` after the tile's views.
+  Here the tile's views were ready at 5.5 h, the top's tree at 2.1 h.
+- The top's global route took 90 minutes without timing repair, 45 of
+  them in the tile pin line report, which is now left out. With timing
+  repair, setup repair alone ran 50 minutes unfinished; it can now be
+  bounded (``EDGE_GRT_SETUP_ITERATIONS``).
+- With no timing repair at global route the layout enters detailed routing
+  at setup -372 ps and hold -95 ps on global-route parasitics: the repair
+  is needed there, or as an ECO on the routed top.

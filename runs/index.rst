@@ -403,7 +403,7 @@ the others from the flow. What a run did not reach is marked n/m.
      - `Top seventh pass <edge_seventh_pass.rst>`_
    * - ``flow/irl_edge`` eighth pass (variant ``base``), the RTL of 002d66f; tree and routing on the tile's early views from its global route, no timing repair at global route
      - top
-     - see the record: routing and sign-off were under way when it was written
+     - in detailed routing at the session's end; not signed off
      - -156.0 (tree stage, placement parasitics, M5 clock wire)
      - -124,022
      - -53.8 (tree stage, same)
