@@ -171,8 +171,8 @@ Where the pass stopped
 ----------------------
 
 At 22:05 detailed routing was in its first pass, 90% through with 19,310
-violations, 55 minutes in; the earlier passes routed for about another
-hour after that. Fill, GDS, the top's sign-off and its constraint audit
+violations, 55 minutes in, beside the tile's sign-off; the whole detailed
+route of earlier passes took about an hour. Fill, GDS, the top's sign-off and its constraint audit
 could not end within the session and were not run on this pass. The
 sixth pass (RTL of 620e730) stays the last routed top with a sign-off.
 
