@@ -104,9 +104,9 @@ miss stands in `signoff/pending`.
 | Payload rate each way | at least 1970 Gb/s | 1971.4 Gb/s | tile sign-off, `test=workload` (`build/signoff/irl_tile`) |
 | Fabric pin to seam pin | at most 7 cycles | 5 | same run |
 | Seam pin to fabric pin | at most 7 cycles | 6 | same run |
-| Bench runs | pass | 12 of 12 on the top's RTL (`build/signoff/edge_rtl_s18`); on RTL and on the synthesized and final netlists of the tile (tile fourth pass) | `signoff run --only lock,design,size,bench,coverage,mutants` on the top at commit 18070bc, the tile's whole sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | top 93.3% and 95% (`build/signoff/edge_rtl_s18`); tile 96.7% and 85% (clean-clone CI run of commit 57469ce, `build/signoff/irl_tile.bench` in that clone) | as stated |
-| Coverage, lines and branches | 90% | top 99.5% and 98.7% (`build/signoff/edge_rtl_s18`); tile 100% and 98.8% (CI run of 57469ce) | as stated |
+| Bench runs | pass | 12 of 12 on the top's RTL (`build/signoff/edge_rtl_s19`); on RTL and on the synthesized and final netlists of the tile (tile fourth pass) | `signoff run --only lock,design,bench,coverage,mutants,rtl` on the top at commit 3deb20a (rtl needs a routed top and errs without one), the tile's whole sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | top 93.3% and 95% (`build/signoff/edge_rtl_s19`); tile 96.7% and 85% (clean-clone CI run of commit 57469ce, `build/signoff/irl_tile.bench` in that clone) | as stated |
+| Coverage, lines and branches | 90% | top 99.5% and 98.7% (`build/signoff/edge_rtl_s19`); tile 100% and 98.8% (CI run of 57469ce) | as stated |
 | Tile cells | 25,000 planned (ceiling 50,000) | 44,806 at synthesis | tile sign-off, fourth pass |
 | Tile outline | 3:2, die area at most 13,100 um2 | 140.1 x 93.4 um (1.500), 13,092 um2 | same |
 | Tile utilization | 52% of the core at synthesis with scan | 58.5% (6,576 um2 with 12% for scan); the placed tile fills 60.8% | `make tile-check`; pending |
