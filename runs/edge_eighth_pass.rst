@@ -167,6 +167,16 @@ EDGE_GRT_REPAIR=none EDGE_GRT_FINAL_SLEW=0 edge-route-early-views``), beside
 the tile's sign-off (``signoff run signoff/irl_tile.toml -j 3``), which
 the top's ``levels`` check reads.
 
+Sign-off on the synthesized top
+-------------------------------
+
+With the tile's ECO views in place, sign-off's size check passes on the
+top's synthesis (``signoff run signoff/irl_edge.toml --only lock,size``,
+``build/signoff/edge_size_s19``: 54,578 cells, the tiles' cells not
+counted), and its early run on the synthesized netlist, the one that CI
+makes, passes exceptions (3 of 3), constrained (33 of 33) and sdc (41 of
+41) (``build/signoff/edge_early_synth_s19``).
+
 Where the pass stopped
 ----------------------
 

@@ -42,7 +42,8 @@ ECO views change. Sign-off's early run on its placement passes
 (`build/signoff/irl_edge.early_s19`), once the functional mode's cut of
 the core clock into the 32 SI pins that the tiles' scan outputs drive went:
 only `ring_clk` reaches those pins, so the cut matched no path. Its RTL
-checks pass in sign-off at commit 3deb20a, whose RTL and bench are today's (`build/signoff/edge_rtl_s19`:
+checks and size pass in sign-off (size: 54,578 cells at synthesis,
+`build/signoff/edge_size_s19`), the RTL checks at commit 3deb20a, whose RTL and bench are today's (`build/signoff/edge_rtl_s19`:
 bench 1,971.4 Gb/s, 5 and 6 cycles, coverage 99.5% of lines and 98.7% of
 branches, mutants 93.3% and 95%).
 
