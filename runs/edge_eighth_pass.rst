@@ -177,18 +177,48 @@ counted), and its early run on the synthesized netlist, the one that CI
 makes, passes exceptions (3 of 3), constrained (33 of 33) and sdc (41 of
 41) (``build/signoff/edge_early_synth_s19``).
 
-Where the pass stopped
-----------------------
+Routed, finished and judged
+---------------------------
 
-At 22:05 detailed routing was in its first pass, 90% through with 19,310
-violations, 55 minutes in, beside the tile's sign-off; the whole detailed
-route of earlier passes took about an hour. Fill, GDS, the top's sign-off and its constraint audit
-could not end within the session and were not run on this pass. The
-sixth pass (RTL of 620e730) stays the last routed top with a sign-off.
+The session ran on past its planned end, so the pass went further than
+first written. Detailed routing ended at 23:50 (``make FLOW_CORES=14
+EDGE_GRT_REPAIR=none EDGE_GRT_FINAL_SLEW=0 edge-route-early-views``), and
+the finish on the tile's ECO views (``make FLOW_CORES=8
+edge-final-placed-views``, fill, GDS and the final report) at 00:08. The
+top's sign-off then started in three parts beside each other: the main
+checks (``signoff run signoff/irl_edge.toml -j 6 --only
+lock,size,gatesim,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,electrical,rebuilt,goals,faults``,
+``build/signoff/irl_edge``), DRC (``build/signoff/edge_drc_s19``) and the
+constraint audit (``--only clocks,sdc,constrained,exceptions``,
+``build/signoff/edge_audit_s19``).
 
-The tile's whole sign-off on the rebuilt tile (``build/signoff/irl_tile``,
-started 21:07) had passed lock, placement, size, structure, grid, design,
-lvs and equiv by 22:05.
+The tile's whole sign-off on the rebuilt tile ended in SIGNOFF PASS at
+00:30 (``build/signoff/irl_tile``: 28 passed; frozen, macros, antenna,
+rebuilt, levels and faults not applicable), and the top's ``levels``
+check, run after it, passes (``build/signoff/edge_levels_s19``).
+
+The main checks' first results on the eighth pass (00:52):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  placement    4 of 4 items passed, 134 s
+   PASS  structure    7 of 7 items passed, 137 s
+   FAIL  crossings    13 of 16 items passed, 306 s
+           fail pending/unlisted/func: nothing fails under the pending row irl_edge:crossings:unlisted/func: remove the row
+           fail pending/unlisted/mbist: nothing fails under the pending row ...: remove the row
+           fail pending/synchroniser/u_ring_master.cfg_req: nothing fails under the pending row ...: remove the row
+   PASS  grid         7 of 7 items passed, 410 s
+   PASS  equiv        6 of 6 items passed, 1939 s
+   PASS  macros       11 of 11 items passed, 2494 s
+   PASS  power        6 of 6 items passed, 2607 s
+
+``crossings`` now finds nothing wrong on the layout: the three items
+that fail are the sixth pass's pending rows for the TAP's gate ahead of the
+BIST synchronisers, which the RTL of 002d66f removed, so the rows went
+from ``signoff/pending``. The checks still running at that time are
+stated in the README with whatever they read when it was last written.
 
 What the next pass can take from this one
 -----------------------------------------
