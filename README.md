@@ -29,11 +29,16 @@ setup +6.6 ps and hold +10.3 ps (`runs/tile_fourth_pass.rst`, figures in
 eighth pass (`runs/edge_eighth_pass.rst`), whose tree and routing start on
 early views of the tile from its global route (`make tile-views-early`,
 `make edge-route-early-views`) and whose finish and sign-off take the tile
-after its ECO. It was in detailed routing when this was written, taken
-there without timing repair at global route so as to reach sign-off
-sooner (setup -372 ps and hold -95 ps on global-route parasitics, the
-flow's figures); its fill, GDS, sign-off and constraint audit were not
-run. Its tree stage, judged
+after its ECO. It was taken to detailed routing without timing repair at
+global route so as to reach sign-off within a session (setup -372 ps and
+hold -95 ps on global-route parasitics, the flow's figures), routed and
+finished (GDS at 00:08 on 31 December). Its sign-off was running when
+this was written; the checks that had ended are in the record: lock,
+size, placement, structure, grid, equiv, macros and power pass, and
+`crossings` finds nothing wrong with the mended TAP (it failed only on the
+pending rows of the old gate, which went). The tile rebuilt this session
+passes its whole sign-off again (`build/signoff/irl_tile`, SIGNOFF PASS),
+and the top's `levels` check passes with it. Its tree stage, judged
 one corner a session with the flow's clock wire estimate, reads -156.0 ps
 of setup at the slow corner on the row steering's selects into the tiles,
 and -53.8 ps of hold at the fast corner on the seam inputs, which the tile's
