@@ -183,8 +183,9 @@ Each class below, with its best figure on the top of commit 781067c, its cause a
   - `port_buffers` on the seam ports and `scan_clk`, by design of the seam;
   - IR drop on VSS, 2.17% against 2%, not looked into;
   - `crossings`: the gate ahead of the core's BIST select and start
-    synchronisers, which the RTL of commit 002d66f removes; no layout of
-    that RTL has been judged yet.
+    synchronisers, which the RTL of commit 002d66f removes; on the eighth
+    pass, a layout of that RTL, `crossings` finds nothing wrong, so its
+    pending rows went.
   - flat timing with the tiles linked from their netlists
     (`scripts/timing/flat_timing.py`): setup -244.4 ps, hold -91.7 ps.
   None of the ECOs that took the top of commit 781067c to setup -8.0 ps and
