@@ -8,11 +8,12 @@ hardened tile `irl_tile`, placed eight times along the seam, each steering a
 steering and hitless retire, link retry from 32 two-port memories, the ring
 master, an IEEE 1149.1 TAP and March C- memory BIST.
 
-![The routed top irl_edge of the sixth pass, 1153 by 170 um, its eight tiles along the south edge](runs/pictures/irl_edge_base_routed.png)
+![The routed top irl_edge of the eighth pass, its eight tiles along the south edge](runs/pictures/irl_edge_eighth_routed.png)
 
-The picture shows the last routed top, the sixth pass (variant `base`, on the
-RTL of commit 620e730, before the mends of commit 002d66f): eight tiles along the seam on the south edge, the memories and
-logic in the band above them under the M8 and M9 mesh. It is made by
+The picture shows the routed top of the present RTL, the eighth pass
+(variant `base`, RTL of commit 002d66f): eight tiles along the seam on the
+south edge, the memories and logic in the band above them under the M8 and
+M9 mesh. It is made by
 `flow/save_image.tcl`. The top's designed clock
 distribution is drawn in `runs/pictures/irl_edge_clock_tree.png`.
 
