@@ -214,6 +214,34 @@ The main checks' first results on the eighth pass (00:52):
    PASS  macros       11 of 11 items passed, 2494 s
    PASS  power        6 of 6 items passed, 2607 s
 
+Later results of the same run (01:18):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2615 s
+   PASS  parasitics   3 of 3 items passed, 2900 s
+   OPEN  electrical   12 of 25 items passed, 2904 s
+           slew at SS: 43 pins over, worst _42763_/Y 387.7 ps (at most 320); TT 2 pins, FF 1 pin
+   FAIL  slack        64 of 84 items passed, 2915 s
+           setup/func/SS   -445.0 ps, 5,474 endpoints: u_row_steer.filler_stop[6] into tile 6's frm_tx_body[59]
+           setup/func/TT   -158.3 ps, 590 endpoints, the same path
+           hold/func/FF     -75.6 ps, 2,589 endpoints: tile 4's frm_rx_ctrl into g_link[4].u_retry.rx_ctrl_q
+           hold/func/TT     -57.3 ps, hold/func/SS -50.9 ps: g_link[4].u_retry.filler_word[30] into last_frame[34]
+           hold/shift/SS    -66.6 ps: u_row_steer.take_same[6] into g_link[3].u_retry.read_frame[121]/SI
+           output_hold/func/FF -18.6 ps, 665 endpoints: tile 3's seam_tx_track[53] to the port seam_tx_track[917]
+           (mbist as func; shift and capture alike; 8 more items in report.json)
+   PASS  corners      17 of 17 items passed, 2915 s
+   PASS  rtl          6 of 6 items passed, 2919 s
+   PASS  lvs          7 of 7 items passed, 3234 s
+   OPEN  ir           1 of 2 items passed, 3439 s
+           drop/VSS 2.05% against 2% (14.3 mV at memory_clock_delay38207)
+
+With no timing repair at global route, setup at the slow corner is more
+than twice the sixth pass's -194.7 ps, and hold at the fast corner is
+-75.6 ps against -41.2 ps; slew (43 pins, 387.7 ps) and the VSS drop
+(2.05%) are better than the sixth pass's (223 pins, 672.5 ps; 2.17%).
+None of the figures stated for the top of commit 781067c is reached.
+
 ``crossings`` now finds nothing wrong on the layout: the three items
 that fail are the sixth pass's pending rows for the TAP's gate ahead of the
 BIST synchronisers, which the RTL of 002d66f removed, so the rows went
