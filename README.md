@@ -53,14 +53,17 @@ checks and size pass in sign-off (size: 54,578 cells at synthesis,
 bench 1,971.4 Gb/s, 5 and 6 cycles, coverage 99.5% of lines and 98.7% of
 branches, mutants 93.3% and 95%).
 
-The last top that was routed and signed off is the sixth pass, on the RTL
-of commit 620e730, which is the RTL before the mends of commit 002d66f
-(`runs/edge_sixth_pass.rst`). Its sign-off (`build/signoff/irl_edge` of
-that run) ended in SIGNOFF FAIL, with setup -194.7 ps at the slow corner,
-hold -41.2 ps at the fast corner, slew over the limit on 223 pins, IR drop
-on VSS 2.17% against 2%, and the TAP's gate ahead of the core's BIST
-synchronisers failing `crossings`. DRC passed, and its constraint audit
-was never judged.
+The eighth pass is the first routed top of the present RTL with a
+sign-off. Its main checks (`build/signoff/irl_edge`) read setup -445.0 ps
+at the slow corner and -158.3 ps at the typical corner (the row steering's
+selects into the tiles), hold -75.6 ps at the fast corner (the tiles'
+outputs into the retry registers) and down to -66.6 ps in shift, output
+hold -18.6 ps at the seam ports, slew over the limit on 43 pins (387.7 ps)
+and IR drop on VSS 2.05% against 2%; LVS, equivalence, rtl, gatesim,
+corners and parasitics pass. It took no timing repair at global route, so
+its timing is far worse than the sixth pass's (the RTL of 620e730 before
+the mends: setup -194.7 ps, hold -41.2 ps, `runs/edge_sixth_pass.rst`),
+and none of the figures stated for the top of commit 781067c is reached.
 
 The present RTL holds these mends against the specification:
 
@@ -124,11 +127,11 @@ miss stands in `signoff/pending`.
 | SLVT | at most 25% at each level | tile 5.5% of 45,783 cells (placed), top 4.6% of 77,499 (routed) | `make tile-check`; `scripts/checks/slvt.py` on the routed top |
 | Top cells of its own | 18,000 planned (ceiling 36,000, synthesis up to 1.5 times) | see `runs/edge_sixth_pass.rst` | `flow/irl_edge` variant `base` |
 | Scan | 32 chains within 2% | 32 chains of 3,830 to 3,832 flops through the tiles; the shift simulation of the routed top with the routed tile shifts 3,844 bits through all 32 chains | `scripts/checks/scan_chains.py` on the routed top; `make -C tests/unit/scan STAGE=6_final tap` |
-| Top setup, slow corner | 0 ps or better | -194.7 ps (core reset synchroniser fan-out, row steering selects) | top sign-off, sixth pass (`build/signoff/irl_edge`) |
-| Top hold, fast corner | 0 ps or better | -41.2 ps (TAP data register scan path, tile outputs, seam inputs) | same |
-| Top slew | at most 320 ps | 223 pins over at the slow corner, worst 672.5 ps | same |
-| Top IR drop | 2% on each rail | VSS 2.17% | same |
-| Top routing, DRC, LVS, equivalence, gate-level bench | clean | pass; 0 router violations | same, DRC in `build/signoff/edge_drc_s15` |
+| Top setup, slow corner | 0 ps or better | -445.0 ps (row steering selects into the tiles; no timing repair at global route); the sixth pass, on the RTL before the mends, read -194.7 ps | top sign-off, eighth pass (`build/signoff/irl_edge`) |
+| Top hold, fast corner | 0 ps or better | -75.6 ps (tile outputs into the retry registers); output hold at the seam ports -18.6 ps | same |
+| Top slew | at most 320 ps | 43 pins over at the slow corner, worst 387.7 ps | same |
+| Top IR drop | 2% on each rail | VSS 2.05% | same |
+| Top routing, DRC, LVS, equivalence, gate-level bench | clean | eighth pass: LVS, equivalence, rtl and gatesim pass; routing, antenna, DRC and the constraint audit were still running when this was written (the record says what ended) | same, DRC in `build/signoff/edge_drc_s19`, audit in `build/signoff/edge_audit_s19` |
 
 ## Using it
 
