@@ -171,30 +171,25 @@ Make `build/` a link to a cache folder before long runs, for example
 
 Each class below, with its best figure on the top of commit 781067c, its cause and every attempt on it, is in `runs/open_misses.rst`, which also lists the classes that the present top adds; every miss stands in `signoff/pending`.
 
-- The last routed top, the sixth pass on the RTL of commit 620e730, was
-  routed by the main flow alone and not signed off
-  (`runs/edge_sixth_pass.rst`); each failing item of its sign-off is a row
-  of `signoff/pending` with its figure:
-  - setup at the slow and typical corners (-194.7 and -40.9 ps), first on
-    the core reset synchroniser, one flop whose output fans out across the
-    die, then on the row steering's selects into the tiles;
-  - hold at the typical and fast corners (-22.8 and -41.2 ps): the seam
-    window of the end tiles (review R19, `runs/edge_seam_window.rst`), the
-    tiles' receive outputs into the retry registers, and the TAP's data
-    register scan path;
-  - slew on 223 pins, since the flow repaired slew only before its timing
-    repair and second global route;
+- The routed top of the present RTL, the eighth pass, is not signed off
+  (`runs/edge_eighth_pass.rst`, `build/signoff/irl_edge`); it took no
+  timing repair at global route and no ECO:
+  - setup at the slow and typical corners (-445.0 and -158.3 ps) on the
+    row steering's selects into the tiles, whose registers sit late on the
+    tree;
+  - hold at every corner (fast -75.6 ps: the tiles' outputs into the retry
+    registers; slow and typical down to -66.6 ps in shift), and output hold
+    at the seam ports (-18.6 ps at the fast corner);
+  - slew on 43 pins (387.7 ps);
   - `port_buffers` on the seam ports and `scan_clk`, by design of the seam;
-  - IR drop on VSS, 2.17% against 2%, not looked into;
-  - `crossings`: the gate ahead of the core's BIST select and start
-    synchronisers, which the RTL of commit 002d66f removes; on the eighth
-    pass, a layout of that RTL, `crossings` finds nothing wrong, so its
-    pending rows went.
-  - flat timing with the tiles linked from their netlists
-    (`scripts/timing/flat_timing.py`): setup -244.4 ps, hold -91.7 ps.
-  None of the ECOs that took the top of commit 781067c to setup -8.0 ps and
-  hold -26.7 ps is run on it. Its constraint audit (clocks, sdc,
-  constrained, exceptions) was started and never judged.
+  - IR drop on VSS, 2.05% against 2%, not looked into;
+  - `crossings` finds nothing wrong with the mended TAP;
+  - flat timing was not run on it (on the sixth pass: setup -244.4 ps,
+    hold -91.7 ps).
+  `signoff/pending` still states the sixth pass's figures on most rows,
+  unless a later commit says otherwise; sign-off reports each item against
+  them. None of the ECOs that took the top of commit 781067c to setup
+  -8.0 ps and hold -26.7 ps is run on it.
 - The bench's twelve runs took 62 s together in sign-off's bench check on
   a machine busy with flow runs (`build/signoff/edge_rtl_s19`), which
   passes with a note that over 40 s makes gatesim and mutants slow.
