@@ -56,8 +56,8 @@ branches, mutants 93.3% and 95%).
 The eighth pass is the first routed top of the present RTL with a
 sign-off. Its main checks (`build/signoff/irl_edge`) read setup -445.0 ps
 at the slow corner and -158.3 ps at the typical corner (the row steering's
-selects into the tiles), hold -75.6 ps at the fast corner (the tiles'
-outputs into the retry registers) and down to -66.6 ps in shift, output
+selects into the tiles), hold -75.6 ps at the fast corner in the functional mode (the tiles'
+outputs into the retry registers) and -79.4 ps in shift and capture, output
 hold -18.6 ps at the seam ports, slew over the limit on 43 pins (387.7 ps)
 and IR drop on VSS 2.05% against 2%; LVS, equivalence, rtl, gatesim,
 corners and parasitics pass. It took no timing repair at global route, so
@@ -128,7 +128,7 @@ miss stands in `signoff/pending`.
 | Top cells of its own | 18,000 planned (ceiling 36,000, synthesis up to 1.5 times) | see `runs/edge_sixth_pass.rst` | `flow/irl_edge` variant `base` |
 | Scan | 32 chains within 2% | 32 chains of 3,830 to 3,832 flops through the tiles; the shift simulation of the routed top with the routed tile shifts 3,844 bits through all 32 chains | `scripts/checks/scan_chains.py` on the routed top; `make -C tests/unit/scan STAGE=6_final tap` |
 | Top setup, slow corner | 0 ps or better | -445.0 ps (row steering selects into the tiles; no timing repair at global route); the sixth pass, on the RTL before the mends, read -194.7 ps | top sign-off, eighth pass (`build/signoff/irl_edge`) |
-| Top hold, fast corner | 0 ps or better | -75.6 ps (tile outputs into the retry registers); output hold at the seam ports -18.6 ps | same |
+| Top hold, fast corner | 0 ps or better | func -75.6 ps (tile outputs into the retry registers), shift and capture -79.4 ps (a memory's BIST flag into a retry frame register's scan input); output hold at the seam ports -18.6 ps | same |
 | Top slew | at most 320 ps | 43 pins over at the slow corner, worst 387.7 ps | same |
 | Top IR drop | 2% on each rail | VSS 2.05% | same |
 | Top routing, DRC, LVS, equivalence, gate-level bench | clean | eighth pass: LVS, equivalence, rtl and gatesim pass; routing, antenna, DRC and the constraint audit were still running when this was written (the record says what ended) | same, DRC in `build/signoff/edge_drc_s19`, audit in `build/signoff/edge_audit_s19` |
@@ -178,7 +178,8 @@ Each class below, with its best figure on the top of commit 781067c, its cause a
     row steering's selects into the tiles, whose registers sit late on the
     tree;
   - hold at every corner (fast -75.6 ps: the tiles' outputs into the retry
-    registers; slow and typical down to -66.6 ps in shift), and output hold
+    registers; -79.4 ps in shift and capture; slow and typical down to
+    -71.4 ps), and output hold
     at the seam ports (-18.6 ps at the fast corner);
   - slew on 43 pins (387.7 ps);
   - `port_buffers` on the seam ports and `scan_clk`, by design of the seam;
@@ -186,9 +187,7 @@ Each class below, with its best figure on the top of commit 781067c, its cause a
   - `crossings` finds nothing wrong with the mended TAP;
   - flat timing was not run on it (on the sixth pass: setup -244.4 ps,
     hold -91.7 ps).
-  `signoff/pending` still states the sixth pass's figures on most rows,
-  unless a later commit says otherwise; sign-off reports each item against
-  them. None of the ECOs that took the top of commit 781067c to setup
+  `signoff/pending` states these figures, one row per failing item. None of the ECOs that took the top of commit 781067c to setup
   -8.0 ps and hold -26.7 ps is run on it.
 - The bench's twelve runs took 62 s together in sign-off's bench check on
   a machine busy with flow runs (`build/signoff/edge_rtl_s19`), which
