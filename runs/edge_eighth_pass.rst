@@ -236,6 +236,17 @@ Later results of the same run (01:18):
    OPEN  ir           1 of 2 items passed, 3439 s
            drop/VSS 2.05% against 2% (14.3 mV at memory_clock_delay38207)
 
+The main part ended at 01:45 in ``SIGNOFF FAIL irl_edge (not signed off):
+14 passed; failed: crossings, slack, goals; open: ir, electrical``, with
+``routing`` passing (6 of 6, 5,461 s) and hold reading -79.4 ps at the
+fast corner in shift and capture (a memory's BIST flag into a retry frame
+register's scan input). ``goals`` erred because this part ran no bench, so
+the bench figures that three goals read were not measured in it; the same
+figures pass their bars in ``build/signoff/edge_rtl_s19``, but no one run
+has judged them as goals. ``crossings`` failed only on the stale pending
+rows (below), which then went; slack, slew and IR rows of
+``signoff/pending`` now state this pass's figures.
+
 With no timing repair at global route, setup at the slow corner is more
 than twice the sixth pass's -194.7 ps, and hold at the fast corner is
 -75.6 ps against -41.2 ps; slew (43 pins, 387.7 ps) and the VSS drop
