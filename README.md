@@ -187,7 +187,11 @@ Each class below, with its best figure on the top of commit 781067c, its cause a
   - `crossings` finds nothing wrong with the mended TAP;
   - flat timing was not run on it (on the sixth pass: setup -244.4 ps,
     hold -91.7 ps).
-  `signoff/pending` states these figures, one row per failing item. None of the ECOs that took the top of commit 781067c to setup
+  `signoff/pending` states these figures, one row per failing item. Its
+  sign-off ran in parts (main checks, DRC, constraint audit), and the RTL
+  checks ran earlier on their own, so `goals`, which reads the bench's
+  figures, erred in the main part: no single run has judged the goals on
+  this layout. None of the ECOs that took the top of commit 781067c to setup
   -8.0 ps and hold -26.7 ps is run on it.
 - The bench's twelve runs took 62 s together in sign-off's bench check on
   a machine busy with flow runs (`build/signoff/edge_rtl_s19`), which
